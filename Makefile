@@ -53,12 +53,9 @@ pnr: $(BUILD)/synth/ilish_top.json
 	$(PYTHON) scripts/stage.py pnr --in $< $(LPF) flow/pnr.sh --out $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json) -- \
 	  bash flow/pnr.sh "$(SEEDS)" $<
 
-release: test pnr
-	$(PYTHON) scripts/timing_report.py --committed-seed $(COMMITTED_SEED) --markdown $(BUILD)/pnr/timing.md $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
-	$(PYTHON) scripts/cdc_check.py $(BUILD)/pnr/seed$(COMMITTED_SEED)/report.json $(BUILD)/synth/ilish_top.json \
-	  --rules constraints/crossings.txt --log $(BUILD)/pnr/seed$(COMMITTED_SEED)/nextpnr.log --markdown $(BUILD)/pnr/crossings.md
-	bash scripts/placement_png.sh $(BUILD)/pnr/seed$(COMMITTED_SEED)/routed.json $(BUILD)/pnr/seed$(COMMITTED_SEED)/placed.svg \
-	  $(BUILD)/pnr/placement.png
+# every release check side by side, one summary in build/release/summary.md
+release:
+	SEEDS="$(SEEDS)" COMMITTED_SEED=$(COMMITTED_SEED) bash scripts/release.sh
 
 model:
 	$(MAKE) -C model/murphi
@@ -75,7 +72,7 @@ full:
 	TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --coverage
 
 # every result in runs/ from committed files
-results: release model share full
+results: release model share
 
 clean:
 	rm -rf $(BUILD)/*

@@ -27,7 +27,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top tb_client
   -Mdir "$out/obj" -o tb_client_port $sources > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "build failed"; }
 
-timeout 120 "$out/obj/tb_client_port" > "$out/run.log" 2>&1
+timeout 120 "$out/obj/tb_client_port" +verilator+seed+${SEED:-1} > "$out/run.log" 2>&1
 status=$?
 grep -v "^- " "$out/run.log" | grep -v "^\s*$" | tail -40 | grep -v "passed, .* failed"
 last=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/run.log" | tail -1)

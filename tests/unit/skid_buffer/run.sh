@@ -10,5 +10,5 @@ if ! verilator --binary --timing -Wno-fatal -Mdir "$build/obj" --top-module tb_s
   echo "0 passed, 1 failed"
   exit 1
 fi
-timeout 120 "$build/obj/Vtb_skid_buffer" | tee "$build/sim.log"
+timeout 120 "$build/obj/Vtb_skid_buffer" +verilator+seed+${SEED:-1} | tee "$build/sim.log"
 grep -q "^[0-9]* passed, 0 failed" "$build/sim.log"

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Every release check of one commit, side by side, then one summary
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/release
+rm -rf "$out"
+mkdir -p "$out"
+git rev-parse HEAD > "$out/commit" 2> /dev/null || echo unknown > "$out/commit"
+git status --porcelain --untracked-files=no > "$out/changes" 2> /dev/null
+date -u +%s > "$out/start"
+
+# run one stage in the background, its log and exit code in build/release
+stage() {
+  local name=$1
+  shift
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.exit" ) &
+}
+
+# The full-length runs have their own bench build, so they start at once.
+stage full make -s full TOP_BUILD=build/full_top
+
+# Synthesis is shared by the test list, place and route and the netlist smoke,
+# so it runs alone before them.
+make -s synth > "$out/synth.log" 2>&1
+echo $? > "$out/synth.exit"
+
+stage test make -s test
+seeds=${SEEDS:-1 2 3 4}
+committed=${COMMITTED_SEED:-1}
+stage pnr bash -c "make -s pnr SEEDS='$seeds' &&
+  python3 scripts/timing_report.py --committed-seed $committed --markdown build/pnr/timing.md $(printf 'build/pnr/seed%s ' $seeds)"
+stage netlist bash tests/top/netlist/run.sh
+wait
+
+# the crossing check and the picture need the routed committed seed
+routed=build/pnr/seed$committed
+stage crossings python3 scripts/cdc_check.py $routed/report.json build/synth/ilish_top.json \
+  --rules constraints/crossings.txt --log $routed/nextpnr.log --markdown build/pnr/crossings.md
+stage picture bash scripts/placement_png.sh $routed/routed.json $routed/placed.svg build/pnr/placement.png
+wait
+
+date -u +%s > "$out/end"
+python3 scripts/release_summary.py "$out" | tee "$out/summary.md"
+exit "${PIPESTATUS[0]}"
