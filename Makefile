@@ -12,7 +12,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 
-.PHONY: all test lint pins budgets synth pack ooc pnr release model share full results clean rtl-list
+.PHONY: all test lint pins budgets synth pack ooc pnr size floorplan release model share full results clean rtl-list
 
 all: test
 
@@ -52,6 +52,22 @@ ooc:
 pnr: $(BUILD)/synth/ilish_top.json
 	$(PYTHON) scripts/stage.py pnr --in $< $(LPF) flow/pnr.sh --out $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json) -- \
 	  bash flow/pnr.sh "$(SEEDS)" $<
+
+# per-unit size with every unit kept, checked against doc/size.rst
+size: $(BUILD)/synth/ilish_top.json
+	mkdir -p $(BUILD)/size
+	$(PYTHON) scripts/stage.py size --in $(RTL) flow/size.tcl --out $(BUILD)/size/stat.json $(BUILD)/size/ilish_top.json -- \
+	  env ILISH_RTL="$(RTL)" SIZE_OUT=$(BUILD)/size yosys -q -l $(BUILD)/size/size.log -c flow/size.tcl
+	$(PYTHON) scripts/size_table.py $(BUILD)/size/stat.json $(BUILD)/size/ilish_top.json $(BUILD)/synth/utilization.txt \
+	  --rst $(BUILD)/size/size.rst --check doc/size.rst
+
+# routed delays of the committed seed read back by nextpnr, then the floorplan document
+ROUTED := $(BUILD)/pnr/seed$(COMMITTED_SEED)
+floorplan:
+	ROUTE_DELAYS_OUT=$(ROUTED)/arcs.tsv nextpnr-ecp5 $(DEVICE) --json $(ROUTED)/routed.json \
+	  --lpf $(LPF) --run scripts/route_delays.py > $(ROUTED)/route_delays.log 2>&1
+	mkdir -p $(BUILD)/pnr
+	$(PYTHON) scripts/floorplan.py $(ROUTED) --source "seed $(COMMITTED_SEED) of the release run" --rst $(BUILD)/pnr/floorplan.rst
 
 # every release check side by side, one summary in build/release/summary.md
 release:

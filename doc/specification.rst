@@ -26,77 +26,13 @@ ports are in :doc:`interface`.
    :depth: 1
 
 
-Clocks
-------
+Clocks and resets
+-----------------
 
-=====================  ====================  =======================================  ===================================
-Clock                  Rate                  Source                                   Used by
-=====================  ====================  =======================================  ===================================
-``client_rx_clk[i]``   106.25 MHz ±100 ppm   transceiver, clock-capable pin           receive half of ``client_port`` i
-``client_tx_clk``      106.25 MHz ±100 ppm   oscillator, clock-capable pin            transmit half of every client port
-``ref_clk``            25 MHz (assumed)      oscillator on a right-side PLL input     both PLLs
-``line_tx_eclk``       250 MHz               ``pll_line``, ECLKBRIDGECS, ECLKSYNCB    ODDRX2F of the transmit lanes
-``line_tx_clk``        125 MHz               CLKDIVF /2 of ``line_tx_eclk``           ``line_tx`` fabric
-``line_rx_eclk``       250 MHz, far ppm      forwarded clock pair, ECLKSYNCB          IDDRX2F of the receive lanes
-``line_rx_clk``        125 MHz               CLKDIVF /2 of ``line_rx_eclk``           ``line_rx`` fabric
-``core_clk``           90 MHz                ``pll_core``                             everything else
-=====================  ====================  =======================================  ===================================
-
-``pll_core`` makes 90 MHz from 25 MHz with a 720 MHz VCO (feedback x18, input
-divider 5, output divider 8). ``pll_line`` makes 250 MHz with a 500 MHz VCO.
-Both line directions carry one 64-bit line word per 125 MHz cycle, four bits a
-lane. Lane *n* carries bits ``[4n+3:4n]`` of the line word, bit ``4n`` first.
-
-
-Resets
-------
-
-Every reset is asserted asynchronously and released synchronously in its own
-domain by a two-flop synchronizer. ``clock_reset`` builds one reset for each
-domain from the ``rst_n`` pin, the PLL locks, the client clock monitors and the
-host's soft reset bits.
-
-=================  ======================================  =====================================================
-Domain             Held in reset while                     A reset of this domain alone
-=================  ======================================  =====================================================
-core               ``rst_n`` low, ``pll_core`` unlocked,   Clears every queue, descriptor, credit mirror and
-                   host soft reset                         counter in core. The shared buffer's contents are
-                                                           lost. The image then comes up *fresh*: it sets the
-                                                           fresh bit in its credit words until the next resync
-                                                           completes (see `Line loss and resync`_). Every
-                                                           client link that stays Active through the reset
-                                                           is taken through a Link Reset by its port, so
-                                                           that its proxy sees a link initialization again
-                                                           (bound under `client_port`_).
-``line_tx_clk``    ``rst_n`` low, ``pll_line`` unlocked,   The transmitter sends nothing (lanes held at zero) and
-                   host soft reset                         the far end loses lock. Core sees the line as down
-                                                           through ``line_rx`` of the far end and the resync
-                                                           rules recover it. The cell FIFO is flushed from the
-                                                           core side, which adopts the transmit read pointer.
-``line_rx_clk``    ``rst_n`` low, forwarded clock absent,  Receive lock is lost, the line is declared down in
-                   host soft reset                         core, and the resync exchange follows when lock
-                                                           returns. The receive FIFO's core side adopts the
-                                                           synchronized write pointer.
-``client_rx_clk``  ``rst_n`` low, client clock lost or     That client's partial frame is closed as aborted,
-  (each)           not yet stable, host soft reset         its link goes to loss of sync, and no other client
-                                                           is affected. Crossing pointers are not reset. If
-                                                           the port is still AC when sync returns, it runs
-                                                           a Link Reset as after a core reset.
-``client_tx_clk``  ``rst_n`` low, host soft reset          Every client transmitter stops (sends nothing) and
-                                                           each egress buffer holds its committed frames.
-                                                           Every port restarts in OL1, so each link goes
-                                                           through a full initialization, and the R_RDY
-                                                           tallies re-base when it completes.
-=================  ======================================  =====================================================
-
-Crossing FIFO pointers and cumulative counters that cross between clock
-domains are never reset from one side alone. They are cleared only by the
-power-on reset (``rst_n``), which resets both sides together. After a reset of
-one side, the other side flushes by adopting the synchronized pointer. Every
-port that accepts a transfer (``ready`` outputs, FIFO write enables, the SPI
-slave) deasserts its accept while the logic behind it is in reset. The
-receiver's count of rows written to an egress buffer stays in core and is
-cleared by a core reset (see `Replay`_).
+The clocks, the PLL settings, the resets and their order, and what a reset of
+one domain alone does to the others are in :doc:`clocks_resets`. The core runs
+at 90 MHz, the line fabric at 125 MHz on both sides, and the client domains at
+the 1GFC character rate of 106.25 MHz.
 
 
 Client bus
@@ -788,14 +724,10 @@ significant bit first. The register map is in :doc:`interface`.
 clock_reset
 ~~~~~~~~~~~
 
-Two EHXPLLL (``pll_core`` and ``pll_line``), ECLKSYNCB and ECLKBRIDGECS for the
-transmit edge clock to banks 2 and 3, CLKDIVF for ``line_tx_clk``, ECLKSYNCB and
-CLKDIVF on the forwarded receive clock, one ``sync_reset`` per domain, and a
-clock monitor for each ``client_rx_clk``. The monitor toggles a flop in the
-client domain and samples it in core. It declares the clock lost when the
-toggle has not changed for 128 core cycles (1.4 µs) and good again after it
-has changed steadily for 4,096 core cycles, which meets the 2 µs detection
-limit.
+Two EHXPLLL, the edge clock synchronizers, bridge and dividers, one
+``sync_reset`` per domain, and a clock monitor for each client receive clock and
+for ``line_rx_clk``. Their settings, the monitor thresholds and the edge clock
+start sequence are in :doc:`clocks_resets`.
 
 
 **Crossing FIFO rules.** A flush moves a pointer in one step, so the other side
@@ -806,18 +738,11 @@ FIFO holds exactly ``2**DEPTH_LOG2`` entries. A reset of one side masks its
 accept or valid at once and drops nothing. ``gray_count_sync`` needs its count
 to change by at most one per source cycle.
 
-**Clock monitor and start-up.** Each client monitor divides the client clock by
-four in its own domain, because a plain toggle at 53 MHz aliases when sampled
-at 90 MHz. A ninth monitor watches ``line_rx_clk`` to detect a missing
-forwarded clock. The transmit edge clock is built as PLL, ECLKBRIDGECS,
-ECLKSYNCB and CLKDIVF, the order in which nextpnr routes it on the frozen pins.
-At start-up ECLKSYNCB is stopped for 8 core cycles, then CLKDIVF is held in
-reset for 8, and the domain reset is released 8 cycles later.
-``pll_locked`` means both PLLs are locked.
-
-
 Line format
 -----------
+
+Both line directions carry one 64-bit line word per 125 MHz cycle, four bits a
+lane. Lane *n* carries bits ``[4n+3:4n]`` of the line word, bit ``4n`` first.
 
 Positions in a marker period run from 0 to 2,047 line words. Positions 0 to 3
 carry the marker, which is not scrambled: on every lane the nibbles ``F``,

@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # documents of the hand-off, each of which must be present
 REQUIRED = ["specification.rst", "interface.rst", "pinout.rst", "design_review.rst", "protocol_models.rst",
-            "io_timing.rst"]
+            "io_timing.rst", "clocks_resets.rst", "floorplan.rst", "size.rst"]
 
 
 def main():

@@ -31,6 +31,7 @@ committed=${COMMITTED_SEED:-1}
 stage pnr bash -c "make -s pnr SEEDS='$seeds' &&
   python3 scripts/timing_report.py --committed-seed $committed --markdown build/pnr/timing.md $(printf 'build/pnr/seed%s ' $seeds)"
 stage netlist bash tests/top/netlist/run.sh
+stage size make -s size
 wait
 
 # the crossing check and the picture need the routed committed seed
@@ -38,6 +39,7 @@ routed=build/pnr/seed$committed
 stage crossings python3 scripts/cdc_check.py $routed/report.json build/synth/ilish_top.json \
   --rules constraints/crossings.txt --log $routed/nextpnr.log --markdown build/pnr/crossings.md
 stage picture bash scripts/placement_png.sh $routed/routed.json $routed/placed.svg build/pnr/placement.png
+stage floorplan make -s floorplan COMMITTED_SEED=$committed
 wait
 
 date -u +%s > "$out/end"

@@ -114,6 +114,17 @@ def main():
     row("placement picture", ok and 0 < size < PICTURE_LIMIT,
         f"{size // 1024} KB" if size else f"{status}, no picture")
 
+    ok, status = ran("floorplan")
+    plan = build / "pnr" / "floorplan.rst"
+    same = plan.exists() and Path("doc/floorplan.rst").exists() and plan.read_text() == Path("doc/floorplan.rst").read_text()
+    row("floorplan of the committed seed", ok and plan.exists(),
+        (("same as" if same else "differs from") + " doc/floorplan.rst") if plan.exists() else f"{status}, not written")
+
+    ok, status = ran("size")
+    lines = text(run / "size.log") or []
+    row("size against the estimates", ok, "build/size/size.rst matches doc/size.rst" if ok
+        else f"{status}: " + (lines[-1] if lines else "no log"))
+
     # netlist smoke
     ok, status = ran("netlist")
     lines = text(run / "netlist.log") or []

@@ -65,6 +65,14 @@ if python3 "$check" --top "$scratch/none.sv" > "$scratch/notop.log" 2>&1; then
 else
   pass "no top level: $(head -1 "$scratch/notop.log")"
 fi
+db=$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import pin_check; print(pin_check.find_trellis_db())')
+mkdir -p "$scratch/no_tiles/ECP5"
+ln -s "$db/ECP5/LFE5U-85F" "$scratch/no_tiles/ECP5/LFE5U-85F"
+if TRELLIS_DB="$scratch/no_tiles" python3 "$check" --rst "$scratch/no_tiles.rst" > "$scratch/no_tiles.log" 2>&1; then
+  fail "pin and bank plan written without the pad defaults"
+else
+  pass "no I/O tile data: $(tail -1 "$scratch/no_tiles.log")"
+fi
 printf 'module ilish_top #(parameter int N = 8) (input logic [N-1:0] a);\nendmodule\n' > "$scratch/param.sv"
 if python3 "$check" --top "$scratch/param.sv" > "$scratch/param.log" 2>&1; then
   fail "pin check passed on a port list it cannot read"

@@ -17,3 +17,5 @@ them from a clean checkout.
 | `ooc/` | every unit placed and timed alone |
 | `full/` | the full-length runs on the 5 km line |
 | `coverage/` | line coverage of the RTL by the top-level testbench |
+| `size/` | size by unit, the flat netlist split by cell name and the run with every unit kept |
+| `floorplan/` | where the floorplan's routed delays come from |
