@@ -177,7 +177,10 @@ core               Clears every queue, descriptor, credit mirror and
                    each egress buffer holds its committed frames.
                    Every port restarts in OL1, so each link goes
                    through a full initialization, and the R_RDY
-                   tallies re-base when it completes.
+                   tallies re-base when it completes. The frame
+                   each transmitter was sending, or had cut and
+                   not yet sent again, is lost with the rows it
+                   had taken (specification, Client loss).
 =================  =====================================================
 
 Crossing FIFO pointers and cumulative counters that cross between clock

@@ -23,7 +23,12 @@ with a saved remainder for each and hands the egress buffers ``crc_good``. The
 cases were worked through the egress_buffer section of the specification with
 its Shared CRC check subsection, the row dispatch in ``link_control`` and the
 RTL of ``frame_check``, ``egress_buffer`` and their wiring in ``ilish_top``.
-The review found no fault in the check, so U1 is a case that no test covers.
+The review found no fault in the check. U1 was a case that no test covered,
+and ``unit:egress_buffer`` now covers it.
+
+Row C1 is a loss through a client loss that the specification used to accept:
+a frame already started toward a client whose link left Active was finished,
+and the client dropped it.
 
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
@@ -344,8 +349,43 @@ in ``tests/known_misses.txt`` and the README's known issues.
        must give ``done`` with ``good`` low and no commit, and once the
        client reads again the frames before them must arrive and the freed
        count must return to the rows sent.
-     - None
-     - open
+     - ``unit:egress_buffer`` (frames written past the space). With the client
+       stopped and 509 rows in use, a 5-row frame has room for 3 rows. Its
+       drop gives those rows back, so a 3-row frame then fills the buffer
+       exactly, and a second 3-row frame has no room at all.
+     - closed. The phase passes on seeds 1 to 12. With ``!overflow_now``
+       taken out of ``commit`` and ``good_now`` the testbench fails 5 of its
+       17 simulation checks, the two of this phase among them.
+   * - C1
+     - #. The transmitter toward client 4 is 300 words into a 2,140-byte
+          frame when the client sends LR (or its receiver loses sync, or its
+          clock stops).
+       #. The transmitter finishes the frame. The client is no longer Active
+          and drops it.
+       #. The egress buffer freed the frame's rows as they left, and the far
+          end freed its pages when the frame was checked, so no copy is left.
+          The frame is lost, where the requirements allow no loss through a
+          client loss.
+     - high
+     - A frame is delivered only when its EOF leaves while the client is in
+       sync and sending Idles. Otherwise it is cut with EOFa and sent again
+       whole, ahead of later frames, from a resend store in the transmitter
+       (1,024 x 32, two block RAMs a client) and the rows still in the egress
+       buffer. Keeping the rows in the egress buffer until the EOF instead
+       would add a second largest frame to the egress sum (10,137 bytes of
+       8,192 at 5 km). A frame whose EOF leaves before the transmitter sees
+       the client leave (about 0.2 µs, 1.55 µs after a stopped clock) still
+       counts as delivered, so at most one frame, or three after a stopped
+       clock, can be lost. The specification states this limit.
+     - ``unit:egress_to_client`` (LR from the client in a largest frame with
+       one credit, a Link Reset of our own, a loss of sync swept over every
+       cycle of a frame and of its resend), ``top:client_clock_stop``,
+       ``top:client_los``, ``top:client_nos_ols``
+     - fixed in the transmitter. The unit test passes on seeds 1 to 8. The
+       three top scenarios pass and cut 1, 4 and 2 frames on seed 1, each
+       sent again and delivered once, but they cut them by chance. No
+       top-level scenario yet cuts a frame on purpose, and none checks the
+       frames that end before the transmitter sees the client leave.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -157,6 +157,17 @@ is down. A frame toward the client is started only when it is complete and
 checked in the egress buffer, and only while the client has credit (its own
 BB_Credit from its login, 1 before a login is seen).
 
+A frame counts as delivered when its own EOF leaves while the client is in
+sync and sending Idles as our receiver sees it. If the client stops being so
+after the SOF and before the EOF, the frame ends with EOFa at the next word
+boundary and is sent again whole, with the same SOF, before any later frame,
+once the link is back in Active. A Link Reset that the port starts itself
+never cuts a frame. The transmitter sees a client leave about 0.2 µs after it
+did, or 1.55 µs after its clock stopped. Frames whose EOF left in that time
+count as delivered and are not sent again (see the specification's client loss
+rules). The frames delivered counter counts
+a frame when the egress buffer commits it, so a resent frame counts once.
+
 
 Where requests meet
 -------------------
@@ -202,4 +213,9 @@ counts in the same cycle          write that clears a counter wins over an incre
 Two events on one interrupt bit   Both set the sticky bit once. A write of 1 that       ``unit_host_regs``
                                   clears a bit loses to a new event in the same cycle,
                                   so no event is missed.
+A frame being sent and the        The transmitter decides at each word boundary. If     ``unit_egress_to_client``
+client leaving Active             the client is still present there, the word goes
+                                  out (the EOF, if it is due, delivers the frame).
+                                  Otherwise EOFa goes out in its place and the frame
+                                  is sent again whole before any later frame.
 ================================  ====================================================  ==============================

@@ -153,7 +153,9 @@ sync state are passed to the transmit half as synchronized levels.
 The transmit half runs the FC-FS port state machine (Active, Link Recovery,
 Link Failure, Offline), sends frames from the egress buffer, sends one R_RDY for
 each grant from the credit proxy, and limits frames in flight to the client's
-own BB_Credit. It tracks running disparity so that EOF and Idle carry the right
+own BB_Credit. It keeps a copy of the frame it is sending until the EOF has
+left, and sends a frame again whole when the client leaves in the middle of it
+(see `Client loss`_). It tracks running disparity so that EOF and Idle carry the right
 second character.
 
 ===============================  ====  ==============  ============================================================
@@ -239,7 +241,7 @@ the port stays AC for up to R_T_TOV. For example, a client whose clock stopped
 for 20 µs comes back in OL1 sending OLS, while our receiver is held in reset
 until its clock monitor has seen 4,096 steady core cycles (45.5 µs). Frames
 for the client wait in its egress buffer meanwhile. A frame already started
-is finished.
+when the client leaves is cut and sent again (see `Client loss`_).
 
 **Link Reset on request.** The proxy raises ``lr_request`` when it sees the
 link Active without having seen it initialize, which happens after a core
@@ -282,7 +284,8 @@ closes the frame and waits for the next SOF.
 ``eg_ready`` is low and the forwarded clock keeps running. ``tx_disable``
 stays high for two cycles after ``tx_rst`` ends, and the host can force it
 high. An egress underrun in the middle of a frame (never expected, because
-frames are committed whole) ends the frame with EOFa.
+frames are committed whole) ends the frame with EOFa, and the frame is sent
+again like a cut one.
 
 Link recovery is completed only with ``lr_allow`` high. While it is low, the
 port withholds LRR, and a port that receives OLS keeps sending OLS instead of
@@ -603,6 +606,12 @@ service-parameter LS_ACC) by reading ahead before it offers the frame's first
 row, and then offers every later row within four ``client_tx_clk`` cycles of
 the one before, because the transmitter ends a frame with EOFa when a row is
 late. The BB_Credit field and the CRC word are corrected as the rows leave.
+
+A row is freed when the read side hands it to the transmitter, so
+``freed_rows`` never waits for a frame to reach the client. The transmitter
+keeps its own copy of the frame it is sending until the EOF has left, and a
+frame cut by the client is sent again from that copy and the rows still in the
+buffer (see `Client loss`_).
 
 A frame whose status is not ``ST_GOOD`` or whose EOF is EOFa is dropped and
 reported ``good``: it was bad at ingress and is acknowledged like a delivered
@@ -1129,6 +1138,92 @@ the far receiver follows, so a core reset leaves them alone. Resync completes
 within 208 µs of the line's return, well inside 1 ms (see `Sums`_).
 
 
+Client loss
+-----------
+
+A client link is lost when it leaves Active: our receiver loses sync, the
+client sends a primitive sequence (LR, LRR, OLS or NOS), or the client clock
+stops. Toward core the rules of `client_port`_ apply. The client's partial
+frame is closed as aborted and dropped by the far egress, and the frames for
+the client wait in its egress buffer. No other client is affected. This
+section covers the frames on their way to the client.
+
+**Delivery.** The transmitter sees the client *present* while our receiver is in
+sync and the last primitive sequence it recognized is Idle, the two levels that
+a frame start also checks. A frame is delivered when its own EOF leaves while
+the client is present. If the client stops being present at any word boundary
+after the SOF and up to the EOF, the frame is cut. The transmitter sends EOFa in
+place of the next word and then the ordered sets that the port state asks for
+(LRR after the client's LR, for example). A client discards a frame that ends with EOFa, so the
+cut frame is kept and sent again whole. A Link Reset that we start ourselves
+(``lr_request`` or a credit stall) does not cut a frame, because the client is
+still present. That frame ends with its own EOF before our first LR, as
+before.
+
+**Resend store.** Each transmitter writes every data word it sends into a
+1,024 x 32 store of its own (two block RAMs). The store is emptied when the
+frame's EOF leaves. The egress buffer frees rows as the transmitter takes them,
+so the egress sum does not change (see `Sums`_).
+
+**Resend.** A cut frame is the next frame its transmitter starts, under the
+same conditions as any frame (the port usable, six primitive signals, credit).
+It goes out with the same SOF, then the stored words, then the rest of the
+frame from the egress rows, starting at the word where the cut fell, and then
+its own EOF. Frames behind it wait, so order is kept. A frame can be cut again
+while it is being resent, and it is then kept in the same way. For example, a
+2,140-byte frame (535 words) is cut after 300 words when the client sends LR.
+The transmitter sends EOFa, then LRR, and once the client is back in Active
+it sends six Idles, the SOF, the 300 stored words, the remaining 235 words from
+rows 75 to 133, and EOFt.
+
+**Credit toward the client.** The SOF of a cut frame counts as a frame in
+flight like any other. A cut comes from a loss of sync or a primitive sequence
+from the client (or from an egress underrun, which is never expected), and
+both lead to a link initialization, where the
+count re-bases and unsent grants are dropped (after a loss of sync that the
+port rode out in AC, the proxy asks for a Link Reset). After a short loss of
+sync the port can be usable again before that Link Reset reaches it, and the
+resend can start first. The cut frame then counts until the client's R_RDY for
+it or the re-base, so the client may have one frame fewer in flight for that
+time, never one more.
+R_RDY toward the client is sent only while the port is usable, as before.
+
+**Frames that end before we notice.** The transmitter learns that the client
+has left some time after it did. A primitive sequence is recognized after three
+words and a loss of sync after four invalid words, and the levels then take up
+to 8 ``client_tx_clk`` cycles to reach a word boundary, about 0.2 µs in all,
+plus twice the delay of the client's own cable. A stopped client clock freezes
+our receiver instead, so its levels stay at in sync and Idle until the clock
+monitor declares the clock lost and the receive reset clears sync. That takes
+128 quiet core cycles (1.42 µs), 3 core cycles and 2 client cycles for the
+monitor's toggle, and the same 8 ``client_tx_clk`` cycles, about 1.55 µs in
+all.
+
+A frame whose EOF leaves in this time counts as delivered, and it is lost if
+the client had already stopped receiving. A frame of the smallest size takes 15
+words (0.56 µs) with its SOF, EOF and gap, so at most one frame can be lost
+this way after a primitive sequence or a loss of sync on a short cable, and at
+most three after a stopped clock, never more than the client's BB_Credit. A
+frame still being sent when the time is up is cut and kept. We do not send the
+earlier frames again, because a client whose receiver kept running already
+has them and would take a second copy as new. These are the only frames that
+a client loss can lose.
+
+**Resets.** A ``client_tx_clk`` reset empties the resend stores and the rows
+the transmitters had taken, so the frame each one was sending, or had cut and
+not yet sent again, is lost. A core reset leaves the transmit side alone.
+
+=====================================  ==========================================================
+The transmitter sees the client leave  What the client receives
+=====================================  ==========================================================
+between frames                         nothing, the next frame waits for the port
+after the SOF, before the EOF          EOFa at the next word boundary, later the whole frame again
+after the EOF                          the frame, which counts as delivered
+up to 0.2 µs after the client left     frames whose EOF left meanwhile count as delivered, and
+(1.55 µs for a stopped clock)          can be lost
+=====================================  ==========================================================
+
+
 Sums
 ----
 
@@ -1164,6 +1259,13 @@ hold one largest frame (2,140 bytes, 134 rows, 2,144 bytes).
     55.05 µs x 106.25 MB/s + 2,144 = 7,993 bytes of 512 rows x 16 = 8,192 bytes,
     a 2.4% margin.
 
+A frame toward the client is kept until its EOF has left, but the copy is in
+the transmitter's resend store, so rows still leave the egress buffer as they
+are sent. Holding them in the egress buffer until the EOF instead would add a
+second largest frame to the sum, 55.05 µs x 106.25 MB/s + 2 x 2,144 = 10,137
+bytes of 8,192, and a client sending largest frames over 5 km would then wait
+for credit (see `Client loss`_).
+
 **In-flight pages.** A 68-byte frame takes two pages and 100 bytes of client
 time, so a client sends 1.0625 M of them a second. Pages are held from the
 frame's arrival to its acknowledgement, 55.05 µs later, so 117 pages are in
@@ -1192,8 +1294,9 @@ when the clock is kept. The exchange then needs at most two round trips of
 
 **Resources.** The requirements estimate about 49,500 LUTs and 150 block RAMs.
 The block RAMs of this specification are 84 for buffer data, 3 for links, the
-descriptor table, 8 receive FIFOs, 32 for the egress buffers, 4 and 4 for the
-line crossing FIFOs, and the host trace buffer. The device has 83,640 LUTs and
+descriptor table, 8 receive FIFOs, 32 for the egress buffers, 16 for the
+transmitters' resend stores, 4 and 4 for the line crossing FIFOs, and the host
+trace buffer. The device has 83,640 LUTs and
 208 block RAMs. The counts from synthesis and placement are in the run records.
 
 

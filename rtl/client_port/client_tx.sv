@@ -5,7 +5,9 @@
 // port state asks for, with an R_RDY in place of an Idle for each new grant.
 // A frame starts after at least MIN_GAP_WORDS primitive signals sent in
 // Active, and only while fewer than client_bb_credit frames are waiting for
-// the client's R_RDY.
+// the client's R_RDY. Every data word sent is also kept in a resend store
+// until the frame's EOF has gone, so a frame that the client leaves in the
+// middle is cut with EOFa and sent again whole.
 module client_tx
   import ilish_pkg::*;
   import fc_pkg::*;
@@ -96,9 +98,11 @@ module client_tx
   // the client may have restarted meanwhile (a stopped clock comes back in
   // OL1). Frames and R_RDYs therefore also wait for sync and for the client's
   // Idles, which every entry to Active has already seen.
+  logic present;
   logic usable;
 
-  assign usable = active && levels[3] && levels[2:0] == SEQ_IDLE;
+  assign present = levels[3] && levels[2:0] == SEQ_IDLE;
+  assign usable  = active && present;
 
   // credit toward the client, re-based when the link becomes active
   localparam int STALL_BITS = $clog2(ED_TOV_CYCLES + 1);
@@ -141,9 +145,10 @@ module client_tx
 
   // word sequencer
   typedef enum logic [1:0] {
-    GAP  = 2'd0,
-    DATA = 2'd1,
-    EOF  = 2'd2
+    GAP    = 2'd0,
+    DATA   = 2'd1,
+    EOF    = 2'd2,
+    RESEND = 2'd3
   } phase_e;
 
   phase_e      phase;
@@ -162,13 +167,30 @@ module client_tx
   logic        row_done;
   logic        waiting_frame;
   logic        gap_done;
+  logic        cut;
+
+  // resend store and the cut frame
+  logic [31:0] resend_store [1024];
+  logic [31:0] resend_read;
+  logic [31:0] resend_word;
+  logic [9:0]  stored_words;
+  logic [9:0]  resend_index;
+  logic        resend_pending;
+  logic        resend_to_eof;
+  logic [3:0]  frame_sof;
+  logic [3:0]  start_sof;
 
   assign word_tick     = char_index == 2'd3;
   assign row_first     = eg_meta[7];
   assign row_last      = eg_meta[8];
   assign row_last_word = row_last ? eg_meta[10:9] : 2'd3;
   assign row_done      = row_word == row_last_word;
-  assign waiting_frame = phase == GAP && eg_valid && row_first;
+  assign waiting_frame = phase == GAP && (resend_pending || (eg_valid && row_first));
+  assign start_sof     = resend_pending ? frame_sof : eg_meta[3:0];
+
+  // Between the SOF and the EOF the client must stay present at every word
+  // boundary. A missing row cuts the frame in the same way.
+  assign cut = word_tick && phase != GAP && (!present || (phase == DATA && !eg_valid));
   assign frame_start   = word_tick && usable && !entering_active && waiting_frame && credit_ok
                          && gap_done;
 
@@ -188,13 +210,13 @@ module client_tx
   end
 
   // A row that is not the first of a frame can only be at the head between
-  // frames after a transmit reset or an underrun (sent as EOFa) cut a frame
-  // short, so it is dropped.
+  // frames, with no cut frame waiting, after a transmit reset lost the start
+  // of its frame, so it is dropped.
   always_comb begin
     eg_ready = 1'b0;
-    if (!tx_rst && word_tick && eg_valid) begin
+    if (!tx_rst && word_tick && eg_valid && !cut) begin
       if (phase == DATA) eg_ready = row_done;
-      if (phase == GAP)  eg_ready = !row_first;
+      if (phase == GAP)  eg_ready = !row_first && !resend_pending;
     end
   end
 
@@ -206,16 +228,17 @@ module client_tx
     next_k    = 1'b1;
     case (phase)
       DATA: begin
-        if (eg_valid) begin
-          next_word = eg_row[32*row_word +: 32];
-          next_k    = 1'b0;
-        end else
-          next_word = eof_word(EOF_A, rd_positive);
+        next_word = eg_row[32*row_word +: 32];
+        next_k    = 1'b0;
+      end
+      RESEND: begin
+        next_word = resend_word;
+        next_k    = 1'b0;
       end
       EOF: next_word = eof_word(eof_code, rd_positive);
       default: begin
         if (frame_start)
-          next_word = sof_word(eg_meta[3:0]);
+          next_word = sof_word(start_sof);
         else if (rrdy_due)
           next_word = OS_R_RDY;
         else begin
@@ -232,6 +255,20 @@ module client_tx
         end
       end
     endcase
+
+    if (cut) begin
+      next_word = eof_word(EOF_A, rd_positive);
+      next_k    = 1'b1;
+    end
+  end
+
+  // Store, written as words leave and read ahead of the replay. The block RAM
+  // output is slow, so the word read passes one more register, which the four
+  // cycles of a word leave room for.
+  always_ff @(posedge tx_clk) begin
+    if (word_tick && phase == DATA && !cut) resend_store[stored_words] <= eg_row[32*row_word +: 32];
+    resend_read <= resend_store[resend_index];
+    resend_word <= resend_read;
   end
 
   assign sent_lr  = word_tick && phase == GAP && !frame_start && !rrdy_due && send_set == SEQ_LR;
@@ -250,6 +287,11 @@ module client_tx
       gap_words   <= '0;
       rrdy_sent   <= '0;
       stall       <= '0;
+      stored_words   <= '0;
+      resend_index   <= '0;
+      resend_pending <= 1'b0;
+      resend_to_eof  <= 1'b0;
+      frame_sof      <= '0;
     end else begin
       char_index <= char_index + 2'd1;
 
@@ -265,28 +307,59 @@ module client_tx
 
         case (phase)
           DATA: begin
-            if (!eg_valid) begin
+            if (cut) begin
+              phase          <= GAP;
+              gap_words      <= '0;
+              resend_pending <= 1'b1;
+              resend_to_eof  <= 1'b0;
+            end else begin
+              stored_words <= stored_words + 10'd1;
+              if (row_done) begin
+                row_word <= '0;
+                if (row_last) begin
+                  phase    <= EOF;
+                  eof_code <= eg_meta[6:4];
+                end
+              end else
+                row_word <= row_word + 2'd1;
+            end
+          end
+          RESEND: begin
+            if (cut) begin
               phase     <= GAP;
               gap_words <= '0;
-            end else if (row_done) begin
-              row_word <= '0;
-              if (row_last) begin
-                phase    <= EOF;
-                eof_code <= eg_meta[6:4];
+            end else begin
+              resend_index <= resend_index + 10'd1;
+              if (resend_index + 10'd1 == stored_words) begin
+                if (resend_to_eof) phase <= EOF;
+                else               phase <= DATA;
               end
-            end else
-              row_word <= row_word + 2'd1;
+            end
           end
           EOF: begin
             phase     <= GAP;
             gap_words <= '0;
+            if (cut) begin
+              resend_pending <= 1'b1;
+              resend_to_eof  <= 1'b1;
+            end else
+              resend_pending <= 1'b0;
           end
           // The gap restarts while the link is not usable, so a client
           // waiting in LR3 gets the Idles that take it to Active before any SOF.
           default: begin
             if (frame_start) begin
-              phase    <= DATA;
-              row_word <= '0;
+              resend_index <= '0;
+              if (resend_pending) begin
+                if (stored_words != 0) phase <= RESEND;
+                else if (resend_to_eof) phase <= EOF;
+                else                    phase <= DATA;
+              end else begin
+                phase        <= DATA;
+                row_word     <= '0;
+                stored_words <= '0;
+                frame_sof    <= eg_meta[3:0];
+              end
             end else begin
               if (!usable)               gap_words <= '0;
               else if (gap_words != 3'd7) gap_words <= gap_words + 3'd1;

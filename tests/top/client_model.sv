@@ -388,6 +388,14 @@ module client_model #(
         forgiven_id[rx_words[PARAMETER_WORD]] = 1;
       return;
     end
+    // A frame ended with EOFa is discarded, and the image sends it again. Its
+    // buffer is freed like that of any frame, so it earns an R_RDY.
+    if (eof == EOF_A) begin
+      ctl.cut_frames++;
+      note($sformatf("%s: frame of %0d words ended with EOFa is discarded", who(), rx_words.size()));
+      rrdy_due.push_back(char_count + 4 * longint'($urandom_range(ctl.rrdy_delay_max)));
+      return;
+    end
     ctl.frames_received++;
     ctl.last_delivery = $time;
     rrdy_due.push_back(char_count + 4 * longint'($urandom_range(ctl.rrdy_delay_max)));

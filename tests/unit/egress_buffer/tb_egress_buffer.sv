@@ -1,4 +1,4 @@
-// Egress buffer testbench: commit and drop, accounting, BB_Credit rewrite
+// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite
 module tb_egress_buffer;
   import ilish_pkg::*;
   import fc_pkg::*;
@@ -153,6 +153,7 @@ module tb_egress_buffer;
   Frame done_order [$];           // frames awaiting their done pulse
   int   gap_percent = 30;
   bit   dropped_row = 1'b0;        // a row the buffer must discard without a check
+  bit   ignore_credit = 1'b0;      // write past the space, as a drifted credit count would
 
   always @(posedge core_clk) core_cycle++;
 
@@ -213,7 +214,7 @@ module tb_egress_buffer;
   task automatic put_row(input logic [127:0] row, input bit first, input bit last,
                          input logic [3:0] sof, input logic [2:0] eof, input logic [1:0] status,
                          input logic [1:0] words_m1, input bit abandon = 1'b0);
-    wait_credit();
+    if (!ignore_credit) wait_credit();
     while ($urandom_range(99) < gap_percent) begin
       wr_valid = 1'b0;
       wr_abandon = 1'b0;
@@ -531,6 +532,44 @@ module tb_egress_buffer;
     check(int'(freed_rows) == (sent_rows & 1023) && rows_used == 10'd0,
           "freed rows equal written rows after draining, none in use");
 
+    // Frames written past the space with the client stopped. At 509 rows a
+    // 5-row frame has room for 3 rows. Its drop gives the 3 rows back, so a
+    // 3-row frame then fills the buffer exactly, and the next 3-row frame has
+    // no room at all. The two that overflow are good frames that must be
+    // dropped, reported bad and counted as freed.
+    reads_before = frames_read;
+    bads_before = bad_count;
+    ready_percent = 0;
+    gap_percent = 0;
+    for (int k = 0; k < 15; k++) send(8'h06, 8'h01, 121);   // 32 rows each
+    send(8'h06, 8'h01, 109);                                // 29 rows
+    repeat (200) core_tick();
+    ok = int'(rows_used) == 509;
+    ignore_credit = 1'b1;
+    last_frame = make_frame(8'h06, 8'h01, 13);              // 5 rows
+    last_frame.expect_good = 1'b0;
+    last_frame.expect_commit = 1'b0;
+    write_frame(last_frame);
+    send(8'h06, 8'h01, 5);                                  // 3 rows, fits
+    last_frame = make_frame(8'h06, 8'h01, 5);               // 3 rows, no room
+    last_frame.expect_good = 1'b0;
+    last_frame.expect_commit = 1'b0;
+    write_frame(last_frame);
+    ignore_credit = 1'b0;
+    repeat (20) core_tick();
+    ok = ok && int'(rows_used) == 512;
+    $display("past the space: %0d rows in use, %0d frames reported bad", rows_used,
+             bad_count - bads_before);
+    check(ok && bad_count - bads_before == 2 && done_errors == 0,
+          "frames written past the space are dropped and reported bad");
+    ready_percent = 70;
+    gap_percent = 30;
+    drain();
+    repeat (100) core_tick();
+    check(frames_read - reads_before == 17 && tx_errors == 0 && done_errors == 0
+          && int'(freed_rows) == (sent_rows & 1023) && rows_used == 10'd0,
+          "the frames before them arrive and their rows come back as freed");
+
     // core reset in the middle of a frame
     ready_percent = 0;
     send(8'h06, 8'h01, 60);
@@ -559,8 +598,18 @@ module tb_egress_buffer;
       begin
         for (int k = 0; k < 30; k++) send(8'h06, 8'h01, $urandom_range(20, 100));
       end
+      // The first reset lands while a frame is being read and the second
+      // right after a frame has been read, where nothing is cut.
       begin
-        repeat (300) @(posedge tx_clk);
+        int read_count;
+        while (!reading) @(posedge tx_clk);
+        #2;
+        tx_rst = 1'b1;
+        repeat (50) @(posedge tx_clk);
+        #2;
+        tx_rst = 1'b0;
+        read_count = frames_read;
+        while (frames_read == read_count) @(posedge tx_clk);
         #2;
         tx_rst = 1'b1;
         repeat (50) @(posedge tx_clk);
@@ -573,7 +622,7 @@ module tb_egress_buffer;
              frames_read, frames_cut, committed.size());
     repeat (100) core_tick();
     check(frames_cut == 1 && tx_errors == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
-          "transmit reset in mid-frame holds committed frames and reading resumes");
+          "transmit resets in and between frames lose only the frame being read");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,4 +1,4 @@
-// Egress buffer, register slice and client transmitter in a chain
+// Egress buffer, register slice and client transmitter in a chain, with cut frames
 `timescale 1ns/1ps
 module tb_egress_to_client;
   import ilish_pkg::*;
@@ -62,6 +62,10 @@ module tb_egress_to_client;
   );
 
   logic [2:0] sequence_level = SEQ_NONE;
+  logic       synced_level = 1'b1;
+  logic       lr_request = 1'b0;
+  logic [7:0] bb_credit = 8'd200;
+  logic [7:0] rrdy_count = 8'd0;
   logic [4:0] tx_data;
   logic       tx_fwd_clk, tx_disable;
   logic [2:0] link_state;
@@ -69,9 +73,9 @@ module tb_egress_to_client;
 
   client_tx #(.RT_TOV_CYCLES(1000), .ED_TOV_CYCLES(100_000)) tx (
     .tx_clk (tx_clk), .tx_rst (tx_rst),
-    .rx_synced_level (1'b1), .rx_sequence_level (sequence_level),
-    .rrdy_count (8'd0), .grant_count (8'd0), .lr_allow (1'b1), .lr_request (1'b0),
-    .client_bb_credit (8'd200),
+    .rx_synced_level (synced_level), .rx_sequence_level (sequence_level),
+    .rrdy_count (rrdy_count), .grant_count (8'd0), .lr_allow (1'b1), .lr_request (lr_request),
+    .client_bb_credit (bb_credit),
     .eg_valid (eg_tx_valid), .eg_ready (eg_tx_ready), .eg_row (eg_tx_row), .eg_meta (eg_tx_meta),
     .tx_data (tx_data), .tx_fwd_clk (tx_fwd_clk), .tx_disable (tx_disable),
     .link_state (link_state), .init_toggle (init_toggle)
@@ -173,6 +177,9 @@ module tb_egress_to_client;
   bit     in_frame = 1'b0;
   int     signals_in_active = 0;
   int     short_leads = 0;
+  int     sofs_seen = 0;
+  int     words_while_absent = 0;
+  int     cuts_in_phase [4] = '{0, 0, 0, 0};
 
   always @(negedge tx_clk) begin
     if (!tx_rst && tx.char_index == 2'd0 && $past(tx.char_index) == 2'd3) begin
@@ -186,6 +193,7 @@ module tb_egress_to_client;
         if (sof[4]) begin
           current = {};
           in_frame = 1'b1;
+          sofs_seen++;
         end else if (in_frame) begin
           received.push_back(current);
           received_eof.push_back(eof[3] ? eof[2:0] : 3'd7);
@@ -195,6 +203,8 @@ module tb_egress_to_client;
         current.push_back(tx.word);
       if (!tx.active) signals_in_active = 0;
     end
+    if (!tx_rst && tx.cut) cuts_in_phase[tx.phase]++;
+    if (!tx_rst && tx.word_tick && !tx.present && !tx.next_k) words_while_absent++;
   end
 
   // compare
@@ -220,6 +230,73 @@ module tb_egress_to_client;
       check(received_eof[f] == EOF_T, $sformatf("%s ends with its own EOF, not EOFa", names[f]));
     end
     check(received.size() == sent.size(), "no extra frame");
+    sent.delete();
+    names.delete();
+    received.delete();
+    received_eof.delete();
+  endtask
+
+  // Every frame may come as a few cut copies, each a prefix of the frame
+  // ending with EOFa, and then exactly once whole with its own EOF.
+  function automatic bit same_words(input words_t got, input words_t want, input bit prefix);
+    if (prefix ? got.size() > want.size() : got.size() != want.size()) return 1'b0;
+    for (int k = 0; k < got.size(); k++)
+      if (got[k] != want[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  int cut_copies = 0;
+  int whole_copies = 0;
+  int uncut_frames = 0;
+  int delivery_errors = 0;
+
+  task automatic match_deliveries();
+    int r;
+    r = 0;
+    for (int f = 0; f < sent.size(); f++) begin
+      if (r < received.size() && received_eof[r] != EOF_A) uncut_frames++;
+      while (r < received.size() && received_eof[r] == EOF_A) begin
+        if (!same_words(received[r], sent[f], 1'b1)) begin
+          delivery_errors++;
+          $display("  %s: cut copy of %0d words is not its start", names[f], received[r].size());
+        end
+        cut_copies++;
+        r++;
+      end
+      if (r >= received.size() || received_eof[r] != EOF_T
+          || !same_words(received[r], sent[f], 1'b0)) begin
+        delivery_errors++;
+        $display("  %s: not received whole after %0d copies", names[f], r);
+      end else
+        whole_copies++;
+      r++;
+    end
+    if (r < received.size()) begin
+      delivery_errors++;
+      $display("  %0d extra frames received", received.size() - r);
+    end
+    sent.delete();
+    names.delete();
+    received.delete();
+    received_eof.delete();
+  endtask
+
+  task automatic wait_sof(input int sofs_before);
+    while (sofs_seen == sofs_before) @(posedge tx_clk);
+  endtask
+
+  // the client's receiver loses sync for a while, the port stays Active
+  task automatic lose_sync(input int cycles);
+    synced_level = 1'b0;
+    repeat (cycles) @(posedge tx_clk);
+    synced_level = 1'b1;
+  endtask
+
+  task automatic client_link_reset();
+    sequence_level = SEQ_LR;
+    repeat (200) @(posedge tx_clk);
+    sequence_level = SEQ_IDLE;
+    repeat (200) @(posedge tx_clk);
   endtask
 
   initial begin
@@ -275,12 +352,106 @@ module tb_egress_to_client;
     check(short_leads == 0, "at least six primitive signals sent in Active before every SOF");
 
     compare_all();
+
+    // The client sends LR in the middle of a largest frame. With one credit
+    // the resend uses the credit that the new initialization gives, and the
+    // frame behind it waits for the client's R_RDY.
+    bb_credit = 8'd1;
+    client_link_reset();
+    begin
+      int sofs_before;
+      int cuts_before;
+      sofs_before = sofs_seen;
+      cuts_before = cuts_in_phase[1];
+      write_frame(make_frame(8'h00, 8'h00, 528), "largest frame cut by LR");
+      write_frame(make_frame(8'h00, 8'h00, 20), "frame behind the cut one");
+      wait_sof(sofs_before);
+      repeat (600) @(posedge tx_clk);
+      sequence_level = SEQ_LR;
+      repeat (200) @(posedge tx_clk);
+      check(cuts_in_phase[1] == cuts_before + 1 && received.size() == 1 && received_eof[0] == EOF_A,
+            "LR from the client cuts the frame with EOFa");
+      check(link_state == 3'd1, "the port answers the client's Link Reset after the cut");
+      sequence_level = SEQ_IDLE;
+      repeat (4000) @(posedge tx_clk);
+      check(received.size() == 2 && received_eof[1] == EOF_T,
+            "the cut frame is sent again whole on the credit of the new initialization");
+      rrdy_count = rrdy_count + 8'd1;
+      repeat (600) @(posedge tx_clk);
+      check(received.size() == 3, "the next frame waits for the client's R_RDY and then follows");
+    end
+    match_deliveries();
+
+    // a Link Reset of our own lets the frame finish
+    bb_credit = 8'd200;
+    begin
+      int sofs_before;
+      int cuts_before;
+      sofs_before = sofs_seen;
+      cuts_before = cuts_in_phase[1] + cuts_in_phase[2] + cuts_in_phase[3];
+      write_frame(make_frame(8'h00, 8'h00, 528), "largest frame under our own Link Reset");
+      wait_sof(sofs_before);
+      // the answer to our LR must come within R_T_TOV, 1,000 cycles here
+      repeat (1500) @(posedge tx_clk);
+      lr_request = 1'b1;
+      repeat (50) @(posedge tx_clk);
+      check(link_state == 3'd1, "our Link Reset starts while the frame is leaving");
+      while (received.size() == 0) @(posedge tx_clk);
+      repeat (40) @(posedge tx_clk);
+      lr_request = 1'b0;
+      sequence_level = SEQ_LRR;
+      repeat (200) @(posedge tx_clk);
+      sequence_level = SEQ_IDLE;
+      repeat (200) @(posedge tx_clk);
+      check(cuts_in_phase[1] + cuts_in_phase[2] + cuts_in_phase[3] == cuts_before
+            && received.size() == 1 && link_state == 3'd0,
+            "a Link Reset of our own does not cut the frame");
+    end
+    match_deliveries();
+
+    // Sweep a loss of sync over every cycle of a frame, and over its resend.
+    // Cuts must land in the data words, on the EOF and in the stored words.
+    cut_copies = 0;
+    whole_copies = 0;
+    delivery_errors = 0;
+    for (int k = 0; k < 72; k++) begin
+      int sofs_before;
+      int copies;
+      sofs_before = sofs_seen;
+      write_frame(make_frame(8'h00, 8'h00, 7 + k % 3), $sformatf("sweep frame %0d", k));
+      wait_sof(sofs_before);
+      repeat (k) @(posedge tx_clk);
+      copies = received.size();
+      lose_sync(30);
+      repeat (10) @(posedge tx_clk);
+      if (k % 2 == 0 && received.size() > copies && received_eof[$] == EOF_A) begin
+        sofs_before = sofs_seen;
+        wait_sof(sofs_before);
+        repeat ((k * 7) % 60) @(posedge tx_clk);
+        lose_sync(30);
+      end
+      repeat (300) @(posedge tx_clk);
+    end
+    uncut_frames = 0;
+    match_deliveries();
+    $display("sweep: %0d cut copies, %0d whole, %0d never cut, %0d errors", cut_copies,
+             whole_copies, uncut_frames, delivery_errors);
+    $display("sweep: cuts in data words %0d, on the EOF %0d, in stored words %0d", cuts_in_phase[1],
+             cuts_in_phase[2], cuts_in_phase[3]);
+    check(delivery_errors == 0 && whole_copies == 72,
+          "every swept frame arrives once whole, after cut copies that end with EOFa");
+    check(72 - uncut_frames > 40 && uncut_frames > 5,
+          "the sweep cuts most frames and lets the ones whose EOF had left finish");
+    check(cuts_in_phase[1] > 0 && cuts_in_phase[2] > 0 && cuts_in_phase[3] > 0,
+          "cuts land in data words, on the EOF and in the stored words");
+    check(words_while_absent == 0, "no data word leaves while the client is away");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #2ms;
+    #10ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
