@@ -1,147 +1,340 @@
-// Four-state check: no unknown control output after reset
+// Four-state run of two images back to back
 //
-// One image runs with its line looped back onto itself, every client
-// sending Idles and the host bus idle. After reset has been released for
-// SETTLE_NS, the outputs are sampled off the clock edges for CHECK_NS and
-// each group must never be X or Z. The window runs on past the release of
-// the receive resets (about 46 us) and the looped line coming up (about
-// 90 us), and the run fails if either has not happened by its end or if
-// frame_buffer's own simulation checks have counted a failure.
+// Two images, east and west, are joined by a short line with lane skew and
+// carry eight client links each. Every link initializes and logs in, frames
+// flow both ways, and the receive domain of east client 3 is reset over SPI
+// while its frames are in flight. The run fails on any X or Z on a control
+// output after the reset that drives it, and also when the links, the logins
+// or the frames do not get through, so that a run which does nothing fails.
 `timescale 1ns / 1ps
 module tb_xprop;
-  parameter real SETTLE_NS = 5000.0;
-  parameter real CHECK_NS = 115000.0;
+  parameter real LINE_NS = 200.0;
+  parameter real LIMIT_US = 200.0;
+  parameter int  FRAMES_BEFORE = 3;
+  parameter int  FRAMES_TOTAL = 10;
+  parameter int  RESET_CLIENT = 3;
 
-  reg         ref_clk = 1'b0;
-  reg         client_tx_clk = 1'b0;
-  reg         rst_n = 1'b1;
-  reg  [7:0]  client_rx_clk = 8'h00;
-  reg  [39:0] client_rx_data = 40'h0;
-  wire [7:0]  client_tx_fwd_clk;
-  wire [39:0] client_tx_data;
-  wire [7:0]  client_tx_disable;
-  wire [15:0] line_tx_data;
-  wire        line_tx_fwd_clk;
-  wire        line_tx_enable;
-  wire        spi_miso;
-  wire        host_irq_n;
+  // images
+  reg         east_ref_clk = 1'b0;
+  reg         west_ref_clk = 1'b0;
+  reg         east_tx_clk = 1'b0;
+  reg         west_tx_clk = 1'b0;
+  reg         east_rst_n = 1'b1;
+  reg         west_rst_n = 1'b1;
+  reg  [7:0]  excuse = 8'h00;
 
-  ilish_top u_image (
-    .ref_clk           (ref_clk),
-    .client_tx_clk     (client_tx_clk),
-    .rst_n             (rst_n),
-    .client_rx_clk     (client_rx_clk),
-    .client_rx_data    (client_rx_data),
-    .client_tx_fwd_clk (client_tx_fwd_clk),
-    .client_tx_data    (client_tx_data),
+  wire [7:0]  east_client_rx_clk, west_client_rx_clk;
+  wire [39:0] east_client_rx_data, west_client_rx_data;
+  wire [7:0]  east_client_tx_fwd_clk, west_client_tx_fwd_clk;
+  wire [39:0] east_client_tx_data, west_client_tx_data;
+  wire [7:0]  east_client_tx_disable, west_client_tx_disable;
+  wire [15:0] east_line_tx_data, west_line_tx_data;
+  wire        east_line_tx_fwd_clk, west_line_tx_fwd_clk;
+  reg  [15:0] east_line_rx_data = 16'h0, west_line_rx_data = 16'h0;
+  reg         east_line_rx_fwd_clk = 1'b0, west_line_rx_fwd_clk = 1'b0;
+  wire        east_line_tx_enable, west_line_tx_enable;
+  wire        east_spi_sclk, east_spi_cs_n, east_spi_mosi, east_spi_miso;
+  wire        west_spi_sclk, west_spi_cs_n, west_spi_mosi, west_spi_miso;
+  wire        east_host_irq_n, west_host_irq_n;
+
+  ilish_top u_east (
+    .ref_clk           (east_ref_clk),
+    .client_tx_clk     (east_tx_clk),
+    .rst_n             (east_rst_n),
+    .client_rx_clk     (east_client_rx_clk),
+    .client_rx_data    (east_client_rx_data),
+    .client_tx_fwd_clk (east_client_tx_fwd_clk),
+    .client_tx_data    (east_client_tx_data),
     .client_rx_los     (8'h00),
-    .client_tx_disable (client_tx_disable),
-    .line_rx_data      (line_tx_data),
-    .line_rx_fwd_clk   (line_tx_fwd_clk),
-    .line_tx_data      (line_tx_data),
-    .line_tx_fwd_clk   (line_tx_fwd_clk),
+    .client_tx_disable (east_client_tx_disable),
+    .line_rx_data      (east_line_rx_data),
+    .line_rx_fwd_clk   (east_line_rx_fwd_clk),
+    .line_tx_data      (east_line_tx_data),
+    .line_tx_fwd_clk   (east_line_tx_fwd_clk),
     .line_los          (1'b0),
-    .line_tx_enable    (line_tx_enable),
-    .spi_sclk          (1'b0),
-    .spi_cs_n          (1'b1),
-    .spi_mosi          (1'b0),
-    .spi_miso          (spi_miso),
-    .host_irq_n        (host_irq_n)
+    .line_tx_enable    (east_line_tx_enable),
+    .spi_sclk          (east_spi_sclk),
+    .spi_cs_n          (east_spi_cs_n),
+    .spi_mosi          (east_spi_mosi),
+    .spi_miso          (east_spi_miso),
+    .host_irq_n        (east_host_irq_n)
   );
 
-  // oscillators
-  always #20.0 ref_clk = ~ref_clk;
-  always #4.706 client_tx_clk = ~client_tx_clk;
+  ilish_top u_west (
+    .ref_clk           (west_ref_clk),
+    .client_tx_clk     (west_tx_clk),
+    .rst_n             (west_rst_n),
+    .client_rx_clk     (west_client_rx_clk),
+    .client_rx_data    (west_client_rx_data),
+    .client_tx_fwd_clk (west_client_tx_fwd_clk),
+    .client_tx_data    (west_client_tx_data),
+    .client_rx_los     (8'h00),
+    .client_tx_disable (west_client_tx_disable),
+    .line_rx_data      (west_line_rx_data),
+    .line_rx_fwd_clk   (west_line_rx_fwd_clk),
+    .line_tx_data      (west_line_tx_data),
+    .line_tx_fwd_clk   (west_line_tx_fwd_clk),
+    .line_los          (1'b0),
+    .line_tx_enable    (west_line_tx_enable),
+    .spi_sclk          (west_spi_sclk),
+    .spi_cs_n          (west_spi_cs_n),
+    .spi_mosi          (west_spi_mosi),
+    .spi_miso          (west_spi_miso),
+    .host_irq_n        (west_host_irq_n)
+  );
 
-  // clients send Idle (K28.5 D21.4 D21.5 D21.5), each on its own clock
+  // oscillators, a few ppm apart
+  always #20.0    east_ref_clk = ~east_ref_clk;
+  always #20.0004 west_ref_clk = ~west_ref_clk;
+  always #4.706   east_tx_clk = ~east_tx_clk;
+  always #4.7058  west_tx_clk = ~west_tx_clk;
+
+  // line
+  // Lanes and clock are delayed as transport delays, so every bit gets
+  // through. Lane n lags by a few whole bits of 2 ns, within the deskew
+  // range of 15 line cycles.
+  genvar n;
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : g_lane
+      always @(east_line_tx_data[n])
+        west_line_rx_data[n] <= #(LINE_NS + 2.0 * ((7 * n) % 12)) east_line_tx_data[n];
+      always @(west_line_tx_data[n])
+        east_line_rx_data[n] <= #(LINE_NS + 2.0 * ((5 * n) % 12)) west_line_tx_data[n];
+    end
+  endgenerate
+
+  always @(east_line_tx_fwd_clk) west_line_rx_fwd_clk <= #(LINE_NS) east_line_tx_fwd_clk;
+  always @(west_line_tx_fwd_clk) east_line_rx_fwd_clk <= #(LINE_NS) west_line_tx_fwd_clk;
+
+  // clients, east client i talking to west client i
+  integer     frames_allowed = 0;
+  wire [31:0] east_errors [0:7], west_errors [0:7];
+  wire [31:0] east_sent [0:7], west_sent [0:7], east_excused [0:7];
+  wire [31:0] east_received [0:7], west_received [0:7];
+  wire [31:0] east_inits [0:7];
+  wire [7:0]  active, logged_in;
+
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_client
-      reg [1:0] index = 2'd0;
-      reg [7:0] char;
-      always begin
-        case (index)
-          2'd0: char = 8'hbc;
-          2'd1: char = 8'h95;
-          default: char = 8'hb5;
-        endcase
-        client_rx_data[5*i +: 5] = {index == 2'd0, char[3:0]};
-        #(2.353 + 0.001 * i) client_rx_clk[i] = 1'b1;
-        #(2.353 + 0.001 * i) client_rx_data[5*i +: 5] = {1'b0, char[7:4]};
-        #(2.353 + 0.001 * i) client_rx_clk[i] = 1'b0;
-        #(2.353 + 0.001 * i) index = index + 2'd1;
+      xprop_client #(.IMAGE(0), .CLIENT(i), .QUARTER_NS(2.3529 + 0.00002 * i)) u_east_client (
+        .rx_clk     (east_client_rx_clk[i]),
+        .rx_data    (east_client_rx_data[5*i +: 5]),
+        .tx_fwd_clk (east_client_tx_fwd_clk[i]),
+        .tx_data    (east_client_tx_data[5*i +: 5]),
+        .tx_disable (east_client_tx_disable[i]),
+        .excuse     (excuse[i])
+      );
+
+      xprop_client #(.IMAGE(1), .CLIENT(i), .QUARTER_NS(2.3530 - 0.00002 * i)) u_west_client (
+        .rx_clk     (west_client_rx_clk[i]),
+        .rx_data    (west_client_rx_data[5*i +: 5]),
+        .tx_fwd_clk (west_client_tx_fwd_clk[i]),
+        .tx_data    (west_client_tx_data[5*i +: 5]),
+        .tx_disable (west_client_tx_disable[i]),
+        .excuse     (1'b0)
+      );
+
+      assign active[i]        = u_east_client.state == 0 && u_west_client.state == 0;
+      assign logged_in[i]     = u_east_client.login_done && u_west_client.login_done;
+      assign east_errors[i]   = u_east_client.errors;
+      assign west_errors[i]   = u_west_client.errors;
+      assign east_sent[i]     = u_east_client.frames_sent;
+      assign west_sent[i]     = u_west_client.frames_sent;
+      assign east_excused[i]  = u_east_client.excused_sent;
+      assign east_received[i] = u_east_client.frames_received;
+      assign west_received[i] = u_west_client.frames_received;
+      assign east_inits[i]    = u_east_client.active_count;
+
+      always @(frames_allowed) begin
+        u_east_client.frames_allowed = frames_allowed;
+        u_west_client.frames_allowed = frames_allowed;
       end
     end
   endgenerate
 
-  // checks
+  // host buses
+  spi_host u_east_spi (.sclk(east_spi_sclk), .cs_n(east_spi_cs_n), .mosi(east_spi_mosi), .miso(east_spi_miso));
+  spi_host u_west_spi (.sclk(west_spi_sclk), .cs_n(west_spi_cs_n), .mosi(west_spi_mosi), .miso(west_spi_miso));
+
+  // output watches
+  xprop_watch #(.NAME("east")) u_east_watch (
+    .client_tx_data    (east_client_tx_data),
+    .client_tx_fwd_clk (east_client_tx_fwd_clk),
+    .client_tx_disable (east_client_tx_disable),
+    .line_tx_data      (east_line_tx_data),
+    .line_tx_fwd_clk   (east_line_tx_fwd_clk),
+    .line_tx_enable    (east_line_tx_enable),
+    .spi_miso          (east_spi_miso),
+    .host_irq_n        (east_host_irq_n),
+    .core_rst          (u_east.core_rst),
+    .tx_rst            (u_east.tx_rst),
+    .line_tx_rst       (u_east.line_tx_rst)
+  );
+
+  xprop_watch #(.NAME("west")) u_west_watch (
+    .client_tx_data    (west_client_tx_data),
+    .client_tx_fwd_clk (west_client_tx_fwd_clk),
+    .client_tx_disable (west_client_tx_disable),
+    .line_tx_data      (west_line_tx_data),
+    .line_tx_fwd_clk   (west_line_tx_fwd_clk),
+    .line_tx_enable    (west_line_tx_enable),
+    .spi_miso          (west_spi_miso),
+    .host_irq_n        (west_host_irq_n),
+    .core_rst          (u_west.core_rst),
+    .tx_rst            (u_west.tx_rst),
+    .line_tx_rst       (u_west.line_tx_rst)
+  );
+
+  // results
   integer passed = 0;
   integer failed = 0;
-  reg [7:0] unknown = 8'h0;
-  reg [8*20-1:0] names [0:7];
 
-  initial begin
-    names[0] = "client_tx_data";
-    names[1] = "client_tx_fwd_clk";
-    names[2] = "client_tx_disable";
-    names[3] = "line_tx_data";
-    names[4] = "line_tx_fwd_clk";
-    names[5] = "line_tx_enable";
-    names[6] = "spi_miso";
-    names[7] = "host_irq_n";
-  end
-
-  integer k;
-  real stop;
-
-  // rst_n falls just after time zero, so that every asynchronous reset sees
-  // an edge. A level at time zero would be missed, and nothing before the
-  // PLL locks would clock the reset in.
-  initial begin
-    #10.0 rst_n = 1'b0;
-    #1000.0 rst_n = 1'b1;
-    #(SETTLE_NS);
-    stop = $realtime + CHECK_NS;
-    while ($realtime < stop) begin
-      #3.31;
-      if (^client_tx_data === 1'bx)    unknown[0] = 1'b1;
-      if (^client_tx_fwd_clk === 1'bx) unknown[1] = 1'b1;
-      if (^client_tx_disable === 1'bx) unknown[2] = 1'b1;
-      if (^line_tx_data === 1'bx)      unknown[3] = 1'b1;
-      if (^line_tx_fwd_clk === 1'bx)   unknown[4] = 1'b1;
-      if (^line_tx_enable === 1'bx)    unknown[5] = 1'b1;
-      if (^spi_miso === 1'bx)          unknown[6] = 1'b1;
-      if (^host_irq_n === 1'bx)        unknown[7] = 1'b1;
+  task automatic check(input reg ok, input [8*72-1:0] what);
+    if (ok) begin
+      passed = passed + 1;
+      $display("PASS %0s", what);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %0s", what);
     end
-    for (k = 0; k < 8; k = k + 1) begin
-      if (unknown[k]) begin
-        failed = failed + 1;
-        $display("FAIL %0s is X or Z after reset", names[k]);
-      end else begin
-        passed = passed + 1;
-        $display("PASS %0s", names[k]);
+  endtask
+
+  // Both ends of a link must have sent every frame, and the far client
+  // must have taken each one once and in order (the client model counts an
+  // error otherwise). Only frames that east client RESET_CLIENT sent around
+  // the reset of its receive domain may be missing.
+  function automatic reg link_delivered(input integer c);
+    return east_sent[c] == FRAMES_TOTAL && west_sent[c] == FRAMES_TOTAL
+        && east_received[c] == FRAMES_TOTAL
+        && FRAMES_TOTAL - west_received[c] <= east_excused[c];
+  endfunction
+
+  reg [31:0] status;
+  real   reset_start, reset_end;
+  reg    reset_seen = 1'b0;
+  reg    links_up = 1'b0;
+  reg    logins_done = 1'b0;
+  reg    delivered = 1'b0;
+  integer errors;
+
+  // the receive reset as the image sees it, with frames of that link under way
+  always @(posedge u_east.rx_rst[RESET_CLIENT])
+    if (links_up && east_sent[RESET_CLIENT] + west_sent[RESET_CLIENT] > 0
+        && east_received[RESET_CLIENT] + west_received[RESET_CLIENT] < 2 * FRAMES_TOTAL)
+      reset_seen = 1'b1;
+
+  // +progress prints the links every 5 us
+  initial
+    if ($test$plusargs("progress"))
+      forever begin
+        #5000.0;
+        $write("%0.0f us:", $realtime / 1000.0);
+        for (int c = 0; c < 8; c++)
+          $write(" %0d/%0d %0d/%0d", east_sent[c], west_received[c], west_sent[c], east_received[c]);
+        $write(" | east 3 state %0d inits %0d rx_rst %b link_active %b\n",
+               g_client[RESET_CLIENT].u_east_client.state, east_inits[RESET_CLIENT],
+               u_east.rx_rst, u_east.link_active);
+        $fflush;
       end
-    end
 
-    // bring-up reached
-    if (u_image.line_rx_rst === 1'b0 && u_image.rx_rst === 8'h00 && u_image.u_host_regs.line_up === 1'b1) begin
-      passed = passed + 1;
-      $display("PASS receive domains out of reset and line up");
-    end else begin
-      failed = failed + 1;
-      $display("FAIL bring-up incomplete (line_rx_rst %b, client rx_rst %b, line_up %b)",
-               u_image.line_rx_rst, u_image.rx_rst, u_image.u_host_regs.line_up);
-    end
+  initial begin
+    // power-on, both images together
+    #10.0;
+    east_rst_n = 1'b0;
+    west_rst_n = 1'b0;
+    #2000.0;
+    east_rst_n = 1'b1;
+    west_rst_n = 1'b1;
 
-    // frame_buffer simulation checks
-    if (u_image.u_frame_buffer.assert_failures === 0) begin
-      passed = passed + 1;
-      $display("PASS frame_buffer simulation checks");
-    end else begin
-      failed = failed + 1;
-      $display("FAIL frame_buffer simulation checks (%0d)", u_image.u_frame_buffer.assert_failures);
-    end
+    // link initialization
+    while ((&active) !== 1'b1 && $realtime < LIMIT_US * 1000.0)
+      #500.0;
+    links_up = (&active) === 1'b1;
+    if (links_up)
+      $display("links Active at %0.1f us", $realtime / 1000.0);
 
+    // Host traffic runs beside the logins and frames. The east receive
+    // domain of RESET_CLIENT is held in reset for one SPI transaction, and
+    // the second batch of frames starts shortly before the reset does, so
+    // that frames are in flight through it.
+    fork
+      begin
+        u_east_spi.read(15'h0004, status);
+
+        // The write takes effect at its last bit, 9.5 us after it starts.
+        // Frames of the reset client may be lost from 2 us before that.
+        fork
+          begin
+            #6000.0;
+            frames_allowed = FRAMES_TOTAL;
+          end
+          begin
+            #7500.0;
+            excuse[RESET_CLIENT] = 1'b1;
+          end
+          u_east_spi.write(15'h0003, 32'h1 << (8 + RESET_CLIENT));
+        join
+        reset_start = $realtime;
+        u_east_spi.write(15'h0003, 32'h0);
+        reset_end = $realtime;
+        while (east_inits[RESET_CLIENT] < 2 && $realtime < LIMIT_US * 1000.0)
+          #500.0;
+        #2000.0;
+        excuse[RESET_CLIENT] = 1'b0;
+      end
+      begin
+        while ((&logged_in) !== 1'b1 && $realtime < LIMIT_US * 1000.0)
+          #500.0;
+        logins_done = (&logged_in) === 1'b1;
+        if (logins_done)
+          $display("logins done at %0.1f us", $realtime / 1000.0);
+        if (frames_allowed < FRAMES_BEFORE)
+          frames_allowed = FRAMES_BEFORE;
+      end
+      u_west_spi.write(15'h0006, 32'h0000_ff1f);
+    join
+    $display("receive reset of east client %0d from %0.1f to %0.1f us", RESET_CLIENT,
+             reset_start / 1000.0, reset_end / 1000.0);
+
+    // drain
+    while (!delivered && $realtime < LIMIT_US * 1000.0) begin
+      #1000.0;
+      delivered = 1'b1;
+      for (int c = 0; c < 8; c++)
+        if (!link_delivered(c))
+          delivered = 1'b0;
+    end
+    #2000.0;
+    $display("traffic drained at %0.1f us, east client %0d lost %0d of %0d frames (%0d sent in the reset window)",
+             $realtime / 1000.0, RESET_CLIENT, FRAMES_TOTAL - west_received[RESET_CLIENT], FRAMES_TOTAL,
+             east_excused[RESET_CLIENT]);
+
+    // outputs
+    u_east_watch.report(passed, failed);
+    u_west_watch.report(passed, failed);
+
+    // progress
+    check(links_up, "every link Active after power-on");
+    check(logins_done, "every client logged in");
+    check(delivered, "every frame delivered in order, losses only on the reset link");
+    check(reset_seen && east_inits[RESET_CLIENT] >= 2,
+          "receive reset seen in mid-traffic and its link initialized again");
+    check(status[2:0] == 3'b111 && status[23:16] == 8'hff && status[31:24] == 8'h00,
+          "east STATUS read over SPI");
+    check(east_host_irq_n === 1'b1 && west_host_irq_n === 1'b0, "host_irq_n follows IRQ_MASK");
+    errors = 0;
+    for (int c = 0; c < 8; c++)
+      errors = errors + east_errors[c] + west_errors[c];
+    check(errors == 0,
+          "client models saw no protocol error");
+    check(u_east.u_frame_buffer.assert_failures === 0 && u_west.u_frame_buffer.assert_failures === 0,
+          "frame_buffer simulation checks");
+
+    for (int c = 0; c < 8; c++)
+      if (!link_delivered(c))
+        $display("link %0d: east sent %0d, west received %0d; west sent %0d, east received %0d",
+                 c, east_sent[c], west_received[c], west_sent[c], east_received[c]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
