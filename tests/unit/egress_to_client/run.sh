@@ -4,7 +4,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/egress_to_client}
+bench=${BENCH:-tb_egress_to_client}
+build=${BUILD_DIR:-$root/build/${bench#tb_}}
 rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
@@ -24,11 +25,11 @@ for file in "${sources[@]}"; do
 done
 
 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
-  --top-module tb_egress_to_client -Mdir "$build/obj" -o tb_egress_to_client \
-  "${sources[@]}" "$here/tb_egress_to_client.sv" > "$build/verilate.log" 2>&1 \
+  --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
+  "${sources[@]}" "$here/$bench.sv" > "$build/verilate.log" 2>&1 \
   || { tail -20 "$build/verilate.log"; fail "verilator build failed"; }
 
-timeout 120 "$build/obj/tb_egress_to_client" +seed=${SEED:-1} > "$build/sim.log" 2>&1
+timeout 120 "$build/obj/$bench" +seed=${SEED:-1} > "$build/sim.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL) |^  ' "$build/sim.log"
 
