@@ -16,7 +16,7 @@ Clocks
 =====================  ====================  =========================================  ==================================================
 Clock                  Rate                  Source                                     Drives
 =====================  ====================  =========================================  ==================================================
-``ref_clk``            25 MHz (assumed)      oscillator on a right-side PLL input       ``pll_core``, ``pll_line``
+``ref_clk``            25 MHz (assumed)      oscillator on a right-side PLL input       ``pll_core``, ``pll_line``, the stretch
 ``core_clk``           90 MHz                ``pll_core`` CLKOP                         every unit's core side, the host registers and
                                                                                         the clock monitors
 ``line_tx_eclk``       250 MHz               ``pll_line`` CLKOP, ECLKBRIDGECS,          ODDRX2F of the 16 transmit lanes and of
@@ -129,16 +129,30 @@ far end has dropped lock before our receiver can lock again and take a credit
 word that the far end sent to our previous life (specification, Line loss and
 resync). The board is not asked to hold that, because the image stretches
 ``rst_n`` itself. A low pulse on the pin starts a count on ``ref_clk``, and
-``ptr_rst`` is held until the count ends. ``ref_clk`` is used because ``core_clk`` is not
-known to be running when ``rst_n`` falls, and the count is cleared
-asynchronously so that a pulse shorter than one reference cycle is still
-stretched in full.
+``ptr_rst`` is held until the count reaches 512, 20.48 µs after ``rst_n``
+rises. ``ref_clk`` is used because ``core_clk`` is not known to be running when
+``rst_n`` falls, and the count is cleared asynchronously (through a two-flop
+synchronizer on ``ref_clk`` that ``rst_n`` sets) so that a pulse of any width,
+a single reference cycle or a glitch shorter than one included, is stretched in
+full. That leaves 14 µs above the 6.4 µs bound. The stretch also stops our
+forwarded clock for far longer than the 1.42 µs that the far end's clock
+monitor needs, so the far end declares the line down at once and holds its
+frames. After a pulse too short for that, it would go on sending frames into
+our reset for up to two marker periods, and they would be lost.
 
-.. admonition:: Figure to be updated
+The stretch does not cover the following.
 
-   The stretch length is set in ``rtl/clock_reset.sv`` and must be entered here
-   when that change lands. The specification's lower bound is 6.4 µs, which is
-   160 cycles of ``ref_clk``.
+* The PLLs. Their ``RST`` inputs are tied low, so they keep running and locked
+  through ``rst_n``. A board that also drove a PLL reset from ``rst_n`` would
+  give that input the pulse unstretched. Losing lock holds ``core_rst`` or
+  ``line_tx_rst`` by itself until lock returns, and the count on ``ref_clk``
+  goes on meanwhile.
+* A stopped ``ref_clk``. The count stops with it, so the image stays in reset
+  until the reference runs again, and if the reference stops after the count
+  has ended nothing is reset (the locks are then lost instead).
+* A runt pulse below the device's minimum pulse width for an asynchronous set
+  or reset. It may be missed, or set only one of the two synchronizer flops and
+  give a shorter reset. The ``rst_n`` source must meet that width.
 
 
 A reset of one domain alone

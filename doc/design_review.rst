@@ -307,11 +307,24 @@ in ``tests/known_misses.txt`` and the README's known issues.
        stops and the far end drops lock 1.4 µs after it stops arriving.
      - low
      - Derive the bound from the earliest lock and name the monitor wait
-       that it rests on. A testbench assertion that a reset image takes no
-       credit word within two line delays plus 33 µs of ``rst_n`` falling
-       would cover it.
-     - None. The link model has no time.
-     - bound corrected in the specification and printed by ``scripts/budgets.py``; no testbench assertion yet (open)
+       that it rests on. Nothing enforced that length, so the image now
+       stretches every ``rst_n`` pulse on ``ref_clk`` until 512
+       reference cycles (20.48 µs) after ``rst_n`` rises. A pulse of one
+       reference cycle or a shorter glitch gives the same full reset. The
+       testbench asserts in every scenario that a reset image takes no credit
+       word within two line delays plus 33 µs of ``rst_n`` falling.
+     - ``unit:clock_reset`` (pulses of 3 ns, one reference cycle and 50 µs),
+       ``top:reset_short_pulse`` (one reference cycle in mid-traffic), the
+       testbench assertion, ``scripts/budgets.py`` (reset stretch row). The
+       link model has no time.
+     - fixed. ``unit:clock_reset`` passes its pulse checks in Verilator and
+       Icarus, and six of them fail in each on the RTL without the stretch.
+       ``top:reset_short_pulse`` passes on the 200 ns line (first credit word
+       taken 103.9 µs after ``rst_n`` fell) and on the 25 µs line (103.5 µs
+       against a window of 83 µs), and fails without the stretch
+       (``ptr_rst`` held 0.15 µs, frames lost after the reset). The
+       assertion fired without the stretch on a 40 µs line (a word taken
+       94.2 µs after ``rst_n`` fell, window 113 µs)
    * - T6
      - The resync time (187 µs in Sums, about 190 µs in Line loss and
        resync) leaves out the ``line_rx_clk`` monitor. When the forwarded

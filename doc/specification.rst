@@ -1108,15 +1108,23 @@ Rule 8 relies on timing that the model does not see. The far end drops lock at
 most 33 µs after our lanes stop reaching it, which is one line delay (26 µs at
 5 km with the line module) after ``rst_n`` falls. The last word it sent before
 that reaches us one more line delay later, 2 x 26 + 33 = 85 µs after ``rst_n``
-falls. When ``rst_n`` rises, ``line_rx`` stays in reset for the ``line_rx_clk``
-monitor wait (45.5 µs) and the edge clock restart (0.3 µs). Lock is declared on
-the third sighting of the marker and the first can come at once, so the
-earliest lock is two periods (32.8 µs) later, 78.6 µs after ``rst_n`` rises.
-``rst_n`` must therefore be held low for at least 85 - 78.6 = 6.4 µs
-(``scripts/budgets.py`` prints this bound). Note that the bound rests on the
-monitor wait. With the marker sightings alone it would be 85 - 32.8 = 52 µs.
+falls. When the image's reset ends, ``line_rx`` stays in reset for the
+``line_rx_clk`` monitor wait (45.5 µs) and the edge clock restart (0.3 µs).
+Lock is declared on the third sighting of the marker and the first can come at
+once, so the earliest lock is two periods (32.8 µs) later, 78.6 µs after the
+reset ends. The reset must therefore last at least 85 - 78.6 = 6.4 µs from
+``rst_n`` falling. The image stretches every ``rst_n`` pulse to 20.48 µs after
+``rst_n`` rises (see :doc:`clocks_resets`), so the bound holds for any pulse width, and
+``scripts/budgets.py`` checks it. Note that the bound rests on the monitor
+wait. With the marker sightings alone it would be 85 - 32.8 = 52 µs.
 Three core resets of one image within one round trip can repeat an epoch that
 a far word still echoes, and are not covered.
+
+The testbench checks the rule itself. In every scenario, a reset image must
+take no credit word within two line delays plus 33 µs of its ``rst_n``
+falling. With the testbench's 200 ns line this window is shorter than the
+monitor wait alone, so the check has force only on the 5 km line of the full
+list (83 µs against the earliest lock at 99.1 µs).
 
 Two limits of these rules are known and open (rows T1 and T2 of
 :doc:`design_review`). Frames that the far sender finishes after it learns of

@@ -2,10 +2,11 @@
 //
 // Two PLLs make core_clk and the transmit edge clock from ref_clk, and each
 // edge clock is divided by two for its fabric domain after a short stop and
-// divider reset sequence run from core. Every domain reset is asserted
-// asynchronously and released in its own domain, never before ptr_rst, and a
-// domain whose clock is lost, as seen by a monitor in core, stays in reset
-// until its clock has run steadily again.
+// divider reset sequence run from core. Any low pulse on rst_n is stretched
+// on ref_clk to at least STRETCH_CYCLES after it ends. Every domain reset is
+// asserted asynchronously and released in its own domain, never before
+// ptr_rst, and a domain whose clock is lost, as seen by a monitor in core,
+// stays in reset until its clock has run steadily again.
 module clock_reset (
   input  logic       ref_clk,
   input  logic       rst_n,
@@ -34,6 +35,7 @@ module clock_reset (
   output logic       pll_locked
 );
 
+  localparam int STRETCH_CYCLES = 512;
   localparam int QUIET_LOST   = 128;
   localparam int STEADY_GOOD  = 4096;
   localparam int STEADY_GAP   = 4;
@@ -114,13 +116,34 @@ module clock_reset (
   assign client_tx_clk = client_tx_clk_pin;
   assign client_rx_clk = client_rx_clk_pin;
 
+  // rst_n stretch
+  // rst_n clears the count asynchronously, so a pulse shorter than one
+  // reference cycle still gives the full 512 cycles (20.48 us) after it ends.
+  // With less than 6.4 us of reset, line_rx could lock in time to take credit
+  // words that the far end sent to our previous life.
+  logic       ref_rst;
+  logic [$clog2(STRETCH_CYCLES)-1:0] stretch_count;
+  logic       stretched_rst;
+
+  sync_reset stretch_reset (.clk(ref_clk), .rst_in(!rst_n), .rst_out(ref_rst));
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      stretch_count <= '0;
+      stretched_rst <= 1'b1;
+    end else begin
+      if (32'(stretch_count) != STRETCH_CYCLES - 1) stretch_count <= stretch_count + 1'b1;
+      stretched_rst <= 32'(stretch_count) != STRETCH_CYCLES - 1;
+    end
+  end
+
   // Power-on reset of the crossing pointers. It is released on core_clk while
   // every other domain reset still holds, because each of them has ptr_rst as
   // a source and releases at least two of its own cycles later. A pointer
   // flop in another domain therefore sees no push or pop and an input equal
   // to its reset value when ptr_rst falls, so the asynchronous release there
   // cannot change it.
-  sync_reset pointer_reset (.clk(core_clk), .rst_in(!rst_n), .rst_out(ptr_rst));
+  sync_reset pointer_reset (.clk(core_clk), .rst_in(stretched_rst), .rst_out(ptr_rst));
 
   // The soft reset bits are registered outside core_rst. The core bit comes
   // from a register that core_rst itself clears, and taking it straight into

@@ -24,6 +24,8 @@ EDGE_START_CYCLES = 1 + 3 * 8          # one idle cycle, then stop, divider rese
 DELAYF_TAPS, DELAYF_STEP_CYCLES = 127, 4
 LOCK_US = 50.0                         # three marker periods (49.2 us), deskew and crossing
 LOCK_DROP_US = 33.0                    # two missed markers (32.8 us) and the parser
+REF_HZ = 25e6
+STRETCH_CYCLES = 512                   # reference cycles of reset after rst_n rises
 
 # assumed figures
 FIBRE_KM, FIBRE_US_PER_KM = 5, 5.0
@@ -44,6 +46,7 @@ def main():
     parser.add_argument("--fibre-km", type=float, default=FIBRE_KM)
     parser.add_argument("--egress-rows", type=int, default=EGRESS_ROWS)
     parser.add_argument("--monitor-cycles", type=int, default=MONITOR_CYCLES)
+    parser.add_argument("--stretch-cycles", type=int, default=STRETCH_CYCLES)
     args = parser.parse_args()
     FIBRE_KM, EGRESS_ROWS = args.fibre_km, args.egress_rows
     failures = 0
@@ -114,12 +117,18 @@ def main():
                  f" + {trim_us:.1f} trim + {LOCK_US:.0f} lock) + 2 x {round_trip_us:.0f} round trip"
                  f" + 2 x {credit_refresh_us:.2f} credit rotation"))
 
-    # Shortest rst_n low time. The far end's last word of our old life reaches
-    # us two line delays plus an old lock drop after rst_n falls, and our
-    # earliest lock comes two marker periods after line_rx leaves reset.
+    # Shortest reset. The far end's last word of our old life reaches us two
+    # line delays plus an old lock drop after rst_n falls, and our earliest
+    # lock comes two marker periods after line_rx leaves reset. The image
+    # stretches every rst_n pulse on ref_clk, so the reset lasts at least the
+    # stretch however short the pulse is.
     last_far_word_us = round_trip_us + LOCK_DROP_US
     earliest_lock_us = monitor_us + edge_start_us + 2 * marker_us
     reset_low_us = max(last_far_word_us - earliest_lock_us, 0.0)
+    stretch_us = args.stretch_cycles / REF_HZ * 1e6
+    rows.append(("reset stretch (us)", reset_low_us, stretch_us,
+                 f"{last_far_word_us:.1f} last far word - {earliest_lock_us:.1f} earliest lock,"
+                 f" against {args.stretch_cycles} ref_clk cycles"))
 
     print(f"{'sum':24s} {'need':>10s} {'capacity':>10s} {'margin':>8s}  derivation")
     for name, value, cap, how in rows:
@@ -129,8 +138,6 @@ def main():
         print(f"{name:24s} {value:10.3f} {cap:10.3f} {margin*100:7.1f}%  {how} [{status}]")
     for name, us in stages_us.items():
         print(f"  latency stage: {name}: {us:.3f} us")
-    print(f"  rst_n low at least {reset_low_us:.1f} us: {last_far_word_us:.1f} last far word"
-          f" - {earliest_lock_us:.1f} earliest lock")
     return 1 if failures else 0
 
 

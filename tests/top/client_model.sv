@@ -313,6 +313,21 @@ module client_model #(
   end
 
   // receive half
+  // A discarded frame may be lost where the scenario allows cut frames,
+  // unless the image must send it again.
+  function automatic void drop_frame(input string why);
+    int unsigned id;
+    if (rx_words.size() <= PARAMETER_WORD)
+      return;
+    id = rx_words[PARAMETER_WORD];
+    if (ctl.cut_frames_resent) begin
+      ctl.cut_ids.push_back(id);
+      note($sformatf("%s: frame %08h %s after %0d words, it must arrive again", who(), id, why,
+                     rx_words.size()));
+    end else if (ctl.allow_cut_frames)
+      forgiven_id[id] = 1;
+  endfunction
+
   // A frame cut short toward the client is an error, except where the
   // scenario expects it (a transmit domain reset), and then that frame may
   // be lost.
@@ -320,16 +335,32 @@ module client_model #(
     rx_frame_active = 0;
     if (rx_discard) begin
       rx_discard = 0;
-      if (rx_words.size() > PARAMETER_WORD)
-        forgiven_id[rx_words[PARAMETER_WORD]] = 1;
+      drop_frame({"cut by ", why});
       return;
     end
     ctl.cut_frames++;
-    if (ctl.allow_cut_frames) begin
-      if (rx_words.size() > PARAMETER_WORD)
-        forgiven_id[rx_words[PARAMETER_WORD]] = 1;
-    end else
+    if (!ctl.allow_cut_frames)
       fail($sformatf("%s: frame cut short after %0d words by %s", who(), rx_words.size(), why));
+    drop_frame({"cut by ", why});
+  endfunction
+
+  // the link loss that a scenario asked for, in the middle of a frame
+  function automatic void link_event();
+    ctl.event_at_rx_word = -1;
+    ctl.event_frame_id = rx_words[PARAMETER_WORD];
+    ctl.event_time = $time;
+    note($sformatf("%s: %s at word %0d of frame %08h from the image", who(), ctl.event_kind, rx_words.size(),
+                   ctl.event_frame_id));
+    case (ctl.event_kind)
+      "los": begin
+        ctl.signal_lost = 1;
+        los_until = $time + ctl.los_time_ps;
+      end
+      "nos":   ctl.do_nos = 1;
+      "ols":   ctl.do_offline = 1;
+      "lr":    ctl.do_link_reset = 1;
+      default: fail($sformatf("%s: unknown link event %s", who(), ctl.event_kind));
+    endcase
   endfunction
 
   function automatic void lose_sync(input string why);
@@ -354,7 +385,7 @@ module client_model #(
     int limit;
     rx_discard = 0;
     if (ctl.state != PS_ACTIVE) begin
-      if (ctl.allow_cut_frames && $time - ctl.left_active_at < SEQUENCE_RACE_PS) begin
+      if ((ctl.allow_cut_frames || ctl.cut_frames_resent) && $time - ctl.left_active_at < SEQUENCE_RACE_PS) begin
         note($sformatf("%s: frame started %0d ns after the link left Active is discarded", who(),
                        ($time - ctl.left_active_at) / 1000));
         rx_discard = 1;
@@ -384,18 +415,18 @@ module client_model #(
     rx_frame_active = 0;
     if (rx_discard) begin
       rx_discard = 0;
-      if (rx_words.size() > PARAMETER_WORD)
-        forgiven_id[rx_words[PARAMETER_WORD]] = 1;
+      drop_frame(eof == EOF_A ? "ended in EOFa" : "started outside Active");
       return;
     end
-    // A frame ended with EOFa is discarded, and the image sends it again. Its
-    // buffer is freed like that of any frame, so it earns an R_RDY.
-    if (eof == EOF_A) begin
+
+    // An aborted frame still takes a buffer, so its R_RDY is owed.
+    if (eof == EOF_A || (ctl.cut_frames_resent && ctl.state != PS_ACTIVE)) begin
       ctl.cut_frames++;
-      note($sformatf("%s: frame of %0d words ended with EOFa is discarded", who(), rx_words.size()));
       rrdy_due.push_back(char_count + 4 * longint'($urandom_range(ctl.rrdy_delay_max)));
+      drop_frame(eof == EOF_A ? "ended in EOFa" : $sformatf("ended in %s", ctl.state.name()));
       return;
     end
+
     ctl.frames_received++;
     ctl.last_delivery = $time;
     rrdy_due.push_back(char_count + 4 * longint'($urandom_range(ctl.rrdy_delay_max)));
@@ -535,6 +566,8 @@ module client_model #(
     if (!ordered_set) begin
       if (rx_frame_active) begin
         rx_words.push_back(word);
+        if (ctl.event_at_rx_word > PARAMETER_WORD && rx_words.size() == ctl.event_at_rx_word && !rx_discard)
+          link_event();
         if (rx_words.size() > MAX_WORDS) begin
           fail($sformatf("%s: frame longer than %0d words", who(), MAX_WORDS));
           rx_frame_active = 0;

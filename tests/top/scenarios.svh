@@ -535,6 +535,7 @@
 `include "scenarios_host.svh"
 `include "scenarios_client.svh"
 `include "scenarios_link.svh"
+`include "scenarios_reset.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -560,6 +561,8 @@
       "reset_twice", "reset_during_line_loss", "client_los", "client_nos_ols", "client_no_login",
       "credit_violation", "client_clock_lost":
         run_client_scenario(name);
+      "reset_short_pulse", "client_cut_frame_los", "client_cut_frame_sequence", "client_cut_frame_lr":
+        run_reset_scenario(name);
       default:
         if (name.substr(0, 4) == "link_" || name.substr(0, 4) == "case_")
           run_link_case();

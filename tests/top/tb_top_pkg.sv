@@ -229,6 +229,17 @@ package tb_top_pkg;
     bit  los_while_stopped = 1;
     bit  allow_cut_frames = 0;
 
+    // With cut_frames_resent set, the client discards a frame that ends in
+    // EOFa or outside Active, as an N_Port does, and excuses none of them.
+    // A link loss of event_kind (los, nos, ols or lr) can be made to start
+    // once a frame from the image has reached event_at_rx_word words.
+    bit          cut_frames_resent = 0;
+    int          event_at_rx_word = -1;
+    string       event_kind = "";
+    int unsigned event_frame_id = 0;
+    longint      event_time = 0;
+    int unsigned cut_ids[$];
+
     // commands, taken by the client at the next word boundary
     bit     do_link_reset = 0;
     bit     do_offline = 0;

@@ -19,4 +19,12 @@ if [ "$status" -eq 0 ] || ! grep -q '^resync (us) .*\[MISS\]$' <<< "$output"; th
   echo "2 passed, 1 failed"
   exit 1
 fi
-echo "3 passed, 0 failed"
+# 150 reference cycles (6 us) of reset stretch are below the 6.4 us bound.
+output=$(python3 scripts/budgets.py --stretch-cycles 150)
+status=$?
+if [ "$status" -eq 0 ] || ! grep -q '^reset stretch (us) .*\[MISS\]$' <<< "$output"; then
+  echo "budgets.py passed a 6 us reset stretch"
+  echo "3 passed, 1 failed"
+  exit 1
+fi
+echo "4 passed, 0 failed"

@@ -235,9 +235,50 @@ module tb_clock_reset;
     check(async_release[1] == 0 && async_release[2] == 0, "core and line_tx resets released on their own clock edges");
     check(!ptr_rst, "ptr_rst still released after the reference returns");
 
+    // rst_n pulses of one reference cycle, a glitch and a long one
+    pulse_check(40000.0, 20000.0, "one reference cycle");
+    pulse_check(3000.0, 8000.0, "3 ns glitch");
+    pulse_check(50.0e6, 0.0, "50 us");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // Every domain must be held through the whole stretch, and ptr_rst must
+  // fall 512 reference cycles (20.48 us) after rst_n rises, whatever the width.
+  task automatic pulse_check(input real width_ps, input real offset_ps, input string name);
+    real rise_time;
+    real pointer_release;
+    bit  all_held;
+    bit  lock_kept;
+    int  async_before;
+    @(posedge ref_clk);
+    #(offset_ps);
+    async_before = 0;
+    for (int r = 0; r < RESETS; r++) async_before += async_release[r];
+    rst_n = 1'b0;
+    #(width_ps);
+    rst_n = 1'b1;
+    rise_time = $realtime;
+
+    #1us;
+    all_held = ptr_rst && core_rst && line_tx_rst && line_rx_rst && client_tx_rst && (&client_rx_rst);
+    lock_kept = dut.core_locked && dut.line_locked;
+    #19us;
+    all_held &= ptr_rst && core_rst && line_tx_rst && line_rx_rst && client_tx_rst && (&client_rx_rst);
+    check(all_held, $sformatf("%s pulse holds every domain reset for 20 us after rst_n rises", name));
+    lock_kept &= dut.core_locked && dut.line_locked;
+    check(lock_kept, $sformatf("%s pulse leaves both PLLs locked", name));
+
+    wait (!ptr_rst);
+    pointer_release = $realtime - rise_time;
+    check(pointer_release > 512 * 40000.0 && pointer_release < 516 * 40000.0,
+          $sformatf("%s pulse releases ptr_rst %0.2f us after rst_n rises", name, pointer_release / 1.0e6));
+    wait (!(|client_rx_rst) && !line_rx_rst && !line_tx_rst && !core_rst && !client_tx_rst);
+    #200ns;
+    for (int r = 0; r < RESETS; r++) async_before -= async_release[r];
+    check(async_before == 0, $sformatf("%s pulse: every reset released on its own clock edge", name));
+  endtask
 
   initial begin
     #2ms;
