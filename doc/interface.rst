@@ -46,9 +46,12 @@ A transaction is 48 SPI clocks with ``spi_cs_n`` low, most significant bit
 first. The first byte is the command (bit 7 set for a read, bits 6 to 0 the
 upper address bits), the second byte the lower address bits, and then 32 data
 bits. For a write the data comes on ``spi_mosi`` and the register is written
-when the last bit arrives. For a read the register is sampled after the
-address byte and its value leaves on ``spi_miso`` during the data bits. The
-pins are oversampled in core, so ``spi_sclk`` must stay at or below 5 MHz.
+when the last bit arrives. For a read the register is sampled in a single core
+cycle, the fifth or sixth after the 16th rising edge of ``spi_sclk`` at the pin
+(the synchronizer takes two or three), and its value leaves on ``spi_miso``
+during the data bits. The pins are oversampled in core, so ``spi_sclk`` must
+stay at or below 5 MHz. A host may stop ``spi_sclk`` between edges for any
+length of time.
 Raising ``spi_cs_n`` early abandons a write. Unused addresses read as zero and
 ignore writes.
 
@@ -71,7 +74,7 @@ Registers
    * - 0x0001 ``VERSION``
      - RO
      - 0x00010000
-     - register map version
+     - release, 31:16 major and 15:0 minor (release 1.0)
    * - 0x0002 ``CONTROL``
      - RW
      - 0x00000001
@@ -138,10 +141,30 @@ Registers
      - trace entry *e*, *h* = 0 low word, 1 high word
 
 RC counters are 32 bits, saturate at all ones, and are cleared by a write of
-any value. The trace records one 64-bit entry per scheduler grant while armed
-(bits 2:0 client, 16:7 the client's running row count after the grant, 63:32
-core cycle count),
-1,024 entries, and stops when full.
+any value. A write clears only the counter it addresses. The trace records one
+64-bit entry per scheduler grant while armed (bits 2:0 client, 16:7 the
+client's running row count after the grant, 63:32 core cycle count), 1,024
+entries, and stops when full.
+
+Every ``IRQ_STATUS`` bit is set by its event whatever the mask, and stays set
+until a 1 is written to it. The line bits are set on each change of
+``line_up`` (bit 0 when it falls, bit 1 when it rises), bit 4 when receive
+lock is lost (never when it is gained), and bit 8 + *i* whenever the link of
+client *i* enters or leaves Active. Bits 7:5 and 31:16 read as zero in both
+registers. ``host_irq_n`` follows the unmasked status one core cycle later, so
+a write that unmasks a pending bit or clears the last one moves the pin before
+the host can start another transaction. Power-on and core resets clear both
+registers and leave the pin high. After bring-up the host finds bit 1 and all
+eight link bits set and clears them before it unmasks anything.
+
+A ``LANE_DELAY`` write moves its lane's DELAYF one tap every four
+``line_rx_clk`` cycles (32 ns) until it reaches the new setting, so a change of
+*n* taps is complete about 32 *n* ns after the setting has crossed into
+``line_rx_clk``. A lane keeps receiving while it moves, as long as its
+sampling point stays inside the eye, so trims of a few taps can be made with
+traffic running. The setting is kept through a reset of the ``line_rx_clk``
+domain, after which the DELAYF starts again from 0 taps and steps back to it.
+A core reset returns every lane to 51.
 
 
 Behaviour at the client ports
@@ -194,25 +217,39 @@ a decision                        A write takes effect from the next decision, a
                                   new quantum is added at the client's next turn.
 An acknowledge and a rewind in    The acknowledge is applied first, then the rewind.    ``unit_link_control`` (plain
 one credit word                   The rewind target is never before the new first       resync), ``unit_frame_buffer``
-                                  unacknowledged frame.
+                                  unacknowledged frame. Inside ``frame_buffer`` an      (acknowledgements in the cycle
+                                  acknowledgement in the cycle of a rewind of the       of a rewind and while it is
+                                  same client, or while that rewind is held, moves the  held, each freed within 200
+                                  acknowledged point at once. The client's frees wait   cycles, and no frame freed
+                                  until the rewind has applied and then free every      before it is acknowledged)
+                                  frame before that point, and no frame after it.
 A rewind and a queued grant of    Queued grants of the client are emitted from the old  ``unit_frame_buffer``
 the same client                   cursor first. A rewind enters ``frame_buffer`` only
                                   in the last cycle of a decision and applies four
                                   cycles later, at the edge that takes the next grant
                                   and after it, so no decision samples one cell and is
                                   charged for another.
-An acknowledge of a frame still   Cannot happen: a frame is freed only when its last    top ``host`` (west monitor)
-being read                        cell has left the buffer, and an acknowledgement
-                                  needs that cell at the far end.
+An acknowledge of a frame still   On a running line this cannot happen, because an      every top scenario, both
+being read                        acknowledgement needs the frame's last cell at the    images (no row read issued or
+                                  far end. After a reset of the far image or its core,  returned for a frame already
+                                  the acknowledgement that ends the resync can cover a  freed, and reads of frames
+                                  frame whose rows are still being read, and the frame  acknowledged but not yet
+                                  is then freed once the grant cursor has left it,      freed counted); top ``host``
+                                  before those rows are read. ``host`` sees this at     (west monitor, no free while
+                                  east during the west core reset, so the row check     the grant cursor is on the
+                                  fails there and ``top_host`` is a listed miss.        frame)
 A page freed and allocated in     The allocation takes a page from the prefetch queue,  top ``host`` (west monitor)
 one cycle                         and the freed page joins the free list. Neither
                                   waits on the other.
-Host read of a counter that       The read returns the value before the increment. A    ``unit_host_regs`` (the clear
-counts in the same cycle          write that clears a counter wins over an increment    only)
-                                  in the same cycle.
-Two events on one interrupt bit   Both set the sticky bit once. A write of 1 that       ``unit_host_regs``
-                                  clears a bit loses to a new event in the same cycle,
-                                  so no event is missed.
+Host read of a counter that       The read returns the value before the increment. A    ``unit_host_regs`` (events in
+counts in the same cycle          write that clears a counter wins over an increment    the sampling cycle and the
+                                  in the same cycle. An event in the cycle before the   cycles either side, and a
+                                  sampling cycle is in the value read.                  clear in the cycle of an
+                                                                                        event)
+Two events on one interrupt bit   Both set the sticky bit once. A write of 1 that       ``unit_host_regs``, top
+                                  clears a bit loses to a new event in the same cycle,  ``host_registers`` (a line down
+                                  so no event is missed.                                event in the cycle of the
+                                                                                        clear of bit 0)
 A frame being sent and the        The transmitter decides at each word boundary. If     ``unit_egress_to_client``
 client leaving Active             the client is still present there, the word goes
                                   out (the EOF, if it is due, delivers the frame).

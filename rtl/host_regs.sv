@@ -60,7 +60,10 @@ module host_regs
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h494c_5348;   // "ILSH"
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  // release 1.0, major number in the upper half
+  localparam logic [15:0] RELEASE_MAJOR = 16'd1;
+  localparam logic [15:0] RELEASE_MINOR = 16'd0;
+  localparam logic [31:0] VERSION_VALUE = {RELEASE_MAJOR, RELEASE_MINOR};
   localparam int CLIENT_COUNTERS = 7;
   localparam int LINE_COUNTERS   = 6;
   localparam int TRACE_DEPTH_LOG2 = 10;

@@ -24,7 +24,7 @@ seed=${SEED:-1}
 ci_list="smoke payload_mod8 short_cells login tag_errors lost_last_frame resend_lost_again
 reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_loss domain_resets latency
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
-client_clock_lost host reset_short_pulse client_cut_frame_los client_cut_frame_sequence
+client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
 client_cut_frame_lr"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
@@ -52,7 +52,7 @@ for arg in "$@"; do
   esac
 done
 # planted faults and the error each must raise
-plants="corrupt bad_crc drop duplicate reorder parity credit proxy scheduler"
+plants="corrupt bad_crc drop duplicate reorder parity credit proxy scheduler assertion refused freed"
 plant_error() {
   case $1 in
     corrupt) echo "differs:" ;;
@@ -63,6 +63,9 @@ plant_error() {
     credit) echo "beyond the client's BB_Credit" ;;
     proxy) echo "west proxy 2 differs from the model" ;;
     scheduler) echo "west scheduler differs from the model" ;;
+    assertion) echo "west frame buffer failed" ;;
+    refused) echo "west buffer refused frame" ;;
+    freed) echo "which is already freed" ;;
     *) echo "no such plant" ;;
   esac
 }
@@ -157,7 +160,7 @@ run_one() {
   [[ $mode == full ]] && args+=(+full +line_delay_ns=25000 +limit_us=20000)
   [[ $mode == coverage ]] && args+=(+verilator+coverage+file+"$build/cov/$name.dat")
   # about 130 SPI transactions of 10 us each
-  [[ $name == host && $mode != full ]] && args+=(+limit_us=8000)
+  [[ ($name == host || $name == host_registers) && $mode != full ]] && args+=(+limit_us=8000)
   if [[ $name == link_* ]]; then
     args+=(+case="$root/tests/cases/link/${name#link_}.txt")
     [[ $mode == full ]] || args+=(+limit_us=8000)

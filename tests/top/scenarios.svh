@@ -558,6 +558,7 @@
       "line_return":          line_return();
       "soak":                 soak();
       "host":                 host();
+      "host_registers":       host_registers();
       "reset_twice", "reset_during_line_loss", "client_los", "client_nos_ols", "client_no_login",
       "credit_violation", "client_clock_lost":
         run_client_scenario(name);

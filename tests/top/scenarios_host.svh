@@ -100,6 +100,23 @@
     end
   end
 
+  // DELAYF taps of the west receive lanes
+  int west_lane_taps[16];
+
+  for (genvar n = 0; n < 16; n++) begin : g_lane_taps
+    assign west_lane_taps[n] = u_west.u_line_rx.g_lane[n].u_lane.u_delay.steps;
+  end
+
+  // west cycles in which a write of one to IRQ_STATUS bit 0 meets a line
+  // down event
+  bit irq_watch = 0;
+  int irq_meetings = 0;
+
+  always @(posedge u_west.core_clk)
+    if (irq_watch && !u_west.core_rst && u_west.u_host_regs.write_strobe && u_west.u_host_regs.address == 15'h0005
+        && u_west.u_host_regs.write_shift[0] && u_west.u_host_regs.irq_raise[0])
+      irq_meetings++;
+
   // A rebase goes only to a disabled client, and no grant of that client
   // may come in its cycle or the three after it, from a decision that
   // sampled the client before the rebase.
@@ -264,6 +281,277 @@
     read_expect(1, 15'h0002, 32'h0000_0007, 32'h1, "CONTROL after the clear");
   endtask
 
+  function automatic bit host_irq_n(input int image);
+    return image == 0 ? east_host_irq_n : west_host_irq_n;
+  endfunction
+
+  task automatic expect_irq_pin(input int image, input bit level, input string what);
+    if (host_irq_n(image) !== level)
+      fail($sformatf("%s host_irq_n is %b %s", image_name(image), host_irq_n(image), what));
+  endtask
+
+  // Bring-up sets the line up bit and every link bit. The error bits must
+  // agree with the counters behind them, and a clear of every bit must hold.
+  task automatic bring_up_interrupts(input int image);
+    logic [31:0] status;
+    logic [31:0] rx_overflows;
+    logic [31:0] buffer_overflows;
+    logic [31:0] uncorrectable;
+    read_expect(image, 15'h0001, 32'hffff_ffff, 32'h0001_0000, "VERSION, release 1.0");
+    spi_read(image, 15'h0005, status);
+    spi_read(image, 15'h0082, rx_overflows);
+    spi_read(image, 15'h0085, buffer_overflows);
+    spi_read(image, 15'h0084, uncorrectable);
+    note($sformatf("%s IRQ_STATUS after bring-up %04h", image_name(image), status[15:0]));
+    if (status[1] !== 1'b1 || status[15:8] !== 8'hff)
+      fail($sformatf("%s IRQ_STATUS %04h after bring-up lacks line up or a link change", image_name(image),
+                     status[15:0]));
+    if (status[3] !== (rx_overflows != 0 || buffer_overflows != 0) || status[2] !== (uncorrectable != 0))
+      fail($sformatf("%s IRQ_STATUS %04h disagrees with %0d receive FIFO overflows, %0d buffer overflows and %0d uncorrectable ECC errors",
+                     image_name(image), status[15:0], rx_overflows, buffer_overflows, uncorrectable));
+    if (status[31:16] != 0 || status[7:5] != 0)
+      fail($sformatf("%s IRQ_STATUS %08h has bits that no source drives", image_name(image), status));
+    expect_irq_pin(image, 1'b1, "with every interrupt masked");
+    spi_write(image, 15'h0005, 32'hffff_ffff);
+    read_expect(image, 15'h0005, 32'hffff_ffff, 32'h0, "IRQ_STATUS after a write of ones");
+    spi_write(image, 15'h0006, 32'hffff_ffff);
+    read_expect(image, 15'h0006, 32'hffff_ffff, 32'h0000_ff1f, "IRQ_MASK after a write of ones");
+    expect_irq_pin(image, 1'b1, "with every interrupt unmasked and none pending");
+  endtask
+
+  // East Link Resets raise the eight link bits, which are then cleared and
+  // masked part by part
+  task automatic link_interrupts();
+    read_expect(0, 15'h0005, 32'hffff, 32'h0000_ff00, "IRQ_STATUS after every east link reset");
+    expect_irq_pin(0, 1'b0, "with the link bits pending and unmasked");
+    spi_write(0, 15'h0005, 32'h0000_f000);
+    read_expect(0, 15'h0005, 32'hffff, 32'h0000_0f00, "IRQ_STATUS after links 4 to 7 were cleared");
+    expect_irq_pin(0, 1'b0, "with links 0 to 3 pending");
+    spi_write(0, 15'h0006, 32'h0000_f01f);
+    expect_irq_pin(0, 1'b1, "with links 0 to 3 pending and masked");
+    spi_write(0, 15'h0006, 32'h0000_ff1f);
+    expect_irq_pin(0, 1'b0, "with links 0 to 3 unmasked again");
+    spi_write(0, 15'h0005, 32'h0000_0f00);
+    read_expect(0, 15'h0005, 32'hffff, 32'h0, "IRQ_STATUS after every link bit was cleared");
+    expect_irq_pin(0, 1'b1, "after every pending bit was cleared");
+  endtask
+
+  // Four west lane delays moved by five taps either way in mid-traffic.
+  // Each DELAYF must reach its new setting while the line stays up.
+  logic [6:0] lane_setting[16];
+
+`ifndef TB_NO_PEEK
+  task automatic wait_lane_taps(input string what);
+    longint start;
+    bit done;
+    start = $time;
+    done = 0;
+    while (!done && $time - start < 10 * US) begin
+      #(100 * NS);
+      done = 1;
+      for (int n = 0; n < 16; n++)
+        if (west_lane_taps[n] != int'(lane_setting[n]))
+          done = 0;
+    end
+    for (int n = 0; n < 16; n++)
+      if (west_lane_taps[n] != int'(lane_setting[n]))
+        fail($sformatf("west lane %0d DELAYF at %0d taps %s, LANE_DELAY is %0d", n, west_lane_taps[n], what,
+                       lane_setting[n]));
+  endtask
+`else
+  task automatic wait_lane_taps(input string what);
+    fail("the DELAYF taps are read through peeks");
+  endtask
+`endif
+
+  task automatic lane_delays();
+    longint start;
+    bit went_down;
+    for (int n = 0; n < 16; n++)
+      lane_setting[n] = 7'd51;
+    wait_lane_taps("after bring-up");
+    for (int n = 0; n < 16; n += 5) begin
+      lane_setting[n] = n % 2 == 0 ? 7'd46 : 7'd56;
+      spi_write(1, 15'h0020 + 15'(n), {25'd0, lane_setting[n]});
+    end
+    read_expect(1, 15'h0020, 32'h7f, {25'd0, lane_setting[0]}, "LANE_DELAY 0");
+    read_expect(1, 15'h002f, 32'h7f, {25'd0, lane_setting[15]}, "LANE_DELAY 15");
+    went_down = 0;
+    start = $time;
+    while ($time - start < 20 * US) begin
+      if (!`PEEK(1, line_up))
+        went_down = 1;
+      #(100 * NS);
+    end
+    if (went_down)
+      fail("the west line went down while its lane delays moved by five taps");
+    wait_lane_taps("after the writes");
+    read_expect(1, 15'h0005, 32'hffff, 32'h0, "IRQ_STATUS after the lane delay writes");
+  endtask
+
+  // bits set by a reset of the west line_rx_clk domain, once the line is up
+  task automatic line_interrupts();
+    longint start;
+    start = $time;
+    while (!(`PEEK(0, line_up) && `PEEK(1, line_up)) && $time - start < 1000 * US)
+      #(1 * US);
+    read_expect(1, 15'h0005, 32'hffff, 32'h0000_0013, "IRQ_STATUS after the line_rx reset");
+    expect_irq_pin(1, 1'b0, "with line down, line up and lock lost pending");
+    spi_write(1, 15'h0005, 32'h0000_0013);
+    read_expect(1, 15'h0005, 32'hffff, 32'h0, "IRQ_STATUS after its clear");
+    expect_irq_pin(1, 1'b1, "after the line bits were cleared");
+  endtask
+
+  // One credit word hit each way counts once in the receiving image, and
+  // a write clears only the counter it addresses. The counts are taken
+  // against those read before the hit.
+  logic [31:0] line_counts[2][6];
+
+  task automatic read_line_counts(input int image);
+    for (int k = 0; k < 6; k++)
+      spi_read(image, 15'h0080 + 15'(k), line_counts[image][k]);
+  endtask
+
+  task automatic counter_clears(input int image);
+    for (int k = 0; k < 6; k++)
+      read_expect(image, 15'h0080 + 15'(k), 32'hffff_ffff, line_counts[image][k] + (k == 1 ? 32'd1 : 32'd0),
+                  $sformatf("line counter %0d after one credit word error", k));
+    spi_write(image, 15'h0081, 32'hffff_ffff);
+    read_expect(image, 15'h0081, 32'hffff_ffff, 32'd0, "credit word CRC errors after its clear");
+    read_expect(image, 15'h0080, 32'hffff_ffff, line_counts[image][0], "tag CRC errors after a clear of counter 1");
+    read_expect(image, 15'h0082, 32'hffff_ffff, line_counts[image][2],
+                "receive FIFO overflows after a clear of counter 1");
+  endtask
+
+  task automatic line_counter_clears();
+    longint start;
+    fork
+      read_line_counts(0);
+      read_line_counts(1);
+    join
+    u_east_to_west.aim_credit(3);
+    u_west_to_east.aim_credit(4);
+    start = $time;
+    while ((u_east_to_west.credits_hit == 0 || u_west_to_east.credits_hit == 0) && $time - start < 100 * US)
+      #(1 * US);
+    if (u_east_to_west.credits_hit != 1 || u_west_to_east.credits_hit != 1)
+      fail($sformatf("%0d and %0d credit words hit, one each way expected", u_east_to_west.credits_hit,
+                     u_west_to_east.credits_hit));
+    #(5 * US);
+    fork
+      counter_clears(0);
+      counter_clears(1);
+    join
+  endtask
+
+  // The write that clears IRQ_STATUS bit 0 is held before its last SPI
+  // clock edge, and the line is cut so that the line down event lands in the
+  // cycle of that write. Both paths are timed once from a core clock edge,
+  // and each try is checked at the register. The event must win.
+  task automatic held_write(input logic [31:0] data);
+    u_west_spi.hold_last_edge = 1;
+    fork
+      spi_write(1, 15'h0005, data);
+    join_none
+    wait (u_west_spi.holding);
+  endtask
+
+  // After a cut the receiver can keep its old lock for a while and drop it
+  // later, so the line must stay up for 60 us before the next step.
+  task automatic wait_line_back();
+    longint start;
+    longint up_since;
+    start = $time;
+    up_since = -1;
+    while ($time - start < 1000 * US && !(up_since >= 0 && $time - up_since >= 60 * US)) begin
+      if (`PEEK(0, line_up) && `PEEK(1, line_up)) begin
+        if (up_since < 0)
+          up_since = $time;
+      end else
+        up_since = -1;
+      #(1 * US);
+    end
+    if (!(up_since >= 0 && $time - up_since >= 60 * US))
+      fail("the line was not up for 60 us within 1 ms of a cut");
+  endtask
+
+`ifndef TB_NO_PEEK
+  task automatic clear_meets_event();
+    int strobe_edges;
+    int event_edges;
+    int tries;
+    logic [31:0] status;
+    u_east_to_west.los_on_outage = 1;
+    spi_write(1, 15'h0005, 32'hffff);
+    spi_write(1, 15'h0006, 32'h0000_0001);
+
+    // edges from a released SPI edge to the write strobe, with a write of 0
+    held_write(32'h0);
+    @(negedge u_west.core_clk);
+    u_west_spi.hold_last_edge = 0;
+    strobe_edges = 0;
+    do begin
+      @(posedge u_west.core_clk);
+      strobe_edges++;
+    end while (!u_west.u_host_regs.write_strobe && strobe_edges < 100);
+    wait (!u_west_spi.busy);
+
+    // edges from a cut to the line down event
+    @(negedge u_west.core_clk);
+    u_east_to_west.cut(5 * US, 0);
+    event_edges = 0;
+    do begin
+      @(posedge u_west.core_clk);
+      event_edges++;
+    end while (!u_west.u_host_regs.irq_raise[0] && event_edges < 2000);
+    note($sformatf("west: write strobe %0d core edges after the last SPI edge, line down %0d after a cut",
+                   strobe_edges, event_edges));
+    if (strobe_edges >= 100 || event_edges >= 2000)
+      fail("the write strobe or the line down event was never seen");
+    #(100 * NS);
+    expect_irq_pin(1, 1'b0, "with line down pending and unmasked");
+    wait_line_back();
+
+    tries = 0;
+    irq_watch = 1;
+    while (irq_meetings == 0 && tries < 3 && strobe_edges < 100 && event_edges < 2000) begin
+      tries++;
+      held_write(32'h0000_0001);
+      @(negedge u_west.core_clk);
+      if (event_edges >= strobe_edges) begin
+        u_east_to_west.cut(5 * US, 0);
+        repeat (event_edges - strobe_edges)
+          @(negedge u_west.core_clk);
+        u_west_spi.hold_last_edge = 0;
+      end else begin
+        u_west_spi.hold_last_edge = 0;
+        repeat (strobe_edges - event_edges)
+          @(negedge u_west.core_clk);
+        u_east_to_west.cut(5 * US, 0);
+      end
+      wait (!u_west_spi.busy);
+      spi_read(1, 15'h0005, status);
+      if (irq_meetings != 0) begin
+        if (!status[0])
+          fail("a write of one to IRQ_STATUS bit 0 cleared a line down event of the same cycle");
+        expect_irq_pin(1, 1'b0, "after a clear that met a new line down event");
+      end
+      wait_line_back();
+    end
+    irq_watch = 0;
+    note($sformatf("west: the clear met the line down event on try %0d", tries));
+    if (irq_meetings == 0)
+      fail($sformatf("no clear of IRQ_STATUS met a line down event in %0d tries", tries));
+    spi_write(1, 15'h0005, 32'hffff);
+    read_expect(1, 15'h0005, 32'h0001, 32'h0, "IRQ_STATUS bit 0 after a clear with the line up");
+    expect_irq_pin(1, 1'b1, "after the last clear");
+  endtask
+`else
+  task automatic clear_meets_event();
+    fail("the interrupt clear is timed through peeks");
+  endtask
+`endif
+
   // every client idle, except one east R_RDY withheld after ADVERTISED fell
   function automatic bit host_quiet();
     for (int image = 0; image < 2; image++)
@@ -422,3 +710,60 @@
       fail($sformatf("a row waited %0d cycles at the write arbiter, more than eight", arbiter_longest_wait));
     check_credit();
   endtask
+
+  // Interrupts, lane delays and line counter clears, on an idle line after
+  // a little traffic, so that each event is known
+  task automatic host_registers();
+    bring_up();
+    phase = "interrupts after bring-up";
+    fork
+      bring_up_interrupts(0);
+      bring_up_interrupts(1);
+    join
+
+    phase = "lane delays";
+    queue_all(10, 0, 600);
+    lane_delays();
+    drain(200 * US + 4 * line_delay_ps);
+
+    phase = "line counter clears";
+    line_counter_clears();
+
+    phase = "link interrupts";
+    for (int i = 0; i < 8; i++)
+      client(0, i).do_link_reset = 1;
+    #(5 * US);
+    wait_active(100 * US + 4 * line_delay_ps);
+    link_interrupts();
+
+    // The moved lanes keep their settings through a line_rx_clk reset.
+    phase = "line_rx reset";
+    spi_write(1, 15'h0005, 32'hffff);
+    spi_write(1, 15'h0003, 32'h4);
+    #(2 * US);
+    spi_write(1, 15'h0003, 32'h0);
+    line_interrupts();
+    wait_lane_taps("after the line_rx reset");
+
+    // A core reset returns the mask and every lane delay to its reset value.
+    phase = "core reset";
+    spi_write(1, 15'h0003, 32'h1);
+    #(5 * US);
+    read_expect(1, 15'h0006, 32'hffff, 32'h0, "IRQ_MASK after the core reset");
+    expect_irq_pin(1, 1'b1, "after the core reset");
+    for (int n = 0; n < 16; n++)
+      lane_setting[n] = 7'd51;
+    read_expect(1, 15'h0020, 32'h7f, 32'd51, "LANE_DELAY 0 after the core reset");
+    read_expect(1, 15'h002f, 32'h7f, 32'd51, "LANE_DELAY 15 after the core reset");
+    wait_lane_taps("after the core reset");
+    wait_active(300 * US + 4 * line_delay_ps);
+
+    phase = "interrupt clear meets a line down";
+    clear_meets_event();
+
+    phase = "traffic at the end";
+    queue_all(4, 0, 300);
+    drain(300 * US + 4 * line_delay_ps);
+    check_credit();
+  endtask
+

@@ -13,6 +13,11 @@ module spi_host #(
   bit busy = 0;
   int transactions = 0;
 
+  // While hold_last_edge is set, a transaction waits before its last rising
+  // edge of sclk, with holding set, so that a testbench can place that edge.
+  bit hold_last_edge = 0;
+  bit holding = 0;
+
   initial begin
     sclk = 1'b0;
     cs_n = 1'b1;
@@ -31,6 +36,12 @@ module spi_host #(
     for (int i = 47; i >= 0; i--) begin
       mosi = out_bits[i];
       #(HALF_PERIOD_PS);
+      if (i == 0 && hold_last_edge) begin
+        holding = 1;
+        while (hold_last_edge)
+          #(500);
+        holding = 0;
+      end
       sclk = 1'b1;
       if (i < 32)
         read_data[i] = miso;

@@ -484,6 +484,7 @@ module tb_top;
     phase = "end";
     sb_final();
     report_traffic();
+    check_internal();
     if (errors > 0 || $test$plusargs("verbose"))
       for (int image = 0; image < 2; image++)
         for (int i = 0; i < 8; i++)
@@ -550,6 +551,187 @@ module tb_top;
   end
 
 `include "scenarios.svh"
+
+  // internal checks of both images
+  // A frame that the buffer refuses for want of a page or a descriptor slot
+  // is the specified outcome of a client that sends beyond its credit, so
+  // it is counted by client and allowed only up to the frames that client
+  // sent without credit. frame_buffer also counts each refusal among its
+  // own simulation checks, so a new count in the cycle after a refusal is
+  // taken as that refusal. A core reset clears the count, which is why it is
+  // followed cycle by cycle. Only row reads are matched against the frees,
+  // because the slot of a tag carries the client and sequence of the cell
+  // before it. After a reset of the far image the acknowledgement that ends
+  // the resync can cover a frame whose rows are still being read, so such
+  // reads are counted, and only a read of a freed frame fails.
+  int internal_failures[2];
+  int buffer_refusals[2][8];
+  int tx_fifo_overflows[2];
+  int rx_fifo_overflows[2];
+  int ecc_events[2];
+  int acknowledged_reads[2];
+  int freed_reads[2];
+
+  function automatic bit sequence_before(input logic [9:0] value, input logic [9:0] bound);
+    logic [9:0] distance;
+    distance = bound - value;
+    return distance != '0 && !distance[9];
+  endfunction
+
+  function automatic void refusal(input int image, input int index);
+    buffer_refusals[image][index]++;
+    if (buffer_refusals[image][index] > client(image, index).overrun_frames)
+      fail($sformatf("%s buffer refused frame %0d of client %0d, which sent %0d frames beyond its credit",
+                     image_name(image), buffer_refusals[image][index], index, client(image, index).overrun_frames));
+  endfunction
+
+`ifndef TB_NO_PEEK
+`define TB_INTERNAL_CHECKS(INDEX, NAME) \
+  int unsigned assert_seen_``NAME = 0; \
+  bit refused_before_``NAME = 0; \
+  always @(posedge u_``NAME.core_clk) begin \
+    int unsigned count; \
+    count = u_``NAME.u_frame_buffer.assert_failures; \
+    if (count > assert_seen_``NAME && !refused_before_``NAME) begin \
+      internal_failures[INDEX] += int'(count - assert_seen_``NAME); \
+      fail($sformatf("%s frame buffer failed %0d of its own simulation checks (its message is above)", \
+                     `"NAME`", count - assert_seen_``NAME)); \
+    end \
+    assert_seen_``NAME = count; \
+    refused_before_``NAME = 0; \
+    if (!u_``NAME.core_rst) begin \
+      if (u_``NAME.u_frame_buffer.write_overflow) begin \
+        refusal(INDEX, int'(u_``NAME.u_frame_buffer.a_client)); \
+        refused_before_``NAME = 1; \
+      end \
+      for (int i = 0; i < 8; i++) \
+        if (u_``NAME.u_frame_buffer.input_overflow[i]) begin \
+          refusal(INDEX, i); \
+          refused_before_``NAME = 1; \
+        end \
+      if (u_``NAME.u_frame_buffer.ecc_corrected || u_``NAME.u_frame_buffer.ecc_uncorrectable) begin \
+        ecc_events[INDEX]++; \
+        fail($sformatf("%s frame buffer reports an ECC error, and no store error was injected", `"NAME`")); \
+      end \
+      if (u_``NAME.u_line_tx.write && u_``NAME.u_line_tx.fifo_full_unused) begin \
+        tx_fifo_overflows[INDEX]++; \
+        fail($sformatf("%s line_tx cell FIFO written while full", `"NAME`")); \
+      end \
+      if (u_``NAME.u_frame_buffer.read_valid && u_``NAME.u_frame_buffer.read_side.is_row) begin \
+        if (sequence_before(u_``NAME.u_frame_buffer.read_side.seq, \
+                            u_``NAME.u_frame_buffer.una[u_``NAME.u_frame_buffer.read_side.client])) begin \
+          freed_reads[INDEX]++; \
+          fail($sformatf("%s frame buffer reads a row of frame %0d of client %0d, which is already freed", `"NAME`", \
+                         u_``NAME.u_frame_buffer.read_side.seq, u_``NAME.u_frame_buffer.read_side.client)); \
+        end else if (sequence_before(u_``NAME.u_frame_buffer.read_side.seq, \
+                     u_``NAME.u_frame_buffer.ack_target[u_``NAME.u_frame_buffer.read_side.client])) \
+          acknowledged_reads[INDEX]++; \
+      end \
+      if (u_``NAME.u_frame_buffer.store_valid && u_``NAME.u_frame_buffer.store_side.is_row \
+          && sequence_before(u_``NAME.u_frame_buffer.store_side.seq, \
+                             u_``NAME.u_frame_buffer.una[u_``NAME.u_frame_buffer.store_side.client])) begin \
+        freed_reads[INDEX]++; \
+        fail($sformatf("%s frame buffer row read of frame %0d of client %0d ends after the frame was freed", \
+                       `"NAME`", u_``NAME.u_frame_buffer.store_side.seq, u_``NAME.u_frame_buffer.store_side.client)); \
+      end \
+    end \
+  end \
+  always @(posedge u_``NAME.line_rx_clk) \
+    if (!u_``NAME.line_rx_rst && u_``NAME.u_line_rx.overflow) begin \
+      rx_fifo_overflows[INDEX]++; \
+      fail($sformatf("%s line_rx cell FIFO written while full", `"NAME`")); \
+    end
+
+  `TB_INTERNAL_CHECKS(0, east)
+  `TB_INTERNAL_CHECKS(1, west)
+
+  // The egress overflow count of the link files is kept in every scenario.
+  // The link files check it themselves.
+  function automatic void check_internal();
+    for (int image = 0; image < 2; image++) begin
+      string refused;
+      refused = "";
+      for (int i = 0; i < 8; i++) begin
+        if (buffer_refusals[image][i] != 0)
+          refused = {refused, $sformatf(", client %0d %0d of %0d sent beyond credit", i,
+                                        buffer_refusals[image][i], client(image, i).overrun_frames)};
+        if (egress_overflows[image][i] != 0 && test_name.substr(0, 4) != "link_")
+          fail($sformatf("%s egress buffer of client %0d was offered a row that did not fit in %0d cycles",
+                         image_name(image), i, egress_overflows[image][i]));
+      end
+      note($sformatf("%s internal checks: %0d frame buffer check failures, %0d ECC events, %0d and %0d cell FIFO overflows (line_tx, line_rx), %0d row reads of freed frames, %0d of acknowledged frames not yet freed, frames refused%s",
+                     image_name(image), internal_failures[image], ecc_events[image], tx_fifo_overflows[image],
+                     rx_fifo_overflows[image], freed_reads[image], acknowledged_reads[image],
+                     refused == "" ? ": none" : refused));
+    end
+  endfunction
+
+  // planted faults in the images, to show that the internal checks fail
+  initial begin
+    #2;
+    if (plant == "assertion") begin
+      // a grant for a client without a ready cell, which the buffer ignores
+      while (client(1, 2).frames_received < 5)
+        #(100 * NS);
+      do
+        @(negedge u_west.core_clk);
+      while (u_west.u_frame_buffer.avail_raw[u_west.grant_client]);
+      force u_west.u_frame_buffer.grant_valid = 1'b1;
+      @(negedge u_west.core_clk);
+      release u_west.u_frame_buffer.grant_valid;
+    end else if (plant == "refused") begin
+      // no descriptor slot for west client 2 for 4 us
+      while (client(1, 2).frames_sent < 5)
+        #(100 * NS);
+      force u_west.u_frame_buffer.slot_open[2] = 1'b0;
+      #(4 * US);
+      release u_west.u_frame_buffer.slot_open[2];
+    end else if (plant == "freed") begin
+      // the frame of west client 2 being read is freed
+      while (client(1, 2).frames_sent < 5)
+        #(100 * NS);
+      do
+        @(negedge u_west.core_clk);
+      while (!(u_west.u_frame_buffer.read_valid && u_west.u_frame_buffer.read_side.is_row
+               && u_west.u_frame_buffer.read_side.client == 3'd2));
+      force u_west.u_frame_buffer.una[2] = u_west.u_frame_buffer.read_side.seq + 10'd1;
+      @(negedge u_west.core_clk);
+      release u_west.u_frame_buffer.una[2];
+    end else if (plant == "registers") begin
+      // for host_registers: lane delays that never move, line counters that do not
+      // clear, and a clear of IRQ_STATUS that wins over a new event
+      while (phase != "lane delays")
+        #(1 * US);
+      force u_west.u_line_rx.u_delay.move = '0;
+      while (phase == "lane delays")
+        #(1 * US);
+      release u_west.u_line_rx.u_delay.move;
+      while (phase != "line counter clears")
+        #(1 * US);
+      force u_west.u_host_regs.clear_strobe = 1'b0;
+      while (phase == "line counter clears")
+        #(1 * US);
+      release u_west.u_host_regs.clear_strobe;
+      while (phase != "interrupt clear meets a line down")
+        #(1 * US);
+      forever begin
+        @(negedge u_west.core_clk);
+        if (u_west.u_host_regs.write_strobe && u_west.u_host_regs.address == 15'h0005
+            && u_west.u_host_regs.write_shift[0] && u_west.u_host_regs.irq_raise[0]) begin
+          @(posedge u_west.core_clk);
+          #1;
+          force u_west.u_host_regs.irq_status[0] = 1'b0;
+          @(negedge u_west.core_clk);
+          release u_west.u_host_regs.irq_status[0];
+        end
+      end
+    end
+  end
+`else
+  function automatic void check_internal();
+    note("internal checks of the images are not read without peeks");
+  endfunction
+`endif
 
   initial begin
     string name;

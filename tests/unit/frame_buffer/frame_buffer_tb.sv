@@ -15,6 +15,7 @@ module frame_buffer_tb;
   localparam int MAX_CYCLES = 600000;
   localparam int LIVENESS_LIMIT = 16;
   localparam int REWIND_HOLD = 4;
+  localparam int MEETING_LIMIT = 200;
   localparam int SPECIAL_COUNT = 24;
   localparam int SPECIAL_LENGTHS [SPECIAL_COUNT] = '{
     7, 8, 9, 10, 11, 12, 13, 14, 32, 33, 31, 64, 65, 96, 535, 534, 36, 40, 41, 528, 529, 530, 531, 532
@@ -213,6 +214,15 @@ module frame_buffer_tb;
   int  boundary_frames;
   int  rewind_count_total;
 
+  // acknowledgements that meet a rewind of the same client, in its cycle or
+  // while it is held, and the point each must free up to
+  int  meetings_same_cycle;
+  int  meetings_in_hold;
+  int  meeting_ack      [CLIENTS];
+  int  meeting_deadline [CLIENTS];
+  int  meetings_freed;
+  int  meeting_worst;
+
   function automatic int rows_of(input int words);
     return (words + 3) / 4;
   endfunction
@@ -321,6 +331,25 @@ module frame_buffer_tb;
         check(int'(quota_free[c]) <= QUOTA_PAGES - held_pages - (open ? MAX_FRAME_PAGES : 0),
               $sformatf("client %0d quota_free %0d above %0d", c, quota_free[c],
                         QUOTA_PAGES - held_pages - (open ? MAX_FRAME_PAGES : 0)));
+      end
+
+      // Frames are freed only once acknowledged, and an acknowledgement
+      // that met a rewind frees its frames after the rewind.
+      for (int c = 0; c < CLIENTS; c++) begin
+        check(int'(tx_una[c]) <= acked[c], $sformatf("client %0d freed up to frame %0d, acknowledged only up to %0d",
+                                                    c, tx_una[c], acked[c]));
+        if (meeting_deadline[c] > 0) begin
+          if (int'(tx_una[c]) >= meeting_ack[c]) begin
+            if (cycle - (meeting_deadline[c] - MEETING_LIMIT) > meeting_worst)
+              meeting_worst = cycle - (meeting_deadline[c] - MEETING_LIMIT);
+            meeting_deadline[c] = 0;
+            meetings_freed++;
+          end else if (cycle > meeting_deadline[c]) begin
+            check(1'b0, $sformatf("client %0d frames before %0d, acknowledged with a rewind, not freed in %0d cycles",
+                                  c, meeting_ack[c], MEETING_LIMIT));
+            meeting_deadline[c] = 0;
+          end
+        end
       end
 
       // grant of this cycle, on the cursor before it
@@ -603,6 +632,8 @@ module frame_buffer_tb;
       rewind_valid <= 1'b0;
       begin
         int c;
+        bit acked_now;
+        acked_now = 1'b0;
         c = $urandom_range(0, CLIENTS - 1);
         for (int k = 0; k < CLIENTS; k++) if (resend_now[k]) c = k;
         if (resend_now[c] || ($urandom_range(0, 499) == 0 && rx_next[c] < started[c] && cycle > 1000)) begin
@@ -616,9 +647,33 @@ module frame_buffer_tb;
           rewind_client <= client_t'(c);
           rewind_seq    <= seq_t'(rx_next[c]);
           rewind_epoch  <= epoch_t'(rx_epoch[c]);
+          // half the rewinds carry an acknowledgement, as a resync word can
+          if (acked[c] != rx_next[c] && $urandom_range(0, 1) == 0) begin
+            acked[c]   = rx_next[c];
+            ack_valid  <= 1'b1;
+            ack_client <= client_t'(c);
+            ack_next   <= seq_t'(rx_next[c]);
+            acked_now  = 1'b1;
+            meetings_same_cycle++;
+            meeting_ack[c]      = rx_next[c];
+            meeting_deadline[c] = cycle + MEETING_LIMIT;
+          end
+        end
+        // and half the clients waiting on a rewind get one while it is held
+        for (int k = 0; k < CLIENTS; k++) begin
+          if (!acked_now && hold_left[k] > 0 && acked[k] != rx_next[k] && $urandom_range(0, 1) == 0) begin
+            acked[k]   = rx_next[k];
+            ack_valid  <= 1'b1;
+            ack_client <= client_t'(k);
+            ack_next   <= seq_t'(rx_next[k]);
+            acked_now  = 1'b1;
+            meetings_in_hold++;
+            meeting_ack[k]      = rx_next[k];
+            meeting_deadline[k] = cycle + MEETING_LIMIT;
+          end
         end
         c = $urandom_range(0, CLIENTS - 1);
-        if (acked[c] != rx_next[c] && $urandom_range(0, 3) == 0) begin
+        if (!acked_now && acked[c] != rx_next[c] && $urandom_range(0, 3) == 0) begin
           acked[c]   = rx_next[c];
           ack_valid  <= 1'b1;
           ack_client <= client_t'(c);
@@ -668,6 +723,10 @@ module frame_buffer_tb;
     in_cell = 1'b0; inject_state = 0; inject_go = 1'b0; inject_wait = 0; write_before = 1'b0; expect_corrected = 0; expect_uncorrectable = 0;
     seen_corrected = 0; seen_uncorrectable = 0; poison_client = -1; poison_frame = -1; poison_resent = 1'b0;
     sched_state = 0; sched_gap = 0; boundary_frames = 0; rewind_count_total = 0;
+    meetings_same_cycle = 0; meetings_in_hold = 0; meetings_freed = 0; meeting_worst = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      meeting_ack[c] = 0; meeting_deadline[c] = 0;
+    end
 
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -701,10 +760,15 @@ module frame_buffer_tb;
     check(poison_resent, "the frame with an uncorrectable row was resent with a bad status and dropped");
     check(boundary_frames > 0, "a 32-word frame was sent");
     check(rewind_count_total > 0, "rewinds were exercised");
+    check(meetings_same_cycle > 0 && meetings_in_hold > 0,
+          $sformatf("acknowledgements met rewinds %0d times in their cycle and %0d times while held",
+                    meetings_same_cycle, meetings_in_hold));
     check(dut.assert_failures == 0, $sformatf("%0d assertions failed inside the frame buffer", dut.assert_failures));
 
     $display("cycles %0d, rewinds %0d, corrected %0d, uncorrectable %0d", cycle, rewind_count_total,
              seen_corrected, seen_uncorrectable);
+    $display("acknowledgements with a rewind: %0d in its cycle, %0d while it was held, %0d freed, the slowest in %0d cycles",
+             meetings_same_cycle, meetings_in_hold, meetings_freed, meeting_worst);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "frame_buffer testbench failed");
     $finish;

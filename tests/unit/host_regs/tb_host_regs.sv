@@ -432,6 +432,49 @@ module tb_host_regs;
     finish();
   endtask
 
+  // A read samples its counter in the cycle in which read_load[2] is high.
+  // An event in that cycle is counted after the read, and one in the cycle
+  // before is in it.
+  logic [31:0] read_value_seen;
+  int          event_stage = 0;
+  bit          event_pulse = 0;
+
+  always @(negedge core_clk) begin
+    if (event_pulse) begin
+      client_event[3][4] = 1'b0;
+      event_pulse = 1'b0;
+    end
+    if (event_stage != 0 && dut.read_load[event_stage]) begin
+      client_event[3][4] = 1'b1;
+      event_pulse = 1'b1;
+      event_stage = 0;
+    end
+  end
+
+  task automatic read_with_event(input int stage);
+    event_stage = stage;
+    spi_read(15'h0143, read_value_seen);
+  endtask
+
+  task automatic check_read_meets_event();
+    start("counter read meets an event in the same cycle");
+    spi_write(15'h0143, 32'h0);
+    repeat (5) begin
+      @(negedge core_clk) client_event[3][4] = 1'b1;
+      @(negedge core_clk) client_event[3][4] = 1'b0;
+    end
+    read_with_event(2);
+    expect_eq("read in the cycle of an event", read_value_seen, 32'd5);
+    read_expect("the next read", 15'h0143, 32'd6);
+    read_with_event(1);
+    expect_eq("read in the cycle after an event", read_value_seen, 32'd7);
+    read_with_event(3);
+    expect_eq("read in the cycle before an event", read_value_seen, 32'd7);
+    read_expect("the read after both", 15'h0143, 32'd8);
+    spi_write(15'h0143, 32'h0);
+    finish();
+  endtask
+
   task automatic check_interrupts();
     start("interrupt bits are sticky and cleared by writing one");
     line_up = 1'b0;
@@ -679,6 +722,7 @@ module tb_host_regs;
     check_counter_clear_collision();
     check_saturation();
     check_read_while_counting();
+    check_read_meets_event();
     check_interrupts();
     check_trace();
     check_soft_reset();
