@@ -624,11 +624,12 @@ Shared CRC check
 ``link_control`` writes at most one row a core cycle, to one client, on a row
 bus that all eight egress ports share. ``frame_check`` sits on that bus in
 ``ilish_top`` and runs one 128-bit CRC-32 step that takes a row every cycle, so
-it serves all eight buffers. Each client's remainder is kept in a LUT RAM of
-8 x 32 bits. In the cycle of a row, the remainder of the row's client is read,
-advanced over the row and written back. Saving and restoring at a cell boundary
-therefore costs nothing, and cells of any clients can follow each other with no
-gap. A first row starts from the CRC's initial value and does not read the RAM.
+it serves all eight buffers. Each client's remainder is kept in 32 flip-flops
+of its own. In the cycle of a row, the remainder of the row's client is picked
+by its ``row_valid`` bit, advanced over the row and written back. Saving and
+restoring at a cell boundary therefore costs nothing, and cells of any clients
+can follow each other with no gap. A first row starts from the CRC's initial
+value and does not use the saved remainder.
 In a last row the words past ``wr_last_words_m1`` are fed in as zeros, and the
 result is compared with the register a good frame gives after those zero words.
 The remainder is registered and ``crc_good`` is its zero test, valid in the cycle
@@ -696,8 +697,17 @@ Unit                              LUT4     LUT RAM      FF     Placed LUTs   cor
 CRC step
 ``egress_buffer`` with            995      0            680    1,151         137.1        148.3
 ``crc_good``
-``frame_check``                   962      8            32     1,022         140.7        --
+``frame_check``, remainders in    962      8            32     1,022         140.7        --
+a LUT RAM
+``frame_check``, remainders in    1,117    0            288    1,105         137.2        --
+flip-flops
 ================================  =======  ===========  =====  ============  ===========  ===========
+
+The remainders were first held in a LUT RAM read through the encoded client
+number. In the placed design that loop spanned 34 columns of the die and set the
+``core_clk`` limit, so they were moved to flip-flops selected by the one-hot
+``row_valid``. That costs 155 LUT4 and 256 flip-flops out of context. The sums
+and the whole-design figures below are for the LUT RAM version.
 
 Out of context, the eight buffers would take 15,040 LUT4 before and
 8 x 995 + 962 = 8,922 after. The whole design saves much less, because its

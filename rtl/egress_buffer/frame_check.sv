@@ -2,10 +2,10 @@
 //
 // link_control writes one row a cycle at most, to one client, so a single
 // 128-bit CRC step serves the eight egress buffers. Each client keeps its own
-// remainder, read and rewritten in the cycle of each of its rows, so cells of
-// different clients can interleave in any order and back to back. crc_good is
-// valid in the cycle after a frame's last row, in time for the egress buffer's
-// commit decision.
+// remainder in flip-flops, picked by its row_valid bit and rewritten in the
+// cycle of each of its rows, so cells of different clients can interleave in
+// any order and back to back. crc_good is valid in the cycle after a frame's
+// last row, in time for the egress buffer's commit decision.
 module frame_check
   import fc_pkg::*;
 (
@@ -52,16 +52,9 @@ module frame_check
     return mask;
   endfunction
 
-  // client of the row
-  logic       any_valid;
-  logic [2:0] client;
+  logic any_valid;
 
-  always_comb begin
-    any_valid = |row_valid;
-    client    = '0;
-    for (int c = 0; c < 8; c++)
-      if (row_valid[c]) client = client | 3'(c);
-  end
+  assign any_valid = |row_valid;
 
   // row half of the step
   logic [127:0] masked_row;
@@ -83,21 +76,32 @@ module frame_check
   assign row_step = row_last ? row_parity ^ good_residue(row_last_words_m1) : row_parity;
 
   // per-client remainders
-  // No reset is needed here because a first row never reads its remainder.
-  logic [31:0] saved [8];
-  logic [31:0] state_step;
-  logic [31:0] remainder;
-  logic [31:0] remainder_q;
+  // The remainders sit in flip-flops and are picked by the one-hot row_valid,
+  // because a LUT RAM read through an encoded client number put the RAM far
+  // from the step and set the core_clk limit. No reset is needed, because a
+  // first row never reads its remainder.
+  logic [7:0][31:0] saved;
+  logic [31:0]      selected;
+  logic [31:0]      state_step;
+  logic [31:0]      remainder;
+  logic [31:0]      remainder_q;
+
+  always_comb begin
+    selected = '0;
+    for (int c = 0; c < 8; c++)
+      selected = selected | (saved[c] & {32{row_valid[c]}});
+  end
 
   for (genvar i = 0; i < 32; i++) begin : g_state_parity
     localparam logic [31:0] MASK = state_mask(5'(i));
-    assign state_step[i] = ^(saved[client] & MASK);
+    assign state_step[i] = ^(selected & MASK);
   end
 
   assign remainder = (row_first ? START_STEP : state_step) ^ row_step;
 
   always_ff @(posedge core_clk)
-    if (any_valid) saved[client] <= remainder;
+    for (int c = 0; c < 8; c++)
+      if (row_valid[c]) saved[c] <= remainder;
 
   // result
   // The zero test is left to the cycle after the row, in front of the egress
