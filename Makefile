@@ -37,6 +37,9 @@ $(BUILD)/synth/ilish_top.json: $(RTL) flow/synth.tcl
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) scripts/stage.py synth --in $(RTL) flow/synth.tcl --out $@ -- \
 	  env ILISH_RTL="$(RTL)" yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	@# Yosys carries on after an ABC crash with the mapping it had, so a crash is caught here
+	@! grep -m 3 -E "^ABC: .*(Assertion .* failed|Segmentation fault|Aborted)" $(BUILD)/synth/synth.log \
+	  || { echo "synthesis: ABC crashed (build/synth/synth.log)"; rm -f $@; exit 1; }
 
 synth: $(BUILD)/synth/ilish_top.json
 
