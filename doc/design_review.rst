@@ -15,7 +15,7 @@ far fresh epoch, freed rows from every heard word and the clearing of
 Replay and Line loss and resync of the specification and through the reset
 behaviour of the RTL, with a line delay of 26 µs each way, before the link
 model was read. The *Covered by* column of each T row says whether the model
-holds the case. The fixes of T3 to T6 have been taken; T1 and T2 are open.
+holds the case. The fixes of all six T rows have been taken.
 
 Row U1 comes from a review of the shared CRC check, in which one
 ``frame_check`` engine beside ``link_control`` checks the rows of every client
@@ -221,10 +221,21 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - low
      - Resync words carry ``top`` as latched when the new far life was
        detected, not the running ``top``. Frames whose last cell leaves later
-       are then sent again after the drop.
-     - None. The link model sends cells only in ``DONE`` and has no cell
-       FIFO, and its ``lost_below`` bound would accept the loss.
-     - open
+       are then sent again after the drop. ``line_tx`` latches ``top`` when the
+       client's ``credit_info`` first shows a resync phase with ``far_fresh``
+       set and the image not fresh, and again on a new far epoch. Frames whose
+       last cell leaves in the few cycles of that crossing after
+       ``link_control`` took the far word, or in the two line cycles after a
+       bundle update in which the running ``top`` is still sent, can still be
+       dropped.
+     - ``model:link_reset_fifo`` and ``model:cx_fifo_top``. The model has a
+       one-cell FIFO in these settings, and the ghost ``top`` is latched when
+       the sender sees the reset. No top-level scenario yet, because no step
+       of the scenario files can place a frame's last cell in the cell FIFO
+       at the moment the far word arrives.
+     - fixed; ``link_reset_fifo`` passes and ``cx_fifo_top`` shows the loss
+       with the running ``top``. ``unit:line`` checks every resync word
+       against the held ``top``
    * - T2
      - #. As in T1 without the FIFO frames: B adopts ``next`` 100 at 53 µs,
           goes to ``ACK`` and sends its fresh acknowledge word at 54 µs.
@@ -247,11 +258,15 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - A fresh end adopts ``next`` once for each far life. A line loss
        before ``DONE`` keeps its ``next``, and only a new far life lets it
        adopt again. A's drop then stops at 100, and 100 to 109 are sent
-       again.
-     - None. The model holds the case (``link_reset_receiver_down``), but it
-       raises ``lost_below`` at every adoption and so accepts the loss. It
-       must raise it only at a life's first adoption to check the fix.
-     - open
+       again. ``link_control`` keeps ``adopted_q`` for each client, cleared by
+       ``core_rst`` and by a new far life.
+     - ``model:link_reset_receiver_down`` with ``lost_below`` raised only at
+       the first adoption, ``model:cx_readopt_down``,
+       ``top:link_readopt_down``
+     - fixed; the model configuration passes and ``cx_readopt_down`` shows
+       the loss with repeated adoption. ``top:link_readopt_down`` and the
+       ``readopt_down`` case of ``unit:link_control`` pass, and the unit case
+       fails on the earlier RTL
    * - T3
      - #. Since power-on, B's egress buffer of client 0 has taken 700 rows
           (``written_q`` in ``link_control`` is 700) and its client has read

@@ -16,8 +16,10 @@ testbench in ``tests/cases/link``.
 
 The link model was then extended to resets of either image, core alone or
 whole image, twice and at any step, and the rules were changed so that a frame
-is delivered at most once through them (`At most once through resets`_). The
-RTL does not implement that change yet.
+is delivered at most once through them (`At most once through resets`_).
+``link_control`` and ``line_tx`` implement those rules. Two later corrections
+keep frames that the first set dropped without need (`Adoption after a line
+loss`_ and `Top toward a reset end`_).
 
 The scheduler model found two more faults, both now fixed: the carried deficit
 in the specification, the RTL and the C++ model (`Carried deficit`_), and the
@@ -47,6 +49,12 @@ the end's link state and its frame buffer, and keeps the committed frames in
 its egress buffers and the line. A whole-image reset also empties the egress
 buffers and restarts every count, and takes the line down both ways. Faults
 are drawn from a budget so that every run can still finish.
+
+With ``FIFO`` set, a granted cell first waits in a one-cell FIFO, as in the
+cell FIFO of ``line_tx``, and leaves for the line in any phase, also after a
+rewind or a resync. ``top``, the last sequence and epoch and the row count in
+credit words then follow the cells as they leave, while the sender's ``sent``
+counts them at the grant.
 
 The model is reduced to the smallest size at which requests collide and every
 counter wraps:
@@ -78,7 +86,10 @@ The invariants are:
   every frame arrives. After a reset a frame may be missing only if it is below
   a ghost bound ``lost_below``, which is raised to the sender's offered count
   when the sender is reset, to the receiver's committed count when it is reset
-  as a whole image, and to the far sender's ``top`` when the receiver adopts it.
+  as a whole image, and to the ``top`` of the far sender's resync word when the
+  receiver first adopts ``next`` for that far life. That ghost ``top`` is the
+  sender's ``top`` when it first saw the receiver's life, whatever the word's
+  ``tx_seq`` says, so a frame that left later may not be missing.
 
 Progress is a rumur liveness property. From every reachable state there must be
 a path on which every frame is offered and acknowledged or dropped, every frame
@@ -93,28 +104,31 @@ The configurations in the makefile are:
 ================================  ===================================================  ==========  =====  ======
 Configuration                     Settings                                             States      Time   Result
 ================================  ===================================================  ==========  =====  ======
-``link``                          line of 2, 2 faults, 1 line loss, progress           4,620,270   153 s  pass
-``link_deep``                     line of 4, 2 faults, no line loss, progress          460,595     20 s   pass
-``link_deep_down``                line of 3, 1 fault, 1 line loss, progress            3,479,765   130 s  pass
-``link_reset``                    core reset of either end, 1 fault, progress          1,105,393   28 s   pass
-``link_reset_sender_down``        core reset of the sending end, 1 line loss,          173,565     4 s    pass
+``link``                          line of 2, 2 faults, 1 line loss, progress           4,620,270   198 s  pass
+``link_deep``                     line of 4, 2 faults, no line loss, progress          460,595     27 s   pass
+``link_deep_down``                line of 3, 1 fault, 1 line loss, progress            3,479,765   171 s  pass
+``link_reset``                    core reset of either end, 1 fault, progress          1,105,393   44 s   pass
+``link_reset_sender_down``        core reset of the sending end, 1 line loss,          173,565     6 s    pass
                                   2 frames, progress
-``link_reset_receiver_down``      core reset of the receiving end, 1 line loss,        11,857,147  126 s  pass
+``link_reset_receiver_down``      core reset of the receiving end, 1 line loss,        11,854,109  180 s  pass
                                   2 frames, no progress check
-``link_reset_image``              whole-image reset of either end, 1 fault, progress   620,896     17 s   pass
-``link_reset_twice``              two core resets of either end, progress              2,161,036   58 s   pass
-``link_reset_twice_fault``        two core resets, 1 fault, 2 frames, progress         2,733,475   78 s   pass
-``link_reset_mixed``              two resets, core or whole image, progress            4,637,239   129 s  pass
-``link_reset_twice_down``         two core resets, 1 line loss, 1 frame, progress      1,335,359   39 s   pass
-``link_reset_sender_twice_down``  two core resets of the sending end, 1 line loss,     496,611     5 s    pass
+``link_reset_image``              whole-image reset of either end, 1 fault, progress   620,896     24 s   pass
+``link_reset_twice``              two core resets of either end, progress              2,161,036   68 s   pass
+``link_reset_twice_fault``        two core resets, 1 fault, 2 frames, progress         2,733,475   94 s   pass
+``link_reset_mixed``              two resets, core or whole image, progress            4,637,239   171 s  pass
+``link_reset_twice_down``         two core resets, 1 line loss, 1 frame, progress      1,335,322   54 s   pass
+``link_reset_sender_twice_down``  two core resets of the sending end, 1 line loss,     496,611     8 s    pass
                                   2 frames, no progress check
+``link_reset_fifo``               core reset of the receiving end, one-cell FIFO,      209,550     7 s    pass
+                                  progress
 ================================  ===================================================  ==========  =====  ======
 
 Each counterexample configuration switches one correction off and must fail
 with its message. The reset ones are ``cx_reset_replay`` (frame committed
 twice), ``cx_second_reset``, ``cx_both_fresh_freed`` and ``cx_image_twice``
-(sender view past the egress size), ``cx_ack_freed`` (egress overflow) and
-``cx_fresh_echo`` (progress).
+(sender view past the egress size), ``cx_ack_freed`` (egress overflow),
+``cx_fresh_echo`` (progress), and ``cx_readopt_down`` and ``cx_fifo_top``
+(frame lost that the reset rules keep).
 
 Two resets with a line loss and two frames do not finish in 300 s when the
 receiving end may be reset, even without the progress check and with only one
@@ -126,8 +140,8 @@ without the progress check (``link_reset_sender_twice_down``).
 earlier run and was not tried with it again. A line of 3 or 4 words is not
 combined with resets.
 
-State counts and times are from the run recorded in ``runs/model/README.md``
-(two threads).
+State counts and times are from the runs recorded in ``runs/model/README.md``
+(two threads, on a shared machine).
 
 What the link model leaves out:
 
@@ -138,10 +152,10 @@ What the link model leaves out:
   covered by its unit test (see `Decisions`_).
 * Markers are only sent while the receiver is dropping, and credit words at any
   time rather than at fixed positions.
-* Cells go onto the line as they are granted. In the RTL a cell granted before
-  a resync can leave the cell FIFO after the resync words. Such a cell is for a
-  frame at or above ``top``, which the far end has not delivered, so at worst
-  it makes a request. This is argued, not modelled.
+* Cells go onto the line as they are granted, except in ``link_reset_fifo`` and
+  ``cx_fifo_top``, which hold one cell between the grant and the line. A deeper
+  FIFO, and the FIFO together with faults, line losses or a reset of the
+  sending end, are not modelled.
 * The time for the far end to drop lock is not modelled. The model's far end
   sees the line go down in the step of a whole-image reset, and the
   specification gives the reset length that makes this hold.
@@ -418,27 +432,65 @@ With that rule the model found five more faults as resets were added:
   ``far_fresh``, and a whole-image reset always causes one.
 
 The model writes each fix as a constant (``FIX_ONCE``, ``FIX_TWICE``,
-``FIX_ECHO``, ``FIX_BOTH``, ``FIX_DOWN``), and the ``cx_`` configuration sets it
-back (``FIX_BOTH`` is 0 for the first freed fault and 1 for the second). The full rule set is in the specification, section "Line loss and
+``FIX_ECHO``, ``FIX_BOTH``, ``FIX_DOWN``, and ``FIX_ADOPT`` and ``FIX_TOP`` of
+the next two sections), and the ``cx_`` configuration sets it back (``FIX_BOTH`` is 0 for the first freed fault and 1 for the second). The full rule set is in the specification, section "Line loss and
 resync". What the model needs from the RTL, signal by signal:
 
 ==========================  ===========================================================
 Model                       RTL
 ==========================  ===========================================================
 ``phase``, ``fresh``        ``link_control`` ``phase_q``, ``fresh_q``
+``adopted``                 ``adopted_q``
 ``fa``, ``fep``             ``ffresh_q``, and a new register of the last fresh far
                             ``rx_epoch``
 ``gen``                     a new bit in ``link_control``, cleared only by ``ptr_rst``
 ``ep``, ``eps``             ``epoch_q``, ``served_q`` (``epoch_served`` in
                             ``frame_buffer``)
 ``una``, ``cur``            ``frame_buffer`` ``una`` (``tx_una``), send cursor
-``hi``                      a new ``top`` in ``line_tx_framer``, next to ``track_seq``
+``hi``                      ``track_newest`` (``top - 1``) in ``line_tx_framer``
+``ht``                      ``held_newest``, with ``held_epoch`` and ``holding``
+``fq``, ``lrows``           the cell FIFO of ``line_tx``, ``track_rows``
 ``last_seq``, ``last_ep``   ``track_seq``, ``track_epoch``
 ``sent``, ``freed``         scheduler ``sent``, ``freed_q``
 ``next``, ``seen``          ``next_q`` (``rx_next`` less ``pend_q``), ``seen_q``
 ``top`` (word), ``dnext``,  ghost variables, no RTL
 ``lost_below``
 ==========================  ===========================================================
+
+Adoption after a line loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Written rule.* In ``REQ``, while either end is fresh, the receiver adopts
+``next = tx_seq + 1`` from every heard resync word.
+
+*Counterexample* (``cx_readopt_down``, ``tests/cases/link/readopt_down.txt``).
+B is reset and adopts ``next`` from A's resync word, and the line toward B
+drops while B waits in ``ACK``. A takes B's acknowledge word, reaches ``DONE``
+and sends a frame into the outage. B's request words take A back to ``REQ``
+and ``ACK``, and A's acknowledge words now carry a ``top`` past that frame. B,
+still fresh, adopts again and A drops the frame. Earlier runs did not see this,
+because the ghost bound was raised at every adoption and so allowed the loss.
+It is now raised only at the first adoption of a far life.
+
+*Corrected rule.* An end adopts ``next`` once for each far life. A core reset
+of the end and a new far life clear ``adopted``, and a line loss does not.
+
+Top toward a reset end
+~~~~~~~~~~~~~~~~~~~~~~
+
+*Written rule.* Resync words carry the running ``top - 1``.
+
+*Counterexample* (``cx_fifo_top``). With the cell FIFO, A grants a cell of
+frame 0, B is reset, and A takes B's fresh request word. The cell then leaves
+the FIFO and B, fresh, drops it. A's resync word carries ``top`` past frame 0,
+B adopts it, and frame 0 is never sent again, although it reached no life of
+B.
+
+*Corrected rule.* While a client is in ``REQ`` or ``ACK``, ``far_fresh`` is set
+and the end is not fresh, resync words carry ``top`` as it was when that
+condition began or when the far epoch last changed. The model keeps it in
+``ht``. The ghost ``top`` of a resync word is ``ht`` in both settings, so the
+check does not depend on the rule under test.
 
 Scheduler deficit
 ~~~~~~~~~~~~~~~~~

@@ -938,7 +938,16 @@ epoch tracking follows the ``credit_info`` bundle (``una - 1`` and
 whose last tag it has put on the line. A last tag with ``(seq - top) mod 1024 <
 512`` sets ``top = seq + 1``, so a rewind never takes it back, and while the
 image is fresh ``top`` follows ``una``. Resync words carry ``top - 1`` as
-``tx_seq``. Only ``ptr_rst`` clears the tracking. Because it is taken
+``tx_seq``. Toward a reset far end they carry the ``top`` that ``line_tx`` had
+when the resync of that far life first reached it, that is, when the client's
+``credit_info`` first shows a resync phase with ``far_fresh`` set while the
+image itself is not fresh. A new far epoch in ``tx_epoch`` takes it again. The
+choice between the held and the running ``top`` is registered, so for up to two
+line cycles after a bundle update the running ``top`` is sent. That can only
+pass over a frame, never deliver one twice.
+Cells that are still in the cell FIFO when the far reset is seen leave above
+that ``top``, so they are sent again after the drop. Only ``ptr_rst`` clears
+the tracking. Because it is taken
 from the tags as they leave, a credit word can never claim a frame that is
 still behind it in the cell FIFO. A credit word can fall between a last tag and
 that cell's data words, so the receiver counts a frame as arrived when its last
@@ -1001,7 +1010,7 @@ Delivery is at most once, also through resets. A reset of one image loses the
 frames held in its buffer and the partial frames in its egress buffers. The far
 sender then drops every frame whose last cell it had sent before it learned of
 the reset, because the reset image may already have delivered it, and sends
-only the frames it never sent in full (see `Line loss and resync`_). No frame is
+every later frame again (see `Line loss and resync`_). No frame is
 delivered twice or out of order. A Fibre Channel port expects its link to lose
 a frame at worst, which Class 3 recovers by exchange time-out, while a repeated
 command or data frame can be taken as new. The requirements' no-loss rule
@@ -1054,10 +1063,10 @@ end, heard or not, had ``fresh`` set. Their ``tx_epoch`` is the ``rx_epoch`` of
 that fresh far word while ``far_fresh`` is set, and ``epoch_served`` otherwise.
 Applying the far end's resync word means:
 
-* If either end is fresh, the receiver adopts ``next = tx_seq + 1`` (the first
-  frame the far sender never sent in full) and clears ``discard``, on every
-  resync word while in ``REQ``, abandoning a partial frame if ``next`` changes.
-  The sender rewinds to its own ``una``. Otherwise the sender acknowledges up to
+* If either end is fresh and the receiver has not adopted ``next`` for this
+  life of the far end, it adopts ``next = tx_seq + 1`` (the first frame the far
+  sender never sent in full) and clears ``discard``, abandoning a partial frame
+  if ``next`` changes (rule 6 below). The sender rewinds to its own ``una``. Otherwise the sender acknowledges up to
   ``rx_next`` and rewinds to ``rx_next``. In both cases ``epoch_served`` takes
   ``rx_epoch``.
 * ``freed_rows`` takes ``rx_freed``, except from a request word with ``fresh``
@@ -1106,8 +1115,14 @@ its ``tx_epoch`` equals the end's own ``epoch``.
    ``REQ`` from any phase if ``far_fresh`` was clear or if its ``rx_epoch``
    differs from that of the last fresh word received. That is a new life of the
    far end.
-#. In ``REQ``, adoption of ``next`` is repeated on every heard resync word when
-   either end is fresh.
+#. An end adopts ``next`` once for each far life, from the first heard resync
+   word that it applies in ``REQ`` while either end is fresh. A core reset of
+   the end and a new far life (rule 5) allow it again, and a line loss does
+   not. An end that loses the line before ``DONE`` therefore keeps its
+   ``next``, because the far sender may have reached ``DONE`` on its
+   acknowledge word and sent frames from ``next`` into the outage. The far
+   sender's later resync words carry a ``top`` past those frames, and the
+   drop stops at our ``next``, so they are sent again.
 #. A fresh end drops every tag, counting its rows as freed, and makes no
    request until it reaches ``DONE``, so its epoch stays at its reset value.
 #. A line loss clears ``far_fresh``. A whole-image reset restarts the epoch bit
@@ -1136,12 +1151,22 @@ falling. With the testbench's 200 ns line this window is shorter than the
 monitor wait alone, so the check has force only on the 5 km line of the full
 list (83 µs against the earliest lock at 99.1 µs).
 
-Two limits of these rules are known and open (rows T1 and T2 of
-:doc:`design_review`). Frames that the far sender finishes after it learns of
-the reset, but before its first acknowledge word, are dropped and never
-delivered. A line loss during a reset end's ``ACK`` phase loses the frames sent
-during the outage, because the reset end adopts ``next`` again when the line
-returns.
+A reset end can lose only the frames whose last cell left the far sender
+before the resync of the new life reached the far ``line_tx``. That is one line
+delay after the reset, plus the far end's receive path and the crossing of
+``credit_info`` into ``line_tx``. Frames finished later, including those that
+were still in the cell FIFO, and frames sent into a line loss during the
+exchange, are sent again.
+
+As an example, take end A with frames 90 to 99 of client 0 sent in full and
+the one-cell frames 100 and 101 in its cell FIFO when the core of end B is
+reset. A takes B's first fresh request word 26 µs later, and ``line_tx``
+holds ``top`` at 100 a few cycles after that. Frames 100 and 101 leave
+afterwards and B, being fresh, drops them. B adopts ``next = 100``, A drops 90
+to 99 on B's acknowledge word and sends 100 and 101 again. If the line toward
+B then fails while B waits in ``ACK``, A may reach ``DONE`` and send 100 to 109
+into the outage. B returns to ``REQ`` with ``next`` still 100, does not adopt
+the higher ``top`` of A's next resync words, and A's drop again stops at 100.
 
 A line loss abandons the partial frame, sets the expected cell to 0 and sends
 every client to ``REQ`` from ``ACK`` as well as from ``DONE``. A request word in

@@ -125,7 +125,7 @@ module line_tx
   logic [CLIENTS*CREDIT_INFO_BITS-1:0] info_core;
   logic [CLIENTS*CREDIT_INFO_BITS-1:0] info_line;
   credit_info_t                        info [CLIENTS];
-  logic                                info_unused;
+  logic                                info_update;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_info
     assign info_core[c*CREDIT_INFO_BITS +: CREDIT_INFO_BITS] = info_near[c];
@@ -139,7 +139,7 @@ module line_tx
     .dst_clk   (line_clk),
     .dst_rst   (line_rst),
     .dst_data  (info_line),
-    .dst_update(info_unused)
+    .dst_update(info_update)
   );
 
   logic enable;
@@ -161,6 +161,7 @@ module line_tx
     .cell_used  (cell_used),
     .cell_pop   (cell_pop),
     .credit_info(info),
+    .credit_update(info_update),
     .enable     (enable),
     .line_word  (line_word)
   );

@@ -94,6 +94,7 @@ module link_control
   rowcnt_t    seen_q      [8];
   logic       ffresh_q    [8];
   epoch_t     far_epoch_q [8];   // rx_epoch of the last far word with fresh set
+  logic       adopted_q   [8];   // next adopted for this far life
   rowcnt_t    written_q   [8];   // rows issued to the egress
 
   // send side and resync
@@ -216,6 +217,7 @@ module link_control
   logic [4:0] cell_d      [8];
   rowcnt_t    seen_d      [8];
   logic       ffresh_d    [8];
+  logic       adopted_d   [8];
   epoch_t     served_d    [8];
   rowcnt_t    freed_d     [8];
   logic [1:0] phase_d     [8];
@@ -239,6 +241,7 @@ module link_control
       cell_d[c]      = cell_q[c];
       seen_d[c]      = seen_q[c];
       ffresh_d[c]    = ffresh_q[c];
+      adopted_d[c]   = adopted_q[c];
       far_epoch_d[c] = far_epoch_q[c];
       served_d[c]    = served_q[c];
       freed_d[c]     = freed_q[c];
@@ -311,10 +314,15 @@ module link_control
         if (word.fresh) far_epoch_d[c] = word.rx_epoch;
         if (word.fresh && (!ffresh_q[c] || in_far_epoch_new[c])) begin
           // new life of the far end
-          kill[c] = 1'b1;
-          phase   = PHASE_REQ;
+          kill[c]      = 1'b1;
+          phase        = PHASE_REQ;
+          adopted_d[c] = 1'b0;
         end
-        if (heard && word.resync != RESYNC_NONE && (fresh_q[c] || word.fresh) && phase == PHASE_REQ)
+
+        // Adopt once for each far life. A line loss before DONE keeps next,
+        // because the far sender may have sent frames from it in the outage.
+        if (heard && word.resync != RESYNC_NONE && (fresh_q[c] || word.fresh) && phase == PHASE_REQ &&
+            !adopted_d[c])
           adopt = 1'b1;
         // the far end has sent frame next in full in this epoch
         if (word.resync == RESYNC_NONE && !fresh_q[c] && word.tx_epoch == epoch_q[c] &&
@@ -379,6 +387,7 @@ module link_control
       // the first frame that a far sender, reset or seeing this end reset,
       // never sent in full
       if (adopt) begin
+        adopted_d[c]   = 1'b1;
         next_d[c]      = adopt_next;
         pend_d[c]      = 2'd0;
         open_last_d[c] = 1'b0;
@@ -501,6 +510,7 @@ module link_control
         cell_q[c]      <= '0;
         seen_q[c]      <= '0;
         ffresh_q[c]    <= 1'b0;
+        adopted_q[c]   <= 1'b0;
         far_epoch_q[c] <= '0;
         served_q[c]    <= '0;
         freed_q[c]     <= '0;
@@ -515,6 +525,7 @@ module link_control
         cell_q[c]      <= cell_d[c];
         seen_q[c]      <= seen_d[c];
         ffresh_q[c]    <= ffresh_d[c];
+        adopted_q[c]   <= adopted_d[c];
         far_epoch_q[c] <= far_epoch_d[c];
         served_q[c]    <= served_d[c];
         freed_q[c]     <= freed_d[c];

@@ -6,13 +6,13 @@ CHECK := BUILD=$(BUILD) ./check.sh
 # models that must pass
 MODELS := link link_deep link_deep_down link_reset link_reset_sender_down link_reset_receiver_down \
           link_reset_image link_reset_twice link_reset_twice_fault link_reset_mixed \
-          link_reset_twice_down link_reset_sender_twice_down \
+          link_reset_twice_down link_reset_sender_twice_down link_reset_fifo \
           sched sched_uncapped sched_rewind_at_grant
 
 # configurations that must still show their counterexample
 COUNTEREXAMPLES := cx_stale_rebase cx_resent_frame_lost cx_fresh_stale_word \
                    cx_reset_replay cx_second_reset cx_fresh_echo cx_both_fresh_freed \
-                   cx_ack_freed cx_image_twice \
+                   cx_ack_freed cx_image_twice cx_readopt_down cx_fifo_top \
                    cx_sched_three_cycles cx_sched_deficit cx_sched_carry cx_sched_rewind
 
 all: $(MODELS) $(COUNTEREXAMPLES)
@@ -36,6 +36,10 @@ link_reset_sender_down:
 
 link_reset_receiver_down:
 	$(CHECK) $@ link.m pass MAXRESET=1 RESET_END=1 MAXFAULT=0 MAXDOWN=1 NF0=2 NF=2 OFFER_AT_START=1 CHECK_PROGRESS=0
+
+# a cell FIFO between the grant and the line, drained in every phase
+link_reset_fifo:
+	$(CHECK) $@ link.m pass FIFO=1 MAXRESET=1 RESET_END=1 MAXFAULT=0 MAXDOWN=0
 
 # whole-image reset: egress and running counts lost, line down both ways
 link_reset_image:
@@ -78,6 +82,15 @@ cx_both_fresh_freed:
 # reaches DONE on a plain acknowledge word with its reset count
 cx_ack_freed:
 	$(CHECK) $@ link.m "egress buffer overflow" FIX_BOTH=1 MAXRESET=2 MAXFAULT=0 MAXDOWN=1 NF0=2 NF=2 CHECK_PROGRESS=0
+
+# next adopted again after a line loss in ACK: frames sent in the outage are dropped
+cx_readopt_down:
+	$(CHECK) $@ link.m "frame lost that the reset rules keep" FIX_ADOPT=0 MAXRESET=1 RESET_END=1 MAXFAULT=0 MAXDOWN=1 NF0=2 NF=2 OFFER_AT_START=1 CHECK_PROGRESS=0
+
+# resync words carry the running top: a cell that leaves the FIFO after the
+# far reset is seen is passed over
+cx_fifo_top:
+	$(CHECK) $@ link.m "frame lost that the reset rules keep" FIX_TOP=0 FIFO=1 MAXRESET=1 RESET_END=1 MAXFAULT=0 MAXDOWN=0
 
 # far_fresh kept through a line loss: two whole-image resets look like one
 cx_image_twice:

@@ -38,6 +38,9 @@ const
   FIX_BOTH: 2;          -- freed rows from 0 normal and applied words, 1 also fresh
                         -- acknowledge words, 2 every heard word but a fresh request
   FIX_DOWN: 1;          -- 0 keeps far_fresh through a line loss
+  FIX_ADOPT: 1;         -- 0 adopts next again on every resync word in REQ
+  FIX_TOP: 1;           -- 0 sends the running top in resync words, not the latched one
+  FIFO: 0;              -- 1 holds each granted cell in a one-cell FIFO before the line
 
 type
   seq_t: 0..SEQM-1;
@@ -83,6 +86,7 @@ type
     fa: boolean;
     fep: ep_t;          -- rx_epoch of the last far word, while fa
     gen: 0..1;          -- core resets since power-on, modulo 2
+    adopted: boolean;   -- next adopted for this far life
 
     -- sender, ghost ids: base is the frame at una, cur the frame at the cursor
     made: id_t;
@@ -96,6 +100,12 @@ type
     freed: row_t;
     last_seq: seq_t;
     last_ep: ep_t;
+    ht: id_t;           -- top latched at the far life, while held
+
+    -- cell FIFO and the line side's running row count
+    fq: word_t;
+    fn: 0..1;
+    lrows: row_t;
 
     -- receiver
     next: seq_t;
@@ -196,6 +206,11 @@ begin
   return s;
 end;
 
+function fifo_rows(x: end_t): 0..2;
+begin
+  if e[x].fn = 0 then return 0; else return crows(e[x].fq.id, e[x].fq.cell); endif;
+end;
+
 function seq_of(x: end_t; id: id_t): seq_t;
 begin
   return (e[x].una + id - e[x].base) % SEQM;
@@ -226,6 +241,20 @@ begin
   ln[d].n := 0;
   undefine ln[d].w;
   ln[d].drop := false;
+end;
+
+-- a tag goes onto the line, and line_tx tracks it
+procedure leave(x: end_t; w: word_t);
+begin
+  push(x, w);
+  e[x].lrows := w.rows;
+  if w.cell + 1 = ncells(w.id) then
+    if e[x].phase = P_DONE then
+      e[x].last_seq := w.seq;
+      e[x].last_ep := w.ep;
+    endif;
+    if e[x].hi < w.id + 1 then e[x].hi := w.id + 1; endif;
+  endif;
 end;
 
 -- receiver half
@@ -405,7 +434,14 @@ begin
   e[x].eps := w.rx_epoch;
   if FIX_ROWS = 0 then
     e[x].sent := w.rows;
+    e[x].lrows := w.rows;
   endif;
+end;
+
+-- resync words toward a fresh far end carry top as it was when that life was seen
+function held(x: end_t): boolean;
+begin
+  return e[x].phase != P_DONE & e[x].fa & !e[x].fresh;
 end;
 
 -- line_tx takes the last sequence and epoch from link_control outside DONE
@@ -414,6 +450,11 @@ begin
   if e[x].phase != P_DONE then
     e[x].last_seq := (e[x].una + SEQM - 1) % SEQM;
     e[x].last_ep := e[x].eps;
+  endif;
+  if !held(x) then
+    undefine e[x].ht;
+  elsif isundefined(e[x].ht) then
+    e[x].ht := e[x].hi;
   endif;
 end;
 
@@ -436,15 +477,21 @@ begin
     if w.fresh & (!e[x].fa | (FIX_TWICE = 1 & w.rx_epoch != e[x].fep)) then
       abandon(x);
       e[x].phase := P_REQ;
+      e[x].adopted := false;
+      undefine e[x].ht;
     endif;
     e[x].fa := w.fresh;
     if w.fresh then e[x].fep := w.rx_epoch; else undefine e[x].fep; endif;
     if w.rs != RS_NORMAL & (e[x].fresh | w.fresh) & e[x].phase = P_REQ &
-       (FIX_TWICE = 0 | heard) then
+       (FIX_TWICE = 0 | heard) & (FIX_ADOPT = 0 | !e[x].adopted) then
       if e[x].next != (w.tx_seq + 1) % SEQM then
         abandon(x);
       endif;
-      allow_loss(x, w.top);
+      -- only the first adoption of a far life may pass over frames
+      if !e[x].adopted then
+        allow_loss(x, w.top);
+      endif;
+      e[x].adopted := true;
       e[x].next := (w.tx_seq + 1) % SEQM;
       e[x].discard := false;
     endif;
@@ -527,12 +574,18 @@ begin
     w.rs := RS_NORMAL;
     w.tx_seq := e[x].last_seq;
     w.tx_epoch := e[x].last_ep;
-    w.rows := e[x].sent;
+    w.rows := e[x].lrows;
   else
     if e[x].phase = P_REQ then w.rs := RS_REQ; else w.rs := RS_ACK; endif;
     if FIX_ONCE = 1 then
-      w.tx_seq := (seq_of(x, e[x].hi) + SEQM - 1) % SEQM;
-      w.top := e[x].hi;
+      -- the ghost top is the one latched when the far life was seen, so a
+      -- frame that left later may not be passed over
+      if held(x) then w.top := e[x].ht; else w.top := e[x].hi; endif;
+      if FIX_TOP = 1 then
+        w.tx_seq := (seq_of(x, w.top) + SEQM - 1) % SEQM;
+      else
+        w.tx_seq := (seq_of(x, e[x].hi) + SEQM - 1) % SEQM;
+      endif;
     else
       w.tx_seq := (e[x].una + SEQM - 1) % SEQM;
       w.top := e[x].base;
@@ -544,7 +597,7 @@ begin
       w.tx_epoch := e[x].eps;
     endif;
     if FIX_ROWS = 1 then
-      w.rows := e[x].sent;
+      w.rows := e[x].lrows;
     else
       w.rows := e[x].seen;
     endif;
@@ -567,6 +620,11 @@ begin
     s.freed := 0;
     s.last_seq := SEQM - 1;
     s.last_ep := 0;
+    undefine s.ht;
+    s.fn := 0;
+    undefine s.fq;
+    s.lrows := 0;
+    s.adopted := false;
     abandon(x);
     s.next := 0;
     s.gen := 1 - s.gen;
@@ -601,6 +659,11 @@ begin
       s.freed := ROW0;
       s.last_seq := (SEQ0 + SEQM - 1) % SEQM;
       s.last_ep := EP0;
+      undefine s.ht;
+      s.fn := 0;
+      undefine s.fq;
+      s.lrows := ROW0;
+      s.adopted := false;
       s.next := SEQ0;
       s.ep := EP0;
       s.discard := false;
@@ -635,7 +698,8 @@ ruleset x: end_t do
   end;
 
   rule "send a cell"
-    e[x].phase = P_DONE & e[x].cur < e[x].made & ln[x].n < CAP &
+    e[x].phase = P_DONE & e[x].cur < e[x].made &
+    (FIFO = 0 & ln[x].n < CAP | FIFO = 1 & e[x].fn = 0) &
     crows(e[x].cur, e[x].ccell) <= credit(x)
   ==>
   var w: word_t; r: 1..2;
@@ -650,16 +714,28 @@ ruleset x: end_t do
     w.id := e[x].cur;
     e[x].sent := (e[x].sent + r) % ROWM;
     w.rows := e[x].sent;
-    push(x, w);
+    if FIFO = 0 then
+      leave(x, w);
+    else
+      e[x].fq := w;
+      e[x].fn := 1;
+    endif;
     if e[x].ccell + 1 = ncells(e[x].cur) then
-      e[x].last_seq := w.seq;
-      e[x].last_ep := w.ep;
       e[x].cur := e[x].cur + 1;
       e[x].ccell := 0;
-      if e[x].hi < e[x].cur then e[x].hi := e[x].cur; endif;
     else
       e[x].ccell := e[x].ccell + 1;
     endif;
+  end;
+
+  -- the cell FIFO drains in any phase, a rewind does not flush it
+  rule "cell leaves the FIFO"
+    e[x].fn > 0 & ln[x].n < CAP
+  ==>
+  begin
+    leave(x, e[x].fq);
+    undefine e[x].fq;
+    e[x].fn := 0;
   end;
 
   rule "send a credit word"
@@ -799,7 +875,7 @@ invariant "sender view within the egress size"
 invariant "sender view covers the far egress and the line"
   resets > 0 |
   forall x: end_t do
-    view(x) >= occupancy(1 - x) + inflight(x)
+    view(x) >= occupancy(1 - x) + inflight(x) + fifo_rows(x)
   endforall;
 
 invariant "receiver rows seen less freed equal the egress fill"
@@ -815,5 +891,5 @@ liveness "every frame delivered and credit returned"
     e[x].made = nframes(x) & e[x].base = e[x].made &
     (e[1-x].dnext = e[x].made | e[x].made <= e[1-x].lost_below) &
     e[1-x].qn = 0 & e[1-x].part = 0 &
-    e[x].phase = P_DONE & view(x) = 0 & ln[x].n = 0
+    e[x].phase = P_DONE & view(x) = 0 & ln[x].n = 0 & e[x].fn = 0
   endforall;

@@ -22,6 +22,7 @@ module line_tx_framer
   output logic         cell_pop,
 
   input  credit_info_t credit_info [CLIENTS],
+  input  logic         credit_update,
   input  logic         enable,
 
   output logic [63:0]  line_word
@@ -248,6 +249,16 @@ module line_tx_framer
   // carry it as tx_seq, so a reset far end starts at the first frame we never
   // sent in full. It never moves back on a resend (a window of 512 sequences),
   // and while the client is fresh it follows tx_seq, one below its own una.
+  //
+  // Toward a fresh far end the resync words carry held_newest instead, taken
+  // when the resync of that far life first reaches this side. Cells still in
+  // the FIFO then leave above it, so they are sent again after the drop
+  // rather than passed over. A new far epoch takes it again.
+  //
+  // The choice between the two is registered (use_held) to keep the epoch
+  // compare out of the credit word path. It lags held by a cycle, and in the
+  // cycle of a bundle update the running value is sent, so a lag can only
+  // send the higher top, which never lets a frame be delivered twice.
   seq_t    track_seq    [CLIENTS];
   epoch_t  track_epoch  [CLIENTS];
   rowcnt_t track_rows   [CLIENTS];
@@ -255,6 +266,12 @@ module line_tx_framer
   logic    sent_tag;
   tag_t    sent_tag_word;
   seq_t    beyond_newest [CLIENTS];
+  seq_t    held_newest  [CLIENTS];
+  epoch_t  held_epoch   [CLIENTS];
+  logic    [CLIENTS-1:0] holding;
+  logic    [CLIENTS-1:0] hold_now;
+  logic    [CLIENTS-1:0] held;
+  logic    [CLIENTS-1:0] use_held;
 
   // seq - newest - 1, below 512 when the tag is newer
   always_comb begin
@@ -277,6 +294,14 @@ module line_tx_framer
   always_comb
     for (int c = 0; c < CLIENTS; c++) credit_packed[c] = credit_info[c];
 
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      hold_now[c] = credit_packed[c].resync != RESYNC_NONE && credit_packed[c].far_fresh &&
+                    !credit_packed[c].fresh;
+      held[c]     = hold_now[c] && holding[c] && held_epoch[c] == credit_packed[c].tx_epoch;
+    end
+  end
+
   always_ff @(posedge clk or posedge ptr_rst) begin
     if (ptr_rst) begin
       for (int c = 0; c < CLIENTS; c++) begin
@@ -284,8 +309,14 @@ module line_tx_framer
         track_epoch[c]  <= '0;
         track_rows[c]   <= '0;
         track_newest[c] <= '1;
+        held_newest[c]  <= '1;
+        held_epoch[c]   <= '0;
       end
+      holding  <= '0;
+      use_held <= '0;
     end else begin
+      holding  <= hold_now;
+      use_held <= held;
       for (int c = 0; c < CLIENTS; c++) begin
         if (sent_tag && sent_tag_word.client == client_t'(c)) begin
           track_rows[c] <= sent_tag_word.rows;
@@ -298,6 +329,10 @@ module line_tx_framer
             track_seq[c]   <= sent_tag_word.seq;
             track_epoch[c] <= sent_tag_word.epoch;
           end
+        end
+        if (!held[c]) begin
+          held_newest[c] <= track_newest[c];
+          held_epoch[c]  <= credit_packed[c].tx_epoch;
         end
         if (credit_packed[c].fresh) begin
           track_newest[c] <= credit_packed[c].tx_seq;
@@ -364,7 +399,7 @@ module line_tx_framer
       credit_1.tx_seq   = track_seq[client_1];
       credit_1.tx_epoch = track_epoch[client_1];
     end else begin
-      credit_1.tx_seq   = track_newest[client_1];
+      credit_1.tx_seq   = use_held[client_1] && !credit_update ? held_newest[client_1] : track_newest[client_1];
       credit_1.tx_epoch = info_1.tx_epoch;
     end
   end

@@ -168,7 +168,7 @@
           text = {text, k > 1 ? " " : "", words[k]};
         if (at < 0 || words.size() < 2)
           case_error(line_number, $sformatf("cannot read the time of '%s'", line));
-        else if (!(words[1] inside {"send", "lose", "corrupt", "line", "reset", "hold", "weight"}))
+        else if (!(words[1] inside {"send", "lose", "corrupt", "line", "reset", "hold", "weight", "wait"}))
           case_error(line_number, $sformatf("cannot read '%s'", text));
         else
           add_step(at, line_number, text);
@@ -370,6 +370,26 @@
       end
     end
 
+    // The steps after it wait too, so that they land in that phase.
+    if (w.size() == 7 && w[0] == "wait" && w[1] == "end" && w[3] == "client" && w[5] == "phase") begin
+      int wanted;
+      longint began;
+      index = parse_index(w[4], 8);
+      wanted = w[6] == "REQ" ? 0 : (w[6] == "ACK" ? 1 : (w[6] == "DONE" ? 2 : -1));
+      if (image >= 0 && index >= 0 && wanted >= 0) begin
+        began = $time;
+        while (int'(`PEEK(image, u_link_control.phase_q[index])) != wanted && $time - began < 1000 * US)
+          #(10 * NS);
+        if (int'(`PEEK(image, u_link_control.phase_q[index])) == wanted)
+          note($sformatf("%s client %0d in %s at %0d ns", image_name(image), index, w[6],
+                         ($time - case_start) / NS));
+        else
+          case_error(step.line_number, $sformatf("%s client %0d not in %s within 1000 us", image_name(image),
+                                                 index, w[6]));
+        return;
+      end
+    end
+
     // timed checks made from expectations
     if (w.size() == 3 && w[0] == "check-credit") begin
       image = w[1].atoi();
@@ -539,7 +559,6 @@
     if (errors > 0)
       return;
 
-    // no login, so that the frames of the file are every frame on the line
     phase = "power-on";
     east_rst_n = 1'b0;
     west_rst_n = 1'b0;
@@ -554,8 +573,16 @@
       fail("the line never came up");
       return;
     end
+
+    // Log in first, so that the egress drains at the clients' own credit.
+    // The login frames go before case time 0 and the file's frames are
+    // numbered after them.
+    wait_active(300 * US + 4 * line_delay_ps);
+    login_all();
+    if (errors > 0)
+      return;
     case_start = $time;
-    note($sformatf("line up at both ends, case time 0"));
+    note($sformatf("line up and clients logged in at both ends, case time 0"));
     set_stalls(6, 0);
     for (int i = 0; i < 8; i++) begin
       first_sequence[0][i] = (u_east_to_west.last_sequence[i] + 1) % 1024;

@@ -45,7 +45,7 @@ module tb_line;
     "no cell straddles a marker",
     "credit slots carry clients in rotation and the current contents",
     "credit words report the last tags in line order (rows in all, sequence in normal words)",
-    "resync credit words carry the newest sequence sent in full and the bundle's tx_epoch",
+    "resync credit words carry the newest sequence sent in full, held toward a fresh far end, and the bundle's tx_epoch",
     "tx_space_ok only with room, low when the FIFO fills",
     "one word a cycle sustained with a backlog (idles per period)",
     "DELAYF settings step to lane_delay",
@@ -378,7 +378,10 @@ module tb_line;
   // The acknowledge rewinds the client by up to three frames, so the cells
   // that follow resend frames that have left in full before. A fresh episode
   // is that of a reset end, whose tx_seq holds and whose cells are all gone.
-  task automatic resync_episode(int client, bit cells_in_flight, bit fresh = 1'b0);
+  // With far_fresh_request the request version has far_fresh set, so the
+  // newest sequence is held while the queued cells leave.
+  task automatic resync_episode(int client, bit cells_in_flight, bit fresh = 1'b0,
+                                bit far_fresh_request = 1'b0);
     credit_info_t info;
     in_resync[client] = 1'b1;
     if (cells_in_flight) wait (outstanding[client] >= 2);
@@ -386,6 +389,7 @@ module tb_line;
     if (!cells_in_flight || fresh) wait (outstanding[client] == 0);
     info = random_info(RESYNC_REQ);
     info.fresh = fresh;
+    if (far_fresh_request) info.far_fresh = 1'b1;
     set_info(client, info);
     #6us;
     if (fresh) begin
@@ -437,6 +441,12 @@ module tb_line;
   int          resync_after_resend = 0;
   int          resync_fresh_follow = 0;
 
+  // newest as held toward a fresh far end, from the tags scheduled in a hold
+  seq_t        held_newest [CLIENTS];
+  epoch_t      held_epoch [CLIENTS];
+  bit          held [CLIENTS];
+  int          resync_held = 0;
+
   bit          corrupt_tag_request = 1'b0;
   int          false_marker_lane = -1;
   bit          corrupt_credit_request = 1'b0;
@@ -454,6 +464,7 @@ module tb_line;
   initial for (int c = 0; c < CLIENTS; c++) begin
     track_seq[c] = '0; track_epoch[c] = '0; track_rows[c] = '0;
     track_newest[c] = '1; resent_since[c] = 1'b0;
+    held_newest[c] = '1; held_epoch[c] = '0; held[c] = 1'b0;
   end
   initial for (int n = 0; n < LANES; n++) nibble[n] = '0;
 
@@ -491,9 +502,11 @@ module tb_line;
   // Each carries whether its client was in a resync exchange when it was
   // scheduled, since the last-sent sequence and epoch then follow the bundle.
   typedef struct packed {
-    tag_t tag;
-    logic in_resync;
-    logic fresh;
+    tag_t   tag;
+    logic   in_resync;
+    logic   fresh;
+    logic   hold;
+    epoch_t hold_epoch;
   } scheduled_t;
 
   scheduled_t scheduled_q [$];
@@ -505,6 +518,8 @@ module tb_line;
       item.tag       = u_tx.u_framer.sent_tag_word;
       item.in_resync = u_tx.u_framer.credit_info[item.tag.client].resync != RESYNC_NONE;
       item.fresh     = u_tx.u_framer.credit_info[item.tag.client].fresh;
+      item.hold      = item.in_resync && u_tx.u_framer.credit_info[item.tag.client].far_fresh && !item.fresh;
+      item.hold_epoch = u_tx.u_framer.credit_info[item.tag.client].tx_epoch;
       scheduled_q.push_back(item);
     end
   end
@@ -519,6 +534,15 @@ module tb_line;
     end else if (tag.last) begin
       track_seq[tag.client]   = tag.seq;
       track_epoch[tag.client] = tag.epoch;
+    end
+    // A hold takes the newest before the first tag scheduled in it, and again
+    // when the far epoch changes.
+    if (!item.hold) begin
+      held[tag.client] = 1'b0;
+    end else if (!held[tag.client] || held_epoch[tag.client] != item.hold_epoch) begin
+      held[tag.client]        = 1'b1;
+      held_epoch[tag.client]  = item.hold_epoch;
+      held_newest[tag.client] = track_newest[tag.client];
     end
     // the newest moves only forward, within half the sequence space
     if (tag.last && !item.fresh) begin
@@ -628,6 +652,12 @@ module tb_line;
                   && versions[client][v].tx_seq != track_newest[client])
                 resync_fresh_follow++;
               track_newest[client] = versions[client][v].tx_seq;
+            end else if (versions[client][v].far_fresh && held[client]
+                         && held_epoch[client] == versions[client][v].tx_epoch) begin
+              check(CHK_RESYNC_WORDS, credit.tx_seq == held_newest[client],
+                    $sformatf("client %0d held resync word tx_seq %0d, held %0d, newest sent %0d", client,
+                              credit.tx_seq, held_newest[client], track_newest[client]));
+              if (held_newest[client] != track_newest[client]) resync_held++;
             end else begin
               check(CHK_RESYNC_WORDS, credit.tx_seq == track_newest[client],
                     $sformatf("client %0d resync word tx_seq %0d, newest sent %0d", client,
@@ -642,6 +672,8 @@ module tb_line;
       check(CHK_TRACKING, credit.rows == track_rows[client],
             $sformatf("client %0d credit reports rows %0d, expected %0d", client, credit.rows,
                       track_rows[client]));
+      // a word shown without the hold ends it
+      if (known && !(credit.resync != RESYNC_NONE && credit.far_fresh && !credit.fresh)) held[client] = 1'b0;
       if (credit.resync != RESYNC_NONE) begin
         check(CHK_RESYNC_WORDS, known, $sformatf("client %0d resync word %h", client, data));
       end else begin
@@ -992,7 +1024,8 @@ module tb_line;
     backlog_on = 1'b1;
     #(PERIOD / 2);
     fork
-      resync_episode(7, 1'b1);
+      resync_episode(7, 1'b1, 1'b0, 1'b1);
+      resync_episode(3, 1'b1, 1'b0, 1'b1);
     join_none
     #(2 * PERIOD + PERIOD / 2);
     backlog_on = 1'b0;
@@ -1097,8 +1130,9 @@ module tb_line;
     check(CHK_RESYNC_WORDS, tags_in_resync > 0, "no tag left during a resync exchange");
     check(CHK_RESYNC_WORDS, resync_after_resend > 0, "no resync word after frames were sent again");
     check(CHK_RESYNC_WORDS, resync_fresh_follow > 0, "no fresh resync word with a tx_seq of its own");
-    $display("%0d tags left during a resync exchange, %0d resync words after a resend, %0d fresh ones",
-             tags_in_resync, resync_after_resend, resync_fresh_follow);
+    check(CHK_RESYNC_WORDS, resync_held > 0, "no resync word held below the newest sent");
+    $display("%0d tags left during a resync exchange, %0d resync words after a resend, %0d fresh ones, %0d held",
+             tags_in_resync, resync_after_resend, resync_fresh_follow, resync_held);
     check(CHK_RX_ORDER, rx_matched > 1000, $sformatf("only %0d entries matched", rx_matched));
     $display("%0d cells written, %0d periods, %0d entries matched at the receiver",
              cells_written, periods_seen, rx_matched);

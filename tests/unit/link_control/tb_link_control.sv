@@ -524,6 +524,21 @@ module tb_link_control;
     rx_lock <= 1'b1;
     idle(4);
 
+    // ---- a line loss after the adoption keeps next for the same far life (readopt_down)
+    credit(5, RESYNC_ACK, 1'b0, 1'b1, 0, 2, 0, 59, E, 0);
+    idle(3);
+    check(credit_info[5].resync == RESYNC_ACK && credit_info[5].rx_next == 10'd60,
+          "readopt_down: next 60 adopted, ACK");
+    rx_lock <= 1'b0;
+    idle(4);
+    rx_lock <= 1'b1;
+    idle(4);
+    check(credit_info[5].resync == RESYNC_REQ && credit_info[5].fresh, "readopt_down: REQ after the line loss");
+    credit(5, RESYNC_ACK, 1'b0, 1'b1, 0, 2, 0, 69, E, 0);
+    idle(3);
+    check(credit_info[5].resync == RESYNC_ACK && credit_info[5].rx_next == 10'd60,
+          "readopt_down: next kept over the far end's higher top");
+
     // ---- core resets: a fresh request of epoch 0, then 4 (reset_epoch)
     core_rst <= 1'b1;
     idle(3);

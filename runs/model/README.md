@@ -104,3 +104,97 @@ configurations with a line loss run without the progress check or with one
 frame. Three resets of one end, data in both directions, a line of more than 2
 words together with resets, and the time the far end takes to drop lock were
 not modelled. The RTL does not implement the reset rules checked here yet.
+
+# Adoption once for each far life, and the held top
+
+Run on Mon Dec 21 2026 from 19:13 to 19:22 UTC, one configuration at a time
+with `model/murphi/check.sh` as the makefile calls it (rumur v2025.02.02-1, `cc
+-O2 -mcx16`, two verifier threads), on the working tree on top of 137124c with
+the `link.m` and makefile of this change. Only the configurations below were
+run at first. The other link configurations followed later the same day (end
+of this section), and the scheduler set was not rerun.
+
+Two cases of the reset rules lost frames that nothing forced us to lose. A
+reset end that lost the line while it waited in `ACK` adopted `next` again
+when the line returned, from a `top` that by then covered the frames the far
+sender had sent into the outage. And resync words carried the running `top`,
+so cells that left the far sender's cell FIFO after it had seen the reset were
+dropped by the fresh end and never sent again. The model saw neither. Its
+ghost bound `lost_below` was raised at every adoption, which accepted the
+first loss, and cells went onto the line at the grant, so the second could not
+happen.
+
+The ghost bound is now raised only at the first adoption of a far life, to the
+`top` that the sender had when it first saw the receiver's life. With
+adoption repeated as before (`FIX_ADOPT=0`), the settings of
+`link_reset_receiver_down` then fail at once, which is `cx_readopt_down`. The
+fix keeps a flag `adopted` in each end, cleared by its own reset and by a new
+far life, and adoption needs it clear. A one-cell FIFO between the grant and
+the line (`FIFO=1`) lets cells leave in any phase, with `top`, the last
+sequence and the row count of credit words following them as they leave. With
+the running `top` in resync words (`FIX_TOP=0`) that fails (`cx_fifo_top`),
+and with the `top` latched when the far life was seen it passes
+(`link_reset_fifo`).
+
+| Configuration | States | Time | Result |
+|---|---|---|---|
+| link_reset | 1,105,393 | 44 s | pass (same count as before the change) |
+| link_reset_receiver_down | 11,854,109 | 180 s | pass (no progress check) |
+| link_reset_fifo | 209,550 | 7 s | pass |
+| cx_readopt_down | 247,364 | 4 s | fault shown |
+| cx_fifo_top | 31,776 | 1 s | fault shown |
+
+```
+link_reset_receiver_down: pass, 11854109 states, 32817564 rules fired, 180 s
+cx_t2: counterexample found as expected (frame lost that the reset rules keep), 247364 states, 660189 rules fired, 4 s
+cx_fifo_top: counterexample found as expected (frame lost that the reset rules keep), 31776 states, 101180 rules fired, 1 s
+link_reset_fifo: pass, 209550 states, 720592 rules fired, 7 s
+```
+
+`cx_t2` was the name of `cx_readopt_down` during the run, with the same
+settings. Its trace is the review case: B is reset, adopts `next` and goes to
+`ACK`, A sends a cell, the line toward B drops, and after the line returns B
+adopts again past the cell. The trace of `cx_fifo_top` has A grant a cell into
+the FIFO, take B's fresh request and only then put the cell on the line.
+
+| Rule set | link_reset_receiver_down settings | link_reset_fifo settings |
+|---|---|---|
+| ghost bound at every adoption (before) | pass, 11,857,147 states | no FIFO in the model |
+| ghost bound at the first adoption, adoption repeated, running top | fails, frame lost that the reset rules keep | fails, frame lost that the reset rules keep |
+| adoption once, held top | pass, 11,854,109 states | pass, 209,550 states |
+
+The other link configurations and the counterexample configurations of the
+earlier rules were then run with the same model, with `make -k -C model/murphi`
+naming them, from 21:18 to 21:41 UTC (two threads, load about 13 from other jobs). Every
+configuration gave its expected result and make exited with status 0. The
+scheduler configurations were not rerun, because `sched.m` did not change.
+
+| Configuration | States | Time | Result | States before |
+|---|---|---|---|---|
+| link_reset_sender_down | 173,565 | 6 s | pass | 173,565 |
+| link_reset_sender_twice_down | 496,611 | 8 s | pass (no progress check) | 496,611 |
+| link_reset_image | 620,896 | 24 s | pass | 620,896 |
+| link_reset_twice_down | 1,335,322 | 54 s | pass | 1,335,359 |
+| cx_stale_rebase | 6,020 | 1 s | fault shown | 4,028 |
+| cx_resent_frame_lost | 1,239 | 0 s | fault shown | 1,239 |
+| cx_fresh_stale_word | 85 | 0 s | fault shown | 53 |
+| cx_reset_replay | 28,214 | 1 s | fault shown | 17,017 |
+| cx_second_reset | 4,549 | 0 s | fault shown | 27,845 |
+| cx_image_twice | 26,619 | 0 s | fault shown | 4,197 |
+| cx_both_fresh_freed | 468,532 | 7 s | fault shown | 338,876 |
+| cx_ack_freed | 4,155,540 | 54 s | fault shown | 2,508,414 |
+| link_reset_twice | 2,161,036 | 68 s | pass | 2,161,036 |
+| link_reset_twice_fault | 2,733,475 | 94 s | pass | 2,733,475 |
+| cx_fresh_echo | 2,102,302 | 76 s | fault shown | 2,102,302 |
+| link_deep | 460,595 | 27 s | pass | 460,595 |
+| link_reset_mixed | 4,637,239 | 171 s | pass | 4,637,239 |
+| link_deep_down | 3,479,765 | 171 s | pass | 3,479,765 |
+| link | 4,620,270 | 198 s | pass | 4,620,270 |
+
+The state counts of the passing configurations are those of the run before,
+except `link_reset_twice_down` with 37 fewer and `link_reset_receiver_down`
+(above) with 3,038 fewer. Adoption is now refused in
+a few states where it used to be repeated with the same value. The counts of
+the counterexample configurations vary with the order in which the threads
+reach the error. The FIFO is not combined with faults, line losses or a reset
+of the sending end.
