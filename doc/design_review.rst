@@ -28,7 +28,9 @@ and ``unit:egress_buffer`` now covers it.
 
 Row C1 is a loss through a client loss that the specification used to accept:
 a frame already started toward a client whose link left Active was finished,
-and the client dropped it.
+and the client dropped it. Rows C2 and C3 come from a review of the fix of C1,
+worked through the Client loss section of the specification and the RTL of
+``client_tx``, ``egress_reader`` and the register slice in ``ilish_top``.
 
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
@@ -402,18 +404,63 @@ in ``tests/known_misses.txt`` and the README's known issues.
        buffer. Keeping the rows in the egress buffer until the EOF instead
        would add a second largest frame to the egress sum (10,137 bytes of
        8,192 at 5 km). A frame whose EOF leaves before the transmitter sees
-       the client leave (about 0.2 µs, 1.55 µs after a stopped clock) still
-       counts as delivered, so at most one frame, or three after a stopped
-       clock, can be lost. The specification states this limit.
+       the client leave still counts as delivered, and it is lost if the
+       client had stopped receiving. The window is the detection time (0.22
+       to 0.26 µs after LR, 0.26 to 0.29 µs after a loss of sync, about
+       1.58 µs after a stopped clock) plus twice the client's cable delay,
+       and the loss is at most the smaller of BB_Credit and the frames that
+       end in it (one, or three after a stopped clock, on a 10 m cable). This
+       falls short of no loss through a client loss. The transmitter cannot
+       tell a frame of the window that the client kept from one it dropped,
+       so sending it again could duplicate it, and a frame cannot be held
+       open before its EOF. The specification states the limit.
      - ``unit:egress_to_client`` (LR from the client in a largest frame with
        one credit, a Link Reset of our own, a loss of sync swept over every
        cycle of a frame and of its resend), ``top:client_clock_stop``,
        ``top:client_los``, ``top:client_nos_ols``
-     - fixed in the transmitter. The unit test passes on seeds 1 to 8. The
-       three top scenarios pass and cut 1, 4 and 2 frames on seed 1, each
-       sent again and delivered once, but they cut them by chance. No
-       top-level scenario yet cuts a frame on purpose, and none checks the
-       frames that end before the transmitter sees the client leave.
+     - fixed in the transmitter, with the window above left open. The unit
+       test passes on seeds 1 to 8. The three top scenarios pass and cut 1, 4
+       and 2 frames on seed 1, each sent again and delivered once, but they
+       cut them by chance. No top-level scenario yet cuts a frame on purpose,
+       and none checks the frames that end before the transmitter sees the
+       client leave.
+   * - C2
+     - #. Client 2 sends LR, so its transmitter holds two frames that are
+          ready. The egress reader has handed rows 0 and 1 of the first frame
+          to the register slice (``u_egress_slice``), and they are freed.
+       #. A ``client_tx_clk`` reset (``SOFT_RESET`` bit 3) clears the slice
+          and the reader's sequencing.
+       #. After the reset the transmitter drops the rest of the first frame
+          as rows without a start. The frame is lost although it was never
+          started, and the frames delivered counter counted it at commit.
+          The frame behind a frame cut on its EOF is lost in the same way,
+          where the specification allows only the frame being sent or cut.
+     - medium
+     - The slice and the reader's sequencing, login rewrite state included,
+       are reset only by ``ptr_rst``, like the reader's pointers, so their
+       rows wait through a transmit reset. ``ptr_rst`` is released while
+       ``client_tx_rst`` still holds the transmitter with ``eg_ready`` low,
+       so the release meets idle logic. The ``tx_rst`` ports of
+       ``egress_buffer`` and ``egress_reader`` are removed.
+     - ``unit:egress_to_client`` (``tb_client_resend``: transmit resets
+       between frames, with a cut frame waiting, in mid-frame and with a
+       login frame half in the slice, and the slice idle when ``ptr_rst``
+       ends), ``unit:egress_buffer`` (transmit resets after row 0 of a login
+       frame and between frames, the rest of the frame offered row for row)
+     - fixed. ``tb_client_resend`` passes all 20 checks on seeds 1 to 3.
+       With the slice reset by ``tx_rst`` again it fails 3 of 20 (seed 1),
+       and the egress_buffer test fails its transmit reset check against
+       the previous read side.
+   * - C3
+     - A client loss cuts a frame with EOFa, or a transmit reset loses the
+       frame being sent. No host counter sees either, and the frames
+       delivered counter has counted the lost frame at commit, so the host
+       cannot tell what a client loss or a transmit reset cost.
+     - low
+     - None yet. Counters of cuts and of frames lost to a transmit reset
+       would close it.
+     - none
+     - open
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -185,11 +185,11 @@ sync and sending Idles as our receiver sees it. If the client stops being so
 after the SOF and before the EOF, the frame ends with EOFa at the next word
 boundary and is sent again whole, with the same SOF, before any later frame,
 once the link is back in Active. A Link Reset that the port starts itself
-never cuts a frame. The transmitter sees a client leave about 0.2 µs after it
-did, or 1.55 µs after its clock stopped. Frames whose EOF left in that time
-count as delivered and are not sent again (see the specification's client loss
-rules). The frames delivered counter counts
-a frame when the egress buffer commits it, so a resent frame counts once.
+never cuts a frame. The transmitter sees a client leave 0.22 to 0.29 µs after
+it did, or about 1.58 µs after its clock stopped, plus twice the client's cable
+delay. Frames whose EOF left in that time count as delivered and are not sent
+again (specification, Client loss). The frames delivered counter counts a frame
+when the egress buffer commits it, so a resent frame counts once.
 
 
 Where requests meet

@@ -1232,29 +1232,72 @@ time, never one more.
 R_RDY toward the client is sent only while the port is usable, as before.
 
 **Frames that end before we notice.** The transmitter learns that the client
-has left some time after it did. A primitive sequence is recognized after three
-words and a loss of sync after four invalid words, and the levels then take up
-to 8 ``client_tx_clk`` cycles to reach a word boundary, about 0.2 µs in all,
-plus twice the delay of the client's own cable. A stopped client clock freezes
-our receiver instead, so its levels stay at in sync and Idle until the clock
-monitor declares the clock lost and the receive reset clears sync. That takes
-128 quiet core cycles (1.42 µs), 3 core cycles and 2 client cycles for the
-monitor's toggle, and the same 8 ``client_tx_clk`` cycles, about 1.55 µs in
-all.
+has left some time after it did. A primitive sequence is recognized on its
+third ordered set and a loss of sync on the fourth invalid word. The receive
+pipeline then takes five ``client_rx_clk`` cycles (IDDRX1F, character, word,
+class and level registers), the level crosses into ``client_tx_clk`` and must
+be seen in two samples (four cycles), the cut waits up to four cycles for a
+word boundary, and the EOFa reaches the pins three cycles later. A stopped
+client clock freezes our receiver instead, so its levels stay at in sync and
+Idle until the clock monitor declares the clock lost and the receive reset
+clears sync. That takes 128 quiet core cycles (1.42 µs), 3 core cycles and 2
+client cycles for the monitor's toggle, and the same transmit cycles. We call
+the time from the event at our receive pins to the first EOFa character at our
+transmit pins the detection time.
 
-A frame whose EOF leaves in this time counts as delivered, and it is lost if
-the client had already stopped receiving. A frame of the smallest size takes 15
-words (0.56 µs) with its SOF, EOF and gap, so at most one frame can be lost
-this way after a primitive sequence or a loss of sync on a short cable, and at
-most three after a stopped clock, never more than the client's BB_Credit. A
-frame still being sent when the time is up is cut and kept. We do not send the
-earlier frames again, because a client whose receiver kept running already
-has them and would take a second copy as new. These are the only frames that
-a client loss can lose.
+======================================  ===============  ===================
+Event at our receive pins               Detection time   Window, 10 m cable
+======================================  ===============  ===================
+first character of LR, LRR, OLS or NOS  0.22 to 0.26 µs  0.36 µs
+first of four invalid words             0.26 to 0.29 µs  0.39 µs
+last edge of a stopped clock            about 1.58 µs    1.68 µs
+======================================  ===============  ===================
+
+The first two rows are counted from the RTL and agree with a simulation of
+``client_port`` that moved the event over 24 phases against the word boundary.
+That sweep is not one of the project's tests. The third row is counted only.
+
+The client stops receiving when it starts the sequence (or when its receiver
+fails), and we see that one cable delay plus the detection time later. An EOF
+that reaches the client after it stopped left our pins at most one cable delay
+before that. So every frame whose EOF leaves our pins within a window of the
+detection time plus twice the client's cable delay counts as delivered, and it
+is lost if the client had already stopped receiving. A frame still being sent
+when the window ends is cut and kept.
+
+The loss is at most the smaller of the client's BB_Credit and the number of
+frames that can end in the window. A frame of the smallest size takes 15 words
+(0.56 µs) with its SOF, EOF and gap, so on a 10 m cable (0.1 µs there and back)
+at most one frame can be lost after a primitive sequence or a loss of sync, and
+at most three after a stopped clock. A 100 m cable adds a µs to every window,
+which allows two more frames.
+
+This falls short of the requirement that no frame is lost through a client
+loss, and no change to the transmitter can close it without duplicates. A
+client that sends LR, or whose signal we lose, may well still be receiving, and
+it then keeps every frame of the window and passes it on. Fibre Channel class 3
+gives no acknowledgment that tells such a frame from a lost one, because R_RDY
+only returns a buffer and link initialization re-bases the count without
+saying which frames were taken. Sending the frames of the window again would
+give that client a second copy, which it takes as a new frame. Holding the EOF
+back until the window has passed is not possible either, because a fill word
+inside a frame ends it. These are the only frames that a client loss can lose.
 
 **Resets.** A ``client_tx_clk`` reset empties the resend stores and the rows
-the transmitters had taken, so the frame each one was sending, or had cut and
-not yet sent again, is lost. A core reset leaves the transmit side alone.
+that the transmitters had taken, so the frame each one was sending, or had cut
+and not yet sent again, is lost. The register slice between each egress buffer
+and its transmitter and the buffer's read side (pointers, head row, sequencing
+and login rewrite state) are reset only by ``ptr_rst``. Their rows are already
+freed, so they wait through a transmit reset, and the frames behind the lost
+one are sent whole after it. The transmitter drops the rest of the lost frame's
+rows, because a row that is not a frame's first can only reach it between
+frames after such a reset. ``ptr_rst`` is released while ``client_tx_rst``
+still holds every transmitter, and ``eg_ready`` is low in that reset, so the
+slice and read side take no row and change no state when it ends. A core reset
+leaves the transmit side alone.
+
+No host counter sees a cut or a frame lost to a transmit reset, and the frames
+delivered counter has already counted such a frame when it was committed.
 
 =====================================  ==========================================================
 The transmitter sees the client leave  What the client receives
@@ -1262,8 +1305,8 @@ The transmitter sees the client leave  What the client receives
 between frames                         nothing, the next frame waits for the port
 after the SOF, before the EOF          EOFa at the next word boundary, later the whole frame again
 after the EOF                          the frame, which counts as delivered
-up to 0.2 µs after the client left     frames whose EOF left meanwhile count as delivered, and
-(1.55 µs for a stopped clock)          can be lost
+within the window after it left        frames whose EOF left meanwhile count as delivered, and
+                                       can be lost
 =====================================  ==========================================================
 
 

@@ -13,7 +13,6 @@ module egress_buffer
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         tx_clk,
-  input  logic         tx_rst,
   input  logic         ptr_rst,
 
   input  logic         wr_valid,
@@ -278,7 +277,6 @@ module egress_buffer
   // read side
   egress_reader reader (
     .tx_clk       (tx_clk),
-    .tx_rst       (tx_rst),
     .ptr_rst      (ptr_rst),
     .commit_count (commit_tx),
     .read_count   (read_ptr_tx),

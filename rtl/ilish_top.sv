@@ -182,10 +182,12 @@ module ilish_top
     );
 
     // The egress buffer sits near the middle of the die and the transmitter
-    // near its pins, so the rows cross a register slice.
+    // near its pins, so the rows cross a register slice. Its rows are already
+    // freed, so it is cleared by ptr_rst only and they wait through a transmit
+    // reset. ptr_rst ends while client_tx is still in reset with eg_ready low.
     skid_buffer #(.WIDTH(144)) u_egress_slice (
       .clk       (tx_clk),
-      .rst       (tx_rst_client),
+      .rst       (ptr_rst),
       .in_valid  (eg_rd_valid[i]),
       .in_ready  (eg_rd_ready[i]),
       .in_data   ({eg_rd_meta[i], eg_rd_row[i]}),
@@ -247,7 +249,6 @@ module ilish_top
       .core_clk          (core_clk),
       .core_rst          (core_rst_client),
       .tx_clk            (tx_clk),
-      .tx_rst            (tx_rst_client),
       .ptr_rst           (ptr_rst),
       .wr_valid          (eg_wr_valid[i]),
       .wr_row            (eg_wr_row[i]),

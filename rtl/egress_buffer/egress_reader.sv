@@ -16,7 +16,6 @@ module egress_reader
   import fc_pkg::*;
 (
   input  logic         tx_clk,
-  input  logic         tx_rst,
   input  logic         ptr_rst,
 
   input  logic [9:0]   commit_count,
@@ -166,9 +165,9 @@ module egress_reader
 
   assign read_count = read_ptr;
 
-  // sequencing
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  // sequencing, cleared with read_ptr so that they stay in step
+  always_ff @(posedge tx_clk or posedge ptr_rst) begin
+    if (ptr_rst) begin
       state            <= FETCH;
       head_row         <= '0;
       head_meta        <= '0;

@@ -30,7 +30,7 @@ module tb_egress_buffer;
   logic         rd_valid;
   logic [127:0] rd_row;
   logic [15:0]  rd_meta;
-  logic         rd_ready = 1'b0;
+  logic         rd_ready;
 
   logic         crc_good;
 
@@ -281,20 +281,48 @@ module tb_egress_buffer;
   realtime first_offer_time;
   bit   offered_in_frame = 1'b0;
 
+  // The transmitter takes no row while it is in reset. The egress buffer
+  // has no transmit reset of its own.
+  bit   ready_draw = 1'b0;
+
   always @(posedge tx_clk) begin
     #1;
-    rd_ready = $urandom_range(99) < ready_percent;
+    ready_draw = $urandom_range(99) < ready_percent;
   end
 
+  assign rd_ready = ready_draw && !tx_rst;
+
+  // A transmit reset loses the rows of the frame that the transmitter had
+  // taken. The rest of that frame must still be offered, row for row, and
+  // the transmitter drops it.
   bit   reading = 1'b0;
   int   frames_cut = 0;
   bit   tx_rst_seen = 1'b0;
+  Frame cut_frame;
+  int   cut_next_row = 0;
+  int   rows_after_cut = 0;
+  int   rest_errors = 0;
+
+  task automatic rest_of_cut_frame();
+    int total;
+    total = cut_frame.expect_words.size();
+    for (int k = 0; k < 4; k++)
+      if (4 * cut_next_row + k < total
+          && rd_row[32*k +: 32] !== cut_frame.expect_words[4*cut_next_row + k]) begin
+        rest_errors++;
+        $display("frame %0d row %0d offered wrong after a transmit reset", cut_frame.id,
+                 cut_next_row);
+        break;
+      end
+    if (rd_meta[8] != (cut_next_row == (total + 3) / 4 - 1)) rest_errors++;
+    cut_next_row++;
+    rows_after_cut++;
+  endtask
 
   always @(negedge tx_clk) begin
-    if (tx_rst && rd_valid) tx_errors++;
-    // a transmit reset loses the frame being read
     if (tx_rst && !tx_rst_seen && reading) begin
-      void'(committed.pop_front());
+      cut_frame = committed.pop_front();
+      cut_next_row = got_rows;
       frames_cut++;
       reading = 1'b0;
       offered_in_frame = 1'b0;
@@ -308,8 +336,13 @@ module tb_egress_buffer;
     if (rd_valid && rd_ready) begin
       if (rd_meta[15:11] != 5'd0) tx_errors++;
       if (resync_reader && !rd_meta[7]) begin
-        // rows left over from a frame cut by a transmit reset
+        rest_of_cut_frame();
       end else begin
+        if (resync_reader && cut_next_row != (cut_frame.expect_words.size() + 3) / 4) begin
+          rest_errors++;
+          $display("frame %0d ended after %0d rows at a transmit reset", cut_frame.id,
+                   cut_next_row);
+        end
         resync_reader = 1'b0;
         if (rd_meta[7]) begin
           reading = 1'b1;
@@ -592,17 +625,20 @@ module tb_egress_buffer;
     check(tx_errors == 0 && done_errors == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
           "after a core reset the kept frames and new ones are read, counts return to zero");
 
-    // transmit reset in mid-traffic
+    // Transmit resets in mid-traffic. The first lands after row 0 of a login
+    // frame has been taken, with the rewrite under way, and the second right
+    // after a frame has been read, where nothing is cut.
     gap_percent = 10;
     fork
       begin
-        for (int k = 0; k < 30; k++) send(8'h06, 8'h01, $urandom_range(20, 100));
+        for (int k = 0; k < 30; k++)
+          if (k % 3 == 0) send(8'h22, 8'h04, 29);
+          else            send(8'h06, 8'h01, $urandom_range(20, 100));
       end
-      // The first reset lands while a frame is being read and the second
-      // right after a frame has been read, where nothing is cut.
       begin
         int read_count;
-        while (!reading) @(posedge tx_clk);
+        while (!(reading && got_rows == 1 && committed.size() != 0 && committed[0].rewritten))
+          @(posedge tx_clk);
         #2;
         tx_rst = 1'b1;
         repeat (50) @(posedge tx_clk);
@@ -618,11 +654,12 @@ module tb_egress_buffer;
       end
     join
     drain();
-    $display("after transmit reset: %0d frames read, %0d cut by the reset, %0d left committed",
-             frames_read, frames_cut, committed.size());
+    $display("after transmit reset: %0d frames read, %0d cut by the reset, %0d rows offered after the cut, %0d left committed",
+             frames_read, frames_cut, rows_after_cut, committed.size());
     repeat (100) core_tick();
-    check(frames_cut == 1 && tx_errors == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
-          "transmit resets in and between frames lose only the frame being read");
+    check(frames_cut == 1 && rows_after_cut > 0 && rest_errors == 0 && tx_errors == 0
+          && committed.size() == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
+          "through transmit resets every row waits, only rows already taken are lost");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

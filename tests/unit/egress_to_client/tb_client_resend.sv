@@ -44,7 +44,7 @@ module tb_client_resend;
   );
 
   egress_buffer egress (
-    .core_clk (core_clk), .core_rst (core_rst), .tx_clk (tx_clk), .tx_rst (tx_rst),
+    .core_clk (core_clk), .core_rst (core_rst), .tx_clk (tx_clk),
     .ptr_rst (ptr_rst),
     .wr_valid (wr_valid), .wr_row (wr_row), .wr_first (wr_first), .wr_last (wr_last),
     .wr_sof (wr_sof), .wr_eof (wr_eof), .wr_status (wr_status),
@@ -55,7 +55,7 @@ module tb_client_resend;
   );
 
   skid_buffer #(.WIDTH(144)) slice (
-    .clk (tx_clk), .rst (tx_rst),
+    .clk (tx_clk), .rst (ptr_rst),
     .in_valid (eg_rd_valid), .in_ready (eg_rd_ready), .in_data ({eg_rd_meta, eg_rd_row}),
     .out_valid (eg_tx_valid), .out_ready (eg_tx_ready), .out_data ({eg_tx_meta, eg_tx_row})
   );
@@ -78,6 +78,18 @@ module tb_client_resend;
     .tx_data (tx_data), .tx_fwd_clk (tx_fwd_clk), .tx_disable (tx_disable),
     .link_state (link_state), .init_toggle (init_toggle)
   );
+
+  // The slice and the reader are cleared by ptr_rst only. They must be idle
+  // when it ends, and the transmitter must take no row while it is in reset.
+  bit idle_at_pointer_release = 1'b0;
+  int taken_in_reset = 0;
+
+  always @(negedge ptr_rst)
+    idle_at_pointer_release = tx_rst && !eg_tx_ready && !eg_rd_valid && !eg_tx_valid
+                              && !slice.spare_valid && egress.reader.state == 3'd0;
+
+  always @(posedge tx_clk)
+    if (tx_rst && eg_tx_ready) taken_in_reset++;
 
   // results
   int passed = 0;
@@ -105,6 +117,30 @@ module tb_client_resend;
     foreach (words[k]) c = crc32_word(c, words[k]);
     words.push_back(crc32_field(c));
     return words;
+  endfunction
+
+  // A FLOGI, and the same frame as the client must see it, with the low half
+  // of payload word 1 set to the advertised credit and the CRC made again
+  function automatic words_t make_login(input int payload_words);
+    words_t words;
+    words = make_frame(payload_words);
+    words[0][31:24] = 8'h22;
+    words[6] = 32'h0400_0000;
+    words[7] = {16'h2020, 16'($urandom())};
+    return reframe(words);
+  endfunction
+
+  function automatic words_t reframe(input words_t words);
+    logic [31:0] c;
+    c = CRC32_INIT;
+    for (int k = 0; k < words.size() - 1; k++) c = crc32_word(c, words[k]);
+    words[words.size() - 1] = crc32_field(c);
+    return words;
+  endfunction
+
+  function automatic words_t rewritten(input words_t words);
+    words[7][15:0] = {12'h000, ADVERTISED};
+    return reframe(words);
   endfunction
 
   words_t sent [$];
@@ -265,6 +301,7 @@ module tb_client_resend;
 
   initial begin
     int seed;
+    bit slice_full;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
     repeat (3) @(posedge core_clk);
@@ -394,6 +431,42 @@ module tb_client_resend;
       repeat (3000) @(posedge tx_clk);
       match_deliveries("transmit reset with a cut frame waiting", 0);
     end
+
+    // A transmit reset in mid-frame loses that frame only
+    begin
+      write_frame(make_frame(60), "frame being sent at a transmit reset");
+      write_frame(make_frame(14), "frame behind the one reset");
+      write_frame(make_frame(14), "third frame after a transmit reset in mid-frame");
+      wait_stored(2'd1, 30);
+      transmit_reset();
+      client_link_reset();
+      repeat (3000) @(posedge tx_clk);
+      match_deliveries("transmit reset in mid-frame", 0);
+    end
+
+    // A login frame whose first two rows wait in the slice, with the rewrite
+    // under way in the reader, must come through a transmit reset whole and
+    // rewritten.
+    begin
+      words_t login;
+      sequence_level = SEQ_LR;
+      repeat (200) @(posedge tx_clk);
+      login = make_login(29);
+      write_frame(login, "login frame half in the slice at a transmit reset");
+      sent[sent.size() - 1] = rewritten(login);
+      write_frame(make_frame(6), "frame behind the login frame");
+      repeat (400) @(posedge core_clk);
+      slice_full = eg_tx_valid && slice.spare_valid && eg_tx_meta[7] && egress.reader.rewrite;
+      transmit_reset();
+      repeat (200) @(posedge tx_clk);
+      sequence_level = SEQ_IDLE;
+      repeat (3000) @(posedge tx_clk);
+      check(slice_full, "login frame rows 0 and 1 in the slice at the transmit reset");
+      match_deliveries("login frame through a transmit reset");
+    end
+
+    check(idle_at_pointer_release && taken_in_reset == 0,
+          "slice idle when ptr_rst ends, no row taken in a transmit reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

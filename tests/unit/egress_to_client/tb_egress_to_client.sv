@@ -45,7 +45,7 @@ module tb_egress_to_client;
   );
 
   egress_buffer egress (
-    .core_clk (core_clk), .core_rst (core_rst), .tx_clk (tx_clk), .tx_rst (tx_rst),
+    .core_clk (core_clk), .core_rst (core_rst), .tx_clk (tx_clk),
     .ptr_rst (ptr_rst),
     .wr_valid (wr_valid), .wr_row (wr_row), .wr_first (wr_first), .wr_last (wr_last),
     .wr_sof (wr_sof), .wr_eof (wr_eof), .wr_status (wr_status),
@@ -56,7 +56,7 @@ module tb_egress_to_client;
   );
 
   skid_buffer #(.WIDTH(144)) slice (
-    .clk (tx_clk), .rst (tx_rst),
+    .clk (tx_clk), .rst (ptr_rst),
     .in_valid (eg_rd_valid), .in_ready (eg_rd_ready), .in_data ({eg_rd_meta, eg_rd_row}),
     .out_valid (eg_tx_valid), .out_ready (eg_tx_ready), .out_data ({eg_tx_meta, eg_tx_row})
   );
