@@ -25,7 +25,12 @@ stage full make -s full TOP_BUILD=build/full_top
 make -s synth > "$out/synth.log" 2>&1
 echo $? > "$out/synth.exit"
 
-stage test make -s test
+# The long link files need the top build of the test list, so they follow it.
+stage test bash -c 'make -s test; status=$?
+  TEST_TIMEOUT=5400 JOBS=5 bash tests/top/run.sh --no-build link_stale_rebase link_reset_replay \
+    link_both_fresh_freed link_ack_freed link_sched_deficit > build/release/link_long.log 2>&1
+  echo $? > build/release/link_long.exit
+  exit $status'
 seeds=${SEEDS:-1 2 3 4}
 committed=${COMMITTED_SEED:-1}
 stage pnr bash -c "make -s pnr SEEDS='$seeds' &&

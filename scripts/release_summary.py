@@ -88,6 +88,13 @@ def main():
         result = checks.get(name)
         row(label, result == "PASS", f"check {name}: {result or 'not in the test log'}")
 
+    ok, status = ran("link_long")
+    lines = text(run / "link_long.log") or []
+    results = [line.split()[0:2] for line in lines if re.match(r"^(PASS|FAIL) link_", line)]
+    count = last_count(lines)
+    figure = ", ".join(f"{name} {result}" for result, name in results) or status
+    row("long link files (outside CI)", ok and bool(count) and count[1] == 0 and len(results) == 5, figure)
+
     # place and route
     ok, status = ran("pnr")
     lines = text(run / "pnr.log") or []
