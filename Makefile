@@ -12,7 +12,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 
-.PHONY: all test lint pins budgets synth pack ooc pnr size floorplan release model share full results clean rtl-list
+.PHONY: all test lint pins budgets synth pack ooc pnr size floorplan netlist release model share full results clean rtl-list
 
 all: test
 
@@ -75,6 +75,11 @@ floorplan:
 # every release check side by side, one summary in build/release/summary.md
 release:
 	SEEDS="$(SEEDS)" COMMITTED_SEED=$(COMMITTED_SEED) bash scripts/release.sh
+
+# smoke on the synthesized netlist, then on a copy with a planted fault
+netlist: $(BUILD)/synth/ilish_top.json
+	bash tests/top/netlist/run.sh
+	bash tests/top/netlist/run.sh --plant
 
 model:
 	$(MAKE) -C model/murphi

@@ -20,4 +20,16 @@ module sync_reset #(
 
   assign rst_out = stage[STAGES-1];
 
+`ifdef VERILATOR
+  // The device holds a flop in reset by level from configuration on, but in
+  // this simulator an asynchronous reset acts only at its rising edge, so a
+  // flop whose clock has not run would keep its random start value. The
+  // stages therefore start released and take a reset input that is already
+  // high 1 ps later, which every load then sees as an edge.
+  initial begin
+    stage = '0;
+    #1ps if (rst_in) stage = '1;
+  end
+`endif
+
 endmodule

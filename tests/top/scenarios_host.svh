@@ -577,15 +577,6 @@
     int link_resets_before[8];
 
     bring_up();
-
-    // Clear the line counters once the line is up. In simulation the line-side
-    // toggles of the event synchronizers keep their random start value until
-    // line_rx_clk runs, because an asynchronous reset acts only on its edge,
-    // so one event can be counted at power-on. The device resets them by level.
-    phase = "line counters cleared";
-    for (int image = 0; image < 2; image++)
-      for (int k = 0; k < 6; k++)
-        spi_write(image, 15'h0080 + 15'(k), 32'd0);
     phase = "traffic";
     set_stalls(20, 8);
     sampling_check = 1;

@@ -23,10 +23,9 @@ module tb_top;
   oscillator #(.FREQUENCY_MHZ(106.25)) u_east_tx_osc  (.clk(east_tx_clk));
   oscillator #(.FREQUENCY_MHZ(106.25)) u_west_tx_osc  (.clk(west_tx_clk));
 
-  // rst_n falls just after time zero, as from a reset supervisor, so that
-  // every asynchronous reset sees an edge
-  logic east_rst_n = 1'b1;
-  logic west_rst_n = 1'b1;
+  // rst_n is held low from power-up, as by a reset supervisor
+  logic east_rst_n = 1'b0;
+  logic west_rst_n = 1'b0;
 
   // pins
   logic [7:0]  east_client_rx_clk, west_client_rx_clk;
@@ -402,11 +401,33 @@ module tb_top;
 `endif
   endfunction
 
+  // One client's end-of-test figures. The netlist has no hierarchy to peek
+  // into, so there they are read over SPI.
+  task automatic credit_figures(input int image, input int i, output logic [9:0] remote, output logic [8:0] quota,
+                                output logic [3:0] held);
+`ifdef TB_NO_PEEK
+    logic [31:0] data;
+    spi_read(image, 15'h0108 + 15'(16 * i), data);
+    remote = data[9:0];
+    spi_read(image, 15'h010B + 15'(16 * i), data);
+    quota = data[8:0];
+    spi_read(image, 15'h010A + 15'(16 * i), data);
+    held = data[3:0];
+`else
+    remote = `PEEK(image, remote_credit[i]);
+    quota = `PEEK(image, quota_free[i]);
+    held = `PEEK(image, held_credit[i]);
+`endif
+  endtask
+
   // remote credit back to 512 rows, proxies holding exactly the advertised
   // credit and every quota page free, once the traffic has drained
   task automatic check_credit_body(input longint timeout_ps);
     longint start;
     bit ok;
+    logic [9:0] remote;
+    logic [8:0] quota;
+    logic [3:0] held;
     phase = "credit check";
     start = $time;
     ok = 0;
@@ -415,23 +436,26 @@ module tb_top;
       ok = 1;
       for (int image = 0; image < 2; image++)
         for (int i = 0; i < 8; i++)
-          if (!pair_left_out(i) && (`PEEK(image, remote_credit[i]) != 10'd512
-              || `PEEK(image, quota_free[i]) != 9'd336 || `PEEK(image, held_credit[i]) != 4'(advertised[image])))
-            ok = 0;
+          if (ok && !pair_left_out(i)) begin
+            credit_figures(image, i, remote, quota, held);
+            if (remote != 10'd512 || quota != 9'd336 || held != 4'(advertised[image]))
+              ok = 0;
+          end
     end
+    if (ok)
+      return;
     for (int image = 0; image < 2; image++)
       for (int i = 0; i < 8; i++) begin
         if (pair_left_out(i))
           continue;
-        if (`PEEK(image, remote_credit[i]) != 10'd512)
-          fail($sformatf("%s remote credit of client %0d is %0d rows, not 512", image_name(image), i,
-                         `PEEK(image, remote_credit[i])));
-        if (`PEEK(image, quota_free[i]) != 9'd336)
-          fail($sformatf("%s client %0d has %0d free quota pages, not 336", image_name(image), i,
-                         `PEEK(image, quota_free[i])));
-        if (`PEEK(image, held_credit[i]) != 4'(advertised[image]))
+        credit_figures(image, i, remote, quota, held);
+        if (remote != 10'd512)
+          fail($sformatf("%s remote credit of client %0d is %0d rows, not 512", image_name(image), i, remote));
+        if (quota != 9'd336)
+          fail($sformatf("%s client %0d has %0d free quota pages, not 336", image_name(image), i, quota));
+        if (held != 4'(advertised[image]))
           fail($sformatf("%s proxy %0d believes the client holds %0d credits, not %0d", image_name(image),
-                         i, `PEEK(image, held_credit[i]), advertised[image]));
+                         i, held, advertised[image]));
       end
   endtask
 

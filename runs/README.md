@@ -19,3 +19,4 @@ them from a clean checkout.
 | `coverage/` | line coverage of the RTL by the top-level testbench |
 | `size/` | size by unit, the flat netlist split by cell name and the run with every unit kept |
 | `floorplan/` | where the floorplan's routed delays come from |
+| `netlist/` | the smoke scenario on the synthesized netlist, and the cause of its earlier failure |
