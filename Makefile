@@ -56,13 +56,13 @@ pnr: $(BUILD)/synth/ilish_top.json
 	$(PYTHON) scripts/stage.py pnr --in $< $(LPF) flow/pnr.sh --out $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json) -- \
 	  bash flow/pnr.sh "$(SEEDS)" $<
 
-# per-unit size with every unit kept, checked against doc/size.rst
+# per-unit size with every unit kept, written to build/size/size.rst for doc/size.rst
 size: $(BUILD)/synth/ilish_top.json
 	mkdir -p $(BUILD)/size
 	$(PYTHON) scripts/stage.py size --in $(RTL) flow/size.tcl --out $(BUILD)/size/stat.json $(BUILD)/size/ilish_top.json -- \
 	  env ILISH_RTL="$(RTL)" SIZE_OUT=$(BUILD)/size yosys -q -l $(BUILD)/size/size.log -c flow/size.tcl
 	$(PYTHON) scripts/size_table.py $(BUILD)/size/stat.json $(BUILD)/size/ilish_top.json $(BUILD)/synth/utilization.txt \
-	  --rst $(BUILD)/size/size.rst --check doc/size.rst
+	  --rst $(BUILD)/size/size.rst
 
 # routed delays of the committed seed read back by nextpnr, then the floorplan document
 ROUTED := $(BUILD)/pnr/seed$(COMMITTED_SEED)

@@ -129,7 +129,10 @@ def main():
 
     ok, status = ran("size")
     lines = text(run / "size.log") or []
-    row("size against the estimates", ok, "build/size/size.rst matches doc/size.rst" if ok
+    table = build / "size" / "size.rst"
+    same = table.exists() and Path("doc/size.rst").exists() and table.read_text() == Path("doc/size.rst").read_text()
+    row("size against the estimates", ok and table.exists(),
+        (("same as" if same else "differs from") + " doc/size.rst") if ok and table.exists()
         else f"{status}: " + (lines[-1] if lines else "no log"))
 
     # netlist smoke

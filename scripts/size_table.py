@@ -41,10 +41,12 @@ REASON_LIMIT = 0.25
 # read again.
 REASON_DRIFT = 0.10
 REASONS = {
-    "client port": (1267, 1, lambda each: (
+    "client port": (1445, 3, lambda each: (
         "The transmit crossing is the egress buffer's own dual-clock store, so the port keeps one crossing "
-        "FIFO (receive) and one block RAM instead of two. Everything the estimate lists is in it: ordered "
-        "sets, delimiters, the CRC-32 check, loss of sync, the port state machine and R_RDY both ways.")),
+        "FIFO (receive) in one block RAM. The other two hold the transmitter's resend store, 1,024 words of "
+        "the frame being sent, which the estimate did not foresee (specification, Client loss). Everything "
+        "the estimate lists is in it: ordered sets, delimiters, the CRC-32 check, loss of sync, the port "
+        "state machine and R_RDY both ways.")),
     "credit proxy": (185, 0, lambda each: (
         "The remote credit mirror is kept in the scheduler, where the decision reads it, and the BB_Credit "
         "rewrite is done on the egress buffer's read side (specification, Units). The proxy keeps the grant "
@@ -58,9 +60,10 @@ REASONS = {
     "scheduler": (1977, 0, lambda each: (
         "The decision against eight deficit and eight remote credit counters fits in flip-flops and carry "
         "chains, so the scheduler needs no block RAM, and its logic came out smaller than estimated.")),
-    "line transmit": (1477, 4, lambda each: (
+    "line transmit": (1938, 4, lambda each: (
         "The interleave decision is the scheduler's and the cells are read by the frame buffer, so line_tx "
-        "keeps the cell crossing FIFO, tags, credit words, markers, the scrambler and the lane gearing.")),
+        "keeps the cell crossing FIFO, tags, credit words, markers, the scrambler and the lane gearing, "
+        "and the eight resync tops held when a far life is first seen.")),
     "line receive": (3589, 4, lambda each: (
         "Loss recovery (the go-back-N receive state, replay and resync) is in link_control, listed apart. "
         f"line_rx and link_control together come to {each['line receive'] + each['link control']:,.0f} LUTs "

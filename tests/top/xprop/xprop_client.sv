@@ -49,6 +49,7 @@ module xprop_client #(
   integer    frame_length = 0;
   reg [3:0]  frame_sof;
   reg [2:0]  frame_eof;
+  integer    cut_frames = 0;
 
   // transmit state
   reg        tx_in_frame = 1'b0;
@@ -269,6 +270,13 @@ module xprop_client #(
     integer    seq;
     rx_in_frame = 1'b0;
     rrdy_due = rrdy_due + 1;
+
+    // a frame cut with EOFa is discarded and comes again whole
+    if (eof == EOF_A) begin
+      cut_frames = cut_frames + 1;
+      return;
+    end
+
     crc = CRC32_INIT;
     for (int k = 0; k < rx_length; k++)
       crc = crc32_word(crc, rx_frame[k]);
