@@ -93,7 +93,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--list", default=os.path.join(ROOT, "tests", "checks.txt"))
     parser.add_argument("--known", default=os.path.join(ROOT, "tests", "known_misses.txt"))
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--log-dir", default=os.path.join(ROOT, "build", "check-logs"))
     args = parser.parse_args()
