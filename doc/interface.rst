@@ -212,6 +212,12 @@ on the same counter               cycle before its first stage, which passes a
 A grant and a rebase of ``sent``  Cannot meet: a client is rebased only while it is     rebase check of every top
                                   disabled for resync. The testbench asserts it.        scenario (``host`` saw no
                                                                                         rebase)
+A grant and a core reset          ``sent`` counts a grant at the edge that passes it    ``unit_scheduler`` (a reset in
+                                  to ``frame_buffer``, one cycle after the decision.    the cycle of a grant and in the
+                                  A core reset that starts before that edge clears      cycle after), top
+                                  ``grant_valid``, so the grant is lost and its rows    ``domain_resets`` (west
+                                  are never counted. A core reset that starts at that   scheduler against the model
+                                  edge or later leaves them counted.                    through the west core reset)
 A host write to a weight during   The weight is sampled in the decision's first stage.  top ``host`` (west monitor)
 a decision                        A write takes effect from the next decision, and the
                                   new quantum is added at the client's next turn.

@@ -4,10 +4,11 @@
 // first stage samples the cell offers and forms each client's remote credit
 // from its sent-row count and the far freed-row count, the second forms the
 // eligibility vector and every client's candidate deficit values, and the third
-// picks the client and updates cur, the deficits and the sent-row counts. The
-// fourth cycle carries the grant to frame_buffer, so the next sample already
-// reflects it and no client needs masking. Deficits count 4-byte words, while
-// credit and the sent counts count the rows a cell takes in the far egress.
+// picks the client and updates cur and the deficits. The fourth cycle carries
+// the grant to frame_buffer and into the sent-row counts, so the next sample
+// already reflects it and no client needs masking. Deficits count 4-byte
+// words, while credit and the sent counts count the rows a cell takes in the
+// far egress.
 module scheduler (
   input  logic                   core_clk,
   input  logic                   core_rst,
@@ -272,12 +273,13 @@ module scheduler (
 
   // The sent-row counts run from power-on, like line_tx's row tracking and
   // the far receiver that follows it, so a core reset leaves them alone. A
-  // rebase lands in its own cycle, and a grant in that cycle adds to it.
+  // grant is counted at the edge that hands it to frame_buffer, because a
+  // core reset that clears grant_valid before then must drop its rows too.
   always_ff @(posedge core_clk or posedge ptr_rst) begin
     if (ptr_rst) sent <= '0;
     else
       for (int i = 0; i < 8; i++)
-        sent[i] <= granted[i] && phase == 2'd2 ? sent_next[i] : sent_base[i];
+        sent[i] <= grant_valid && grant_client == 3'(i) ? grant_rows_after : sent_base[i];
   end
 
   // trace

@@ -66,6 +66,8 @@ module tb_scheduler;
   int          ref_cur;
   int          ref_deficit [8];
   int          ref_sent [8];
+  int          pending_client;     // granted at the last edge, counted at the next
+  int          pending_rows;
   int          turn_quantum [8];   // quantum of the client's latest turn
   int          carries_dropped;    // turns that found a positive deficit
 
@@ -184,6 +186,7 @@ module tb_scheduler;
     rebase_client = '0;
     rebase_rows = '0;
     ref_cur = 0;
+    pending_client = -1;
     for (int i = 0; i < 8; i++) begin
       ref_deficit[i] = 0;
       ref_sent[i] = 0;
@@ -271,10 +274,8 @@ module tb_scheduler;
                       || int'(grant_rows_after) != int'(result[19:10])))
       what = {what, " client or rows after"};
     if (int'(decision_client) != int'(result[22:20])) what = {what, " cur"};
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8; i++)
       if (int'(dut.deficit[i]) != ilish_sched_deficit(0, i)) what = {what, $sformatf(" deficit %0d", i)};
-      if (int'(dut.sent[i]) != ilish_sched_sent(0, i)) what = {what, $sformatf(" sent %0d", i)};
-    end
     if (result[0]) model_grants++;
     if (what != "") begin
       model_mismatches++;
@@ -320,6 +321,16 @@ module tb_scheduler;
       rebases_total++;
     end
 
+    // The model counts a grant when it decides, and the RTL one edge later
+    // when frame_buffer takes it, so the counts agree here before the decision.
+    for (int i = 0; i < 8; i++)
+      if (int'(dut.sent[i]) != ilish_sched_sent(0, i)) begin
+        model_mismatches++;
+        if (model_mismatches <= 5)
+          $display("model differs at cycle %0d: sent %0d is %0d, model %0d", cycle, i,
+                   dut.sent[i], ilish_sched_sent(0, i));
+      end
+
     granted = -1;
     if (decision_valid) begin
       decisions++;
@@ -352,6 +363,7 @@ module tb_scheduler;
     end
 
     // sent counts at this edge: rebase of the previous cycle, then the grant
+    // that frame_buffer took at it
     for (int i = 0; i < 8; i++) begin
       base[i] = (history[0].rebase && history[0].rebase_client == i) ? history[0].rebase_rows
                                                                       : ref_sent[i];
@@ -362,9 +374,12 @@ module tb_scheduler;
     if (history[0].rebase) begin
       far_received[history[0].rebase_client] = history[0].rebase_rows;
     end
+    if (pending_client >= 0) ref_sent[pending_client] = pending_rows;
+    pending_client = -1;
     if (granted >= 0) begin
-      ref_sent[granted] = (base[granted] + rows_of(int'(history[2].words[granted]))) & 1023;
-      if (int'(grant_rows_after) != ref_sent[granted]) mismatches++;
+      pending_client = granted;
+      pending_rows = (base[granted] + rows_of(int'(history[2].words[granted]))) & 1023;
+      if (int'(grant_rows_after) != pending_rows) mismatches++;
     end
 
     // the far egress and the tallies follow what the RTL granted
@@ -486,6 +501,45 @@ module tb_scheduler;
     check(rebases_total > 100, "rebases exercised");
     check(bound_errors == bound_errors_before && carries_dropped > 0,
           "random: every deficit between -62 and quantum with cells of 0 to 63 words");
+
+    // core reset while a grant waits for frame_buffer, and one cycle later
+    begin
+      logic [7:0][9:0] sent_before;
+      logic [9:0]      rows_after;
+      int              client;
+      bit              dropped;
+      bit              kept;
+      saturated_open(32);
+      weights_fixed = '{default: 8'd1};
+      reset_all();
+      clear_counts();
+      run_cycles(64);
+      do begin
+        sent_before = dut.sent;
+        step_cycle();
+      end while (!grant_valid);
+      core_rst = 1'b1;
+      @(posedge core_clk);
+      dropped = !grant_valid;
+      repeat (2) @(negedge core_clk);
+      dropped = dropped && dut.sent == sent_before;
+      core_rst = 1'b0;
+      check(dropped, "a core reset in the cycle of a grant drops it and its rows");
+
+      reset_all();
+      clear_counts();
+      run_cycles(64);
+      do step_cycle(); while (!grant_valid);
+      client = int'(grant_client);
+      rows_after = grant_rows_after;
+      @(negedge core_clk);
+      sent_before = dut.sent;
+      core_rst = 1'b1;
+      repeat (3) @(negedge core_clk);
+      kept = dut.sent == sent_before && sent_before[client] == rows_after;
+      core_rst = 1'b0;
+      check(kept, "a core reset in the cycle after a grant keeps its rows");
+    end
 
     // A credit-starved heavy client leaves every turn with a positive deficit,
     // which its next turn must drop.

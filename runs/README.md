@@ -20,3 +20,4 @@ them from a clean checkout.
 | `size/` | size by unit, the flat netlist split by cell name and the run with every unit kept |
 | `floorplan/` | where the floorplan's routed delays come from |
 | `netlist/` | the smoke scenario on the synthesized netlist, and the cause of its earlier failure |
+| `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
