@@ -32,6 +32,10 @@ and the client dropped it. Rows C2 and C3 come from a review of the fix of C1,
 worked through the Client loss section of the specification and the RTL of
 ``client_tx``, ``egress_reader`` and the register slice in ``ilish_top``.
 
+Row F1 was found by the top-level testbench once it checked every row read of
+the frame buffer against the frames already freed. The case was then worked
+through the free engine and the read pipeline of ``frame_buffer``.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -461,6 +465,45 @@ in ``tests/known_misses.txt`` and the README's known issues.
        would close it.
      - none
      - open
+   * - F1
+     - #. The west core is reset while an east client is sending. East has
+          granted the last cells of frames *n* and *n* + 1 of the client,
+          and their rows still wait in the grant queue behind other
+          clients' cells.
+       #. The resync acknowledgement from the new west core carries ``next``
+          *n* + 2, so east takes frames up to *n* + 1 as acknowledged.
+       #. The free engine frees both frames within a few cycles, because
+          the grant cursor has left them, and their pages can be handed out
+          again 3 cycles later.
+       #. The rows of both frames are then read from pages that may already
+          hold another frame. The top-level bench saw 23 such reads in
+          ``host`` (east clients 3 and 7) and 32 in ``domain_resets`` (east
+          client 6) on seed 1.
+     - medium. The cells are of frames below the far end's ``next``, which
+       its receiver does not accept, but the reads break the rule that a
+       page has one owner and spend line time on data that may be another
+       frame's.
+     - Each client counts its granted cells until their last row leaves the
+       data store, and keeps the lowest frame that may still be read
+       (``reads_done``). A frame is freed only when the grant cursor has left
+       it and it lies below ``reads_done``, or no cell of the client is in
+       flight. A rewind lowers ``reads_done`` to its target if that is lower and counts off
+       the cells granted before it, which still return first. The ports are
+       unchanged, and the unit testbench as it stood before this case gives
+       the same cycle counts and results on seeds 1 to 3 with and without the
+       fix.
+     - ``unit:frame_buffer`` (resync acknowledgements, each taking every
+       frame granted in full while one of them is still queued or being
+       read, about 25 a run; no row read of a freed frame),
+       ``top:host``, ``top:domain_resets`` (row reads of freed frames)
+     - fixed. The unit test passes on seeds 1 to 3 and fails on the earlier
+       RTL with 244, 493 and 833 row reads of freed frames. ``top:host``
+       passes on seed 1, but no acknowledgement met a frame being read in
+       that run. ``top:domain_resets`` has no row read of a freed frame (8
+       reads of acknowledged frames before their free) and stays a listed
+       miss for a scheduler model mismatch. No test shows the need for the
+       stale count: with returns of cells granted before a rewind allowed to
+       move ``reads_done``, the unit test still passes.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

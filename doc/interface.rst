@@ -239,11 +239,14 @@ An acknowledge of a frame still   On a running line this cannot happen, because 
 being read                        acknowledgement needs the frame's last cell at the    images (no row read issued or
                                   far end. After a reset of the far image or its core,  returned for a frame already
                                   the acknowledgement that ends the resync can cover a  freed, and reads of frames
-                                  frame whose rows are still being read, and the frame  acknowledged but not yet
-                                  is then freed once the grant cursor has left it,      freed counted); top ``host``
-                                  before those rows are read. ``host`` sees this at     (west monitor, no free while
-                                  east during the west core reset, so the row check     the grant cursor is on the
-                                  fails there and ``top_host`` is a listed miss.        frame)
+                                  frame whose cells are still queued or being read.     acknowledged but not yet
+                                  The frame is freed only after the grant cursor has    freed counted); top ``host``
+                                  left it and the last row of its last granted cell     (west monitor, no free while
+                                  has left the data store. Cells of the client granted  the grant cursor is on the
+                                  before a rewind are counted off first, so the rule    frame); ``unit_frame_buffer``
+                                  holds across a rewind.                                (resync acknowledgements over
+                                                                                        frames still being read, and
+                                                                                        no row read of a freed frame)
 A page freed and allocated in     The allocation takes a page from the prefetch queue,  top ``host`` (west monitor)
 one cycle                         and the freed page joins the free list. Neither
                                   waits on the other.

@@ -923,8 +923,9 @@ of both halves of one client at the sending end.
 word from the far end for client *c*:
 
 * ``freed_rows[c]`` takes the word's ``rx_freed``.
-* Frames from ``una`` up to ``rx_next - 1`` are acknowledged and freed, if they
-  have been sent in full.
+* Frames from ``una`` up to ``rx_next - 1`` are acknowledged, and each is
+  freed once it has been sent in full and its last row read has left the data
+  store (see the meeting rows of :doc:`interface`).
 * If ``rx_epoch`` differs from ``epoch_served``, the client rewinds to frame
   ``rx_next``, cell 0, and ``epoch_served`` takes ``rx_epoch``.
 

@@ -97,6 +97,7 @@ module frame_buffer
   typedef struct packed {
     logic    is_row;
     logic    last_row;
+    logic    last_cell;
     logic    upper;
     client_t client;
     seq_t    seq;
@@ -1402,6 +1403,7 @@ module frame_buffer
   seq_t                  issue_seq;
   logic [3:0]            issue_rows;
   logic                  issue_upper_last;
+  logic                  issue_last_cell;
   page_t                 issue_page1;
   page_t                 issue_page2;
   logic [3:0]            issue_row;
@@ -1463,6 +1465,7 @@ module frame_buffer
       issue_seq      <= job_head.seq;
       issue_rows     <= job_head.rows;
       issue_upper_last <= job_head.words_m1[1];
+      issue_last_cell  <= job_head.last;
       issue_page1    <= job_head.page1;
       issue_page2    <= job_head.page2;
     end
@@ -1470,6 +1473,7 @@ module frame_buffer
     read_addr          <= {issue_row[2] ? issue_page2 : issue_page1, issue_row[1:0]};
     read_side.is_row   <= issue_data;
     read_side.last_row <= issue_last_row;
+    read_side.last_cell <= issue_last_cell;
     read_side.upper    <= !issue_last_row || issue_upper_last;
     read_side.client   <= issue_client;
     read_side.seq      <= issue_seq;
@@ -1551,8 +1555,77 @@ module frame_buffer
 
   logic  freeable_held;
 
+  // Row reads in flight
+  //
+  // An acknowledgement can cover a frame whose cells are still queued or being
+  // read, as after a resync, so a frame is freed only once its reads are back.
+  // Every client counts its granted cells until their last row leaves the
+  // store. Every frame before reads_done is read out: it is the frame of the
+  // latest returned cell, or the one after if that cell ended its frame. A
+  // rewind lowers reads_done to the target, and the cells granted before it,
+  // which still return first, are counted off in reads_stale without moving it.
+  logic [5:0] reads_pending [CLIENTS];
+  logic [5:0] reads_stale   [CLIENTS];
+  seq_t       reads_done    [CLIENTS];
+  logic       grant_taken   [CLIENTS];
+  logic       rewind_taken  [CLIENTS];
+  logic       reads_idle    [CLIENTS];
+  logic       read_return   [CLIENTS];
+  // only the sign is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  seq_t       rewind_below;
+  /* verilator lint_on UNUSEDSIGNAL */
+  seq_t       rewind_done;
+  seq_t       return_done;
+  logic       reads_clear;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      reads_idle[c]  = reads_pending[c] == '0 && !grant_taken[c];
+      read_return[c] = store_valid && store_side.is_row && store_side.last_row && store_side.client == client_t'(c);
+    end
+  end
+
+  assign return_done = store_side.seq + seq_t'(store_side.last_cell);
+
+  // both lie between una and write_seq, so the sign of the difference orders them
+  assign rewind_below = rewind_target - reads_done[rewind_at];
+  assign rewind_done  = rewind_below[9] ? rewind_target : reads_done[rewind_at];
+
+  // A grant in the cycle of a rewind is still of the old cursor. It is added
+  // to the stale count a cycle later through grant_taken, to keep the
+  // scheduler's grant out of these adders.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        reads_pending[c] <= '0;
+        reads_stale[c]   <= '0;
+        reads_done[c]    <= '0;
+        grant_taken[c]   <= 1'b0;
+        rewind_taken[c]  <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        grant_taken[c]   <= granted[c];
+        rewind_taken[c]  <= rewound[c];
+        reads_pending[c] <= reads_pending[c] + 6'(grant_taken[c]) - 6'(read_return[c]);
+        if (rewound[c]) begin
+          reads_stale[c] <= reads_pending[c] + 6'(grant_taken[c]) - 6'(read_return[c]);
+          reads_done[c]  <= rewind_done;
+        end else begin
+          reads_stale[c] <= reads_stale[c] + 6'(rewind_taken[c] && grant_taken[c])
+                          - 6'(read_return[c] && reads_stale[c] != '0);
+          if (read_return[c] && reads_stale[c] == '0) reads_done[c] <= return_done;
+          else if (reads_idle[c]) reads_done[c] <= send_seq[c];
+        end
+      end
+    end
+  end
+
+  assign reads_clear      = reads_idle[free_pick] || reads_done[free_pick] != una[free_pick];
   assign ack_distance     = ack_target[free_pick] - una[free_pick];
-  assign freeable         = ack_distance != '0 && !ack_distance[9] && send_seq[free_pick] != una[free_pick];
+  assign freeable         = ack_distance != '0 && !ack_distance[9] && send_seq[free_pick] != una[free_pick]
+                         && reads_clear;
   assign free_request     = free_state == F_CHECK && freeable_held;
   // A free is checked one cycle ahead, so every rewind of the client that
   // could take effect by the next cycle holds it back.

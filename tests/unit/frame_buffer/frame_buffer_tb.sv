@@ -223,8 +223,20 @@ module frame_buffer_tb;
   int  meetings_freed;
   int  meeting_worst;
 
+  // resync acknowledgements over frames still being read
+  int  resyncs;
+  int  freed_reads;
+
   function automatic int rows_of(input int words);
     return (words + 3) / 4;
+  endfunction
+
+  // a complete frame of the client granted but not yet out as a tag
+  function automatic bit frame_in_flight(input int c);
+    foreach (expected[i]) begin
+      if (expected[i].client == c && expected[i].last && expected[i].frame >= rx_next[c]) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit closed_ref(input int c, input int f);
@@ -350,6 +362,19 @@ module frame_buffer_tb;
             meeting_deadline[c] = 0;
           end
         end
+      end
+
+      // no row read of a freed frame, at the block RAM or at the store output
+      if (dut.read_valid && dut.read_side.is_row && int'(dut.read_side.seq) < int'(tx_una[dut.read_side.client])) begin
+        freed_reads++;
+        check(1'b0, $sformatf("client %0d row of frame %0d read after frames before %0d were freed",
+                              dut.read_side.client, dut.read_side.seq, tx_una[dut.read_side.client]));
+      end
+      if (dut.store_valid && dut.store_side.is_row
+          && int'(dut.store_side.seq) < int'(tx_una[dut.store_side.client])) begin
+        freed_reads++;
+        check(1'b0, $sformatf("client %0d row read of frame %0d ends after frames before %0d were freed",
+                              dut.store_side.client, dut.store_side.seq, tx_una[dut.store_side.client]));
       end
 
       // grant of this cycle, on the cursor before it
@@ -633,22 +658,30 @@ module frame_buffer_tb;
       begin
         int c;
         bit acked_now;
-        acked_now = 1'b0;
+        bit rewound_now;
+        bit forced;
+        acked_now   = 1'b0;
+        rewound_now = 1'b0;
         c = $urandom_range(0, CLIENTS - 1);
         for (int k = 0; k < CLIENTS; k++) if (resend_now[k]) c = k;
-        if (resend_now[c] || ($urandom_range(0, 499) == 0 && rx_next[c] < started[c] && cycle > 1000)) begin
+        // A rewind that meets an acknowledgement is made on purpose if chance
+        // has not made one of each kind by cycle 8000.
+        forced = cycle > 8000 && (meetings_same_cycle == 0 || meetings_in_hold == 0) && !resend_now[c]
+              && hold_left[c] == 0 && acked[c] != rx_next[c] && rx_next[c] < started[c];
+        if (resend_now[c] || ($urandom_range(0, 499) == 0 && rx_next[c] < started[c] && cycle > 1000) || forced) begin
           resend_now[c]  = 1'b0;
           rx_bad_data[c] = 1'b0;
           rx_epoch[c]    = (rx_epoch[c] + 1) % 8;
           rx_cell[c]     = 0;
           rewinds[c]++;
           rewind_count_total++;
+          rewound_now   = 1'b1;
           rewind_valid  <= 1'b1;
           rewind_client <= client_t'(c);
           rewind_seq    <= seq_t'(rx_next[c]);
           rewind_epoch  <= epoch_t'(rx_epoch[c]);
           // half the rewinds carry an acknowledgement, as a resync word can
-          if (acked[c] != rx_next[c] && $urandom_range(0, 1) == 0) begin
+          if (acked[c] != rx_next[c] && (forced ? meetings_same_cycle == 0 : $urandom_range(0, 1) == 0)) begin
             acked[c]   = rx_next[c];
             ack_valid  <= 1'b1;
             ack_client <= client_t'(c);
@@ -661,7 +694,8 @@ module frame_buffer_tb;
         end
         // and half the clients waiting on a rewind get one while it is held
         for (int k = 0; k < CLIENTS; k++) begin
-          if (!acked_now && hold_left[k] > 0 && acked[k] != rx_next[k] && $urandom_range(0, 1) == 0) begin
+          if (!acked_now && hold_left[k] > 0 && acked[k] != rx_next[k]
+              && ($urandom_range(0, 1) == 0 || meetings_in_hold == 0)) begin
             acked[k]   = rx_next[k];
             ack_valid  <= 1'b1;
             ack_client <= client_t'(k);
@@ -672,6 +706,30 @@ module frame_buffer_tb;
             meeting_deadline[k] = cycle + MEETING_LIMIT;
           end
         end
+        // A resync acknowledgement takes every frame granted in full as
+        // received, while at least one of them is still queued or being read,
+        // and restarts the client after them in a new epoch.
+        c = $urandom_range(0, CLIENTS - 1);
+        if (!rewound_now && !acked_now && cycle > 1000 && $urandom_range(0, 299) == 0 && hold_left[c] == 0
+            && !resend_now[c] && !rx_bad_data[c] && c != poison_client && frame_in_flight(c)) begin
+          delivered[c] += cursor_frame[c] - rx_next[c];
+          rx_next[c]    = cursor_frame[c];
+          rx_epoch[c]   = (rx_epoch[c] + 1) % 8;
+          rx_cell[c]    = 0;
+          acked[c]      = rx_next[c];
+          rewinds[c]++;
+          rewind_count_total++;
+          resyncs++;
+          rewind_valid  <= 1'b1;
+          rewind_client <= client_t'(c);
+          rewind_seq    <= seq_t'(rx_next[c]);
+          rewind_epoch  <= epoch_t'(rx_epoch[c]);
+          ack_valid     <= 1'b1;
+          ack_client    <= client_t'(c);
+          ack_next      <= seq_t'(rx_next[c]);
+          acked_now     = 1'b1;
+        end
+
         c = $urandom_range(0, CLIENTS - 1);
         if (!acked_now && acked[c] != rx_next[c] && $urandom_range(0, 3) == 0) begin
           acked[c]   = rx_next[c];
@@ -724,6 +782,7 @@ module frame_buffer_tb;
     seen_corrected = 0; seen_uncorrectable = 0; poison_client = -1; poison_frame = -1; poison_resent = 1'b0;
     sched_state = 0; sched_gap = 0; boundary_frames = 0; rewind_count_total = 0;
     meetings_same_cycle = 0; meetings_in_hold = 0; meetings_freed = 0; meeting_worst = 0;
+    resyncs = 0; freed_reads = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       meeting_ack[c] = 0; meeting_deadline[c] = 0;
     end
@@ -763,12 +822,14 @@ module frame_buffer_tb;
     check(meetings_same_cycle > 0 && meetings_in_hold > 0,
           $sformatf("acknowledgements met rewinds %0d times in their cycle and %0d times while held",
                     meetings_same_cycle, meetings_in_hold));
+    check(resyncs > 0, "resync acknowledgements covered frames still being read");
     check(dut.assert_failures == 0, $sformatf("%0d assertions failed inside the frame buffer", dut.assert_failures));
 
     $display("cycles %0d, rewinds %0d, corrected %0d, uncorrectable %0d", cycle, rewind_count_total,
              seen_corrected, seen_uncorrectable);
     $display("acknowledgements with a rewind: %0d in its cycle, %0d while it was held, %0d freed, the slowest in %0d cycles",
              meetings_same_cycle, meetings_in_hold, meetings_freed, meeting_worst);
+    $display("resync acknowledgements over frames being read: %0d, row reads of freed frames: %0d", resyncs, freed_reads);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "frame_buffer testbench failed");
     $finish;

@@ -30,6 +30,13 @@ case "$name" in
   upper)      file="frame_buffer.sv"
               from="issue_upper_last <= job_head.words_m1[1];"
               to="issue_upper_last <= 1'b1;" ;;
+  reads)      file="frame_buffer.sv"
+              from="send_seq[free_pick] != una[free_pick]
+                         && reads_clear;"
+              to="send_seq[free_pick] != una[free_pick];" ;;
+  rewind_reads) file="frame_buffer.sv"
+              from="if (read_return[c] && reads_stale[c] == '0) reads_done[c] <= return_done;"
+              to="if (read_return[c]) reads_done[c] <= return_done;" ;;
   *) echo "unknown mutation $name"; exit 2 ;;
 esac
 
