@@ -93,7 +93,7 @@ full:
 	JOBS=4 BUILD_JOBS=4 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --full; status=$$?; \
 	  $(PYTHON) runs/full/record.py $(TOP_BUILD)/logs | tee $(TOP_BUILD)/full_record.md; \
 	  [[ $$status -eq 0 && $${PIPESTATUS[0]} -eq 0 ]]
-	TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --coverage
+	JOBS=6 BUILD_JOBS=4 TEST_TIMEOUT=5400 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --coverage
 
 # every result in runs/ from committed files
 results: release model share
