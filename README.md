@@ -10,32 +10,42 @@ All RTL is SystemVerilog. The design is described in `doc/`:
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | units, clocks and resets, line format, proxy rules, scheduling decision, replay and resync, sums |
+| `doc/specification.rst` | units, line format, proxy rules, scheduling decision, replay and resync, client loss, sums |
 | `doc/interface.rst` | ports, host registers, what is seen where requests meet and the test that shows it |
+| `doc/clocks_resets.rst` | clock and reset plan: clocks and PLL settings, resets, their release order and the `rst_n` stretch, a reset of one domain alone, clock monitors |
+| `doc/pinout.rst` | pin and bank plan: every port's pin, bank, standard, VCCIO, drive, slew, pull and termination, every bank's VCCIO and VREF, generated from the frozen LPF |
+| `doc/floorplan.rst` | unit areas, pin sides and the routed reach of the frame buffer, generated from the routed committed seed |
+| `doc/size.rst` | size by unit against the estimates, generated from synthesis |
 | `doc/io_timing.rst` | timing budgets of the client buses and the line lanes |
-| `doc/pinout.rst` | pin and bank plan, generated from the frozen LPF |
-| `doc/design_review.rst` | faults found in the plan and in the changed reset rules, their fixes and covering tests |
+| `doc/design_review.rst` | faults found in the plan and in later changes, their fixes and covering tests |
 | `doc/protocol_models.rst` | the Murphi models of the link protocol and the scheduler pipeline |
 
 ## Building and testing
 
-The machine needs Yosys 0.69 or later with `read_slang`, nextpnr-ecp5 with
-ecppack and the Trellis database, Verilator 5, Icarus Verilog, g++ and
-python3 with docutils (`.ci/run` installs docutils when it is missing).
-Debian's `rumur` is needed only for `make model`.
+The tools used for every figure below are Yosys 0.69 with `read_slang`,
+nextpnr-ecp5 0.11.1 with ecppack and the Trellis database, Verilator 5.046,
+Icarus Verilog 13.0, g++ 12.4, Python 3.11 with docutils, and Debian's rumur
+2025.02.02 for `make model` (`.ci/run` installs docutils when it is missing).
+
+The bitstream of the committed seed is built by `make pnr SEEDS=1`, which
+synthesizes the design (`build/synth/`), places and routes it on the frozen
+pinout and packs `build/pnr/seed1/ilish_top.bit`. `make release` runs every
+release check and writes `build/release/summary.md`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, run by `.ci/run`: every check in `tests/checks.txt`, side by side, ending with `N passed, N failed` |
+| `make test` | the test command, run by `.ci/run`: every check in `tests/checks.txt`, eight at a time, ending with `N passed, N failed` |
 | `make lint` | Verilator lint of the whole design |
-| `make synth`, `make pack` | whole-design synthesis into `build/synth/`, then nextpnr packing on the frozen pinout |
-| `make ooc` | every unit synthesized, placed and timed alone, a third above its own clocks (about 4 minutes) |
-| `make model` | the Murphi models (outside CI, about 22 minutes) |
+| `make synth`, `make pack` | whole-design synthesis into `build/synth/` (fails if ABC crashes inside Yosys), then nextpnr packing on the frozen pinout |
+| `make ooc` | every unit synthesized, placed and timed alone, a third above its own clocks |
+| `make pnr` | full-size place and route on seeds 1 to 4 side by side, each bitstream packed |
+| `make size`, `make floorplan` | size by unit with every unit kept, and the floorplan of the routed committed seed, written to `build/` for `doc/size.rst` and `doc/floorplan.rst` |
+| `make full` | the full-length testbench runs on the 5 km line with their record tables, then line coverage |
+| `make netlist` | the smoke scenario on the synthesized netlist, then on a copy with a planted fault, which must fail |
+| `make release` | every release check side by side from one commit: the test list, place and route on seeds 1 to 4 with the timing summary, the crossing check and picture of the committed seed, the floorplan, the size table, the netlist smoke, the full-length runs, line coverage and the five long link files, then one summary that fails if any check fails or cannot run (about ⟨RELEASE_MINUTES⟩ minutes) |
+| `make model` | the Murphi models (outside CI) |
 | `make share` | the C++ scheduler model's million-frame share run |
-| `make pnr` | full-size place and route on seeds 1 to 4 side by side (outside CI, about 45 minutes) |
-| `make release` | `make test`, `make pnr`, the timing summary, the clock-crossing check and the placement picture |
-| `make full` | the full-length testbench runs on the 5 km line with their record tables, then line coverage (outside CI, about an hour) |
-| `make results` | every result in `runs/`, from committed files |
+| `make results` | `make release`, `make model` and `make share`: every result in `runs/`, from committed files |
 
 `build/` may be a link to a cache folder. Each build stage is redone when the
 content of its inputs changes (`scripts/stage.py`), not their dates.
@@ -43,7 +53,8 @@ content of its inputs changes (`scripts/stage.py`), not their dates.
 Checks that fail and stay in the test list are in
 `tests/known_misses.txt`, each with its reason. They are reported as `MISS`
 lines and counted apart from passes and failures. Each top-level scenario is a
-check of its own (`top_<scenario>`), built once by `top_build`.
+check of its own (`top_<scenario>`), built once by `top_build`. Unit tests with
+random stimulus run on seeds 1 to 3.
 
 ## Status
 

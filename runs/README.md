@@ -14,6 +14,8 @@ them from a clean checkout.
 | `pnr_runE/` | run E, the reset stages kept apart |
 | `pnr_runF/` | run F, the pipelined line units and the shared CRC check |
 | `pnr_runH/` | run H, every clock met on all four seeds |
+| `pnr_runI/` | run I, the shared CRC check's remainders in flip-flops |
+| `release/` | the release run of `make release` from a clean checkout, with its summary and the placement picture |
 | `ooc/` | every unit placed and timed alone |
 | `full/` | the full-length runs on the 5 km line |
 | `coverage/` | line coverage of the RTL by the top-level testbench |
