@@ -88,7 +88,7 @@ share:
 	$(MAKE) -C model/cpp share
 
 # full-length testbench runs on the 5 km line, their record tables, then coverage
-TOP_BUILD ?= $(BUILD)/top
+TOP_BUILD ?= $(CURDIR)/$(BUILD)/top
 full:
 	JOBS=4 BUILD_JOBS=4 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --full; status=$$?; \
 	  $(PYTHON) runs/full/record.py $(TOP_BUILD)/logs | tee $(TOP_BUILD)/full_record.md; \

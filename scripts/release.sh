@@ -18,7 +18,7 @@ stage() {
 }
 
 # The full-length runs have their own bench build, so they start at once.
-stage full make -s full TOP_BUILD=build/full_top
+stage full make -s full TOP_BUILD="$PWD/build/full_top"
 
 # Synthesis is shared by the test list, place and route and the netlist smoke,
 # so it runs alone before them.

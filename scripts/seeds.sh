@@ -4,7 +4,7 @@ set -u
 script=$1
 passed=0
 failed=0
-for seed in ${SEEDS:-1 2 3}; do
+for seed in ${UNIT_SEEDS:-1 2 3}; do
   output=$(SEED=$seed bash "$script" 2>&1)
   status=$?
   last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$output" | tail -n 1)

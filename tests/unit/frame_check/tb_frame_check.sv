@@ -224,7 +224,7 @@ module tb_frame_check;
       if ($urandom_range(19) == 0) abandon(c);
       if ($urandom_range(3) == 0) idle(1);
     end
-    settle_and_check(300, 50, "random traffic of all eight clients");
+    settle_and_check(200, 50, "random traffic of all eight clients");
 
     // core reset in mid-traffic, right behind a last row
     mark();
