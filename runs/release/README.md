@@ -66,8 +66,12 @@ Run I met `client_tx_clk` at 126.12 MHz on this seed. Since then every client
 port gained a two-block resend store and the design grew by 2,248 LUT4 and 16
 block RAMs. Seed 1 took 57 minutes to place and route beside the other
 stages, and seeds 3 and 4 still had about 180,000 overused wires after an hour
-of routing. The egress buffer alone meets its 142 MHz
-transmit target by 1.8 MHz. The fix is to cut this path inside the egress
+of routing. An integrated working tree of 20:33 UTC the same
+day, with the resend stores but before the egress reset, frame buffer and
+scheduler changes, met `client_tx_clk` at 124.02 MHz and core_clk at 95.04 MHz
+on seed 1 (102.17 MHz on seed 2), so the path is close to the line rather than
+far over it. The egress buffer alone meets its 142 MHz transmit target by
+1.8 MHz. The fix is to cut this path inside the egress
 buffer, by taking the RAM's read data through the block's output register or a
 flop before the reader decides, so that only a registered signal crosses the
 die; it is not made here.
