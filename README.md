@@ -66,7 +66,7 @@ time-outs, documents and records.
 
 | Check | Result |
 |---|---|
-| Test list (`make test`, CI) | release run: 66 passed, 1 failed (`top_link_fresh_inflight_cell` hit its 900 s limit beside place and route; the limit is now 1,500 s); a clean-clone `.ci/run` of commit `1f892bb`, started beside the release run, had passed 61 checks with none failed when this was written |
+| Test list (`make test`, CI) | release run: 66 passed, 1 failed (`top_link_fresh_inflight_cell` hit its 900 s limit beside place and route; the limit is now 1,500 s); a clean-clone `.ci/run` of commit `1f892bb` with an empty HOME: 67 passed, 0 failed, no known miss, in about 35 minutes beside the release run's place and route and full-length runs (the previous landing's CI took 15 minutes on an idle machine) |
 | Top-level testbench | two images back to back with the C++ model checking every scheduler decision and proxy cycle, and each image's own checks (frame buffer assertions, ECC, cell FIFO overflows, egress rows that do not fit, row reads of freed frames) read in every scenario; 32 scenarios in the CI list, each a check of its own, all passing in the release run but the one time-out |
 | Place and route, committed seed 1 | every clock met but `client_tx_clk`, hold too: core_clk 94.30 MHz against 90, `client_tx_clk` 97.62 MHz against 106.26 (0.833 ns short, egress RAM output to the egress slice, known issue 1); the bitstream packs |
 | Place and route, seeds 2 to 4 | still routing at landing, no result |
