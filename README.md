@@ -75,7 +75,7 @@ time-outs, documents and records.
 | Four-state run (Icarus) | 24 of 24: two images, all 16 links initialized and logged in, ten frames each way a link, SPI reads and writes, one client receive reset in mid-traffic, no control output X or Z after its reset |
 | Full-length runs on the 5 km line | release run: `saturated_short` and `saturated_largest` deliver within 0.016% and 0.013% of the offered rate on all 16 clients (lowest ratios 0.99984 and 0.99987, limit 1%), added latency 21.343 µs for a 2,140-byte frame (limit 22.22 µs), resync 109.4 µs after a line return (limit 1 ms), all passing; `reset_short_pulse` fails (known issue 2); the 10 ms `soak` was still running at landing (its last result, commit `0ad931d`, is in `runs/full/`) |
 | Line coverage | not measured at this commit: the coverage pass follows the full-length runs and had not started at landing; the last figure is 96.6% (2,953 of 3,058 lines) at commit `74ae739` (`runs/coverage/`) |
-| Long link files (`stale_rebase`, `reset_replay`, `both_fresh_freed`, `ack_freed`, `sched_deficit`) | still running at landing in the release run, on the current rules and with login; no result |
+| Long link files (`stale_rebase`, `reset_replay`, `both_fresh_freed`, `ack_freed`, `sched_deficit`) | release run, current rules, with login: `stale_rebase`, `both_fresh_freed`, `ack_freed` and `reset_replay` pass (939 to 3,469 s); `sched_deficit` fails, "share of clients 0 and 1 is 0.0000, not within 3% of 0.5000" at 1,777 µs, cause not found (known issue 11) |
 | Size (`doc/size.rst`) | 43,256 LUT4, 4,365 CCU2C (51,986 LUTs counting two per carry cell, estimate 49,500), 34,356 flip-flops and 160 block RAMs (estimate 150) after synthesis; each unit with its reason where it differs |
 | Sums (`scripts/budgets.py`) | line 7.48 of 8.00 Gb/s, buffer 19.43 of 23.04 Gb/s, egress 7,993 of 8,192 bytes, in-flight 119 of 132 pages, latency 21.23 of 22.22 µs (estimated), resync 208 µs of 1 ms, reset 6.4 µs needed against the 20.48 µs to which the image stretches every `rst_n` pulse |
 | Murphi models (`runs/model/`) | the link model now checks that nothing is lost below a life's first adoption: `link_reset_receiver_down` and the new `link_reset_fifo` pass, and the counterexamples `cx_readopt_down` (T2) and `cx_fifo_top` (T1) fail with the old rules; not rerun on `8c3bfb5` |
@@ -101,7 +101,7 @@ Each item is open at the release commit `8c3bfb5`.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
 10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, ten frames a link each way and one client receive reset. It covers no core, line or client transmit reset, no line loss and no client clock loss, and it takes about 10 minutes, most of it the images' own bring-up. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
-11. **Test gaps.** Interrupt bits 2 and 3 are raised only in the unit test of host_regs. The image plants (`tests/top/run.sh --plants`, `+plant=registers`, `tests/top/xprop/run.sh --plant`, `make netlist`) are run by hand, not in CI. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. No top-level scenario places a frame's last cell in the cell FIFO as a far reset arrives (T1) or resets the transmit side with rows in the egress slice. `domain_resets` at seed 2 once reported an ECC event in the west frame buffer at 2 µs, before any traffic, on a tree without the frame buffer change; it has not been explained. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI.
+11. **Test gaps.** Interrupt bits 2 and 3 are raised only in the unit test of host_regs. The image plants (`tests/top/run.sh --plants`, `+plant=registers`, `tests/top/xprop/run.sh --plant`, `make netlist`) are run by hand, not in CI. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. No top-level scenario places a frame's last cell in the cell FIFO as a far reset arrives (T1) or resets the transmit side with rows in the egress slice. `domain_resets` at seed 2 once reported an ECC event in the west frame buffer at 2 µs, before any traffic, on a tree without the frame buffer change; it has not been explained. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI. In the release run `sched_deficit` failed: the share of clients 0 and 1 came out 0.0000 against 0.5000 at 1,777 µs. It had not been run since the link files began to log their clients in, which changes the credit the clients grant; the cause has not been found.
 12. **Share of weights at image level.** With all eight clients saturated the line is not oversubscribed (7.48 of 8.00 Gb/s), so each client gets its full rate whatever the weights; the 3% share criterion is met on the model with every queue backlogged (specification, Share test).
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
 14. **Size against the estimates** (`doc/size.rst`). With every unit kept, host_regs is 7,456 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 62 saturating 32-bit counters; the frame buffer 10,612 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer about 1,100 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 51,986 LUTs flat against the estimate of 49,500, and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.

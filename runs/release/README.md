@@ -33,7 +33,7 @@ wrong. Commit `8c3bfb5` fixed all three.
 | netlist smoke | pass | `smoke` on both images as the netlist, 0 errors, 703 µs simulated (build 38 minutes, simulation 14) |
 | full-length runs on the 5 km line | FAIL | `saturated_short` lowest ratio 0.99984, `saturated_largest` 0.99987 (limit 0.99), `latency` 21.343 µs (limit 22.22), `line_return` resync 109.4 µs (limit 1,000), all pass; `reset_short_pulse` fails (below); `soak` still running |
 | line coverage | not run | it follows the full-length runs, which had not ended |
-| long link files | not finished | all five still running after the test list, no result |
+| long link files | FAIL | `stale_rebase` (939 s), `both_fresh_freed` (1,785 s), `ack_freed` (1,995 s) and `reset_replay` (3,469 s) pass; `sched_deficit` fails: "share of clients 0 and 1 is 0.0000, not within 3% of 0.5000" at 1,777 µs |
 | bitstreams | seed 1 packs | `ecppack` exit 0 on seed 1 |
 
 ## Seed 1
@@ -110,4 +110,4 @@ that is not confirmed.
 
 `make model` and `make share` are not part of `make release` and were not
 rerun on this commit; `runs/model/` holds the link model run of the T1 and T2
-rules. Seeds 2, 3 and 4 were not waited for.
+rules. Seeds 2, 3 and 4, the soak and line coverage were not waited for.
