@@ -104,13 +104,22 @@ module client_port
 
   // core side of the receive crossing
   logic rx_in_reset;
+  logic rx_clk_lost_q;
+
+  // The lost flag comes from the clock monitor in the clock and reset block,
+  // across the die from some ports; a flop beside the port takes that route
+  // off the FIFO read path. The flag only needs to act within a few cycles,
+  // since the FIFO's write side is still while the clock is stopped.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) rx_clk_lost_q <= 1'b0;
+    else          rx_clk_lost_q <= rx_clk_lost;
 
   sync_bit rx_reset_seen (.clk(core_clk), .rst(core_rst), .d(rx_rst), .q(rx_in_reset));
 
   client_rx_core receive_core (
     .core_clk     (core_clk),
     .core_rst     (core_rst),
-    .rx_clk_lost  (rx_clk_lost),
+    .rx_clk_lost  (rx_clk_lost_q),
     .rx_in_reset  (rx_in_reset),
     .fifo_rd_valid(fifo_rd_valid),
     .fifo_rd_data (fifo_rd_data[33:0]),

@@ -264,7 +264,10 @@ module host_regs
           end
           15'h0005: irq_status <= (irq_status & ~write_shift[15:0]) | irq_raise;
           15'h0006: irq_mask <= write_shift[15:0] & 16'hff1f;
-          15'h0007: advertised_credit <= (write_shift[3:0] == 4'd0) ? 4'd1 : write_shift[3:0];
+          // 0 stores 1 and a value above what the reserved slots back stores that bound
+          15'h0007: advertised_credit <= (write_shift[3:0] == 4'd0) ? 4'd1 :
+                                         (write_shift[3:0] > 4'(ADVERTISED_MAX)) ? 4'(ADVERTISED_MAX) :
+                                         write_shift[3:0];
           default: begin
             if (address[14:3] == 12'h002) begin
               weight[address[2:0]] <= write_shift[WEIGHT_BITS-1:0];

@@ -24,6 +24,8 @@ package ilish_pkg;
   localparam int WEIGHT_BITS    = 8;
   localparam int DEFICIT_BITS   = 16;
   localparam int ADVERTISED_CREDIT = 6;
+  // the most credit the reserved slots back at the largest frame: 336 / 34
+  localparam int ADVERTISED_MAX = QUOTA_PAGES / MAX_FRAME_PAGES;
 
   // line timing in line words
   localparam int MARKER_PERIOD  = 2048;
