@@ -36,6 +36,9 @@ Row F1 was found by the top-level testbench once it checked every row read of
 the frame buffer against the frames already freed. The case was then worked
 through the free engine and the read pipeline of ``frame_buffer``.
 
+Row H1 was found after release 1.0 by working the credit proxy rules of the
+specification through the RTL of ``credit_proxy`` and ``host_regs``.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -504,6 +507,23 @@ in ``tests/known_misses.txt`` and the README's known issues.
        miss for a scheduler model mismatch. No test shows the need for the
        stale count: with returns of cells granted before a rewind allowed to
        move ``reads_done``, the unit test still passes.
+   * - H1
+     - The host writes 15 to ``ADVERTISED``, which stores it. ``lr_allow``
+       then needs 15 x 34 = 510 free pages of a quota of 336, so it never
+       rises, and neither a Link Reset nor a link initialization through
+       OL2 completes. Every link of the image stays down.
+     - medium
+     - A write of 10 to 15 stores 9, the most credits that 336 pages back
+       at 34 pages a credit (``ADVERTISED_MAX`` in ``ilish_pkg``). A write
+       of 0 still stores 1.
+     - ``unit:host_regs`` (writes of 0 to 15, with upper bits set, and
+       through a core reset), ``top:advertised_clamp`` (15 written at both
+       images before the first link initialization, then a login, a Link
+       Reset and nine frames sent without an R_RDY)
+     - fixed. Both tests pass on seed 1 and fail on the RTL of release
+       1.0, where ``ADVERTISED`` reads 15 and every link of both images
+       stays in OL2. The case of row S1 is still open at 7 to 9 credits
+       (README, known issue 17).
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

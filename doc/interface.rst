@@ -98,7 +98,7 @@ Registers
    * - 0x0007 ``ADVERTISED``
      - RW
      - 6
-     - BB_Credit advertised to every client, 1 to 9 (0 writes as 1). Values 10 to 15 are stored, but the quota of 336 pages cannot back them at 34 pages a credit, so ``lr_allow`` never rises and neither a Link Reset nor a link initialization through OL2 completes
+     - 3:0 BB_Credit advertised to every client, 1 to 9. A write of 0 stores 1, and a write of 10 to 15 stores 9, because the quota of 336 pages backs at most 9 credits at 34 pages a credit
    * - 0x0008 ``TRACE_STATUS``
      - RO
      - 0

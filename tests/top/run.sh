@@ -25,7 +25,7 @@ ci_list="smoke payload_mod8 short_cells login tag_errors lost_last_frame resend_
 reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_loss domain_resets latency
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
-client_cut_frame_lr"
+client_cut_frame_lr advertised_clamp"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"

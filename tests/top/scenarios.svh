@@ -538,6 +538,7 @@
 `include "scenarios_client.svh"
 `include "scenarios_link.svh"
 `include "scenarios_reset.svh"
+`include "scenarios_advertised.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -561,6 +562,7 @@
       "soak":                 soak();
       "host":                 host();
       "host_registers":       host_registers();
+      "advertised_clamp":     advertised_clamp();
       "reset_twice", "reset_during_line_loss", "client_los", "client_nos_ols", "client_no_login",
       "credit_violation", "client_clock_lost":
         run_client_scenario(name);

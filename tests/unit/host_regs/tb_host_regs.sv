@@ -248,6 +248,41 @@ module tb_host_regs;
                                        15'h0087, 15'h0107, 15'h010C, 15'h010F, 15'h0180, 15'h0200,
                                        15'h07FF, 15'h1000, 15'h7FFF};
 
+  // ADVERTISED holds 1 to 9, with 0 stored as 1 and 10 to 15 as 9
+  function automatic logic [31:0] advertised_stored(int field);
+    if (field == 0)
+      return 32'd1;
+    return field > 9 ? 32'd9 : 32'(field);
+  endfunction
+
+  logic [31:0] advertised_writes [] = '{32'd0, 32'd1, 32'd9, 32'd10, 32'd15, 32'hFFFF_FFF0,
+                                        32'h0000_001C, 32'h8000_00A3, 32'h0000_0FF9, 32'hFFFF_FFFB};
+
+  task automatic check_advertised();
+    start("ADVERTISED clamps to 1 to 9");
+    foreach (advertised_writes[w]) begin
+      spi_write(15'h0007, advertised_writes[w]);
+      read_expect($sformatf("ADVERTISED after a write of 0x%08h", advertised_writes[w]), 15'h0007,
+                  advertised_stored(int'(advertised_writes[w][3:0])));
+      expect_eq($sformatf("advertised_credit port after a write of 0x%08h", advertised_writes[w]),
+                32'(advertised_credit), advertised_stored(int'(advertised_writes[w][3:0])));
+    end
+    finish();
+
+    // The register table gives ADVERTISED a reset value of 6, so a core
+    // reset must not keep a clamped value.
+    start("ADVERTISED after a core reset");
+    spi_write(15'h0007, 32'd15);
+    read_expect("ADVERTISED before the core reset", 15'h0007, 32'd9);
+    spi_write(15'h0003, 32'h0000_0001);
+    read_expect("ADVERTISED after the core reset", 15'h0007, 32'd6);
+    expect_eq("advertised_credit port after the core reset", 32'(advertised_credit), 32'd6);
+    spi_write(15'h0007, 32'd13);
+    read_expect("ADVERTISED written 13 after the core reset", 15'h0007, 32'd9);
+    spi_write(15'h0007, 32'd6);
+    finish();
+  endtask
+
   task automatic check_read_write(string rate);
     logic [31:0] value;
     start({"RW registers write and read back, ", rate});
@@ -268,8 +303,8 @@ module tb_host_regs;
 
     for (int credit = 0; credit < 16; credit++) begin
       spi_write(15'h0007, 32'hFFFF_FFF0 | 32'(credit));
-      read_expect($sformatf("ADVERTISED written %0d", credit), 15'h0007, credit == 0 ? 32'd1 : 32'(credit));
-      expect_eq("advertised_credit port", 32'(advertised_credit), credit == 0 ? 32'd1 : 32'(credit));
+      read_expect($sformatf("ADVERTISED written %0d", credit), 15'h0007, advertised_stored(credit));
+      expect_eq("advertised_credit port", 32'(advertised_credit), advertised_stored(credit));
     end
     spi_write(15'h0007, 32'd6);
 
@@ -726,6 +761,7 @@ module tb_host_regs;
     check_interrupts();
     check_trace();
     check_soft_reset();
+    check_advertised();
     check_reset_edges();
 
     // slower host clock, with a half period that drifts against the core clock

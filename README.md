@@ -111,5 +111,5 @@ Each item is open at the release commit `c850f6d`.
 14. **Size against the estimates** (`doc/size.rst`). With every unit kept, host_regs is 7,403 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 62 saturating 32-bit counters; the frame buffer 10,612 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,103 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 52,068 LUTs flat against the estimate of 49,500, and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
 16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
-17. **`ADVERTISED` above 9.** The register stores 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rises and neither a Link Reset nor a link initialization through OL2 completes. Found by working the rule through the RTL (`credit_proxy`, `host_regs`), not by a test. `doc/interface.rst` gives the usable range, 1 to 9; the register does not clamp it.
+17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned.
 18. **Possible deadlock with one client down at both ends.** If client *i* stops returning R_RDY at both images, each far egress buffer fills with about three largest frames and remote credit stops, and each queue can grow to nine frames (306 pages). When both clients then start a Link Reset, `lr_allow` needs each queue down to about three frames, but each queue drains only into a far egress buffer that empties only once the other client is Active again. The specification's argument that `lr_allow` removes the deadlock covers six frames held through a line outage, not this case. Found by reasoning, not shown by a test or the link model.
