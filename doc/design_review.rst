@@ -39,6 +39,10 @@ through the free engine and the read pipeline of ``frame_buffer``.
 Row H1 was found after release 1.0 by working the credit proxy rules of the
 specification through the RTL of ``credit_proxy`` and ``host_regs``.
 
+Row D1 was found by working the Link recovery rule of the specification
+through a client that stops returning R_RDY at both ends, and the top-level
+testbench then showed it.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -575,6 +579,27 @@ not built, and *Covered by* names the test or run that the plan lists.
      - Fix
      - Covered by
      - Status
+   * - D1
+     - #. Client 3 at both ends sends largest frames and withholds R_RDY.
+          Each image sends it 8 frames on its BB_Credit, and its egress
+          buffer then fills (512 rows), so remote credit at the far image
+          falls to 0.
+       #. Each far queue grows until no grant is left: nine frames, 30 free
+          pages, ``held`` 0.
+       #. Both clients start a Link Reset. ``lr_allow`` needs 204 free pages,
+          so six frames must leave each queue, but each drains only into a
+          far egress buffer that empties once the other link is Active.
+          Neither link comes back, and 12 frames each way stay undelivered.
+     - high
+     - None yet. The grant rule would have to keep the pages not yet sent,
+       plus 34 for each credit held, within 336 - 34 x ``advertised`` plus
+       the far egress room less one largest frame, which needs a count of
+       unsent pages from ``frame_buffer`` and the remote credit at each
+       proxy. A limit on ``quota_free`` alone would also have to hold the
+       pages on the line within 132, where the 5 km line needs 119.
+     - ``top:client_stall_both_ends``; with ``+stall_ends=1`` (one end
+       stalled) it passes
+     - open, listed miss
    * - RC1
      - With every weight at 255 and client 0 capped at 50 MB/s, the other
        seven quanta take 126 µs of line time between its turns, not the

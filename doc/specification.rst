@@ -841,6 +841,22 @@ frames, both clients start Link Reset and each far egress can take only part of
 the other's frames. As soon as the line returns, the frames that fit in the far
 egress leave, are acknowledged, and free enough pages for ``lr_allow``.
 
+The rule does not cover a client that stops returning R_RDY at both ends.
+Each image then fills its egress buffer toward the client (512 rows), remote
+credit at the far image falls to 0, and the far queue grows until no grant is
+left, nine largest frames with 30 free pages and ``held`` at 0. Once both
+clients start a Link Reset, ``lr_allow`` needs six of those frames to leave,
+but each queue drains only into the far egress buffer, and that empties only
+once the other link is Active, so neither link comes back. The top-level
+scenario ``client_stall_both_ends`` shows this. The grant rule would have to
+count the pages not yet sent, apart from those on the line, and keep them with
+34 pages for each credit held within 336 - 34 x ``advertised`` plus the room
+left in the far egress less one largest frame. A client may use all six
+credits it holds after its far egress fills, and six frames held plus six
+fresh credits need 408 pages, so a limit on ``quota_free`` alone would have to
+keep the pages on the line within the same 132 pages, of which the 5 km line
+needs 119 (see `Sums`_).
+
 Login snooping at ingress looks at the first payload word of each frame whose
 R_CTL is an extended link service (0x22 request, 0x23 reply). FLOGI (0x04),
 PLOGI (0x03), FDISC (0x51) and PDISC (0x50) requests, and an LS_ACC (0x02)

@@ -25,7 +25,7 @@ ci_list="smoke payload_mod8 short_cells login tag_errors lost_last_frame resend_
 reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_loss domain_resets latency
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
-client_cut_frame_lr advertised_clamp"
+client_cut_frame_lr advertised_clamp client_stall_both_ends"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"
@@ -165,6 +165,8 @@ run_one() {
     args+=(+case="$root/tests/cases/link/${name#link_}.txt")
     [[ $mode == full ]] || args+=(+limit_us=8000)
   fi
+  # bring-up, 20 largest frames to fill the queues, then the drain of 16
+  [[ $name == client_stall_both_ends && $mode != full ]] && args+=(+limit_us=1500)
   [[ $name == case_* ]] && args+=(+case="$root/tests/cases/top/${name#case_}.txt")
   began=$(date +%s)
   timeout "${TEST_TIMEOUT:-1800}" "$obj/tb_top" +test="$name" +verilator+seed+"$seed" \

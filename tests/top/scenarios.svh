@@ -539,6 +539,7 @@
 `include "scenarios_link.svh"
 `include "scenarios_reset.svh"
 `include "scenarios_advertised.svh"
+`include "scenarios_stall.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -568,6 +569,7 @@
         run_client_scenario(name);
       "reset_short_pulse", "client_cut_frame_los", "client_cut_frame_sequence", "client_cut_frame_lr":
         run_reset_scenario(name);
+      "client_stall_both_ends": run_stall_scenario();
       default:
         if (name.substr(0, 4) == "link_" || name.substr(0, 4) == "case_")
           run_link_case();

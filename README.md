@@ -112,4 +112,4 @@ Each item is open at the release commit `c850f6d`.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
 16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
 17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned.
-18. **Possible deadlock with one client down at both ends.** If client *i* stops returning R_RDY at both images, each far egress buffer fills with about three largest frames and remote credit stops, and each queue can grow to nine frames (306 pages). When both clients then start a Link Reset, `lr_allow` needs each queue down to about three frames, but each queue drains only into a far egress buffer that empties only once the other client is Active again. The specification's argument that `lr_allow` removes the deadlock covers six frames held through a line outage, not this case. Found by reasoning, not shown by a test or the link model.
+18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built.

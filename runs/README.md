@@ -25,3 +25,4 @@ them from a clean checkout.
 | `floorplan/` | where the floorplan's routed delays come from |
 | `netlist/` | the smoke scenario on the synthesized netlist, and the cause of its earlier failure |
 | `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
+| `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
