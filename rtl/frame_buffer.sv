@@ -479,6 +479,9 @@ module frame_buffer
   // write pipeline: decision, data, store
   logic         a_valid;
   client_t      a_client;
+  // The row select fans out to 128 bits of an 8-way mux in the most crowded
+  // part of the die, so each quarter of the row has its own copy.
+  (* keep *) client_t a_select [4];
   logic         a_write;
   logic         a_row;
   logic         a_close;
@@ -523,6 +526,7 @@ module frame_buffer
 
   always_ff @(posedge core_clk) begin
     a_client        <= pick;
+    for (int q = 0; q < 4; q++) a_select[q] <= pick;
     a_write         <= pick_write;
     a_row           <= pick_data;
     a_close         <= pick_last;
@@ -540,7 +544,7 @@ module frame_buffer
     b_eof    <= a_eof;
     b_status <= a_status;
     b_addr   <= a_addr;
-    b_data   <= row_data[a_client];
+    for (int q = 0; q < 4; q++) b_data[32*q +: 32] <= row_data[a_select[q]][32*q +: 32];
 
     c_client <= b_client;
     c_row    <= b_row;

@@ -17,8 +17,13 @@ stage() {
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.exit" ) &
 }
 
+# Place and route is the longest stage and each seed runs on one core, so the
+# simulations beside it run at a lower priority. Without that, router1 took
+# two to four times as long on a loaded machine and one seed hit its limit.
+low="nice -n 15"
+
 # The full-length runs have their own bench build, so they start at once.
-stage full make -s full TOP_BUILD="$PWD/build/full_top"
+stage full $low make -s full TOP_BUILD="$PWD/build/full_top"
 
 # Synthesis is shared by the test list, place and route and the netlist smoke,
 # so it runs alone before them.
@@ -27,7 +32,7 @@ echo $? > "$out/synth.exit"
 
 # The long link files need the top build of the test list, so they follow it.
 # Five test jobs rather than eight leave cores to place and route.
-stage test bash -c 'make -s test TEST_JOBS=5; status=$?
+stage test $low bash -c 'make -s test TEST_JOBS=5; status=$?
   TEST_TIMEOUT=5400 JOBS=5 bash tests/top/run.sh --no-build link_stale_rebase link_reset_replay \
     link_both_fresh_freed link_ack_freed link_sched_deficit > build/release/link_long.log 2>&1
   echo $? > build/release/link_long.exit
@@ -36,8 +41,8 @@ seeds=${SEEDS:-1 2 3 4}
 committed=${COMMITTED_SEED:-1}
 stage pnr bash -c "make -s pnr SEEDS='$seeds' &&
   python3 scripts/timing_report.py --committed-seed $committed --markdown build/pnr/timing.md $(printf 'build/pnr/seed%s ' $seeds)"
-stage netlist bash tests/top/netlist/run.sh
-stage size make -s size
+stage netlist $low bash tests/top/netlist/run.sh
+stage size $low make -s size
 
 # The crossing check, the picture and the floorplan need only the committed
 # seed, so they start as soon as its place and route has ended in this run.
