@@ -468,10 +468,34 @@ in ``tests/known_misses.txt`` and the README's known issues.
        delivered counter has counted the lost frame at commit, so the host
        cannot tell what a client loss or a transmit reset cost.
      - low
-     - None yet. Counters of cuts and of frames lost to a transmit reset
-       would close it.
-     - none
-     - open
+     - Each client port follows its frames out of the transmitter and gives
+       core three event pulses: a frame's EOF has left the pins, an EOFa was
+       sent, and a frame whose first row was taken was still open when a
+       ``client_tx_clk`` reset came. The open flag and the counts that cross
+       to core are reset only by ``ptr_rst``, because the transmit reset
+       clears the transmitter's own record. host_regs counts the cuts at
+       offset 7 and the losses at offset 0xC of each client's block, and
+       frames delivered now counts at the EOF instead of at the commit.
+     - ``unit:host_regs`` (both counters counted, cleared alone and
+       saturating), ``unit:client_port`` (one loss for a reset in mid-frame,
+       none for two resets between frames, and a delivery for every frame
+       taken whole), ``top:client_loss_counters`` (every client's three
+       counters against the frames the client took, the EOFa it saw and the
+       frames that never arrived, after a loss of signal and after a west
+       transmit reset)
+     - fixed. ``top:client_loss_counters`` passes on seed 1
+       (``tests/top/run.sh client_loss_counters``, 918 µs simulated). The
+       loss of signal cut two frames toward east client 1 and two toward
+       west client 4, and the transmit reset lost one frame toward each west
+       client, eight in all, as many as the scoreboard skipped. On the RTL of
+       ``c850f6d`` the same scenario fails with 20 errors: frames cut reads 0
+       where the client saw 2, frames lost reads 0 where 1 was lost, and
+       frames delivered is one above the frames each west client took.
+       ``unit:client_port`` passes on seeds 1 to 3 and fails its new check
+       (2 losses for 1) when the open flag is not cleared by a delivery.
+       ``unit:host_regs`` passes every counter check. It fails its count,
+       clear and saturation checks with the two event inputs swapped, and its
+       saturation check with saturation taken out of counters 7 and 8.
    * - F1
      - #. The west core is reset while an east client is sending. East has
           granted the last cells of frames *n* and *n* + 1 of the client,

@@ -118,7 +118,7 @@ Registers
    * - 0x0100 + 0x10 *i* + *k*
      - RC
      - 0
-     - client *i* counters, *k*: 0 frames in, 1 frames delivered, 2 CRC errors, 3 code violations, 4 credit violations, 5 resend requests, 6 frames dropped at egress
+     - client *i* counters, *k*: 0 frames in, 1 frames delivered, 2 CRC errors, 3 code violations, 4 credit violations, 5 resend requests, 6 frames dropped at egress, 7 frames cut with EOFa toward the client
    * - 0x0108 + 0x10 *i*
      - RO
      - --
@@ -135,6 +135,10 @@ Registers
      - RO
      - 336
      - 8:0 free quota pages of client *i*
+   * - 0x010C + 0x10 *i*
+     - RC
+     - 0
+     - client *i* frames lost to a ``client_tx_clk`` reset
    * - 0x0800 + 2 *e* + *h*
      - RO
      - --
@@ -188,8 +192,27 @@ once the link is back in Active. A Link Reset that the port starts itself
 never cuts a frame. The transmitter sees a client leave 0.22 to 0.29 µs after
 it did, or about 1.58 µs after its clock stopped, plus twice the client's cable
 delay. Frames whose EOF left in that time count as delivered and are not sent
-again (specification, Client loss). The frames delivered counter counts a frame
-when the egress buffer commits it, so a resent frame counts once.
+again (specification, Client loss).
+
+Three counters of each client follow its frames out of the transmitter. Frames
+delivered counts a frame once the last character of its EOF has left the pins,
+so a frame cut and sent again counts once, when its whole copy ends. Frames cut
+counts every EOFa that the transmitter sends in place of a word, so a frame cut
+twice counts twice. Frames lost counts each frame that a ``client_tx_clk``
+reset ends after its first row was taken from the egress buffer and before its
+EOF has left, whether it was being sent or waiting to be sent again. Its rows
+are already freed, so it can never be sent again. A reset that comes while the
+frame's first row is still in the egress path loses nothing, and that frame is
+sent whole after the reset. Each event reaches its counter a few core
+cycles after it happens at the transmitter. A core reset clears the counters
+but does not replay the events that they missed while it lasted.
+
+For example, when client 4 raises ``client_rx_los`` at word 20 of a frame
+toward it, that frame ends in EOFa and frames cut rises by one. Frames
+delivered counts the frame only when its whole copy has been sent after the
+client's Link Reset. If the ``client_tx_clk`` domain is then reset while a frame
+toward client 4 is 100 words along, frames lost rises by 1 and frames
+delivered never counts that frame.
 
 
 Where requests meet
@@ -259,9 +282,15 @@ Two events on one interrupt bit   Both set the sticky bit once. A write of 1 tha
                                   clears a bit loses to a new event in the same cycle,  ``host_registers`` (a line down
                                   so no event is missed.                                event in the cycle of the
                                                                                         clear of bit 0)
-A frame being sent and the        The transmitter decides at each word boundary. If     ``unit_egress_to_client``
-client leaving Active             the client is still present there, the word goes
-                                  out (the EOF, if it is due, delivers the frame).
-                                  Otherwise EOFa goes out in its place and the frame
+A frame being sent and the        The transmitter decides at each word boundary. If     ``unit_egress_to_client``,
+client leaving Active             the client is still present there, the word goes      top ``client_loss_counters``
+                                  out (the EOF, if it is due, delivers the frame).      (frames cut against the EOFa
+                                  Otherwise EOFa goes out in its place and the frame    seen at each client)
                                   is sent again whole before any later frame.
+A frame being sent and a          A frame whose first row was taken and whose EOF has   ``unit_client_port`` (a
+``client_tx_clk`` reset           not left the pins when the reset starts is lost and   reset in mid-frame), top
+                                  counted once as lost, never as delivered. A frame     ``client_loss_counters`` (a
+                                  whose EOF has left counts as delivered. The edge is   west transmit reset with
+                                  seven ``client_tx_clk`` cycles after the EOF word is  largest frames toward every
+                                  chosen, when its last character is on the pins.       west client)
 ================================  ====================================================  ==============================

@@ -185,6 +185,9 @@ Port                             Dir   Clock           Meaning
 ``lr_request``                   in    core            the proxy asks for a Link Reset
 ``client_bb_credit[7:0]``        in    core            the client's own BB_Credit, from login snooping
 ``crc_error``, ``code_error``    out   core            one-cycle event pulses for counters
+``frame_delivered``,             out   core            one-cycle event pulses for counters: a frame's EOF has
+``frame_cut``, ``frame_lost``                          left the pins, an EOFa was sent, a frame was lost to a
+                                                       transmit reset (see Client loss)
 ``eg_valid``, ``eg_ready``       in,   ``tx_clk``      rows from the egress buffer, first-word fall-through
                                  out
 ``eg_row[127:0]``,               in    ``tx_clk``      egress row and its meta (see `egress_buffer`_)
@@ -594,7 +597,6 @@ Port                          Dir   Clock           Meaning
                                                     cycle after ``wr_last``
 ``done``, ``good``            out   core            the frame's check result, two cycles after ``wr_last``
 ``committed``                 out   core            with ``done``: the frame was committed toward the client
-                                                    (host counter frames delivered)
 ``freed_rows[9:0]``           out   core            cumulative rows freed (read out or dropped)
 ``rows_used[9:0]``            out   core            rows written and not yet freed
 ``advertised_credit[3:0]``    in    core            value written into BB_Credit of login frames
@@ -1313,8 +1315,24 @@ still holds every transmitter, and ``eg_ready`` is low in that reset, so the
 slice and read side take no row and change no state when it ends. A core reset
 leaves the transmit side alone.
 
-No host counter sees a cut or a frame lost to a transmit reset, and the frames
-delivered counter has already counted such a frame when it was committed.
+The host sees both outcomes in counters of its own (frames cut and frames
+lost, interface document, Registers). The transmitter gives a pulse on
+``tx_clk`` when it takes a frame's first row, when it sends EOFa, and seven
+cycles after it chooses an EOF, once the EOF's last character is on the pins.
+The port keeps an open flag, set by the first row and cleared by the delivery,
+and three 4-bit counts of deliveries, cuts and losses. These live on
+``ptr_rst`` rather than ``tx_rst``, because the reset wipes the transmitter's
+own record of the frame. The port samples ``tx_rst`` through a synchronizer,
+and a frame still open when the reset is seen is counted as lost. The counts
+cross to core as Gray code, and core turns each step into a one-cycle pulse,
+taking at most one step a cycle. Core keeps its side on ``ptr_rst`` too, so a
+core reset never replays a step that was already counted.
+
+Frames delivered counts at the EOF for the same reason. A frame committed to
+the egress buffer can still be lost to a transmit reset, so counting it at the
+commit would count a frame that never arrived. A frame that the transmit reset
+meets before its first row has been taken is not lost, because its rows wait
+in the egress path and it is sent whole after the reset.
 
 =====================================  ==========================================================
 The transmitter sees the client leave  What the client receives

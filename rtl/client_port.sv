@@ -44,6 +44,9 @@ module client_port
   input  logic [7:0]   client_bb_credit,
   output logic         crc_error,
   output logic         code_error,
+  output logic         frame_delivered,
+  output logic         frame_cut,
+  output logic         frame_lost,
 
   input  logic         eg_valid,
   output logic         eg_ready,
@@ -183,6 +186,7 @@ module client_port
   // transmit half
   logic [2:0] link_state_tx;
   logic       init_toggle_tx;
+  logic       taken_tx, delivered_tx, cut_tx;
 
   client_tx #(.RT_TOV_CYCLES(RT_TOV_CYCLES), .ED_TOV_CYCLES(ED_TOV_CYCLES)) transmit (
     .tx_clk           (tx_clk),
@@ -202,8 +206,82 @@ module client_port
     .tx_fwd_clk       (tx_fwd_clk),
     .tx_disable       (tx_disable),
     .link_state       (link_state_tx),
-    .init_toggle      (init_toggle_tx)
+    .init_toggle      (init_toggle_tx),
+    .first_row_taken  (taken_tx),
+    .frame_delivered  (delivered_tx),
+    .frame_cut        (cut_tx)
   );
+
+  // frame outcomes toward the client
+  // A frame is open from the take of its first row until its EOF has left.
+  // Rows taken are already freed, so a frame still open when a transmit reset
+  // is seen can never be sent again and is counted as lost. The reset clears
+  // the transmitter's own record, so the open flag and the counts live on
+  // ptr_rst instead and the reset is sampled as a level.
+  logic       tx_in_reset;
+  logic       frame_open;
+  logic [3:0] delivered_count_tx, cut_count_tx, lost_count_tx;
+
+  sync_bit tx_reset_seen (.clk(tx_clk), .rst(ptr_rst), .d(tx_rst), .q(tx_in_reset));
+
+  always_ff @(posedge tx_clk or posedge ptr_rst) begin
+    if (ptr_rst) begin
+      frame_open         <= 1'b0;
+      delivered_count_tx <= '0;
+      cut_count_tx       <= '0;
+      lost_count_tx      <= '0;
+    end else begin
+      if (delivered_tx) delivered_count_tx <= delivered_count_tx + 4'd1;
+      if (cut_tx)       cut_count_tx       <= cut_count_tx + 4'd1;
+
+      if (tx_in_reset && frame_open) begin
+        frame_open    <= 1'b0;
+        lost_count_tx <= lost_count_tx + 4'd1;
+      end else if (taken_tx) begin
+        frame_open <= 1'b1;
+      end else if (delivered_tx) begin
+        frame_open <= 1'b0;
+      end
+    end
+  end
+
+  // The counts cross as Gray code and core takes them one step a cycle. Core
+  // keeps its side through a core reset, so a core reset never replays them.
+  logic [3:0] delivered_count, cut_count, lost_count;
+  logic [3:0] delivered_taken, cut_taken, lost_taken;
+
+  gray_count_sync #(.WIDTH(4)) delivered_to_core (
+    .src_clk(tx_clk), .dst_clk(core_clk), .ptr_rst(ptr_rst),
+    .src_count(delivered_count_tx), .dst_count(delivered_count)
+  );
+
+  gray_count_sync #(.WIDTH(4)) cut_to_core (
+    .src_clk(tx_clk), .dst_clk(core_clk), .ptr_rst(ptr_rst),
+    .src_count(cut_count_tx), .dst_count(cut_count)
+  );
+
+  gray_count_sync #(.WIDTH(4)) lost_to_core (
+    .src_clk(tx_clk), .dst_clk(core_clk), .ptr_rst(ptr_rst),
+    .src_count(lost_count_tx), .dst_count(lost_count)
+  );
+
+  always_ff @(posedge core_clk or posedge ptr_rst) begin
+    if (ptr_rst) begin
+      delivered_taken <= '0;
+      cut_taken       <= '0;
+      lost_taken      <= '0;
+      frame_delivered <= 1'b0;
+      frame_cut       <= 1'b0;
+      frame_lost      <= 1'b0;
+    end else begin
+      frame_delivered <= delivered_count != delivered_taken;
+      frame_cut       <= cut_count != cut_taken;
+      frame_lost      <= lost_count != lost_taken;
+      if (delivered_count != delivered_taken) delivered_taken <= delivered_taken + 4'd1;
+      if (cut_count != cut_taken)             cut_taken       <= cut_taken + 4'd1;
+      if (lost_count != lost_taken)           lost_taken      <= lost_taken + 4'd1;
+    end
+  end
 
   // port state back to core
   // The bundle carries a set bit so that its all-zero reset value is never

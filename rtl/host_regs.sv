@@ -47,6 +47,8 @@ module host_regs
   input  logic [7:0]            ev_credit_violation,
   input  logic [7:0]            ev_resend_request,
   input  logic [7:0]            ev_frame_dropped,
+  input  logic [7:0]            ev_frame_cut,
+  input  logic [7:0]            ev_frame_lost,
   input  logic                  ev_tag_error,
   input  logic                  ev_credit_error,
   input  logic                  ev_rx_overflow,
@@ -64,7 +66,7 @@ module host_regs
   localparam logic [15:0] RELEASE_MAJOR = 16'd1;
   localparam logic [15:0] RELEASE_MINOR = 16'd0;
   localparam logic [31:0] VERSION_VALUE = {RELEASE_MAJOR, RELEASE_MINOR};
-  localparam int CLIENT_COUNTERS = 7;
+  localparam int CLIENT_COUNTERS = 9;
   localparam int LINE_COUNTERS   = 6;
   localparam int TRACE_DEPTH_LOG2 = 10;
 
@@ -162,7 +164,8 @@ module host_regs
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      client_event[c] = {ev_frame_dropped[c], ev_resend_request[c], ev_credit_violation[c],
+      client_event[c] = {ev_frame_lost[c], ev_frame_cut[c],
+                         ev_frame_dropped[c], ev_resend_request[c], ev_credit_violation[c],
                          ev_code_error[c], ev_crc_error[c], ev_frame_delivered[c],
                          ev_frame_in[c]};
     end
@@ -173,6 +176,12 @@ module host_regs
   logic clear_strobe;
   assign clear_strobe = write_strobe;
 
+  // Counters 0 to 7 sit at offsets 0 to 7 of a client's block, and counter 8
+  // at offset 0xC, behind the four status words that release 1.0 placed at 8.
+  function automatic logic [3:0] counter_offset(input int k);
+    return k < 8 ? 4'(k) : 4'hc;
+  endfunction
+
   // The client index is a genvar because Icarus takes only one variable
   // index into a multi-dimensional packed array.
   for (genvar c = 0; c < 8; c++) begin : g_client_count
@@ -181,7 +190,7 @@ module host_regs
         client_count[c] <= '0;
       end else begin
         for (int k = 0; k < CLIENT_COUNTERS; k++) begin
-          if (clear_strobe && address == {8'h02, 3'(c), 1'b0, 3'(k)}) begin
+          if (clear_strobe && address == {8'h02, 3'(c), counter_offset(k)}) begin
             client_count[c][k] <= '0;
           end else if (client_event[c][k] && client_count[c][k] != '1) begin
             client_count[c][k] <= client_count[c][k] + 32'd1;
@@ -339,7 +348,7 @@ module host_regs
   for (genvar c = 0; c < 8; c++) begin : g_client_read
     always_ff @(posedge core_clk) begin
       client_read[c] <= '0;
-      if (address[3] == 1'b0 && address[2:0] < 3'(CLIENT_COUNTERS)) begin
+      if (address[3] == 1'b0) begin
         client_read[c] <= client_count[c][address[2:0]];
       end else begin
         case (address[3:0])
@@ -347,6 +356,7 @@ module host_regs
           4'h9: client_read[c] <= {24'd0, client_bb_credit[c]};
           4'ha: client_read[c] <= {28'd0, held_credit[c]};
           4'hb: client_read[c] <= {23'd0, quota_free[c]};
+          4'hc: client_read[c] <= client_count[c][8];
           default: client_read[c] <= '0;
         endcase
       end

@@ -122,6 +122,7 @@ module ilish_top
   logic [7:0][3:0]   held_credit;
   logic [7:0][8:0]   quota_free;
   logic [7:0]        crc_error, code_error, credit_violation;
+  logic [7:0]        frame_delivered, frame_cut, frame_lost;
   logic              line_up;
 
   // egress paths
@@ -130,7 +131,7 @@ module ilish_top
   logic [7:0][3:0]    eg_wr_sof;
   logic [7:0][2:0]    eg_wr_eof;
   logic [7:0][1:0]    eg_wr_status, eg_wr_last_words_m1;
-  logic [7:0]         eg_done, eg_good, eg_committed;
+  logic [7:0]         eg_done, eg_good;
   logic               eg_crc_good;
   logic [7:0][9:0]    eg_freed_rows, eg_rows_used;
   logic [7:0]         eg_rd_valid, eg_rd_ready;
@@ -175,6 +176,9 @@ module ilish_top
       .client_bb_credit (client_bb_credit[i]),
       .crc_error        (crc_error[i]),
       .code_error       (code_error[i]),
+      .frame_delivered  (frame_delivered[i]),
+      .frame_cut        (frame_cut[i]),
+      .frame_lost       (frame_lost[i]),
       .eg_valid         (eg_tx_valid),
       .eg_ready         (eg_tx_ready),
       .eg_row           (eg_tx_row),
@@ -245,6 +249,9 @@ module ilish_top
 
     assign credit_violation[i] = violation_count != violation_seen;
 
+    // A frame counts as delivered when its EOF leaves the transmitter, not
+    // at its commit here, because a transmit reset can still lose it.
+    /* verilator lint_off PINCONNECTEMPTY */
     egress_buffer u_egress_buffer (
       .core_clk          (core_clk),
       .core_rst          (core_rst_client),
@@ -262,7 +269,7 @@ module ilish_top
       .crc_good          (eg_crc_good),
       .done              (eg_done[i]),
       .good              (eg_good[i]),
-      .committed         (eg_committed[i]),
+      .committed         (),
       .freed_rows        (eg_freed_rows[i]),
       .rows_used         (eg_rows_used[i]),
       .advertised_credit (advertised_credit),
@@ -271,6 +278,7 @@ module ilish_top
       .rd_row            (eg_rd_row[i]),
       .rd_meta           (eg_rd_meta[i])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // shared buffer, scheduler and replay
@@ -512,7 +520,7 @@ module ilish_top
   );
 
   // host
-  logic [7:0] frame_in, frame_delivered, frame_dropped;
+  logic [7:0] frame_in, frame_dropped;
   logic [31:0] cycle_count;
 
   sync_bit #(.STAGES(3)) u_line_los_sync (
@@ -539,7 +547,6 @@ module ilish_top
 
   for (genvar i = 0; i < 8; i++) begin : g_events
     assign frame_in[i]        = cw_valid[i] && cw_ready[i] && cw_kind[i] == CW_SOF;
-    assign frame_delivered[i] = eg_committed[i];
     assign frame_dropped[i]   = eg_done[i] && !eg_good[i];
   end
 
@@ -575,6 +582,8 @@ module ilish_top
     .ev_credit_violation  (credit_violation),
     .ev_resend_request    (resend_request),
     .ev_frame_dropped     (frame_dropped),
+    .ev_frame_cut         (frame_cut),
+    .ev_frame_lost        (frame_lost),
     .ev_tag_error         (rx_tag_error),
     .ev_credit_error      (rx_credit_error),
     .ev_rx_overflow       (rx_overflow),

@@ -39,7 +39,12 @@ module client_tx
   output logic         tx_disable,
 
   output logic [2:0]   link_state,
-  output logic         init_toggle
+  output logic         init_toggle,
+
+  // frame outcomes, one tx_clk cycle each
+  output logic         first_row_taken,
+  output logic         frame_delivered,
+  output logic         frame_cut
 );
 
   // receive levels, taken only when two samples agree
@@ -271,6 +276,9 @@ module client_tx
     resend_word <= resend_read;
   end
 
+  assign first_row_taken = eg_ready && phase == DATA && row_first;
+  assign frame_cut       = cut;
+
   assign sent_lr  = word_tick && phase == GAP && !frame_start && !rrdy_due && send_set == SEQ_LR;
   assign sent_lrr = word_tick && phase == GAP && !frame_start && !rrdy_due && send_set == SEQ_LRR;
 
@@ -387,6 +395,18 @@ module client_tx
   logic [4:0] rise_bits;
   logic [4:0] fall_bits;
   logic [1:0] disable_hold;
+
+  // A frame counts as delivered once the last character of its EOF has left
+  // the pins, seven cycles after the word was chosen. A transmit reset before
+  // then stops the EOF on the bus, and that frame is lost.
+  logic [6:0] eof_leaving;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) eof_leaving <= '0;
+    else        eof_leaving <= {eof_leaving[5:0], word_tick && phase == EOF && !cut};
+  end
+
+  assign frame_delivered = eof_leaving[6];
 
   assign char_slot = 2'd3 - char_index;
   assign char      = word[8*char_slot +: 8];

@@ -413,6 +413,8 @@ module client_model #(
     logic [7:0] r_ctl;
     logic [7:0] command;
     rx_frame_active = 0;
+    if (eof == EOF_A)
+      ctl.eofa_received++;
     if (rx_discard) begin
       rx_discard = 0;
       drop_frame(eof == EOF_A ? "ended in EOFa" : "started outside Active");

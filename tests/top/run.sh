@@ -25,7 +25,7 @@ ci_list="smoke payload_mod8 short_cells login tag_errors lost_last_frame resend_
 reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_loss domain_resets latency
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
-client_cut_frame_lr advertised_clamp client_stall_both_ends"
+client_cut_frame_lr advertised_clamp client_stall_both_ends client_loss_counters"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"
@@ -160,7 +160,8 @@ run_one() {
   [[ $mode == full ]] && args+=(+full +line_delay_ns=25000 +limit_us=20000)
   [[ $mode == coverage ]] && args+=(+verilator+coverage+file+"$build/cov/$name.dat")
   # about 130 SPI transactions of 10 us each
-  [[ ($name == host || $name == host_registers) && $mode != full ]] && args+=(+limit_us=8000)
+  [[ ($name == host || $name == host_registers || $name == client_loss_counters) && $mode != full ]] \
+    && args+=(+limit_us=8000)
   if [[ $name == link_* ]]; then
     args+=(+case="$root/tests/cases/link/${name#link_}.txt")
     [[ $mode == full ]] || args+=(+limit_us=8000)

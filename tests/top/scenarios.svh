@@ -540,6 +540,7 @@
 `include "scenarios_reset.svh"
 `include "scenarios_advertised.svh"
 `include "scenarios_stall.svh"
+`include "scenarios_counters.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -570,6 +571,7 @@
       "reset_short_pulse", "client_cut_frame_los", "client_cut_frame_sequence", "client_cut_frame_lr":
         run_reset_scenario(name);
       "client_stall_both_ends": run_stall_scenario();
+      "client_loss_counters": run_counters_scenario();
       default:
         if (name.substr(0, 4) == "link_" || name.substr(0, 4) == "case_")
           run_link_case();

@@ -267,6 +267,7 @@ package tb_top_pkg;
     int     active_count = 0;
     int     lr_received = 0;
     int     cut_frames = 0;
+    int     eofa_received = 0;
     int     extra_rrdy = 0;
     int     overrun_frames = 0;
     int     parity_errors = 0;

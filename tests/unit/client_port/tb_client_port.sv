@@ -58,12 +58,26 @@ module tb_client_port;
   logic [7:0]   client_bb_credit = 6;
   logic         crc_error;
   logic         code_error;
+  logic         frame_delivered;
+  logic         frame_cut;
+  logic         frame_lost;
   logic         eg_valid;
   logic         eg_ready;
   logic [127:0] eg_row;
   logic [15:0]  eg_meta;
 
   client_port #(.RT_TOV_CYCLES(RT_TOV), .ED_TOV_CYCLES(ED_TOV)) dut (.*);
+
+  // frame outcomes as core counts them
+  int delivered_pulses = 0;
+  int cut_pulses = 0;
+  int lost_pulses = 0;
+
+  always @(posedge core_clk) begin
+    if (frame_delivered) delivered_pulses++;
+    if (frame_cut)       cut_pulses++;
+    if (frame_lost)      lost_pulses++;
+  end
 
   // reference CRC, MSB-first register fed with each byte least significant bit first
   function automatic logic [31:0] ref_crc_bytes(input logic [31:0] reg_in, input logic [7:0] b);
@@ -1122,6 +1136,10 @@ module tb_client_port;
     check(not_active_sofs == 0, "no frame started toward a client that is not Active");
     check(gap_errors == 0, "at least six primitive signals before every SOF");
     check(cw_mismatch == 0 && cw_expected.size() == 0, "core word stream matches throughout");
+    $display("core counted %0d frames delivered, %0d cut and %0d lost; the client took %0d whole, %0d cut by a reset",
+             delivered_pulses, cut_pulses, lost_pulses, tx_frames_ok, frames_dropped_by_reset);
+    check(delivered_pulses == tx_frames_ok && cut_pulses == 0 && lost_pulses == frames_dropped_by_reset,
+          "core counts each frame delivered, and each lost to a transmit reset, once");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

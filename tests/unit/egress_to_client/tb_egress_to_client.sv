@@ -78,7 +78,8 @@ module tb_egress_to_client;
     .client_bb_credit (bb_credit),
     .eg_valid (eg_tx_valid), .eg_ready (eg_tx_ready), .eg_row (eg_tx_row), .eg_meta (eg_tx_meta),
     .tx_data (tx_data), .tx_fwd_clk (tx_fwd_clk), .tx_disable (tx_disable),
-    .link_state (link_state), .init_toggle (init_toggle)
+    .link_state (link_state), .init_toggle (init_toggle),
+    .first_row_taken (), .frame_delivered (), .frame_cut ()
   );
 
   // results

@@ -37,12 +37,13 @@ module tb_host_regs;
   logic [7:0][8:0]  quota_free;
 
   // events, k = counter number as in the register map
-  logic [7:0] client_event [7];
+  localparam int CLIENT_COUNTERS = 9;
+  logic [7:0] client_event [CLIENT_COUNTERS];
   logic [5:0] line_event = '0;
   logic       trace_valid = 1'b0;
   logic [63:0] trace_data = '0;
 
-  initial for (int k = 0; k < 7; k++) client_event[k] = '0;
+  initial for (int k = 0; k < CLIENT_COUNTERS; k++) client_event[k] = '0;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -83,7 +84,7 @@ module tb_host_regs;
     .ev_frame_in(client_event[0]), .ev_frame_delivered(client_event[1]),
     .ev_crc_error(client_event[2]), .ev_code_error(client_event[3]),
     .ev_credit_violation(client_event[4]), .ev_resend_request(client_event[5]),
-    .ev_frame_dropped(client_event[6]),
+    .ev_frame_dropped(client_event[6]), .ev_frame_cut(client_event[7]), .ev_frame_lost(client_event[8]),
     .ev_tag_error(line_event[0]), .ev_credit_error(line_event[1]), .ev_rx_overflow(line_event[2]),
     .ev_ecc_corrected(line_event[3]), .ev_ecc_uncorrectable(line_event[4]),
     .ev_buffer_overflow(line_event[5]),
@@ -164,17 +165,22 @@ module tb_host_regs;
   // Pulses client counter (c, k) count_of(c, k) times and line counter k
   // 3 + k times, several counters in the same cycles.
   function automatic int client_count_of(int c, int k);
-    return 1 + 7 * c + k;
+    return 1 + CLIENT_COUNTERS * c + k;
+  endfunction
+
+  // counter 8 of a client sits behind its four status words
+  function automatic logic [14:0] client_address(int c, int k);
+    return 15'(16'h0100 + 16 * c + (k < 8 ? k : 12));
   endfunction
 
   task automatic count_events();
-    for (int cycle = 0; cycle < 60; cycle++) begin
+    for (int cycle = 0; cycle < 8 * CLIENT_COUNTERS; cycle++) begin
       @(negedge core_clk);
-      for (int k = 0; k < 7; k++)
+      for (int k = 0; k < CLIENT_COUNTERS; k++)
         for (int c = 0; c < 8; c++) client_event[k][c] = cycle < client_count_of(c, k);
       for (int k = 0; k < 6; k++) line_event[k] = cycle < 3 + k;
       @(negedge core_clk);
-      for (int k = 0; k < 7; k++) client_event[k] = '0;
+      for (int k = 0; k < CLIENT_COUNTERS; k++) client_event[k] = '0;
       line_event = '0;
     end
   endtask
@@ -202,8 +208,8 @@ module tb_host_regs;
     for (int n = 0; n < 16; n++) read_expect($sformatf("LANE_DELAY[%0d]", n), 15'(16'h0020 + n), 32'd51);
     for (int k = 0; k < 6; k++) read_expect($sformatf("line counter %0d", k), 15'(16'h0080 + k), 32'd0);
     for (int c = 0; c < 8; c++)
-      for (int k = 0; k < 7; k++)
-        read_expect($sformatf("client %0d counter %0d", c, k), 15'(16'h0100 + 16 * c + k), 32'd0);
+      for (int k = 0; k < CLIENT_COUNTERS; k++)
+        read_expect($sformatf("client %0d counter %0d", c, k), client_address(c, k), 32'd0);
     expect_eq("weight port", 32'(weight), 32'h0101_0101);
     expect_eq("advertised_credit port", 32'(advertised_credit), 32'd6);
     expect_eq("line_tx_enable port", 32'(line_tx_enable), 32'd1);
@@ -245,7 +251,7 @@ module tb_host_regs;
   endtask
 
   logic [14:0] unused_addresses [] = '{15'h0009, 15'h000F, 15'h0018, 15'h001F, 15'h0030, 15'h0086,
-                                       15'h0087, 15'h0107, 15'h010C, 15'h010F, 15'h0180, 15'h0200,
+                                       15'h0087, 15'h010D, 15'h010E, 15'h010F, 15'h0180, 15'h0200,
                                        15'h07FF, 15'h1000, 15'h7FFF};
 
   // ADVERTISED holds 1 to 9, with 0 stored as 1 and 10 to 15 as 9
@@ -364,8 +370,8 @@ module tb_host_regs;
     start({"counters count events, ", rate});
     count_events();
     for (int c = 0; c < 8; c++)
-      for (int k = 0; k < 7; k++)
-        read_expect($sformatf("client %0d counter %0d", c, k), 15'(16'h0100 + 16 * c + k),
+      for (int k = 0; k < CLIENT_COUNTERS; k++)
+        read_expect($sformatf("client %0d counter %0d", c, k), client_address(c, k),
                     32'(client_count_of(c, k)));
     for (int k = 0; k < 6; k++) read_expect($sformatf("line counter %0d", k), 15'(16'h0080 + k), 32'(3 + k));
     finish();
@@ -380,12 +386,19 @@ module tb_host_regs;
     read_expect("client 2 counter 2 kept", 15'h0122, 32'(client_count_of(2, 2)));
     read_expect("line counter 2 kept", 15'h0082, 32'd5);
     read_expect("line counter 4 kept", 15'h0084, 32'd7);
+    spi_write(15'h0157, 32'h0);
+    spi_write(15'h015C, 32'hFFFF_FFFF);
+    read_expect("client 5 counter 7 cleared", 15'h0157, 32'h0);
+    read_expect("client 5 counter 8 cleared", 15'h015C, 32'h0);
+    read_expect("client 5 counter 6 kept", 15'h0156, 32'(client_count_of(5, 6)));
+    read_expect("client 4 counter 8 kept", 15'h014C, 32'(client_count_of(4, 8)));
+    read_expect("client 5 BB_Credit after a write", 15'h0159, 32'd6);
     for (int c = 0; c < 8; c++)
-      for (int k = 0; k < 7; k++) spi_write(15'(16'h0100 + 16 * c + k), 32'h0);
+      for (int k = 0; k < CLIENT_COUNTERS; k++) spi_write(client_address(c, k), 32'h0);
     for (int k = 0; k < 6; k++) spi_write(15'(16'h0080 + k), 32'h0);
     for (int c = 0; c < 8; c++)
-      for (int k = 0; k < 7; k++)
-        read_expect($sformatf("client %0d counter %0d", c, k), 15'(16'h0100 + 16 * c + k), 32'h0);
+      for (int k = 0; k < CLIENT_COUNTERS; k++)
+        read_expect($sformatf("client %0d counter %0d", c, k), client_address(c, k), 32'h0);
     for (int k = 0; k < 6; k++) read_expect($sformatf("line counter %0d", k), 15'(16'h0080 + k), 32'h0);
     finish();
   endtask
@@ -425,23 +438,37 @@ module tb_host_regs;
     @(negedge core_clk);
     force dut.line_count[1] = 32'hFFFF_FFFD;
     force dut.client_count[6][2] = 32'hFFFF_FFFE;
+    force dut.client_count[2][7] = 32'hFFFF_FFFC;
+    force dut.client_count[1][8] = 32'hFFFF_FFFE;
     @(negedge core_clk);
     release dut.line_count[1];
     release dut.client_count[6][2];
+    release dut.client_count[2][7];
+    release dut.client_count[1][8];
     repeat (5) begin
       @(negedge core_clk);
       line_event[1] = 1'b1;
       client_event[2][6] = 1'b1;
+      client_event[7][2] = 1'b1;
+      client_event[8][1] = 1'b1;
       @(negedge core_clk);
       line_event[1] = 1'b0;
       client_event[2][6] = 1'b0;
+      client_event[7][2] = 1'b0;
+      client_event[8][1] = 1'b0;
     end
     read_expect("line counter 1", 15'h0081, 32'hFFFF_FFFF);
     read_expect("client 6 counter 2", 15'h0162, 32'hFFFF_FFFF);
+    read_expect("client 2 counter 7", 15'h0127, 32'hFFFF_FFFF);
+    read_expect("client 1 counter 8", 15'h011C, 32'hFFFF_FFFF);
     spi_write(15'h0081, 32'h0);
     spi_write(15'h0162, 32'h0);
+    spi_write(15'h0127, 32'h0);
+    spi_write(15'h011C, 32'h0);
     read_expect("line counter 1 cleared", 15'h0081, 32'h0);
     read_expect("client 6 counter 2 cleared", 15'h0162, 32'h0);
+    read_expect("client 2 counter 7 cleared", 15'h0127, 32'h0);
+    read_expect("client 1 counter 8 cleared", 15'h011C, 32'h0);
     finish();
   endtask
 
@@ -459,8 +486,7 @@ module tb_host_regs;
           client_event[0][7] = 1'b0;
         end
       end
-    join_any
-    wait fork;
+    join
     if (value < 32'd100 || value > 32'd200) expect_eq("client 7 counter 0 during the read", value, 32'd150);
     read_expect("client 7 counter 0 afterwards", 15'h0170, 32'd2000);
     spi_write(15'h0170, 32'h0);
