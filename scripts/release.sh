@@ -22,26 +22,35 @@ stage() {
 # two to four times as long on a loaded machine and one seed hit its limit.
 low="nice -n 15"
 
-# The full-length runs have their own bench build, so they start at once.
+# The full-length runs have their own bench build, and the four-state plant
+# its own Icarus build, so both start at once.
 stage full $low make -s full TOP_BUILD="$PWD/build/full_top"
+stage xprop_plant $low bash tests/top/xprop/run.sh --plant
 
 # Synthesis is shared by the test list, place and route and the netlist smoke,
 # so it runs alone before them.
 make -s synth > "$out/synth.log" 2>&1
 echo $? > "$out/synth.exit"
 
-# The long link files need the top build of the test list, so they follow it.
-# Five test jobs rather than eight leave cores to place and route.
+# The long link files and the testbench plants need the top build of the
+# test list, so they follow it. Five test jobs rather than eight leave cores
+# to place and route.
 stage test $low bash -c 'make -s test TEST_JOBS=5; status=$?
   TEST_TIMEOUT=5400 JOBS=5 bash tests/top/run.sh --no-build link_stale_rebase link_reset_replay \
     link_both_fresh_freed link_ack_freed link_sched_deficit > build/release/link_long.log 2>&1
   echo $? > build/release/link_long.exit
+  JOBS=5 bash tests/top/run.sh --no-build --plants > build/release/plants.log 2>&1
+  echo $? > build/release/plants.exit
   exit $status'
 seeds=${SEEDS:-1 2 3 4}
 committed=${COMMITTED_SEED:-1}
 stage pnr bash -c "make -s pnr SEEDS='$seeds' &&
   python3 scripts/timing_report.py --committed-seed $committed --markdown build/pnr/timing.md $(printf 'build/pnr/seed%s ' $seeds)"
-stage netlist $low bash tests/top/netlist/run.sh
+# The netlist plant reuses the objects of the clean netlist build.
+stage netlist $low bash -c 'bash tests/top/netlist/run.sh; status=$?
+  bash tests/top/netlist/run.sh --plant > build/release/netlist_plant.log 2>&1
+  echo $? > build/release/netlist_plant.exit
+  exit $status'
 stage size $low make -s size
 
 # The crossing check, the picture and the floorplan need only the committed

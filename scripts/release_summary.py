@@ -14,6 +14,8 @@ SCENARIO = re.compile(r"^\| `(\w+)` \| (PASS|FAIL|no log|no result line[^|]*) \|
 LOWEST = re.compile(r"Lowest ratio ([\d.]+)")
 LATENCY = re.compile(r"Added latency of a 2,140-byte frame on the idle line: ([\d.-]+) µs")
 RESYNC = re.compile(r"Resync after the line's return: ([\d.]+) µs")
+PLANT_CAUGHT = re.compile(r"^PASS plant (\w+) caught")
+PLANT_MISSED = re.compile(r"^FAIL plant (\w+)")
 PICTURE_LIMIT = 300 * 1024
 COVERAGE_TARGET = 90.0
 
@@ -140,6 +142,37 @@ def main():
     lines = text(run / "netlist.log") or []
     result = next((line for line in lines if re.match(r"^(PASS|FAIL) smoke", line)), None)
     row("netlist smoke", ok and bool(result) and result.startswith("PASS"), result or f"{status}, no result line")
+
+    # Every plant must fail its own run. A plant whose run passes, or that did
+    # not run, fails the release.
+    ok, status = ran("plants")
+    lines = text(run / "plants.log") or []
+    count = last_count(lines)
+    caught = [m.group(1) for line in lines if (m := PLANT_CAUGHT.match(line))]
+    missed = [m.group(1) for line in lines if (m := PLANT_MISSED.match(line))]
+    if count:
+        figure = f"{len(caught)} of {count[0] + count[1]} caught"
+        if missed:
+            figure += f"; not caught: {', '.join(missed)}"
+        ok = ok and count[1] == 0 and not missed and len(caught) == count[0] > 0
+    else:
+        figure, ok = f"{status}, no closing count", False
+    row("testbench plants (run.sh --plants)", ok, figure)
+
+    ok, status = ran("xprop_plant")
+    lines = text(run / "xprop_plant.log") or []
+    count = last_count(lines)
+    found = any(line.startswith("planted X on host_irq_n caught") for line in lines)
+    row("four-state plant (xprop/run.sh --plant)", ok and found and count == (1, 0),
+        "planted X on host_irq_n caught" if found else f"{status}: " + (lines[-2] if len(lines) > 1 else "no log"))
+
+    ok, status = ran("netlist_plant")
+    lines = text(run / "netlist_plant.log") or []
+    count = last_count(lines)
+    result = next((line for line in lines if re.match(r"^(PASS|FAIL) smoke", line)), None)
+    caught = ok and count == (1, 0) and bool(result) and result.startswith("FAIL")
+    row("netlist plant (netlist/run.sh --plant)", caught,
+        f"{result}, as it must" if caught else f"{status}, " + (result or "no result line"))
 
     # full-length runs and coverage
     ok, status = ran("full")

@@ -4,7 +4,7 @@
 #   run.sh                 CI list, short line
 #   run.sh --full          full list, 5 km line (25 us each way)
 #   run.sh --coverage      CI list on a line-coverage build, report per file
-#   run.sh --plants        smoke with each planted fault, which must fail
+#   run.sh --plants        each planted fault of the testbench, which must fail
 #   run.sh smoke login     named scenarios only
 #   run.sh --build         build only, the CI step before the scenario checks
 #   run.sh --no-build NAME with that build, which must match the sources
@@ -51,9 +51,17 @@ for arg in "$@"; do
     *) tests+=("$arg") ;;
   esac
 done
-# planted faults and the error each must raise
-plants="corrupt bad_crc drop duplicate reorder parity credit proxy scheduler assertion refused freed"
-plant_error() {
+# planted faults, the scenario each runs and the errors each must raise
+plants="registers rates corrupt bad_crc drop duplicate reorder parity credit proxy scheduler assertion refused
+freed"
+plant_scenario() {
+  case $1 in
+    registers) echo host_registers +limit_us=8000 ;;
+    rates) echo client_clock_lost ;;
+    *) echo smoke +frames=10 ;;
+  esac
+}
+plant_errors() {
   case $1 in
     corrupt) echo "differs:" ;;
     bad_crc) echo "bad CRC" ;;
@@ -66,6 +74,11 @@ plant_error() {
     assertion) echo "west frame buffer failed" ;;
     refused) echo "west buffer refused frame" ;;
     freed) echo "which is already freed" ;;
+    registers)
+      echo "west lane [0-9]+ DELAYF at [0-9]+ taps after the writes"
+      echo "west register 0x0081 \(credit word CRC errors after its clear\)"
+      echo "cleared a line down event of the same cycle" ;;
+    rates) echo "(east client 5|west client 2) (used|delivered)" ;;
     *) echo "no such plant" ;;
   esac
 }
@@ -143,15 +156,18 @@ fi
 
 # run
 run_plant() {
-  local name=$1 log="$build/logs/plant_$1.log" began message
-  message=$(plant_error "$name")
+  local name=$1 log="$build/logs/plant_$1.log" began scenario args missed=()
+  read -r scenario args <<< "$(plant_scenario "$name")"
   began=$(date +%s)
-  timeout "${TEST_TIMEOUT:-1800}" "$obj/tb_top" +test=smoke +frames=10 +plant="$name" \
+  timeout "${TEST_TIMEOUT:-1800}" "$obj/tb_top" +test="$scenario" $args +plant="$name" \
     +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
-  if grep -q "^FAIL smoke" "$log" && grep -q "ERROR.*$message" "$log"; then
+  while read -r pattern; do
+    grep -q -E "ERROR.*$pattern" "$log" || missed+=("$pattern")
+  done < <(plant_errors "$name")
+  if grep -q "^FAIL $scenario" "$log" && [[ ${#missed[@]} -eq 0 ]]; then
     echo "PASS plant $name caught ($(( $(date +%s) - began )) s)"
   else
-    echo "FAIL plant $name not caught as \"$message\" ($(( $(date +%s) - began )) s)"
+    echo "FAIL plant $name not caught as \"${missed[*]:-FAIL $scenario}\" ($(( $(date +%s) - began )) s)"
   fi
 }
 
@@ -186,7 +202,7 @@ run_one() {
 # a 10 ms soak runs for about 45 minutes
 [[ $mode == full ]] && : "${TEST_TIMEOUT:=10800}"
 export TEST_TIMEOUT
-export -f run_one run_plant plant_error
+export -f run_one run_plant plant_scenario plant_errors
 export build obj mode seed root
 
 if [[ $mode == coverage ]]; then

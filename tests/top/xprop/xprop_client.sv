@@ -35,6 +35,7 @@ module xprop_client #(
   integer errors = 0;
   integer state = OL1;
   integer active_count = 0;
+  integer link_resets = 0;
   reg     login_done = 1'b0;
   reg     login_sent = 1'b0;
   integer frames_sent = 0;
@@ -348,7 +349,12 @@ module xprop_client #(
         end
         if (sequence_count >= 3)
           case (received)
-            OS_LR:   if (state != LR2) enter(LR2);
+            OS_LR:
+              if (state != LR2) begin
+                if (state == ACTIVE)
+                  link_resets = link_resets + 1;
+                enter(LR2);
+              end
             OS_LRR:  if (state == ACTIVE || state == LR1 || state == LR2 || state == OL2) enter(LR3);
             OS_OLS:  if (state != OL2) enter(OL2);
             default: if (state != LF1) enter(LF1);
@@ -433,6 +439,11 @@ module xprop_client #(
 
   task automatic receive_character(input reg [7:0] data, input reg k, input reg parity);
     if (tx_disable !== 1'b0) begin
+      // In a reset window the image may disable its transmitter in mid-frame.
+      if (rx_in_frame && excuse) begin
+        rx_in_frame = 1'b0;
+        cut_frames = cut_frames + 1;
+      end
       if (synced)
         lose_sync();
       rx_index = 0;

@@ -43,7 +43,7 @@ release check and writes `build/release/summary.md`.
 | `make size`, `make floorplan` | size by unit with every unit kept, and the floorplan of the routed committed seed, written to `build/` for `doc/size.rst` and `doc/floorplan.rst` |
 | `make full` | the full-length testbench runs on the 5 km line with their record tables, then line coverage |
 | `make netlist` | the smoke scenario on the synthesized netlist, then on a copy with a planted fault, which must fail |
-| `make release` | every release check side by side from one commit: the test list, place and route on seeds 1 to 4 with the timing summary, the crossing check and picture of the committed seed, the floorplan, the size table, the netlist smoke, the full-length runs, line coverage and the five long link files, then one summary that fails if any check fails or cannot run (about three hours on 15 cores: routing took up to 147 minutes a seed beside the other stages, and each nextpnr run is stopped and counted as failed after `PNR_TIMEOUT`, 10,800 s) |
+| `make release` | every release check side by side from one commit: the test list, place and route on seeds 1 to 4 with the timing summary, the crossing check and picture of the committed seed, the floorplan, the size table, the netlist smoke, the full-length runs, line coverage, the five long link files and every plant of the image (`tests/top/run.sh --plants`, the four-state plant and the netlist plant), then one summary that fails if any check fails or cannot run, or any plant passes its run (about three hours on 15 cores: routing took up to 147 minutes a seed beside the other stages, and each nextpnr run is stopped and counted as failed after `PNR_TIMEOUT`, 10,800 s) |
 | `make model` | the Murphi models (outside CI) |
 | `make share` | the C++ scheduler model's million-frame share run |
 | `make results` | `make release`, `make model` and `make share`: every result in `runs/`, from committed files |
@@ -104,8 +104,8 @@ Each item is open at the release commit `c850f6d`.
 7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context the frame buffer met its 120 MHz target by 1.6 MHz on the RTL before the release's last changes and was not rerun; the egress buffer's transmit side now meets 142 MHz at 154.0 MHz.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
-10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, ten frames a link each way and one client receive reset. It covers no core, line or client transmit reset, no line loss and no client clock loss, and it takes about 10 minutes, most of it the images' own bring-up. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
-11. **Test gaps.** Interrupt bits 2 and 3 are raised only in the unit test of host_regs. The image plants (`tests/top/run.sh --plants`, `+plant=registers`, `tests/top/xprop/run.sh --plant`, `make netlist`) are run by hand, not in CI. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. No top-level scenario places a frame's last cell in the cell FIFO as a far reset arrives (T1) or resets the transmit side with rows in the egress slice. `domain_resets` at seed 2 once reported an ECC event in the west frame buffer at 2 µs, before any traffic, on a tree without the frame buffer change; it has not been explained. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI. `sched_deficit` measures its share in a fixed window, 415 to 640 µs, which starts after the latest receive lock the specification allows after its outage; a slower lock would leave the window without grants again.
+10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
+11. **Test gaps.** Interrupt bits 2 and 3 are raised only in the unit test of host_regs. The image plants (`tests/top/run.sh --plants`, which now holds `registers` and `rates`, `tests/top/xprop/run.sh --plant` and the netlist plant of `make netlist`) run in `make release`, not in CI. At seed 1 `bash tests/top/run.sh --no-build --plants` catches 13 of its 14 plants: `client_nos_ols` passes with `+plant=rates` (0 errors, 343 µs simulated, and it passes at seeds 2 and 3 too), so the rate check of the client events was not seen to fail and `make release` fails its plant row until the plant or the check is changed. Why the event's own clients still use 90% of their links in the 50 µs window has not been looked into. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. No top-level scenario places a frame's last cell in the cell FIFO as a far reset arrives (T1) or resets the transmit side with rows in the egress slice. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI. `sched_deficit` measures its share in a fixed window, 415 to 640 µs, which starts after the latest receive lock the specification allows after its outage; a slower lock would leave the window without grants again.
 12. **Share of weights at image level.** With all eight clients saturated the line is not oversubscribed (7.48 of 8.00 Gb/s), so each client gets its full rate whatever the weights; the 3% share criterion is met on the model with every queue backlogged (specification, Share test).
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
 14. **Size against the estimates** (`doc/size.rst`). With every unit kept, host_regs is 7,403 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 62 saturating 32-bit counters; the frame buffer 10,612 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,103 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 52,068 LUTs flat against the estimate of 49,500, and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.

@@ -26,3 +26,4 @@ them from a clean checkout.
 | `netlist/` | the smoke scenario on the synthesized netlist, and the cause of its earlier failure |
 | `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
 | `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
+| `ecc_power_on/` | the ECC report of `domain_resets` at power-on, seeds 1 to 10, and its cause |
