@@ -43,6 +43,10 @@ Row D1 was found by working the Link recovery rule of the specification
 through a client that stops returning R_RDY at both ends, and the top-level
 testbench then showed it.
 
+Row F2 was found by reading the core reset of the specification against the
+RTL of the scheduler, ``frame_buffer`` and ``line_tx``, and then measured by a
+top-level scenario written for it.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -243,12 +247,16 @@ in ``tests/known_misses.txt`` and the README's known issues.
        dropped.
      - ``model:link_reset_fifo`` and ``model:cx_fifo_top``. The model has a
        one-cell FIFO in these settings, and the ghost ``top`` is latched when
-       the sender sees the reset. No top-level scenario yet, because no step
-       of the scenario files can place a frame's last cell in the cell FIFO
-       at the moment the far word arrives.
+       the sender sees the reset. ``top:far_reset_last_cell`` resets the west
+       core under one-cell east traffic until some frame's last cell is in
+       the east cell FIFO when the resync reaches ``line_tx``, and every frame
+       whose last cell leaves after that must arrive.
      - fixed; ``link_reset_fifo`` passes and ``cx_fifo_top`` shows the loss
        with the running ``top``. ``unit:line`` checks every resync word
-       against the held ``top``
+       against the held ``top``. ``top:far_reset_last_cell`` passes on seeds
+       1 and 2 (3 and 1 frames from the FIFO, first round), and with the
+       running ``top`` forced (``+plant=running_top``, seed 1) all five such
+       frames are lost and it fails
    * - T2
      - #. As in T1 without the FIFO frames: B adopts ``next`` 100 at 53 µs,
           goes to ``ACK`` and sends its fresh acknowledge word at 54 µs.
@@ -457,11 +465,17 @@ in ``tests/known_misses.txt`` and the README's known issues.
        between frames, with a cut frame waiting, in mid-frame and with a
        login frame half in the slice, and the slice idle when ``ptr_rst``
        ends), ``unit:egress_buffer`` (transmit resets after row 0 of a login
-       frame and between frames, the rest of the frame offered row for row)
+       frame and between frames, the rest of the frame offered row for row),
+       ``top:client_tx_reset_slice`` (four idle transmitters with a row in
+       the slice and four in mid-frame at a west transmit reset)
      - fixed. ``tb_client_resend`` passes all 20 checks on seeds 1 to 3.
        With the slice reset by ``tx_rst`` again it fails 3 of 20 (seed 1),
        and the egress_buffer test fails its transmit reset check against
-       the previous read side.
+       the previous read side. ``top:client_tx_reset_slice`` passes on seeds
+       1 and 2, losing one frame at each busy transmitter and none at the
+       idle ones, and with the idle slices cleared at the reset
+       (``+plant=slice_reset``, seed 1) each idle client loses a frame and
+       it fails.
    * - C3
      - A client loss cuts a frame with EOFa, or a transmit reset loses the
        frame being sent. No host counter sees either, and the frames
@@ -552,6 +566,36 @@ in ``tests/known_misses.txt`` and the README's known issues.
        1.0, where ``ADVERTISED`` reads 15 and every link of both images
        stays in OL2. The case of row S1 is still open at 7 to 9 credits
        (README, known issue 17).
+   * - F2
+     - #. The line is cut for 100 µs while every west client sends four
+          largest frames. 9 µs after every west client is enabled again,
+          with the cell FIFO filling, the west core is reset.
+       #. 46 rows of client 2 (46 to 54 rows of every client) were granted
+          and counted in the scheduler's ``sent``, but their tags had not
+          reached ``line_tx``. The reset drops them with the frame buffer
+          and the cell FIFO, and ``sent`` keeps them.
+       #. ``line_tx``'s row count, which the east receiver follows, never
+          includes them, so with nothing in flight west's remote credit of
+          client 2 reads 466 rows and stays there until the client sends
+          again.
+     - medium. Credit is short, never over. An idle client keeps a credit
+       below 512 rows, which the requirements count as a leak, and the
+       shortfall can approach 512 rows when the cell FIFO holds mostly one
+       client's cells (466 entries are 51 full cells).
+     - While a client is fresh, ``line_tx`` moves its row count forward to
+       the scheduler's ``sent``, which rides in the ``credit_info`` bundle
+       and is loaded only while the client is fresh. The far receiver takes
+       it from the next credit word and counts the dropped rows as freed.
+     - ``top:core_reset_queued_grants``, ``unit:line`` (a transmit core
+       reset with cells of client 6 queued and client 6 fresh)
+     - fixed. On the RTL of ``c850f6d`` the scenario fails on seeds 1 and
+       2 with every west credit at 512 less the rows queued at the reset
+       (458 to 466 rows) 44 µs after the reset, back at 512 only 12.7 to
+       27.3 µs after the clients send again. With the fix every credit
+       reads 512 within 7 µs of the reset (client 2 at 5.5 µs), and the
+       scenario passes on seeds 1 to 3.
+       The line unit test passes on seeds 1 to 3 and fails its tracking
+       check on a copy of the RTL without the forward move.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -240,7 +240,10 @@ A grant and a core reset          ``sent`` counts a grant at the edge that passe
                                   A core reset that starts before that edge clears      cycle after), top
                                   ``grant_valid``, so the grant is lost and its rows    ``domain_resets`` (west
                                   are never counted. A core reset that starts at that   scheduler against the model
-                                  edge or later leaves them counted.                    through the west core reset)
+                                  edge or later leaves them counted, and ``line_tx``    through the west core reset),
+                                  brings the client's row count up to ``sent`` while    top
+                                  the client is fresh, so the far end frees them.       ``core_reset_queued_grants``,
+                                                                                        ``unit_line``
 A host write to a weight during   The weight is sampled in the decision's first stage.  top ``host`` (west monitor)
 a decision                        A write takes effect from the next decision, and the
                                   new quantum is added at the client's next turn.

@@ -54,7 +54,10 @@ With ``FIFO`` set, a granted cell first waits in a one-cell FIFO, as in the
 cell FIFO of ``line_tx``, and leaves for the line in any phase, also after a
 rewind or a resync. ``top``, the last sequence and epoch and the row count in
 credit words then follow the cells as they leave, while the sender's ``sent``
-counts them at the grant.
+counts them at the grant. A core reset in the model clears ``sent`` and the
+row count of ``line_tx``, which the RTL keeps through it, so the model does not
+hold the rows of the cells that a core reset drops (specification, Replay).
+The top-level scenario ``core_reset_queued_grants`` covers them.
 
 The model is reduced to the smallest size at which requests collide and every
 counter wraps:

@@ -442,6 +442,7 @@ Port                          Dir   Meaning
 ``grant_client``,
 ``grant_rows_after``
 ``remote_credit[8][9:0]``     out   for the host
+``sent_rows[8][9:0]``         out   the ``sent`` row counts, to ``line_tx``
 ``decision_*``                out   decision trace for the testbench (inputs and result of each
                                     decision), left unconnected in the image
 ============================  ====  ===============================================================
@@ -506,7 +507,9 @@ FIFO, because up to three entries are not yet counted when it is formed.
 ``tx_space_ok`` is high while at most 466 entries are in the FIFO, room for one
 cell, four more already granted and the entry in the input register.
 ``credit_info`` passes one more core register before the ``handshake_bundle``
-that carries it into ``line_tx_clk``.
+that carries it into ``line_tx_clk``. The scheduler's ``sent`` count of each
+client rides in the same bundle. Its register loads only while that client's
+``credit_info`` has ``fresh`` set, so it never adds a bundle update of its own.
 
 Reads cell entries through an EBR crossing FIFO (144 x 512, four PDPW16KD),
 puts a CRC-8 on each tag, inserts a credit word at every position ``p`` with
@@ -525,6 +528,7 @@ Port                          Dir   Clock           Meaning
 ``tx_entry[143:0]``           out
 ``tx_space_ok``               out   core            at least one whole cell (9 entries) fits
 ``credit_info[8]``            in    core            from ``link_control``
+``sent_rows[8][9:0]``         in    core            the scheduler's ``sent`` row counts
 ``line_clk``, ``line_rst``    in    --              ``line_tx_clk``
 ``line_eclk``                 in    --              ``line_tx_eclk``
 ``lane_pins[15:0]``,          out   pins            ODDRX2F outputs to the LVDS buffers
@@ -1018,6 +1022,23 @@ The rows of the dropped cells are returned by the next good tag or credit word
 of each client, so credit is never stranded, even when every row of a client's
 credit was lost and no further tag can be sent.
 
+A core reset drops every cell that the scheduler has granted and ``line_tx``
+has not yet scheduled, which means the grants queued in ``frame_buffer``, the
+cells being read and the cells in the cell FIFO. Their rows stay counted in
+``sent``, and no tag will carry them, because their frames are lost with the
+buffer. While a client is fresh, ``line_tx`` therefore moves its row count up
+to the scheduler's ``sent``. No grant of the new life is counted there until
+the client reaches ``DONE``. The far receiver takes the count from the next
+credit word and counts the dropped rows as freed. The row count moves only
+forward (by less than 512 modulo 1,024), because the bundle that shows
+``fresh`` can reach ``line_tx`` after the first tag of the new life has left.
+Without this rule the client's credit stays short by the dropped rows until
+its next tag, which only new traffic on that client brings. For example, in
+``core_reset_queued_grants`` (``tests/top/run.sh``, seed 1) west's core is
+reset with 46 rows of client 2 granted and not yet on the line. West's remote
+credit of that client reads 512 rows 5.5 µs after the reset, where the
+release 1.0 RTL left it at 466 rows until the client sent again.
+
 A core reset clears the receiver's count of rows written to the egress buffer,
 because the egress buffer rebases its freed count at the same reset to minus
 the committed rows it keeps. For example, with 100 rows held at the reset, the freed count restarts at 924
@@ -1196,7 +1217,8 @@ clears its fresh bit for that client at the same time. The rules without
 resets were model-checked in Murphi before ``link_control`` was written, and
 the reset rules since (:doc:`protocol_models`). The scheduler's ``sent`` row
 counts run from power-on (``ptr_rst``), like ``line_tx``'s row tracking that
-the far receiver follows, so a core reset leaves them alone. Resync completes
+the far receiver follows, so a core reset leaves them alone (see `Replay`_
+for the rows of the cells that a core reset drops). Resync completes
 within 208 µs of the line's return, well inside 1 ms (see `Sums`_).
 
 

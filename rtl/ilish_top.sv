@@ -378,7 +378,7 @@ module ilish_top
 
   logic [7:0]        client_enable;
   logic              tx_space_ok;
-  logic [7:0][9:0]   freed_rows, remote_credit;
+  logic [7:0][9:0]   freed_rows, remote_credit, sent_rows;
   logic              rebase_valid;
   logic [2:0]        rebase_client;
   logic [9:0]        rebase_rows;
@@ -403,6 +403,7 @@ module ilish_top
     .grant_client     (grant_client),
     .grant_rows_after (grant_rows_after),
     .remote_credit    (remote_credit),
+    .sent_rows        (sent_rows),
     .decision_valid   (decision_edge),
     .decision_avail   (),
     .decision_words   (),
@@ -487,6 +488,7 @@ module ilish_top
     .tx_entry     (fb_tx_entry),
     .tx_space_ok  (tx_space_ok),
     .credit_info  (credit_info),
+    .sent_rows    (sent_rows),
     .tx_enable    (tx_enable),
     .line_clk     (line_tx_clk),
     .line_eclk    (line_tx_eclk),

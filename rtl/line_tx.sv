@@ -19,6 +19,7 @@ module line_tx
   input  logic [143:0]       tx_entry,
   output logic               tx_space_ok,
   input  credit_info_t       credit_info [CLIENTS],
+  input  rowcnt_t [CLIENTS-1:0] sent_rows,
   input  logic               tx_enable,
 
   input  logic               line_clk,
@@ -122,17 +123,37 @@ module line_tx
     for (int c = 0; c < CLIENTS; c++) info_near[c] <= credit_info[c];
   end
 
-  logic [CLIENTS*CREDIT_INFO_BITS-1:0] info_core;
-  logic [CLIENTS*CREDIT_INFO_BITS-1:0] info_line;
-  credit_info_t                        info [CLIENTS];
-  logic                                info_update;
+  // The scheduler's sent-row count of each client goes along only while the
+  // client is fresh, when it holds no grant of the new life, and is held
+  // otherwise, so it adds no bundle update of its own. The framer moves its
+  // row tracking up to it (see line_tx_framer).
+  credit_info_t [CLIENTS-1:0] credit_packed;
+  rowcnt_t                    sent_near [CLIENTS];
 
-  for (genvar c = 0; c < CLIENTS; c++) begin : g_info
-    assign info_core[c*CREDIT_INFO_BITS +: CREDIT_INFO_BITS] = info_near[c];
-    assign info[c] = info_line[c*CREDIT_INFO_BITS +: CREDIT_INFO_BITS];
+  always_comb
+    for (int c = 0; c < CLIENTS; c++) credit_packed[c] = credit_info[c];
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CLIENTS; c++)
+      if (credit_packed[c].fresh) sent_near[c] <= sent_rows[c];
   end
 
-  handshake_bundle #(.WIDTH(CLIENTS * CREDIT_INFO_BITS)) u_info (
+  localparam int BUNDLE_BITS = CREDIT_INFO_BITS + ROWCNT_BITS;
+
+  logic [CLIENTS*BUNDLE_BITS-1:0] info_core;
+  logic [CLIENTS*BUNDLE_BITS-1:0] info_line;
+  credit_info_t                   info [CLIENTS];
+  rowcnt_t                        sent_line [CLIENTS];
+  logic                           info_update;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_info
+    assign info_core[c*BUNDLE_BITS +: CREDIT_INFO_BITS] = info_near[c];
+    assign info_core[c*BUNDLE_BITS + CREDIT_INFO_BITS +: ROWCNT_BITS] = sent_near[c];
+    assign info[c] = info_line[c*BUNDLE_BITS +: CREDIT_INFO_BITS];
+    assign sent_line[c] = info_line[c*BUNDLE_BITS + CREDIT_INFO_BITS +: ROWCNT_BITS];
+  end
+
+  handshake_bundle #(.WIDTH(CLIENTS * BUNDLE_BITS)) u_info (
     .src_clk   (core_clk),
     .src_rst   (core_rst),
     .src_data  (info_core),
@@ -162,6 +183,7 @@ module line_tx
     .cell_pop   (cell_pop),
     .credit_info(info),
     .credit_update(info_update),
+    .sent_rows  (sent_line),
     .enable     (enable),
     .line_word  (line_word)
   );

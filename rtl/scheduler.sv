@@ -31,6 +31,7 @@ module scheduler (
   output logic [9:0]             grant_rows_after,
 
   output logic [7:0][9:0]        remote_credit,
+  output logic [7:0][9:0]        sent_rows,
 
   output logic                   decision_valid,
   output logic [7:0]             decision_avail,
@@ -275,6 +276,8 @@ module scheduler (
   // the far receiver that follows it, so a core reset leaves them alone. A
   // grant is counted at the edge that hands it to frame_buffer, because a
   // core reset that clears grant_valid before then must drop its rows too.
+  // Grants that frame_buffer has taken and the reset drops stay counted, and
+  // line_tx brings its tracking up to these counts while the client is fresh.
   always_ff @(posedge core_clk or posedge ptr_rst) begin
     if (ptr_rst) sent <= '0;
     else
@@ -289,6 +292,7 @@ module scheduler (
   end
 
   assign remote_credit     = credit_s;
+  assign sent_rows         = sent;
   assign decision_avail    = avail_s;
   assign decision_words    = words_s;
   assign decision_freed    = freed_s;

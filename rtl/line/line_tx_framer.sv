@@ -23,6 +23,7 @@ module line_tx_framer
 
   input  credit_info_t credit_info [CLIENTS],
   input  logic         credit_update,
+  input  rowcnt_t      sent_rows [CLIENTS],
   input  logic         enable,
 
   output logic [63:0]  line_word
@@ -235,8 +236,8 @@ module line_tx_framer
     end
   end
 
-  // Tracking of the last tags in line order. The row count always follows the
-  // tags, and every credit word carries it. While a client is in a resync
+  // Tracking of the last tags in line order. The row count follows the tags,
+  // and every credit word carries it. While a client is in a resync
   // exchange its last-sent sequence and epoch follow link_control's values
   // instead, so normal words resume from those. The tag is applied a cycle
   // after its slot, which is still before the next credit word reads the
@@ -259,6 +260,14 @@ module line_tx_framer
   // compare out of the credit word path. It lags held by a cycle, and in the
   // cycle of a bundle update the running value is sent, so a lag can only
   // send the higher top, which never lets a frame be delivered twice.
+  //
+  // A core reset drops the cells granted but not yet here, in frame_buffer
+  // and the cell FIFO, and the scheduler keeps their rows counted as sent. No
+  // tag will carry those rows, so while the client is fresh the row count
+  // moves up to the scheduler's count, and the far end frees them at once
+  // instead of at the client's next tag. It only moves forward, because the
+  // bundle can still show the client fresh after the first tag of its new
+  // life has left.
   seq_t    track_seq    [CLIENTS];
   epoch_t  track_epoch  [CLIENTS];
   rowcnt_t track_rows   [CLIENTS];
@@ -266,6 +275,7 @@ module line_tx_framer
   logic    sent_tag;
   tag_t    sent_tag_word;
   seq_t    beyond_newest [CLIENTS];
+  rowcnt_t sent_beyond  [CLIENTS];
   seq_t    held_newest  [CLIENTS];
   epoch_t  held_epoch   [CLIENTS];
   logic    [CLIENTS-1:0] holding;
@@ -277,6 +287,12 @@ module line_tx_framer
   always_comb begin
     for (int c = 0; c < CLIENTS; c++)
       beyond_newest[c] = sent_tag_word.seq + ~track_newest[c];
+  end
+
+  // sent rows less tracked rows, below 512 when the sent count is ahead
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++)
+      sent_beyond[c] = sent_rows[c] - track_rows[c];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -320,6 +336,8 @@ module line_tx_framer
       for (int c = 0; c < CLIENTS; c++) begin
         if (sent_tag && sent_tag_word.client == client_t'(c)) begin
           track_rows[c] <= sent_tag_word.rows;
+        end else if (credit_packed[c].fresh && !sent_beyond[c][ROWCNT_BITS-1]) begin
+          track_rows[c] <= sent_rows[c];
         end
         if (credit_packed[c].resync != RESYNC_NONE) begin
           track_seq[c]   <= credit_packed[c].tx_seq;

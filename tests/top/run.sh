@@ -25,7 +25,8 @@ ci_list="smoke payload_mod8 short_cells login tag_errors lost_last_frame resend_
 reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_loss domain_resets latency
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
-client_cut_frame_lr advertised_clamp client_stall_both_ends client_loss_counters"
+client_cut_frame_lr advertised_clamp client_stall_both_ends client_loss_counters core_reset_queued_grants
+far_reset_last_cell client_tx_reset_slice irq_bits_2_3"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"
@@ -52,12 +53,15 @@ for arg in "$@"; do
   esac
 done
 # planted faults, the scenario each runs and the errors each must raise
-plants="registers rates corrupt bad_crc drop duplicate reorder parity credit proxy scheduler assertion refused
+plants="registers rates running_top slice_reset irq_stuck corrupt bad_crc drop duplicate reorder parity credit proxy scheduler assertion refused
 freed"
 plant_scenario() {
   case $1 in
     registers) echo host_registers +limit_us=8000 ;;
     rates) echo client_clock_lost ;;
+    running_top) echo far_reset_last_cell ;;
+    slice_reset) echo client_tx_reset_slice ;;
+    irq_stuck) echo irq_bits_2_3 +limit_us=3000 ;;
     *) echo smoke +frames=10 ;;
   esac
 }
@@ -178,6 +182,8 @@ run_one() {
   # about 130 SPI transactions of 10 us each
   [[ ($name == host || $name == host_registers || $name == client_loss_counters) && $mode != full ]] \
     && args+=(+limit_us=8000)
+  # a 260 us line cut and a Link Reset after it
+  [[ $name == irq_bits_2_3 && $mode != full ]] && args+=(+limit_us=3000)
   if [[ $name == link_* ]]; then
     args+=(+case="$root/tests/cases/link/${name#link_}.txt")
     [[ $mode == full ]] || args+=(+limit_us=8000)

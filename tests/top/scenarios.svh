@@ -541,6 +541,8 @@
 `include "scenarios_advertised.svh"
 `include "scenarios_stall.svh"
 `include "scenarios_counters.svh"
+`include "scenarios_corereset.svh"
+`include "scenarios_placed.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -572,6 +574,9 @@
         run_reset_scenario(name);
       "client_stall_both_ends": run_stall_scenario();
       "client_loss_counters": run_counters_scenario();
+      "core_reset_queued_grants": run_core_reset_scenario();
+      "far_reset_last_cell", "client_tx_reset_slice", "irq_bits_2_3":
+        run_placed_scenario(name);
       default:
         if (name.substr(0, 4) == "link_" || name.substr(0, 4) == "case_")
           run_link_case();

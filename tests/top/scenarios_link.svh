@@ -32,7 +32,53 @@
   int               share_image = -1;
   int               share_clients[2];
   int               share_ratio[2];
+  longint           share_length_ps;
   longint           share_rows[2][2];
+  bit               share_closed = 0;
+
+  function automatic longint share_granted(input int k);
+    return rows_granted[share_image][share_clients[k]];
+  endfunction
+
+  function automatic bit both_locked();
+    return `PEEK(0, rx_lock) && `PEEK(1, rx_lock);
+  endfunction
+
+  // The share window opens at the first grant to either client after both
+  // images have receive lock again, so that it starts with the burst after
+  // the outage however long the lock took.
+  task automatic share_window();
+    longint start;
+    longint lock_at;
+    longint granted_before[2];
+    start = $time;
+    while (both_locked() && $time - start < 2000 * US)
+      #(100 * NS);
+    while (!both_locked() && $time - start < 2000 * US)
+      #(100 * NS);
+    if (!both_locked()) begin
+      fail("no loss and return of receive lock for the share window");
+      return;
+    end
+    lock_at = $time;
+    for (int k = 0; k < 2; k++)
+      granted_before[k] = share_granted(k);
+    while (share_granted(0) == granted_before[0] && share_granted(1) == granted_before[1] && $time - lock_at < 1000 * US)
+      #(10 * NS);
+    if (share_granted(0) == granted_before[0] && share_granted(1) == granted_before[1]) begin
+      fail("no grant to the share clients within 1000 us of the receive lock");
+      return;
+    end
+    for (int k = 0; k < 2; k++)
+      share_rows[0][k] = granted_before[k];
+    note($sformatf("share window opens at %0d us, %0d ns after the latest receive lock at %0d us",
+                   ($time - case_start) / US, ($time - lock_at) / NS, (lock_at - case_start) / US));
+    #(share_length_ps);
+    for (int k = 0; k < 2; k++)
+      share_rows[1][k] = share_granted(k);
+    share_closed = 1;
+    note($sformatf("share window closes at %0d us", ($time - case_start) / US));
+  endtask
 
 `ifndef TB_NO_PEEK
   // rows granted by each scheduler, and egress rows that did not fit
@@ -402,16 +448,6 @@
                        ($time - case_start) / US));
       return;
     end
-    if (w.size() == 2 && w[0] == "sample-share") begin
-      value = w[1].atoi();
-      for (int k = 0; k < 2; k++)
-        share_rows[value][k] = rows_granted[share_image][share_clients[k]];
-      note($sformatf("%s rows granted at %0d us: client %0d %0d, client %0d %0d", image_name(share_image),
-                     ($time - case_start) / US, share_clients[0], share_rows[value][0], share_clients[1],
-                     share_rows[value][1]));
-      return;
-    end
-
     case_error(step.line_number, $sformatf("cannot read '%s'", step.text));
   endtask
 
@@ -475,17 +511,14 @@
     end
 
     if (w.size() == 12 && w[0] == "expect" && w[1] == "share" && w[2] == "end" && w[4] == "clients"
-        && w[6] == "ratio" && w[8] == "from" && w[10] == "to" && share_image < 0) begin
-      longint from;
+        && w[6] == "ratio" && w[8] == "for" && w[10] == "after" && w[11] == "lock" && share_image < 0) begin
       image = parse_end(w[3]);
-      from = parse_time(w[9]);
-      at = parse_time(w[11]);
+      at = parse_time(w[9]);
       if (image >= 0 && split_pair(w[5], ",", share_clients[0], share_clients[1])
           && split_pair(w[7], ":", share_ratio[0], share_ratio[1]) && share_clients[0] < 8
-          && share_clients[1] < 8 && share_ratio[0] > 0 && share_ratio[1] > 0 && from >= 0 && at > from) begin
+          && share_clients[1] < 8 && share_ratio[0] > 0 && share_ratio[1] > 0 && at > 0) begin
         share_image = image;
-        add_step(from, line_number, "sample-share 0");
-        add_step(at, line_number, "sample-share 1");
+        share_length_ps = at;
         return;
       end
     end
@@ -514,7 +547,9 @@
                          frame_text(case_frames[source][e.client][n])));
     end
 
-    if (share_image >= 0) begin
+    if (share_image >= 0 && !share_closed)
+      fail("the share window never closed");
+    else if (share_image >= 0) begin
       longint rows[2];
       real measured;
       real wanted;
@@ -592,6 +627,10 @@
       spi_worker(0);
       spi_worker(1);
     join_none
+    if (share_image >= 0)
+      fork
+        share_window();
+      join_none
 
     // A credit check "by" a time passes as soon as the traffic has drained
     // after the last other step, so the run need not wait for that time.
@@ -618,10 +657,12 @@
     foreach (link_steps[k])
       if (link_steps[k].at_ps > deadline)
         deadline = link_steps[k].at_ps;
+    // Without a credit check the drain gets 2,500 us. Sixty largest frames
+    // of a weight-1 client behind a 300 us outage took about 1,550 us.
     if (deadline > 0)
       drain(case_start + deadline + 100 * US > $time ? case_start + deadline + 100 * US - $time : 10 * US);
     else
-      drain(1500 * US + 4 * line_delay_ps);
+      drain(2500 * US + 4 * line_delay_ps);
     phase = "credit checks";
     foreach (link_steps[k]) begin
       while ($time < case_start + link_steps[k].at_ps && !credit_full(link_steps[k].text))

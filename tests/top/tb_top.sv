@@ -635,7 +635,8 @@ module tb_top;
         end \
       if (u_``NAME.u_frame_buffer.ecc_corrected || u_``NAME.u_frame_buffer.ecc_uncorrectable) begin \
         ecc_events[INDEX]++; \
-        fail($sformatf("%s frame buffer reports an ECC error, and no store error was injected", `"NAME`")); \
+        if (ecc_events[INDEX] > ecc_rows_injected[INDEX]) \
+          fail($sformatf("%s frame buffer reports an ECC error, and no store error was injected", `"NAME`")); \
       end \
       if (u_``NAME.u_line_tx.write && u_``NAME.u_line_tx.fifo_full_unused) begin \
         tx_fifo_overflows[INDEX]++; \

@@ -133,6 +133,7 @@ module tb_line;
   logic               rx_credit_error;
   logic               rx_overflow;
 
+  rowcnt_t [CLIENTS-1:0] sent_drive;
   initial for (int c = 0; c < CLIENTS; c++) info_drive[c] = '0;
   initial for (int n = 0; n < LANES; n++) lane_delay[n] = '0;
 
@@ -145,6 +146,7 @@ module tb_line;
     .tx_entry   (tx_entry),
     .tx_space_ok(tx_space_ok),
     .credit_info(info_drive),
+    .sent_rows  (sent_drive),
     .tx_enable  (tx_enable),
     .line_clk   (tx_sclk),
     .line_rst   (tx_line_rst),
@@ -242,6 +244,11 @@ module tb_line;
     client_rows[c]  = rowcnt_t'(c * 50);
     client_epoch[c] = '0;
   end
+
+  // The sent-row count of each client, as the scheduler would keep it, is
+  // the rows of every cell made, written or not.
+  always_comb
+    for (int c = 0; c < CLIENTS; c++) sent_drive[c] = client_rows[c];
 
   function automatic void make_cell(int client, int words);
     tag_t        tag;
@@ -440,6 +447,7 @@ module tb_line;
   bit          resent_since [CLIENTS];
   int          resync_after_resend = 0;
   int          resync_fresh_follow = 0;
+  int          fresh_rows_taken = 0;
 
   // newest as held toward a fresh far end, from the tags scheduled in a hold
   seq_t        held_newest [CLIENTS];
@@ -652,6 +660,11 @@ module tb_line;
                   && versions[client][v].tx_seq != track_newest[client])
                 resync_fresh_follow++;
               track_newest[client] = versions[client][v].tx_seq;
+              // and its row count moves up to the sent count
+              if (credit.rows == client_rows[client] && credit.rows != track_rows[client]) begin
+                track_rows[client] = client_rows[client];
+                fresh_rows_taken++;
+              end
             end else if (versions[client][v].far_fresh && held[client]
                          && held_epoch[client] == versions[client][v].tx_epoch) begin
               check(CHK_RESYNC_WORDS, credit.tx_seq == held_newest[client],
@@ -962,6 +975,7 @@ module tb_line;
     realtime t_start;
     realtime taken;
     int seed;
+    credit_info_t reset_info;
 
     if ($value$plusargs("line_delay_bits=%d", line_delay_bits)) ;
     if ($value$plusargs("max_skew_cycles=%d", max_skew_cycles)) ;
@@ -1055,12 +1069,23 @@ module tb_line;
     corrupt_tag_request = 1'b1;
     #(2 * PERIOD);
 
-    // transmit core reset: frame_buffer's side restarts, the cell FIFO is flushed
+    // Transmit core reset: frame_buffer's side restarts, the cell FIFO is
+    // flushed. Client 6 has cells queued and shows a fresh request from the
+    // reset on, as link_control does, so its credit words must come to carry
+    // the rows of every cell made, the flushed ones included.
+    backlog_on = 1'b1;
+    in_resync[6] = 1'b1;
+    wait (outstanding[6] >= 3);
+    blocked[6] = 1'b1;
     ref_loose = 1'b1;
     lock_gap = !rx_lock;
     watch_lock = 1'b1;
     core_a_rst = 1'b1;
     pending_q.delete();
+    backlog_on = 1'b0;
+    reset_info = random_info(RESYNC_REQ);
+    reset_info.fresh = 1'b1;
+    set_info(6, reset_info);
     #1us;
     @(posedge core_a) core_a_rst <= 1'b0;
     #(PERIOD / 2);
@@ -1068,6 +1093,18 @@ module tb_line;
     #(PERIOD / 2);
     watch_lock = 1'b0;
     check(CHK_RESETS, !lock_gap, "lock lost over a transmit core reset");
+    check(CHK_TRACKING, fresh_rows_taken > 0, "client 6 never reported the rows flushed at the core reset");
+    outstanding[6] = 0;
+    reset_info.resync = RESYNC_ACK;
+    set_info(6, reset_info);
+    #6us;
+    client_seq[6]   = reset_info.tx_seq + seq_t'(1);
+    client_cell[6]  = '0;
+    client_epoch[6] = reset_info.tx_epoch;
+    set_info(6, random_info(RESYNC_NONE));
+    in_resync[6] = 1'b0;
+    #1us;
+    blocked[6] = 1'b0;
 
     // receive core reset: link_control's side restarts, the entry FIFO is flushed
     rx_mode = RX_LOSS;

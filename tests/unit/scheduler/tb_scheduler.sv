@@ -21,6 +21,7 @@ module tb_scheduler;
   logic [2:0]       grant_client;
   logic [9:0]       grant_rows_after;
   logic [7:0][9:0]  remote_credit;
+  logic [7:0][9:0]  sent_rows;
   logic             decision_valid;
   logic [7:0]       decision_avail;
   logic [7:0][5:0]  decision_words;
@@ -324,11 +325,11 @@ module tb_scheduler;
     // The model counts a grant when it decides, and the RTL one edge later
     // when frame_buffer takes it, so the counts agree here before the decision.
     for (int i = 0; i < 8; i++)
-      if (int'(dut.sent[i]) != ilish_sched_sent(0, i)) begin
+      if (int'(sent_rows[i]) != ilish_sched_sent(0, i)) begin
         model_mismatches++;
         if (model_mismatches <= 5)
           $display("model differs at cycle %0d: sent %0d is %0d, model %0d", cycle, i,
-                   dut.sent[i], ilish_sched_sent(0, i));
+                   sent_rows[i], ilish_sched_sent(0, i));
       end
 
     granted = -1;

@@ -99,13 +99,13 @@ Each item is open at the release commit `c850f6d`.
 2. **A resend after the first cell of a resync (unconfirmed).** A probe of the release run of `8c3bfb5` on the 5 km line saw the first cell that east sent after its resync reached DONE make west request a resend, which costs one round trip. One cell sent from the old cursor before the rewind reached the frame buffer would explain it. It has not been looked at again, and every full-length run passes with it.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
-5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`) and the line unit test, not by a top-level scenario. Three core resets of one image within one round trip are not covered by the rules. Grants already queued inside the frame buffer at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's credit is understated until its next tag (from reading the specification, not tested).
+5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`), the line unit test and the top-level scenario `far_reset_last_cell`. Three core resets of one image within one round trip are not covered by the rules. At the release commit, grants queued between the scheduler and the line at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's remote credit stays short by their rows until the client sends again (review row F2). `core_reset_queued_grants` (seed 1) measured 46 to 54 rows a client, with every west credit at 458 to 466 rows 44 µs after the reset and nothing in flight. After the release, `line_tx` moves its row count up to the scheduler's while a client is fresh, and the scenario passes on seeds 1 to 3 with every credit at 512 rows within 7 µs of the reset (client 2 at 5.5 µs, seed 1).
 6. **Reset stretch limits.** Every `rst_n` pulse is stretched on `ref_clk` to 20.48 µs after it ends. The stretch does not reach the PLLs, which keep their lock through `rst_n`, it stops with `ref_clk`, and a runt pulse below the device's minimum reset width may be missed or give a shorter reset. The check that a reset image takes no early credit word has force only on the 5 km line (`reset_short_pulse` in the full list).
 7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context the frame buffer met its 120 MHz target by 1.6 MHz on the RTL before the release's last changes and was not rerun; the egress buffer's transmit side now meets 142 MHz at 154.0 MHz.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
 10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
-11. **Test gaps.** Interrupt bits 2 and 3 are raised only in the unit test of host_regs. The image plants (`tests/top/run.sh --plants`, which now holds `registers` and `rates`, `tests/top/xprop/run.sh --plant` and the netlist plant of `make netlist`) run in `make release`, not in CI. At seed 1 `bash tests/top/run.sh --no-build --plants` catches 13 of its 14 plants: `client_nos_ols` passes with `+plant=rates` (0 errors, 343 µs simulated, and it passes at seeds 2 and 3 too), so the rate check of the client events was not seen to fail and `make release` fails its plant row until the plant or the check is changed. Why the event's own clients still use 90% of their links in the 50 µs window has not been looked into. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. No top-level scenario places a frame's last cell in the cell FIFO as a far reset arrives (T1) or resets the transmit side with rows in the egress slice. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI. `sched_deficit` measures its share in a fixed window, 415 to 640 µs, which starts after the latest receive lock the specification allows after its outage; a slower lock would leave the window without grants again.
+11. **Test gaps.** Bit 2 of `IRQ_STATUS` is raised at the top level only by a row that the testbench corrupts on its way into the store (`irq_bits_2_3`), since no pin can cause an ECC error. The image plants (`tests/top/run.sh --plants`, which holds `registers`, `rates`, `running_top`, `slice_reset` and `irq_stuck` beside the twelve on `smoke`, `tests/top/xprop/run.sh --plant` and the netlist plant of `make netlist`) run in `make release`, not in CI. The `rates` plant runs on `client_clock_lost`: on `client_nos_ols` the event's own clients kept 90% of their rate over the 50 µs window at seeds 1 to 3, so that scenario could not show it; why has not been looked into. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. Whether `far_reset_last_cell` places a last cell in the cell FIFO is a matter of timing; seeds 1 and 2 placed it in the first round. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI.
 12. **Share of weights at image level.** With all eight clients saturated the line is not oversubscribed (7.48 of 8.00 Gb/s), so each client gets its full rate whatever the weights; the 3% share criterion is met on the model with every queue backlogged (specification, Share test).
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
 14. **Size against the estimates** (`doc/size.rst`). With every unit kept, host_regs is 7,403 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 62 saturating 32-bit counters; the frame buffer 10,612 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,103 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 52,068 LUTs flat against the estimate of 49,500, and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
@@ -113,3 +113,4 @@ Each item is open at the release commit `c850f6d`.
 16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
 17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned.
 18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built.
+19. **Rows of a refused frame fail the ECC check.** In `irq_bits_2_3`, east client 5 sends four largest frames beyond its credit while the line is cut, and the buffer refuses the tenth for want of a page. About 210 µs after the line returns, store reads of that frame (client 5, sequence 10) are uncorrectable, 15 at seed 1 and 6 at seed 2, so `IRQ_STATUS` bit 2 and the uncorrectable ECC counter rise with no store fault, and the scenario fails (`runs/placed_cases/`). The frame closes as aborted, as the specification has it, and the far end drops it. Rows that were never written start at random values in the simulation, which would explain the errors if the refused frame's cells are read beyond the rows it stored, but the cause has not been traced in the RTL. `top_irq_bits_2_3` is listed in `tests/known_misses.txt` until it is.

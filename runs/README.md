@@ -27,3 +27,4 @@ them from a clean checkout.
 | `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
 | `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
 | `ecc_power_on/` | the ECC report of `domain_resets` at power-on, seeds 1 to 10, and its cause |
+| `placed_cases/` | the scenarios that place a last cell in the cell FIFO at a far reset, rows in the egress slice at a transmit reset, and interrupt bits 2 and 3, and the share window of `sched_deficit` |
