@@ -47,6 +47,12 @@ Row F2 was found by reading the core reset of the specification against the
 RTL of the scheduler, ``frame_buffer`` and ``line_tx``, and then measured by a
 top-level scenario written for it.
 
+Rows F3 and F4 were found by the resend monitor of the top-level testbench,
+which fails a resend request after a resync that no lost cell explains. F3 had
+been seen once before, in a probe of the 5 km line. Both cases were then worked
+through the resync phases of ``link_control``, the rewind register in
+``ilish_top`` and the scheduler's decision phases.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -596,6 +602,52 @@ in ``tests/known_misses.txt`` and the README's known issues.
        scenario passes on seeds 1 to 3.
        The line unit test passes on seeds 1 to 3 and fails its tracking
        check on a copy of the RTL without the forward move.
+   * - F3
+     - #. West's ``rst_n`` is pulsed on the 5 km line while east client 0
+          has frames 2 to 18 sent in full and unacknowledged. West adopts
+          ``next`` 19 from east's held ``top``.
+       #. East, in ``ACK``, takes west's fresh acknowledge word. It
+          acknowledges up to 19, rewinds to 19 and reaches ``DONE`` in one
+          cycle, and the client is enabled in the cycle after the rewind
+          leaves ``link_control``.
+       #. The rewind waits in ``ilish_top`` for the decision edge, up to four
+          cycles. A decision that samples in that time sees ``cell_avail``
+          of the old cursor (frame 2, cell 0), and its grant reaches
+          ``frame_buffer`` before the rewind.
+       #. The cell leaves in the current epoch, and west, expecting frame
+          19, asks for a resend: one round trip lost. Seen in
+          ``reset_short_pulse`` on the 5 km line (25.6 µs after east enabled
+          client 0) and once in three west resets on the 200 ns line
+          (``resync_after_far_reset``, seed 1).
+     - low. Nothing is lost or delivered twice, the far end drops the cell
+       and the resend costs one round trip.
+     - The top level holds a client's ``client_enable`` low toward the
+       scheduler while a rewind of that client waits for the decision edge.
+       The rewind then reaches ``frame_buffer`` before any decision can pick
+       the client, and ``frame_buffer`` holds ``cell_avail`` low until the
+       cursor is at the target. The C++ model takes its inputs from the
+       decision trace, so it needs no change.
+     - ``top:resync_after_far_reset``, the resend monitor of every top
+       scenario, ``top:reset_short_pulse`` in the full list
+     - fixed. See the README and ``runs/resend_after_resync/`` for the runs
+       before and after.
+   * - F4
+     - #. On a line whose round trip is shorter than a credit word rotation
+          (2.05 µs), east reaches ``DONE`` on west's fresh acknowledge word
+          and sends frame *n*, the ``next`` that west adopted.
+       #. West is still in ``ACK``, waiting for the next east word of the
+          client, and being fresh it drops the tag of frame *n*.
+       #. The east word arrives, west reaches ``DONE``, and the tag of frame
+          *n* + 1 is a gap, so west asks for a resend.
+     - low. It costs one short round trip. On the 5 km line the east cells
+       arrive more than one round trip after west's ``DONE``.
+     - None yet. A fresh end in ``ACK`` could take a current-epoch tag from
+       a far end that is not fresh as the end of the exchange, but that
+       changes the link rules and needs the link model first.
+     - ``top:resync_after_far_reset`` (counted apart, does not fail)
+     - open. Seen five times on ``c850f6d`` and four times with the F3 fix
+       in ``resync_after_far_reset`` on seed 1, each about 1.1 µs after the
+       east enable.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

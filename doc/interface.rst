@@ -261,6 +261,11 @@ the same client                   cursor first. A rewind enters ``frame_buffer``
                                   cycles later, at the edge that takes the next grant
                                   and after it, so no decision samples one cell and is
                                   charged for another.
+A rewind and the enable of the    The client stays out of every decision while its      top ``resync_after_far_reset``
+same client                       rewind waits for the decision edge, so its first      and the resend monitor of every
+                                  cell after the enable is the rewind target. This      top scenario (no resend request
+                                  matters for the drop toward a reset far end, which    after a resync that no lost
+                                  enables the client one cycle after the rewind.        cell explains)
 An acknowledge of a frame still   On a running line this cannot happen, because an      every top scenario, both
 being read                        acknowledgement needs the frame's last cell at the    images (no row read issued or
                                   far end. After a reset of the far image or its core,  returned for a frame already

@@ -430,7 +430,8 @@ Port                          Dir   Meaning
 ``ptr_rst``                   in    power-on reset of the cumulative ``sent`` row counts
 ``cell_avail[8]``,            in    from ``frame_buffer``
 ``cell_words[8][5:0]``
-``client_enable[8]``          in    from ``link_control``, the client's resync is complete
+``client_enable[8]``          in    from ``link_control``, the client's resync is complete, held
+                                    low while a rewind of the client waits for the decision edge
 ``line_up``                   in    from ``link_control``
 ``tx_space_ok``               in    ``line_tx`` can take a whole cell
 ``weight[8][7:0]``            in    host registers, 1 to 255 (0 acts as 1)
@@ -1213,7 +1214,13 @@ every client to ``REQ`` from ``ACK`` as well as from ``DONE``. A request word in
 ``ACK`` and an acknowledge word in ``DONE`` are expected and ignored.
 
 The client is enabled for scheduling when it reaches ``DONE``, and the image
-clears its fresh bit for that client at the same time. The rules without
+clears its fresh bit for that client at the same time. The top level keeps the
+client from the scheduler while a rewind of it waits for the decision edge
+(see `frame_buffer`_). Note that the drop toward a reset end enables the client
+in the cycle after its rewind, while ``cell_avail`` still shows the old cursor,
+so a decision sampled in those cycles would send one cell of a dropped frame in
+the current epoch. The far end, which has adopted a later ``next``, would take
+that cell as a gap and request a resend, one round trip lost. The rules without
 resets were model-checked in Murphi before ``link_control`` was written, and
 the reset rules since (:doc:`protocol_models`). The scheduler's ``sent`` row
 counts run from power-on (``ptr_rst``), like ``line_tx``'s row tracking that

@@ -382,6 +382,17 @@ module ilish_top
   logic              rebase_valid;
   logic [2:0]        rebase_client;
   logic [9:0]        rebase_rows;
+  logic [7:0]        schedule_enable;
+
+  // A client is kept from the scheduler while its rewind waits for the
+  // decision edge, because its cell_avail still shows the old cursor until
+  // the rewind enters frame_buffer. The drop that ends a resync toward a
+  // reset far end enables the client in the cycle after its rewind, and a
+  // decision sampled then would send one cell of a dropped frame in the
+  // current epoch, which the far end answers with a resend request.
+  always_comb
+    for (int i = 0; i < 8; i++)
+      schedule_enable[i] = client_enable[i] && !(rewind_pending && fb_rewind_client == client_t'(i));
 
   // the decision trace is for the testbench only
   /* verilator lint_off PINCONNECTEMPTY */
@@ -391,7 +402,7 @@ module ilish_top
     .ptr_rst          (ptr_rst),
     .cell_avail       (cell_avail),
     .cell_words       (cell_words),
-    .client_enable    (client_enable),
+    .client_enable    (schedule_enable),
     .line_up          (line_up),
     .tx_space_ok      (tx_space_ok && fb_grant_space_ok),
     .weight           (weight),

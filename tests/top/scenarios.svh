@@ -543,6 +543,7 @@
 `include "scenarios_counters.svh"
 `include "scenarios_corereset.svh"
 `include "scenarios_placed.svh"
+`include "scenarios_resend.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -567,6 +568,7 @@
       "host":                 host();
       "host_registers":       host_registers();
       "advertised_clamp":     advertised_clamp();
+      "resync_after_far_reset": resync_after_far_reset();
       "reset_twice", "reset_during_line_loss", "client_los", "client_nos_ols", "client_no_login",
       "credit_violation", "client_clock_lost":
         run_client_scenario(name);

@@ -508,6 +508,7 @@ module tb_top;
     phase = "end";
     sb_final();
     report_traffic();
+    report_resyncs();
     check_internal();
     if (errors > 0 || $test$plusargs("verbose"))
       for (int image = 0; image < 2; image++)

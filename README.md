@@ -96,7 +96,7 @@ open points of the design are the known issues below.
 Each item is open at the release commit `c850f6d`.
 
 1. **core_clk has almost no margin on the committed seed.** Seed 1 meets core_clk at 90.27 MHz, 0.033 ns of slack, down from 94.30 MHz in the release run of `8c3bfb5`. The worst path starts at the clock monitor's lost flag for client 2's receive clock and crosses the die, 4.81 ns of routing, to the read side of that client's crossing FIFO in core, where the flag gates the read (8.61 ns of routing in 11.08 ns). The flag changes only when a clock is declared lost, so a flop beside each client port takes that route off the path. That change is not in this release. Tried on a working tree after the release run, it passed the client port's unit test, ten top-level scenarios and the four-state run, and seed 1 met core_clk at 97.39 MHz (`runs/release_probes/`). Routing took 85 to 147 minutes a seed with router1 beside the other release stages; router2 did not converge on this design (`runs/release_probes/`).
-2. **A resend after the first cell of a resync (unconfirmed).** A probe of the release run of `8c3bfb5` on the 5 km line saw the first cell that east sent after its resync reached DONE make west request a resend, which costs one round trip. One cell sent from the old cursor before the rewind reached the frame buffer would explain it. It has not been looked at again, and every full-length run passes with it.
+2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
 5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`), the line unit test and the top-level scenario `far_reset_last_cell`. Three core resets of one image within one round trip are not covered by the rules. At the release commit, grants queued between the scheduler and the line at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's remote credit stays short by their rows until the client sends again (review row F2). `core_reset_queued_grants` (seed 1) measured 46 to 54 rows a client, with every west credit at 458 to 466 rows 44 µs after the reset and nothing in flight. After the release, `line_tx` moves its row count up to the scheduler's while a client is fresh, and the scenario passes on seeds 1 to 3 with every credit at 512 rows within 7 µs of the reset (client 2 at 5.5 µs, seed 1).
