@@ -79,6 +79,7 @@ module frame_buffer
     logic [3:0] sof;
     logic [2:0] eof;
     logic [1:0] status;
+    logic       tail_unstored;
     page_t      page1;
     page_t      page2;
   } cell_job_t;
@@ -351,7 +352,6 @@ module frame_buffer
   client_t            pick;
   logic               pick_alloc;
   logic               pick_over;
-  logic               pick_data;
   logic               pick_write;
   logic               pick_last;
   logic [2:0]         pick_eof;
@@ -444,7 +444,6 @@ module frame_buffer
   always_comb begin
     decide = take != '0;
     pick          = '0;
-    pick_data     = 1'b0;
     pick_write    = 1'b0;
     pick_last     = 1'b0;
     pick_eof      = '0;
@@ -455,7 +454,6 @@ module frame_buffer
     for (int c = 0; c < CLIENTS; c++) begin
       if (take[c]) begin
         pick          = pick | client_t'(c);
-        pick_data     = pick_data | has_data[c];
         pick_write    = pick_write | (has_data[c] && !write_over[c] && !take_over[c]);
         pick_last     = pick_last | row_last[c];
         pick_eof      = pick_eof | row_eof[c];
@@ -483,7 +481,6 @@ module frame_buffer
   // part of the die, so each quarter of the row has its own copy.
   (* keep *) client_t a_select [4];
   logic         a_write;
-  logic         a_row;
   logic         a_close;
   logic [2:0]   a_eof;
   logic [1:0]   a_status;
@@ -492,7 +489,6 @@ module frame_buffer
   logic         b_valid;
   client_t      b_client;
   logic         b_write;
-  logic         b_row;
   logic         b_close;
   logic [2:0]   b_eof;
   logic [1:0]   b_status;
@@ -501,7 +497,7 @@ module frame_buffer
 
   logic         c_valid;
   client_t      c_client;
-  logic         c_row;
+  logic         c_write;
   logic         c_close;
 
   logic         write_overflow;
@@ -528,7 +524,6 @@ module frame_buffer
     a_client        <= pick;
     for (int q = 0; q < 4; q++) a_select[q] <= pick;
     a_write         <= pick_write;
-    a_row           <= pick_data;
     a_close         <= pick_last;
     a_eof           <= pick_eof;
     a_status        <= pick_status;
@@ -539,7 +534,6 @@ module frame_buffer
     // the assembler holds the taken row for one more cycle
     b_client <= a_client;
     b_write  <= a_write;
-    b_row    <= a_row;
     b_close  <= a_close;
     b_eof    <= a_eof;
     b_status <= a_status;
@@ -547,7 +541,7 @@ module frame_buffer
     for (int q = 0; q < 4; q++) b_data[32*q +: 32] <= row_data[a_select[q]][32*q +: 32];
 
     c_client <= b_client;
-    c_row    <= b_row;
+    c_write  <= b_write;
     c_close  <= b_close;
   end
 
@@ -652,19 +646,25 @@ module frame_buffer
 
   seq_t        write_seq_after;
   logic [7:0]  rows_written_after;
+  logic [9:0]  stored_length;
 
   assign write_seq_after    = close_seq + seq_t'(1);
   assign rows_written_after = rows_written[c_client] + 8'd1;
   assign close_real         = c_valid && c_close && close_length != '0;
 
+  // A frame refused a page has stored only its full pages. Its length is cut
+  // to those words and one more, so the final cell still carries the abort.
+  // That word lies past the last page, and the read side never reads it.
+  assign stored_length = write_over[b_client] ? {write_pages[b_client], 4'b0} + 10'd1 : words[b_client];
+
   // The close record is gathered while the last operation is a stage short
   // of the block RAM. No other operation of the frame can change it then.
   always_ff @(posedge core_clk) begin
     close_seq                   <= write_seq[b_client];
-    close_length                <= words[b_client];
+    close_length                <= stored_length;
     close_descriptor            <= '0;
     close_descriptor.closed     <= 1'b1;
-    close_descriptor.length     <= words[b_client];
+    close_descriptor.length     <= stored_length;
     close_descriptor.status     <= write_over[b_client] ? ST_ABORTED : b_status;
     close_descriptor.eof        <= b_eof;
     close_descriptor.sof        <= write_sof[b_client];
@@ -687,7 +687,7 @@ module frame_buffer
       for (int c = 0; c < CLIENTS; c++) begin
         if (close_real && c_client == client_t'(c)) write_seq[c] <= write_seq_after;
         if (sof_held[c]) rows_written[c] <= '0;
-        else if (c_valid && c_row && c_client == client_t'(c)) rows_written[c] <= rows_written_after;
+        else if (c_valid && c_write && c_client == client_t'(c)) rows_written[c] <= rows_written_after;
       end
     end
   end
@@ -1279,9 +1279,11 @@ module frame_buffer
   logic [3:0]                  resolve_sof;
   logic [2:0]                  resolve_eof;
   logic [1:0]                  resolve_status;
+  logic                        resolve_unstored;
   logic [3:0]                  resolve_sof_held;
   logic [2:0]                  resolve_eof_held;
   logic [1:0]                  resolve_status_held;
+  logic                        resolve_unstored_held;
   logic                        job_push;
   cell_job_t                   job_entry;
   cell_job_t                   job_head;
@@ -1319,6 +1321,8 @@ module frame_buffer
     resolve_eof    = desc_word.eof;
     resolve_status = desc_word.status;
     if (resolve_poisoned && desc_word.status == ST_GOOD) resolve_status = ST_CODE;
+    // only a refused frame is longer than its pages
+    resolve_unstored = desc_word.length > {desc_word.pages, 4'b0};
   end
 
   assign job_push = (resolve_state == R_GOT && resolve_entry.rows <= 4'd4) || resolve_state == R_PAGE_GOT;
@@ -1337,12 +1341,14 @@ module frame_buffer
       job_entry.sof    = resolve_sof;
       job_entry.eof    = resolve_eof;
       job_entry.status = resolve_status;
+      job_entry.tail_unstored = resolve_unstored;
       job_entry.page1  = resolve_page1;
       job_entry.page2  = resolve_page1;
     end else begin
       job_entry.sof    = resolve_sof_held;
       job_entry.eof    = resolve_eof_held;
       job_entry.status = resolve_status_held;
+      job_entry.tail_unstored = resolve_unstored_held;
       job_entry.page1  = resolve_page1_held;
       job_entry.page2  = link_b_word;
     end
@@ -1350,6 +1356,7 @@ module frame_buffer
     if (!resolve_entry.last) begin
       job_entry.eof    = '0;
       job_entry.status = '0;
+      job_entry.tail_unstored = 1'b0;
     end
   end
 
@@ -1382,6 +1389,7 @@ module frame_buffer
       resolve_sof_held    <= resolve_sof;
       resolve_eof_held    <= resolve_eof;
       resolve_status_held <= resolve_status;
+      resolve_unstored_held <= resolve_unstored;
     end
   end
 
@@ -1408,6 +1416,7 @@ module frame_buffer
   logic [3:0]            issue_rows;
   logic                  issue_upper_last;
   logic                  issue_last_cell;
+  logic                  issue_unstored;
   page_t                 issue_page1;
   page_t                 issue_page2;
   logic [3:0]            issue_row;
@@ -1470,10 +1479,13 @@ module frame_buffer
       issue_rows     <= job_head.rows;
       issue_upper_last <= job_head.words_m1[1];
       issue_last_cell  <= job_head.last;
+      issue_unstored <= job_head.tail_unstored;
       issue_page1    <= job_head.page1;
       issue_page2    <= job_head.page2;
     end
-    read_check         <= issue_data;
+    // The unstored last row of a refused frame passes the store unchecked and
+    // reads as zero, because its page was never allocated.
+    read_check         <= issue_data && !(issue_unstored && issue_last_row);
     read_addr          <= {issue_row[2] ? issue_page2 : issue_page1, issue_row[1:0]};
     read_side.is_row   <= issue_data;
     read_side.last_row <= issue_last_row;

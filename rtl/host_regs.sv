@@ -363,9 +363,17 @@ module host_regs
     end
   end
 
+  // The address of the register block passes a flop of its own first. The
+  // decode from the SPI header to this mux had crossed the die twice on
+  // core_clk's worst path; the trace read still settles in the same cycle.
+  logic [14:0] read_address;
+
+  always_ff @(posedge core_clk)
+    read_address <= address;
+
   always_ff @(posedge core_clk) begin
     misc_read <= '0;
-    case (address)
+    case (read_address)
       15'h0000: misc_read <= ID_VALUE;
       15'h0001: misc_read <= VERSION_VALUE;
       15'h0002: misc_read <= {16'd0, client_tx_off, 5'd0, trace_clear, trace_arm, line_tx_enable};
@@ -376,14 +384,14 @@ module host_regs
       15'h0007: misc_read <= {28'd0, advertised_credit};
       15'h0008: misc_read <= {20'd0, trace_full, 1'b0, trace_write_index};
       default: begin
-        if (address[14:3] == 12'h002) begin
-          misc_read <= {24'd0, weight[address[2:0]]};
-        end else if (address[14:4] == 11'h002) begin
-          misc_read <= {25'd0, lane_delay[address[3:0]]};
-        end else if (address[14:3] == 12'h010 && address[2:0] < 3'(LINE_COUNTERS)) begin
-          misc_read <= line_count[address[2:0]];
-        end else if (address[14:11] == 4'h1) begin
-          misc_read <= address[0] ? trace_read_q[63:32] : trace_read_q[31:0];
+        if (read_address[14:3] == 12'h002) begin
+          misc_read <= {24'd0, weight[read_address[2:0]]};
+        end else if (read_address[14:4] == 11'h002) begin
+          misc_read <= {25'd0, lane_delay[read_address[3:0]]};
+        end else if (read_address[14:3] == 12'h010 && read_address[2:0] < 3'(LINE_COUNTERS)) begin
+          misc_read <= line_count[read_address[2:0]];
+        end else if (read_address[14:11] == 4'h1) begin
+          misc_read <= read_address[0] ? trace_read_q[63:32] : trace_read_q[31:0];
         end
       end
     endcase

@@ -202,6 +202,10 @@ module link_control
   } write_t;
 
   write_t stage_q, out_q;
+  // The valid of each egress port leaves a flop of its own. Decoding it from
+  // out_q put a LUT across the die in front of the shared CRC step, which was
+  // the worst core_clk path.
+  logic [7:0] out_for_q;
   logic [7:0] cur_for, stage_for;   // cur_client_q and the staged row's client, one-hot
   logic [7:0] check_q, kill_q, abandon_wait_q;
   logic [7:0] abandon_q;
@@ -441,6 +445,7 @@ module link_control
       stage_q          <= '0;
       stage_for        <= '0;
       out_q            <= '0;
+      out_for_q        <= '0;
       kill_q           <= '0;
       abandon_wait_q   <= '0;
       abandon_q        <= '0;
@@ -469,6 +474,7 @@ module link_control
       stage_q   <= row_in;
       stage_for <= row_in.valid ? cur_for : '0;
       out_q     <= row_out;
+      out_for_q <= issue;
       kill_q    <= kill;
 
       // The abandon trails the drop by two cycles, behind any last row that
@@ -484,8 +490,15 @@ module link_control
   end
 
   // egress ports, one row bus shared by all clients
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_rst)
+      assert (out_for_q == (out_q.valid ? 8'(1) << out_q.client : 8'd0))
+        else $error("link_control: egress valid %b disagrees with row client %0d", out_for_q, out_q.client);
+`endif
+
   for (genvar c = 0; c < 8; c++) begin : g_egress
-    assign eg_wr_valid[c]         = out_q.valid && out_q.client == client_t'(c);
+    assign eg_wr_valid[c]         = out_for_q[c];
     assign eg_wr_row[c]           = out_q.row;
     assign eg_wr_first[c]         = out_q.first;
     assign eg_wr_last[c]          = out_q.last;

@@ -433,7 +433,7 @@ module frame_buffer_tb;
       end
 
       // rows written, and the error injection behind them
-      if (dut.c_valid && dut.c_row) begin
+      if (dut.c_valid && dut.c_write) begin
         int c;
         int f;
         c = int'(dut.c_client);
