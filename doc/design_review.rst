@@ -47,6 +47,10 @@ Row F2 was found by reading the core reset of the specification against the
 RTL of the scheduler, ``frame_buffer`` and ``line_tx``, and then measured by a
 top-level scenario written for it.
 
+Row F5 was found by ``irq_bits_2_3``, whose ECC check saw reads of rows that
+no frame had written, and was then traced through the write and read sides of
+``frame_buffer``.
+
 Rows F3 and F4 were found by the resend monitor of the top-level testbench,
 which fails a resend request after a resync that no lost cell explains. F3 had
 been seen once before, in a probe of the 5 km line. Both cases were then worked
@@ -648,6 +652,24 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - open. Seen five times on ``c850f6d`` and four times with the F3 fix
        in ``resync_after_far_reset`` on seed 1, each about 1.1 µs after the
        east enable.
+   * - F5
+     - #. East client 5 sends beyond its credit while the line is cut, and
+          the frame buffer refuses its tenth frame at row 120 for want of a
+          page.
+       #. The rows taken after the refusal are counted as written, and the
+          frame closes aborted with its full 535 words in the descriptor.
+       #. Once the line is back, its cells beyond the stored pages follow a
+          link that was never written and read page 1200, which no frame
+          wrote, and 14 reads are uncorrectable.
+     - medium. On the device the reads return another frame's data inside
+       the aborted frame, and each refusal costs up to one largest frame of
+       line time. A false ECC event is possible.
+     - A refused frame closes with 16 words for each stored page plus one,
+       that last row passes the store unread, and only rows written count
+       as written.
+     - ``top:irq_bits_2_3``
+     - fixed. Passes at seeds 1 and 2 and fails on ``c850f6d`` (14 and 6
+       uncorrectable reads). No test refuses an open frame with the line up.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -60,10 +60,11 @@ REASONS = {
     "scheduler": (1977, 0, lambda each: (
         "The decision against eight deficit and eight remote credit counters fits in flip-flops and carry "
         "chains, so the scheduler needs no block RAM, and its logic came out smaller than estimated.")),
-    "line transmit": (1938, 4, lambda each: (
+    "line transmit": (2152, 4, lambda each: (
         "The interleave decision is the scheduler's and the cells are read by the frame buffer, so line_tx "
         "keeps the cell crossing FIFO, tags, credit words, markers, the scrambler and the lane gearing, "
-        "and the eight resync tops held when a far life is first seen.")),
+        "the eight resync tops held when a far life is first seen, and the scheduler's sent rows that a "
+        "fresh client's row count moves up to after a core reset.")),
     "line receive": (3589, 4, lambda each: (
         "Loss recovery (the go-back-N receive state, replay and resync) is in link_control, listed apart. "
         f"line_rx and link_control together come to {each['line receive'] + each['link control']:,.0f} LUTs "
@@ -72,8 +73,8 @@ REASONS = {
         "The egress buffer is also the crossing from core to ``client_tx_clk``, with Gray-coded pointers both "
         "ways, and it does the BB_Credit rewrite that the requirements put in the proxy. Its CRC check is the "
         "shared frame_check, listed apart.")),
-    "host registers": (7451, 4, lambda each: (
-        "The 62 saturating 32-bit counters (seven for each client and six for the line), each with its own "
+    "host registers": (8933, 4, lambda each: (
+        "The 78 saturating 32-bit counters (nine for each client and six for the line), each with its own "
         "carry chain, saturation and clear, and their read multiplexer take most of it. The trace buffer "
         "holds 1,024 entries in 4 block RAMs, and the flat run keeps 3 of them.")),
 }

@@ -83,6 +83,9 @@ plant_errors() {
       echo "west register 0x0081 \(credit word CRC errors after its clear\)"
       echo "cleared a line down event of the same cycle" ;;
     rates) echo "(east client 5|west client 2) (used|delivered)" ;;
+    running_top) echo "left after the far reset reached line_tx" ;;
+    slice_reset) echo "west client [0-3] lost 1 frames to the transmit reset, at most 0 allowed" ;;
+    irq_stuck) echo "east host_irq_n is 0 after bit 2 was cleared" ;;
     *) echo "no such plant" ;;
   esac
 }

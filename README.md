@@ -57,11 +57,38 @@ lines and counted apart from passes and failures. Each top-level scenario is a
 check of its own (`top_<scenario>`), built once by `top_build`. Unit tests with
 random stimulus run on seeds 1 to 3.
 
+## Status after release 1.0
+
+The RTL has changed since release 1.0 to fix the faults found in it. These
+changes are not a release: no release run of the latest commit exists. The
+last release run, of `9a9c3f6`, failed core_clk on its committed seed, and the
+two changes that followed it were placed and routed on all four seeds but not
+run through `make release` (`runs/release_9a9c3f6/`).
+
+| Item | Check and result |
+|---|---|
+PNR_ROWS
+| Release run of `9a9c3f6` | clean clone, empty build folder and HOME, 19:49 to RELEASE_END UTC: test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
+| Routing time | router1 needed 588 to 2,752 s a seed in the release run of `9a9c3f6`, against 5,074 to 8,799 s in that of `c850f6d` (`runs/routing_time/`) |
+| Registered lost flag | each client's clock-lost flag passes a core_clk flop beside its port; seed 1 of `c8ba8f1` met core_clk at 102.05 MHz and all four seeds met every clock (0.797 to 1.016 ns worst slack) |
+| Deadlock of a client stalled at both ends | shown by `client_stall_both_ends`, a listed miss; not fixed (known issue 18) |
+| `ADVERTISED` | writes of 10 to 15 store 9 (`unit_host_regs`, `advertised_clamp`) |
+| Credit after a core reset | grants queued at the reset no longer leave that client's remote credit short (`core_reset_queued_grants`) |
+| Resend after a resync toward a reset end | fixed (`resync_after_far_reset`, full-length `reset_short_pulse` with 0 unexplained requests) |
+| Counters | frames cut with EOFa and frames lost to a transmit reset, per client (`client_loss_counters`) |
+| Refused frame | its cells stop at the stored pages (`irq_bits_2_3`, known issue 19) |
+| New scenarios | `far_reset_last_cell`, `client_tx_reset_slice`, `irq_bits_2_3`, `sched_deficit` judged from the first grant after receive lock; every image plant in `make release` |
+| Out of context | 8 of 10 units meet a clock a third above their own (known issue 7) |
+| Size | 44,998 LUT4, 4,665 CCU2C (54,328 LUTs against the estimate of 49,500), 37,130 flip-flops, 160 block RAMs after synthesis of `18b3928` (`doc/size.rst`) |
+| Host ID | `VERSION` still reads 0x00010000 |
+| Per-client rate cap | planned in `doc/rate_cap.rst`, not built |
+
 ## Status of release 1.0
 
 The release commit is `c850f6d`. Its release run (`make release` on a clean
 clone, `runs/release/`) gives every figure below unless a row names another
-run. Later commits change only documents and records.
+run. The commits after it change the RTL, and their state is in the section
+above.
 
 Release 1.0 is closed: every release check passed in that run (its summary
 ends "13 passed, 0 failed"), and all four seeds meet every clock, hold too.
@@ -93,7 +120,7 @@ open points of the design are the known issues below.
 
 ## Known issues
 
-Each item is open at the release commit `c850f6d`.
+Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
 1. **core_clk has almost no margin on the committed seed.** Seed 1 meets core_clk at 90.27 MHz, 0.033 ns of slack, down from 94.30 MHz in the release run of `8c3bfb5`. The worst path starts at the clock monitor's lost flag for client 2's receive clock and crosses the die, 4.81 ns of routing, to the read side of that client's crossing FIFO in core, where the flag gates the read (8.61 ns of routing in 11.08 ns). The flag changes only when a clock is declared lost, so a flop beside each client port takes that route off the path. That change is not in this release. Tried on a working tree after the release run, it passed the client port's unit test, ten top-level scenarios and the four-state run, and seed 1 met core_clk at 97.39 MHz (`runs/release_probes/`). Routing took 85 to 147 minutes a seed with router1 beside the other release stages; router2 did not converge on this design (`runs/release_probes/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
@@ -101,16 +128,18 @@ Each item is open at the release commit `c850f6d`.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
 5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`), the line unit test and the top-level scenario `far_reset_last_cell`. Three core resets of one image within one round trip are not covered by the rules. At the release commit, grants queued between the scheduler and the line at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's remote credit stays short by their rows until the client sends again (review row F2). `core_reset_queued_grants` (seed 1) measured 46 to 54 rows a client, with every west credit at 458 to 466 rows 44 µs after the reset and nothing in flight. After the release, `line_tx` moves its row count up to the scheduler's while a client is fresh, and the scenario passes on seeds 1 to 3 with every credit at 512 rows within 7 µs of the reset (client 2 at 5.5 µs, seed 1).
 6. **Reset stretch limits.** Every `rst_n` pulse is stretched on `ref_clk` to 20.48 µs after it ends. The stretch does not reach the PLLs, which keep their lock through `rst_n`, it stops with `ref_clk`, and a runt pulse below the device's minimum reset width may be missed or give a shorter reset. The check that a reset image takes no early credit word has force only on the 5 km line (`reset_short_pulse` in the full list).
-7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context the frame buffer met its 120 MHz target by 1.6 MHz on the RTL before the release's last changes and was not rerun; the egress buffer's transmit side now meets 142 MHz at 154.0 MHz.
+7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units miss the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 in the receive crossing FIFO's write pointer, and line_tx's `line_clk` at 145.2 MHz against 167 in the framer's word path, which grew with the sent rows it now carries after a core reset. The frame buffer meets 120 MHz at 123.3 MHz. The changes to the frame buffer and host_regs after `9a9c3f6` were not run out of context.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
 10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
 11. **Test gaps.** Bit 2 of `IRQ_STATUS` is raised at the top level only by a row that the testbench corrupts on its way into the store (`irq_bits_2_3`), since no pin can cause an ECC error. The image plants (`tests/top/run.sh --plants`, which holds `registers`, `rates`, `running_top`, `slice_reset` and `irq_stuck` beside the twelve on `smoke`, `tests/top/xprop/run.sh --plant` and the netlist plant of `make netlist`) run in `make release`, not in CI. The `rates` plant runs on `client_clock_lost`: on `client_nos_ols` the event's own clients kept 90% of their rate over the 50 µs window at seeds 1 to 3, so that scenario could not show it; why has not been looked into. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. Whether `far_reset_last_cell` places a last cell in the cell FIFO is a matter of timing; seeds 1 and 2 placed it in the first round. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI.
 12. **Share of weights at image level.** With all eight clients saturated the line is not oversubscribed (7.48 of 8.00 Gb/s), so each client gets its full rate whatever the weights; the 3% share criterion is met on the model with every queue backlogged (specification, Share test).
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
-14. **Size against the estimates** (`doc/size.rst`). With every unit kept, host_regs is 7,403 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 62 saturating 32-bit counters; the frame buffer 10,612 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,103 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 52,068 LUTs flat against the estimate of 49,500, and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
+14. **Size against the estimates** (`doc/size.rst`, `make size` on `18b3928`). With every unit kept, host_regs is 8,960 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 78 saturating 32-bit counters; the frame buffer 10,616 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,109 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 54,328 LUTs flat against the estimate of 49,500 (52,068 at release 1.0; the cut and lost counters and the credit restore after a core reset added most of the rest), and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
 16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
-17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned.
-18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built.
-19. **Rows of a refused frame fail the ECC check.** In `irq_bits_2_3`, east client 5 sends four largest frames beyond its credit while the line is cut, and the buffer refuses the tenth for want of a page. About 210 µs after the line returns, store reads of that frame (client 5, sequence 10) are uncorrectable, 15 at seed 1 and 6 at seed 2, so `IRQ_STATUS` bit 2 and the uncorrectable ECC counter rise with no store fault, and the scenario fails (`runs/placed_cases/`). The frame closes as aborted, as the specification has it, and the far end drops it. Rows that were never written start at random values in the simulation, which would explain the errors if the refused frame's cells are read beyond the rows it stored, but the cause has not been traced in the RTL. `top_irq_bits_2_3` is listed in `tests/known_misses.txt` until it is.
+17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned. This case is open: a clamp at 6 would close it, while the requirements' rule that a proxy grants as many credits as its reserved slots hold at the largest frame gives 9, and the clamp stays at 9 until that is decided.
+18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built. A grant rule in frames was tried on a working tree after these runs and is not committed: a grant also needs the credits held plus the frames not yet sent in full plus one to stay within 9 - `ADVERTISED` plus the largest frames that the scheduler's remote credit holds (floor of rows / 134). With it `client_stall_both_ends` passed on seeds 1 to 3 (queues stop with 234 free pages, both links Active 1.0 µs after the Link Resets), as did `login`, `link_reset_outage`, `credit_violation`, `line_loss`, `domain_resets`, the credit proxy unit test (56 of 56 on seeds 1 to 3) and the C++ model's tests, but `advertised_clamp` failed, because at 7 to 9 credits an idle client gets back only 12 - `ADVERTISED` of them. By the same arithmetic the case of row S1 needs `ADVERTISED` at 6 or less (known issue 17). Not run with it: the full-length rate runs on the 5 km line, where by hand the rule should cost nothing up to 7 credits with largest frames, the frame buffer unit test, the netlist and the rest of the list. A link initialization reloads `held` without the new check, which by hand can deadlock again a client with BB_Credit 1 that stalls right after each Link Reset.
+19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
+21. **CI time.** The clean-clone `.ci/run` of the last landing took 1,729 s, above the 25 minutes aimed at, and the scenarios added since (`client_stall_both_ends`, `advertised_clamp`, `client_loss_counters`, `core_reset_queued_grants`, `far_reset_last_cell`, `client_tx_reset_slice`, `irq_bits_2_3`, `resync_after_far_reset`) add about 40 minutes of single-core simulation to the list. No `.ci/run` was timed alone on the machine, and no check has been split out of the list yet.
+22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.

@@ -29,3 +29,6 @@ them from a clean checkout.
 | `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
 | `ecc_power_on/` | the ECC report of `domain_resets` at power-on, seeds 1 to 10, and its cause |
 | `placed_cases/` | the scenarios that place a last cell in the cell FIFO at a far reset, rows in the egress slice at a transmit reset, and interrupt bits 2 and 3, and the share window of `sched_deficit` |
+| `routing_time/` | why router1 took up to two and a half hours a seed, where the overuse stays, and the fixes |
+| `release_9a9c3f6/` | the release run of the fixes after release 1.0, which failed core_clk on its committed seed |
+| `pnr_18b3928/` | place and route of the four seeds after the core_clk fixes that followed that run |

@@ -189,3 +189,32 @@ for 144 more flip-flops and 11 fewer.
 
 The other units were not rerun on this RTL, so their last figures are those of
 the sections above.
+
+## After release 1.0
+
+`make ooc` on commit `9a9c3f6` (every unit, seed 1, beside other work on the
+machine), and `bash flow/ooc.sh link_control` again once its egress valids had
+flops of their own. Eight of the ten units meet their targets, and
+`make ooc` exits 2.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Achieved / target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| client_port | 1,283 | 85 | 906 | 3 | core 159.5 / 120, rx 136.9 / 142, tx 151.8 / 142 | fail |
+| credit_proxy | 94 | 47 | 94 | 0 | core 200.2 / 120 | pass |
+| frame_buffer | 9,657 | 514 | 7,270 | 93 | core 123.3 / 120 | pass |
+| scheduler | 1,224 | 377 | 1,159 | 0 | core 157.6 / 120 | pass |
+| line_tx | 1,836 | 161 | 2,481 | 4 | core 175.7 / 120, line 145.2 / 167 | fail |
+| line_rx | 2,749 | 417 | 3,108 | 4 | core 180.0 / 120, line 180.7 / 167 | pass |
+| link_control | 1,603 | 392 | 1,677 | 0 | core 141.4 / 120 | pass |
+| egress_buffer | 997 | 55 | 814 | 4 | core 135.2 / 120, tx 154.0 / 142 | pass |
+| host_regs | 6,366 | 1,256 | 3,380 | 4 | core 133.3 / 120 | pass |
+| frame_check | 1,117 | 0 | 288 | 0 | core 153.5 / 120 | pass |
+
+client_port misses `rx_clk` in the receive crossing FIFO's write pointer, a
+Gray increment eight LUTs deep (7.30 ns, 5.41 ns of it routing). line_tx
+misses `line_clk` in the framer, from `hold_now` through seven LUTs into the
+second word register (6.89 ns); line_tx grew from 1,070 to 1,836 LUT4 with
+the scheduler's sent rows that it now carries after a core reset. In the
+full-size runs both clocks keep 16% or more over their own rates. Neither
+miss was fixed, and the frame buffer's and host_regs' changes after
+`9a9c3f6` were not run here.

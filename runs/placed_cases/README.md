@@ -69,3 +69,10 @@ to 59 of east client 0 still on their way, so a link file without a credit
 check now gets 2,500 µs to drain. Both seeds then pass, finishing at 1,906 µs.
 Not run: the five long link files other than `sched_deficit`, the full list
 and the coverage build.
+
+## After the frame buffer fix
+
+The uncorrectable reads came from the refused frame's cells past its stored
+pages, which followed a link never written (review row F5). With the fix,
+`irq_bits_2_3` passes at seeds 1 and 2 with one ECC event, the injected one,
+and still fails on `c850f6d` (15 and 7 errors). It has left the known misses.
