@@ -67,8 +67,8 @@ run through `make release` (`runs/release_9a9c3f6/`).
 
 | Item | Check and result |
 |---|---|
-PNR_ROWS
-| Release run of `9a9c3f6` | clean clone, empty build folder and HOME, 19:49 to RELEASE_END UTC: test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
+| Place and route of `18b3928` | seed 4: core_clk 89.81 MHz against 90 (fails), `client_tx_clk` 118.64, line clocks 149.39 and 150.76 MHz; seeds 1 to 3 had not finished routing when this was written (`runs/pnr_18b3928/`) |
+| Release run of `9a9c3f6` | clean clone, empty build folder and HOME, from 19:49 UTC (its coverage stage was still running when this was written): test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
 | Routing time | router1 needed 588 to 2,752 s a seed in the release run of `9a9c3f6`, against 5,074 to 8,799 s in that of `c850f6d` (`runs/routing_time/`) |
 | Registered lost flag | each client's clock-lost flag passes a core_clk flop beside its port; seed 1 of `c8ba8f1` met core_clk at 102.05 MHz and all four seeds met every clock (0.797 to 1.016 ns worst slack) |
 | Deadlock of a client stalled at both ends | shown by `client_stall_both_ends`, a listed miss; not fixed (known issue 18) |
@@ -122,7 +122,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk has almost no margin on the committed seed.** Seed 1 meets core_clk at 90.27 MHz, 0.033 ns of slack, down from 94.30 MHz in the release run of `8c3bfb5`. The worst path starts at the clock monitor's lost flag for client 2's receive clock and crosses the die, 4.81 ns of routing, to the read side of that client's crossing FIFO in core, where the flag gates the read (8.61 ns of routing in 11.08 ns). The flag changes only when a clock is declared lost, so a flop beside each client port takes that route off the path. That change is not in this release. Tried on a working tree after the release run, it passed the client port's unit test, ten top-level scenarios and the four-state run, and seed 1 met core_clk at 97.39 MHz (`runs/release_probes/`). Routing took 85 to 147 minutes a seed with router1 beside the other release stages; router2 did not converge on this design (`runs/release_probes/`).
+1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds, core_clk at 102.05, 96.96, 101.16 and 97.42 MHz (worst slack 0.810, 0.797, 1.016 and 0.846 ns), with the worst core_clk path of every seed from link_control's row register into the shared frame check, not the scheduler's decision loop. The fixes that followed added about 1,760 LUTs, and the release run of `9a9c3f6` met core_clk on two seeds of four (89.49, 90.07, 87.42 and 91.21 MHz), its worst path again link_control into the frame check through a valid decoded across the die. `18b3928` registers those valids and the host read address; its seed 4 still misses at 89.81 MHz, because the valid's flop sits beside its egress port and crosses the die to the frame check. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit. The next change, a kept copy of the valids for the frame check, is written and passes the link_control unit test, but was not placed and routed (`runs/pnr_18b3928/`). Routing time, known to take up to two and a half hours a seed, was cut to 588 to 2,752 s in the release run of `9a9c3f6` (`runs/routing_time/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
@@ -141,5 +141,6 @@ Each item is open at the latest commit unless it says it was fixed after release
 17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned. This case is open: a clamp at 6 would close it, while the requirements' rule that a proxy grants as many credits as its reserved slots hold at the largest frame gives 9, and the clamp stays at 9 until that is decided.
 18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built. A grant rule in frames was tried on a working tree after these runs and is not committed: a grant also needs the credits held plus the frames not yet sent in full plus one to stay within 9 - `ADVERTISED` plus the largest frames that the scheduler's remote credit holds (floor of rows / 134). With it `client_stall_both_ends` passed on seeds 1 to 3 (queues stop with 234 free pages, both links Active 1.0 µs after the Link Resets), as did `login`, `link_reset_outage`, `credit_violation`, `line_loss`, `domain_resets`, the credit proxy unit test (56 of 56 on seeds 1 to 3) and the C++ model's tests, but `advertised_clamp` failed, because at 7 to 9 credits an idle client gets back only 12 - `ADVERTISED` of them. By the same arithmetic the case of row S1 needs `ADVERTISED` at 6 or less (known issue 17). Not run with it: the full-length rate runs on the 5 km line, where by hand the rule should cost nothing up to 7 credits with largest frames, the frame buffer unit test, the netlist and the rest of the list. A link initialization reloads `held` without the new check, which by hand can deadlock again a client with BB_Credit 1 that stalls right after each Link Reset.
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
+20. **A resend after a one-way line outage.** When only one direction of the line is cut, the end whose line stays up goes from `DONE` to `REQ` on the far request word without dropping the partial frame it was receiving, so it still expects the next cell after the resync, while the far end restarts the frame at cell 0 as the resync rules say. The far end then asks for a resend, one round trip for each client that was mid-frame (about 52 µs on the 5 km line). The long link file `sched_deficit` shows it: 8 unexplained resend requests after its 300 µs one-way outage, on `c850f6d` and on `9a9c3f6` alike, so it fails in `make release` since the resend monitor was added. Dropping the partial frame when a far request moves a client from `DONE` to `REQ`, as a local line loss does, removed all 8 on a working tree (share ratio 0.5116), but it is not committed: it changes the resync rules, and the CI list, the other long link files, the link model and the 5 km line were not run with it. The link model allows a resend request, so it cannot find this. The cases `line_loss` and `line_return` cut both directions.
 21. **CI time.** The clean-clone `.ci/run` of the last landing took 1,729 s, above the 25 minutes aimed at, and the scenarios added since (`client_stall_both_ends`, `advertised_clamp`, `client_loss_counters`, `core_reset_queued_grants`, `far_reset_last_cell`, `client_tx_reset_slice`, `irq_bits_2_3`, `resync_after_far_reset`) add about 40 minutes of single-core simulation to the list. No `.ci/run` was timed alone on the machine, and no check has been split out of the list yet.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.
