@@ -67,7 +67,7 @@ run through `make release` (`runs/release_9a9c3f6/`).
 
 | Item | Check and result |
 |---|---|
-| Place and route of `18b3928` | seed 4: core_clk 89.81 MHz against 90 (fails), `client_tx_clk` 118.64, line clocks 149.39 and 150.76 MHz; seeds 1 to 3 had not finished routing when this was written (`runs/pnr_18b3928/`) |
+| Place and route of `18b3928` | committed seed 1 meets every clock, hold too: core_clk 93.08 MHz against 90 (0.36 ns of slack), `client_tx_clk` 117.84, line clocks 153.26 and 144.26 MHz, worst derived hold slack 0.327 ns, the bitstream packs; seed 2 meets (core_clk 92.70 MHz); seed 4 misses core_clk at 89.81 MHz; seed 3 had not finished routing when this was written (`runs/pnr_18b3928/`) |
 | Release run of `9a9c3f6` | clean clone, empty build folder and HOME, from 19:49 UTC (its coverage stage was still running when this was written): test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
 | Routing time | router1 needed 588 to 2,752 s a seed in the release run of `9a9c3f6`, against 5,074 to 8,799 s in that of `c850f6d` (`runs/routing_time/`) |
 | Registered lost flag | each client's clock-lost flag passes a core_clk flop beside its port; seed 1 of `c8ba8f1` met core_clk at 102.05 MHz and all four seeds met every clock (0.797 to 1.016 ns worst slack) |
@@ -122,7 +122,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds, core_clk at 102.05, 96.96, 101.16 and 97.42 MHz (worst slack 0.810, 0.797, 1.016 and 0.846 ns), with the worst core_clk path of every seed from link_control's row register into the shared frame check, not the scheduler's decision loop. The fixes that followed added about 1,760 LUTs, and the release run of `9a9c3f6` met core_clk on two seeds of four (89.49, 90.07, 87.42 and 91.21 MHz), its worst path again link_control into the frame check through a valid decoded across the die. `18b3928` registers those valids and the host read address; its seed 4 still misses at 89.81 MHz, because the valid's flop sits beside its egress port and crosses the die to the frame check. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit. The next change, a kept copy of the valids for the frame check, is written and passes the link_control unit test, but was not placed and routed (`runs/pnr_18b3928/`). Routing time, known to take up to two and a half hours a seed, was cut to 588 to 2,752 s in the release run of `9a9c3f6` (`runs/routing_time/`).
+1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds, core_clk at 102.05, 96.96, 101.16 and 97.42 MHz (worst slack 0.810, 0.797, 1.016 and 0.846 ns), with the worst core_clk path of every seed from link_control's row register into the shared frame check, not the scheduler's decision loop. The fixes that followed added about 1,760 LUTs, and the release run of `9a9c3f6` met core_clk on two seeds of four (89.49, 90.07, 87.42 and 91.21 MHz), its worst path again link_control into the frame check through a valid decoded across the die. `18b3928` registers those valids and the host read address: its committed seed 1 meets core_clk at 93.08 MHz (0.36 ns of slack) and seed 2 at 92.70 MHz, but seed 4 misses at 89.81 MHz, because each valid's flop sits beside its egress port and crosses the die to the frame check, and seed 3 had not finished routing. So not every seed meets every clock at the latest commit. The next change, a kept copy of the valids for the frame check, is written and passes the link_control unit test, but was not placed and routed (`runs/pnr_18b3928/`). Routing time, known to take up to two and a half hours a seed, was cut to 588 to 2,752 s in the release run of `9a9c3f6` (`runs/routing_time/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.

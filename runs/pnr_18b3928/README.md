@@ -9,9 +9,20 @@ refused-frame fix.
 
 | Seed | core_clk (MHz, target 90) | `client_tx_clk` (106.26) | Line clocks (125) | router1 |
 |---|---|---|---|---|
-SEED_ROWS
+| 1 | 93.08 | 117.84 | 153.26, 144.26 | 2,725 s |
+| 2 | 92.70 | 117.15 | 150.94, 150.51 | 2,693 s |
+| 3 | not finished | | | still routing at 22:40 UTC, 72,037 arcs left after 2,872 s |
+| 4 | 89.81 (fails) | 118.64 | 149.39, 150.76 | 1,597 s |
 
-Seed 4's worst core_clk path starts at the new flop of client 6's egress
+`scripts/timing_report.py` on seeds 1, 2 and 4: seed 1 meets every clock
+with 0.367 ns of worst slack (core_clk 0.36 ns) and 0.327 ns of derived hold
+slack, and its bitstream packs; seed 2 meets with 0.323 ns; seed 4 fails by
+0.023 ns. The client receive clocks met on all three. The report itself
+fails, because it needs all four seeds.
+
+The worst core_clk paths of seeds 1 and 2 end in the shared frame check too,
+from the flops of client 5's egress valid (4.42 ns of routing) and client 0's
+row last flag (3.61 ns). Seed 4's worst core_clk path starts at the new flop of client 6's egress
 valid, which the placer put beside that client's egress buffer, and crosses
 the die into the shared frame check (3.92 ns of routing, 11.13 ns in all):
 
