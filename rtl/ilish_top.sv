@@ -127,6 +127,10 @@ module ilish_top
 
   // egress paths
   logic [7:0]         eg_wr_valid, eg_wr_first, eg_wr_last, eg_wr_abandon;
+  logic [7:0]         crc_row_valid;
+  logic [127:0]       crc_row_data;
+  logic               crc_row_first, crc_row_last;
+  logic [1:0]         crc_row_words_m1;
   logic [7:0][127:0]  eg_wr_row;
   logic [7:0][3:0]    eg_wr_sof;
   logic [7:0][2:0]    eg_wr_eof;
@@ -445,6 +449,11 @@ module ilish_top
     .rx_tag_error     (rx_tag_error),
     .line_los         (line_los_core),
     .eg_wr_valid      (eg_wr_valid),
+    .crc_row_valid    (crc_row_valid),
+    .crc_row_data     (crc_row_data),
+    .crc_row_first    (crc_row_first),
+    .crc_row_last     (crc_row_last),
+    .crc_row_words_m1 (crc_row_words_m1),
     .eg_wr_row        (eg_wr_row),
     .eg_wr_first      (eg_wr_first),
     .eg_wr_last       (eg_wr_last),
@@ -477,16 +486,16 @@ module ilish_top
   );
 
   // egress CRC check
-  // link_control drives one row bus to all eight egress ports, so client 0's
-  // copy of the row and its flags serves every client.
+  // link_control drives one row bus to all eight egress ports and a kept copy
+  // of it, valids included, to the shared frame check.
   frame_check u_frame_check (
     .core_clk          (core_clk),
     .core_rst          (core_rst_link),
-    .row_valid         (eg_wr_valid),
-    .row_data          (eg_wr_row[0]),
-    .row_first         (eg_wr_first[0]),
-    .row_last          (eg_wr_last[0]),
-    .row_last_words_m1 (eg_wr_last_words_m1[0]),
+    .row_valid         (crc_row_valid),
+    .row_data          (crc_row_data),
+    .row_first         (crc_row_first),
+    .row_last          (crc_row_last),
+    .row_last_words_m1 (crc_row_words_m1),
     .crc_good          (eg_crc_good)
   );
 

@@ -27,6 +27,12 @@ module link_control
 
   // egress buffers
   output logic [7:0]         eg_wr_valid,
+  // the shared frame check's own copy of the egress row
+  output logic [7:0]         crc_row_valid,
+  output logic [127:0]       crc_row_data,
+  output logic               crc_row_first,
+  output logic               crc_row_last,
+  output logic [1:0]         crc_row_words_m1,
   output logic [7:0][127:0]  eg_wr_row,
   output logic [7:0]         eg_wr_first,
   output logic [7:0]         eg_wr_last,
@@ -206,6 +212,13 @@ module link_control
   // out_q put a LUT across the die in front of the shared CRC step, which was
   // the worst core_clk path.
   logic [7:0] out_for_q;
+  // The shared CRC step sits apart from every egress port, so it takes a
+  // copy of the valids and of the row of its own: one flop cannot sit beside
+  // both an egress buffer and the frame check.
+  (* keep *) logic [7:0]   crc_for_q;
+  (* keep *) logic [127:0] crc_data_q;
+  (* keep *) logic         crc_first_q, crc_last_q;
+  (* keep *) logic [1:0]   crc_words_q;
   logic [7:0] cur_for, stage_for;   // cur_client_q and the staged row's client, one-hot
   logic [7:0] check_q, kill_q, abandon_wait_q;
   logic [7:0] abandon_q;
@@ -446,6 +459,10 @@ module link_control
       stage_for        <= '0;
       out_q            <= '0;
       out_for_q        <= '0;
+      crc_for_q        <= '0;
+      crc_first_q      <= 1'b0;
+      crc_last_q       <= 1'b0;
+      crc_words_q      <= '0;
       kill_q           <= '0;
       abandon_wait_q   <= '0;
       abandon_q        <= '0;
@@ -475,6 +492,10 @@ module link_control
       stage_for <= row_in.valid ? cur_for : '0;
       out_q     <= row_out;
       out_for_q <= issue;
+      crc_for_q <= issue;
+      crc_first_q <= row_out.first;
+      crc_last_q  <= row_out.last;
+      crc_words_q <= row_out.words;
       kill_q    <= kill;
 
       // The abandon trails the drop by two cycles, behind any last row that
@@ -490,15 +511,27 @@ module link_control
   end
 
   // egress ports, one row bus shared by all clients
+  // the row is read only under a valid, so it needs no reset
+  always_ff @(posedge core_clk)
+    crc_data_q <= row_out.row;
+
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk)
     if (!core_rst)
-      assert (out_for_q == (out_q.valid ? 8'(1) << out_q.client : 8'd0))
+      assert (out_for_q == (out_q.valid ? 8'(1) << out_q.client : 8'd0) && crc_for_q == out_for_q
+              && crc_first_q == out_q.first && crc_last_q == out_q.last && crc_words_q == out_q.words
+              && (!out_q.valid || crc_data_q == out_q.row))
         else $error("link_control: egress valid %b disagrees with row client %0d", out_for_q, out_q.client);
 `endif
 
+  assign crc_row_data     = crc_data_q;
+  assign crc_row_first    = crc_first_q;
+  assign crc_row_last     = crc_last_q;
+  assign crc_row_words_m1 = crc_words_q;
+
   for (genvar c = 0; c < 8; c++) begin : g_egress
     assign eg_wr_valid[c]         = out_for_q[c];
+    assign crc_row_valid[c]       = crc_for_q[c];
     assign eg_wr_row[c]           = out_q.row;
     assign eg_wr_first[c]         = out_q.first;
     assign eg_wr_last[c]          = out_q.last;

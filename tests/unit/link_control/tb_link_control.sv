@@ -15,6 +15,13 @@ module tb_link_control;
   logic               rx_lock = 1'b1;
   logic               line_los = 1'b0;
   logic [7:0]         eg_wr_valid, eg_wr_first, eg_wr_last, eg_wr_abandon;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the frame check's copy, checked against the egress row by the unit's own assertion
+  logic [7:0]         crc_row_valid;
+  logic [127:0]       crc_row_data;
+  logic               crc_row_first, crc_row_last;
+  logic [1:0]         crc_row_words_m1;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][127:0]  eg_wr_row;
   logic [7:0][3:0]    eg_wr_sof;
   logic [7:0][2:0]    eg_wr_eof;
