@@ -16,10 +16,11 @@ COMMITTED_SEED := 1
 
 all: test
 
-# CI entry point
-TEST_JOBS ?= 8
+# CI entry point; make release adds the slow checks of tests/checks_release.txt
+TEST_JOBS ?= $(shell n=$$(nproc 2> /dev/null || echo 8); echo $$(( n > 12 ? 12 : n )))
+TEST_LISTS ?= tests/checks.txt
 test:
-	$(PYTHON) scripts/run_checks.py --jobs $(TEST_JOBS)
+	$(PYTHON) scripts/run_checks.py --jobs $(TEST_JOBS) $(foreach list,$(TEST_LISTS),--list $(list))
 
 rtl-list:
 	@echo $(RTL)

@@ -35,7 +35,7 @@ echo $? > "$out/synth.exit"
 # The long link files and the testbench plants need the top build of the
 # test list, so they follow it. Five test jobs rather than eight leave cores
 # to place and route.
-stage test $low bash -c 'make -s test TEST_JOBS=5; status=$?
+stage test $low bash -c 'make -s test TEST_JOBS=5 TEST_LISTS="tests/checks.txt tests/checks_release.txt"; status=$?
   TEST_TIMEOUT=5400 JOBS=5 bash tests/top/run.sh --no-build link_stale_rebase link_reset_replay \
     link_both_fresh_freed link_ack_freed link_sched_deficit > build/release/link_long.log 2>&1
   echo $? > build/release/link_long.exit

@@ -85,7 +85,7 @@ def main():
         ok = ok and count[1] == 0
     else:
         figure, ok = f"{status}, no closing count", False
-    row("test list (make test)", ok, figure)
+    row("test list (CI list and tests/checks_release.txt)", ok, figure)
     for name, label in [("xprop", "four-state run (Icarus)"), ("synth_pack", "packing on the frozen pinout")]:
         result = checks.get(name)
         row(label, result == "PASS", f"check {name}: {result or 'not in the test log'}")

@@ -11,6 +11,9 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 Check = collections.namedtuple("Check", "name timeout command after")
+# the CI list, and the checks that only make release runs beside it
+ALL_LISTS = [os.path.realpath(os.path.join(ROOT, "tests", name))
+             for name in ("checks.txt", "checks_release.txt")]
 COUNT_LINE = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
 
 
@@ -25,17 +28,20 @@ def read_list(path):
     return entries
 
 
-def load_checks(path):
+def load_checks(paths):
     """Each line is a name, a time-out in seconds, optionally after=NAME[,NAME]
     (checks that must pass first), and the command."""
     checks = []
     names = set()
-    for line in read_list(path):
+    lines = [line for path in paths for line in read_list(path)]
+    for line in lines:
         name, timeout, command = line.split(None, 2)
         after = []
         if command.startswith("after="):
             first, command = command.split(None, 1)
             after = first[len("after="):].split(",")
+        if name in names:
+            raise SystemExit(f"check {name} is listed twice")
         checks.append(Check(name, int(timeout), command, after))
         names.add(name)
     for check in checks:
@@ -91,14 +97,16 @@ def with_prerequisites(checks, chosen):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--list", default=os.path.join(ROOT, "tests", "checks.txt"))
+    parser.add_argument("--list", action="append",
+                        help="a check list; repeat to run several together (default tests/checks.txt)")
     parser.add_argument("--known", default=os.path.join(ROOT, "tests", "known_misses.txt"))
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--log-dir", default=os.path.join(ROOT, "build", "check-logs"))
     args = parser.parse_args()
 
-    checks = load_checks(args.list)
+    lists = [os.path.realpath(path) for path in args.list or [ALL_LISTS[0]]]
+    checks = load_checks(lists)
     if args.only:
         unknown = [name for name in args.only if name not in [check.name for check in checks]]
         if unknown:
@@ -155,7 +163,9 @@ def main():
     for check in waiting:
         failed += 1
         print(f"FAIL  {check.name:28s}     0.0 s  not run: waits for a check that never finished")
-    all_names = [check.name for check in load_checks(args.list)]
+    # a known miss may name a check of either list, whichever runs
+    all_names = [check.name for check in
+                 load_checks(lists + [path for path in ALL_LISTS if path not in lists])]
     for name in known:
         if name not in all_names:
             print(f"known miss {name} names no check")
