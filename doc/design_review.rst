@@ -782,7 +782,7 @@ not built, and *Covered by* names the test or run that the plan lists.
        with the cap on loads the full value of the new register, so the case
        leaves 512 words after the first debit. The Murphi environment turns
        the cap off and on.
-     - ``model:sched`` (cap turned on), ``model:cx_sched_cap_start``,
+     - ``model:sched_cap`` (cap turned on), ``model:cx_sched_cap_start``,
        ``unit:scheduler``, ``unit:credit_proxy``, ``top:latency`` (capped)
      - planned, not built
    * - RC4

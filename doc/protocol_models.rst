@@ -24,7 +24,8 @@ loss`_ and `Top toward a reset end`_).
 The scheduler model found two more faults, both now fixed: the carried deficit
 in the specification, the RTL and the C++ model (`Carried deficit`_), and the
 rewind under a decision in the top level, which times rewinds against the
-decisions (`Rewind under a decision`_).
+decisions (`Rewind under a decision`_). Before the rate cap's RTL, the
+scheduler model was given the cap's bucket (`Capped scheduler model`_).
 
 
 Link model
@@ -304,6 +305,116 @@ high. ``frame_buffer`` applies it four cycles later, at the edge that takes the
 next decision's grant and after that grant, which is the timing
 ``sched_rewind_at_grant`` checks. ``cx_sched_rewind`` keeps the rewind in any
 cycle to show the fault.
+
+
+Capped scheduler model
+----------------------
+
+With ``CAP`` set, ``sched.m`` gives client 1 the scheduler's token bucket of
+the rate cap (Per-client rate cap, Scheduler) before any RTL of it exists.
+Stage 1 copies the host's on bit and registers ``cap_ok`` with the other
+inputs, and the eligibility takes the registered bit as one more term. The
+bucket steps once a decision, at the edge where the frame buffer takes the
+grant and ``sent`` counts it. A step adds the fill, clips the level at the
+burst and subtracts the words of a grant to client 1. While the cap is off the
+level is held at the burst and never debited, the first step with the cap on
+loads the burst, and ``cap_ok`` is set from the new level and the on bit. The
+design registers ``topped`` a cycle before the debit, but neither the level
+nor the copy of the cap changes in that cycle, so the model forms it at the
+debit.
+
+The environment picks the on bit at every stage 1 edge and a fill of 0 or 1
+word at every step. The cap can therefore be turned on or off in any decision,
+and every rate up to a word a decision is covered, because at such rates the
+whole part of the design's level moves by 0 or 1 word a step and ``cap_ok``
+reads only the sign. A write that lands in another cycle of a decision only
+takes effect at the next copy, so the model loses nothing by picking the bit
+there.
+
+=====================  =================================  ==========================
+Quantity               Design                             Model
+=====================  =================================  ==========================
+level                  -32 to 16 x burst words            -4 (``-WMAX``) to 2 words
+burst                  512 to 4,080 words                 2 words
+fill a decision        rate / 16,384 words, up to 4       0 or 1 word, any sequence
+capped clients         any of 8                           client 1 of 2
+far egress             512 rows                           3 rows (4 without the cap)
+=====================  =================================  ==========================
+
+The checks added to those of the scheduler model are:
+
+* No grant goes to a client whose sampled ``cap_ok`` was low.
+* No grant to client 1 draws on an empty bucket. When the cap was on in the
+  last step and is on for this decision, the level at the pick must be at
+  least 0. A bucket that was off in the last step is loaded full at this one.
+* The level never falls below ``-WMAX``.
+
+The wait bound stays at 9 decisions with the cap on, and 8 fails. The longest
+wait belongs to the uncapped client 0 (quantum 2) after a full cell has left
+its deficit at -3. Client 1 (quantum 4) takes a turn of four 1-word cells, the
+search reaches client 0 at -1 and loses that decision, and client 1 takes four
+more cells before client 0 starts a turn at 1. The cap can only end client 1's
+turns early, as a lack of credit does, so it never lengthens the wait of an
+uncapped client. Client 1 can still take all eight cells at a word a decision,
+and with the cap held on from the first decision a bound of 8 also fails. In
+the design, too, every uncapped client waits at most as long as with every cap
+off. For the capped client the count covers only the decisions whose sampled
+``cap_ok`` was high, because its wait for tokens depends on its rate.
+
+Two counterexample configurations each put back a fault that the plan rules
+out. Note that ``sched_uncapped`` is named for the deficit and has no bucket.
+
+* ``cx_sched_cap_late`` debits one cycle after the edge where ``sent`` counts
+  the grant, which is the edge where stage 1 samples the next decision. In the
+  run below, client 1 is granted a 3-word cell at a level of 2 with the cap on.
+  The next decision samples ``cap_ok`` just before the debit takes the level to
+  -1, so client 1 is granted a second cell against the empty bucket. A 4-word
+  cell with no fill would take the level to -5.
+* ``cx_sched_cap_start`` debits while the cap is off and does not load the
+  level at turn-on. In the run below, client 1 takes a 3-word cell with the cap
+  off, leaving -1. The cap is turned on in the next decision, whose sample
+  still sees the ``cap_ok`` of a step with the cap off, so client 1 is granted
+  a 4-word cell and the step takes the level to -5. The empty-bucket check lets
+  this grant pass, because the correct design loads the bucket at that step,
+  and the floor catches it. This is the case of review row RC3 (Design
+  review, Rate cap plan).
+
+==========================  ============================================  ==========  =====  ===========
+Configuration               Settings                                      States      Time   Result
+==========================  ============================================  ==========  =====  ===========
+``sched_cap``               design's rule, cap on and off at any step,    17,691,024  111 s  pass
+                            fill 0 or 1 word, far egress of 3 rows
+``cx_sched_cap_late``       as ``sched_cap``, debit a cycle after the     1,253       0 s    fault shown
+                            grant is counted
+``cx_sched_cap_start``      as ``sched_cap``, debit with the cap off,     19,919      0 s    fault shown
+                            no load at turn-on
+==========================  ============================================  ==========  =====  ===========
+
+The figures are from the run recorded in ``runs/model/README.md``. With
+``CAP`` clear the model behaves as before, and ``sched``, ``sched_uncapped``
+and ``sched_rewind_at_grant`` kept their state counts.
+
+With the far egress at 4 rows, as in the other scheduler configurations, the
+model passes in 44,910,884 states, but it took 361 and 405 s in two runs made
+without the time-out, past the 300 s limit. Fixing the fill at one word every
+other decision made it larger, because the phase of the fill is one more bit
+of state, while a free fill adds only transitions. That run had 38.6 M states
+and was still going at the time-out. ``sched_cap`` therefore keeps the free
+fill and cuts the far egress to 3 rows.
+
+The other checks were seen to fail on changed copies of the model: with the
+cap left out of the eligibility (sampled ``cap_ok`` low), with a floor of
+``-WMAX + 1`` (the level reaches -4) and with a wait bound of 8.
+
+What the capped model leaves out:
+
+* A far egress of 4 rows, except in the runs made by hand. With 3 rows a
+  2-row cell can still find too little credit, but two 2-row cells of one
+  client cannot be in flight at once.
+* Rates above a word a decision (above 16,384, or 90 MB/s), a burst other
+  than 2 words and a burst written below the level.
+* A cap on the other client, the credit proxy's bucket and a core reset, which
+  loses a grant and its debit together.
 
 
 Corrected rules

@@ -16,8 +16,9 @@ Each image caps the frames that its clients send onto the line, so capping
 both directions of a client pair takes a write at each end. The line format,
 ``link_control``, ``frame_buffer``, ``line_tx``, the pins and the clocks do not
 change. The figures below are worked out by hand from the specification and
-the RTL of ``scheduler`` and ``credit_proxy``. Nothing in this plan has been
-built yet. The scheduler's bucket was also stepped in throwaway scripts for the
+the RTL of ``scheduler`` and ``credit_proxy``. Apart from the Murphi model of
+the scheduler's bucket (Verification), nothing in this plan has been built
+yet. The scheduler's bucket was also stepped in throwaway scripts for the
 10 MB/s example, the late debit and the share run's cases, and the proxy's
 pacing for its 10 MB/s example. The scripts are not part of the project.
 
@@ -377,10 +378,17 @@ derived again. ``cx_sched_cap_late`` debits one cycle after the edge where
 ``sent`` counts the grant, so the next decision samples a stale ``cap_ok`` and
 can grant a second cell against an empty bucket. ``cx_sched_cap_start`` debits
 while the cap is off and does not load the level at turn-on, which gives the
-same second grant. We expect up to fourteen times the states of ``sched``
-(4.7 M in 32 s), since the on bit doubles them. If it runs past 300 s, the fill
-is fixed at one word every other decision and Protocol models says what that
-leaves out.
+same second grant. The model was built and run before any RTL of the cap
+(Protocol models, Capped scheduler model). With the far egress of 4 rows of
+the other scheduler configurations it passes in 44.9 M states, 9.6 times those
+of ``sched``, but took 361 and 405 s in two runs without the time-out. Fixing
+the fill at one word every other decision made it larger, because the phase of
+the fill is a bit of state while a free fill adds only transitions. ``sched_cap``
+therefore keeps the free fill and cuts the far egress to 3 rows, and passed in
+17.7 M states and 111 s in a full ``make model`` run. The late debit is caught
+at the pick as a grant against an empty bucket, and the missing load at
+turn-on as a level below ``-WMAX``. An uncapped client still waits at most 9
+decisions, as with every cap off.
 
 The unit tests add random caps, writes in every cycle of a decision, a cap
 turned on while the client is granted in every decision, and a core reset in

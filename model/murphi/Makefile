@@ -7,13 +7,14 @@ CHECK := BUILD=$(BUILD) ./check.sh
 MODELS := link link_deep link_deep_down link_reset link_reset_sender_down link_reset_receiver_down \
           link_reset_image link_reset_twice link_reset_twice_fault link_reset_mixed \
           link_reset_twice_down link_reset_sender_twice_down link_reset_fifo \
-          sched sched_uncapped sched_rewind_at_grant
+          sched sched_uncapped sched_rewind_at_grant sched_cap
 
 # configurations that must still show their counterexample
 COUNTEREXAMPLES := cx_stale_rebase cx_resent_frame_lost cx_fresh_stale_word \
                    cx_reset_replay cx_second_reset cx_fresh_echo cx_both_fresh_freed \
                    cx_ack_freed cx_image_twice cx_readopt_down cx_fifo_top \
-                   cx_sched_three_cycles cx_sched_deficit cx_sched_carry cx_sched_rewind
+                   cx_sched_three_cycles cx_sched_deficit cx_sched_carry cx_sched_rewind \
+                   cx_sched_cap_late cx_sched_cap_start
 
 all: $(MODELS) $(COUNTEREXAMPLES)
 
@@ -111,6 +112,19 @@ cx_sched_rewind:
 # the design: a rewind takes effect only at the clock edge that takes a grant
 sched_rewind_at_grant:
 	$(CHECK) $@ sched.m pass DRR_RULE=2 TIGHT=1 WAIT_BOUND=9 REWIND=2
+
+# Client 1 capped, turned on and off at any step, 0 or 1 word a step. With a far
+# egress of 4 rows it takes about 400 s, so the egress is cut to 3.
+sched_cap:
+	$(CHECK) $@ sched.m pass DRR_RULE=2 TIGHT=1 WAIT_BOUND=9 CAP=1 EG=3
+
+# the debit a cycle after the edge where sent counts the grant
+cx_sched_cap_late:
+	$(CHECK) $@ sched.m "granted a cell against an empty bucket" DRR_RULE=2 TIGHT=1 WAIT_BOUND=9 CAP=1 EG=3 CAP_LATE=1
+
+# debits while the cap is off, and no load at turn-on
+cx_sched_cap_start:
+	$(CHECK) $@ sched.m "bucket level at or above -WMAX" DRR_RULE=2 TIGHT=1 WAIT_BOUND=9 CAP=1 EG=3 CAP_LOAD=0
 
 cx_stale_rebase:
 	$(CHECK) $@ link.m "sender view covers the far egress" FIX_ROWS=0 FIX_FRESH=0

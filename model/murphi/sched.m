@@ -17,12 +17,19 @@ const
   TIGHT: 0;        -- 1 bounds every deficit by quantum - 1
   REWIND: 0;       -- the frame buffer replaces a ready cell, 1 in any cycle, 2 only with a grant
 
+  -- rate cap of client 1
+  CAP: 0;          -- 1 lets the host turn the cap on and off
+  BURST: 2;        -- bucket ceiling in words
+  CAP_LATE: 0;     -- 1 debits a cycle after the edge where sent counts the grant
+  CAP_LOAD: 1;     -- 0 debits while the cap is off and keeps the level at turn-on
+
 type
   client_t: 0..N-1;
   words_t: 1..WMAX;
   rows_t: 1..(WMAX + ROW_WORDS - 1) / ROW_WORDS;
   deficit_t: DMIN..DMAX;
   stage_t: 0..CADENCE-1;
+  level_t: -2 * WMAX..BURST;    -- room below -WMAX for the checks to see an overdrawn bucket
 
   client_s: record
     -- frame buffer: ready cells of the client, head first
@@ -37,6 +44,7 @@ type
     avail_r: boolean;
     words_r: words_t;
     eligible_r: boolean;
+    cap_ok_r: boolean;
 
     -- far end
     occupancy: 0..EG;    -- rows held at the far egress
@@ -52,6 +60,12 @@ var
   stage: stage_t;
   grant_valid: boolean;
   grant_client: client_t;
+
+  -- bucket of client 1
+  cap_copy: boolean;     -- on bit as stage 1 copied it
+  cap_last: boolean;     -- on bit of the last step
+  level: level_t;
+  late_words: 0..WMAX;   -- debit held back a cycle
 
 function rows(w: words_t): rows_t;
 begin
@@ -89,8 +103,38 @@ begin
   if v <= 0 then c[i].carried := false; endif;
 end;
 
+-- the registered cap_ok is set from the level and the on bit at the same edge
+function cap_ok(): boolean;
+begin
+  return !cap_last | level >= 0;
+end;
+
+-- The design registers topped a cycle before the debit. Neither the level nor
+-- the copy changes in that cycle, so the model forms it at the debit.
+procedure step(words: 0..WMAX; fill: 0..1);
+var topped: level_t;
+begin
+  if !cap_copy | (CAP_LOAD = 1 & !cap_last) then
+    topped := BURST;
+  elsif level + fill > BURST then
+    topped := BURST;
+  else
+    topped := level + fill;
+  endif;
+
+  if cap_copy | CAP_LOAD = 0 then
+    level := topped - words;
+  else
+    level := topped;
+  endif;
+  cap_last := cap_copy;
+end;
+
 procedure grant(n: client_t);
 begin
+  assert c[n].cap_ok_r "granted a client whose sampled cap_ok was low";
+  -- A bucket that was off in the last step is loaded full at this one.
+  assert n != 1 | !cap_copy | !cap_last | level >= 0 "granted a cell against an empty bucket";
   assert c[n].ncells > 0 "granted a client with no ready cell";
   assert c[n].cells[0] = c[n].words_r "granted cell differs from the sampled one";
   assert c[n].used + rows(c[n].words_r) <= EG "remote credit overdrawn";
@@ -162,17 +206,31 @@ begin
   stage := 0;
   grant_valid := false;
   undefine grant_client;
+  cap_copy := false;
+  cap_last := false;
+  level := BURST;
+  late_words := 0;
 end;
 
 -- one core clock edge: every register of the scheduler and the frame buffer's grant update
+-- The host's on bit matters only where stage 1 copies it, and the fill only at
+-- the step, so the environment picks each at that edge alone.
+ruleset on: boolean; fill: 0..1 do
 rule "clock"
-  true
+  (!on | CAP = 1 & stage = 0) &
+  (fill = 0 | CAP = 1 & (CAP_LATE = 0 & stage = 3 | CAP_LATE = 1 & stage = 0))
 ==>
-var taken: boolean; taken_client: client_t;
+var taken: boolean; taken_client: client_t; words: 0..WMAX;
 begin
   taken := grant_valid;
   if taken then taken_client := grant_client; endif;
   grant_valid := false;
+
+  -- words of client 1 in the grant taken at this edge, the sampled cell
+  words := 0;
+  if CAP = 1 & taken then
+    if taken_client = 1 then words := c[1].cells[0]; endif;
+  endif;
 
   switch stage
   case 0:
@@ -181,14 +239,22 @@ begin
     -- forms it here and keeps one bit in place of the registered credit.
     for i: client_t do
       c[i].avail_r := c[i].ncells > 0;
+      c[i].cap_ok_r := i != 1 | cap_ok();
       if c[i].ncells > 0 then
         c[i].words_r := c[i].cells[0];
-        c[i].eligible_r := rows(c[i].cells[0]) <= credit(i);
+        c[i].eligible_r := rows(c[i].cells[0]) <= credit(i) & c[i].cap_ok_r;
       else
         undefine c[i].words_r;
         c[i].eligible_r := false;
       endif;
     endfor;
+
+    -- late debit, after the sample has read the old cap_ok
+    if CAP = 1 & CAP_LATE = 1 then
+      step(late_words, fill);
+      late_words := 0;
+    endif;
+    cap_copy := on;
   case 2:
     -- stage 3, pick and update
     decide();
@@ -196,9 +262,19 @@ begin
       undefine c[i].avail_r;
       undefine c[i].words_r;
       undefine c[i].eligible_r;
+      undefine c[i].cap_ok_r;
     endfor;
   else
   endswitch;
+
+  -- bucket step at the edge where sent counts the grant
+  if CAP = 1 & stage = 3 then
+    if CAP_LATE = 1 then
+      late_words := words;
+    else
+      step(words, fill);
+    endif;
+  endif;
 
   -- frame buffer takes the grant seen during this cycle
   if taken then
@@ -215,6 +291,7 @@ begin
 
   stage := (stage + 1) % CADENCE;
 end;
+endruleset;
 
 ruleset i: client_t; w: words_t do
 
@@ -273,3 +350,6 @@ invariant "deficit below quantum unless carried over a loss of eligibility"
 
 invariant "eligible client served within the wait bound"
   forall i: client_t do c[i].waited <= WAIT_BOUND endforall;
+
+invariant "bucket level at or above -WMAX"
+  level >= -WMAX;

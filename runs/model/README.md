@@ -198,3 +198,68 @@ a few states where it used to be repeated with the same value. The counts of
 the counterexample configurations vary with the order in which the threads
 reach the error. The FIFO is not combined with faults, line losses or a reset
 of the sending end.
+
+# Rate cap bucket in the scheduler model
+
+Run on Wed Dec 23 2026 from 00:40 to 01:05 UTC with
+`make -k -C model/murphi BUILD=../../build/model` at nice 10, on the working
+tree on top of 39659a10c2c832b407689010fd75bef52aa5942b with the `sched.m` and
+makefile of this change (rumur v2025.02.02-1, `cc -O2 -mcx16` with gcc 12.4.0,
+two verifier threads, one configuration at a time, load about 10 to 13 from
+other jobs). Every configuration gave its expected result and make exited with
+status 0. The run took 24 min. Every link configuration and the three earlier
+scheduler configurations kept the state counts of the runs above (`sched`
+4,698,544, `sched_uncapped` 14,429,167, `sched_rewind_at_grant` 6,474,912), so
+the model with `CAP` clear is the one checked before.
+
+| Configuration | States | Time | Result |
+|---|---|---|---|
+| sched_cap | 17,691,024 | 111 s | pass |
+| cx_sched_cap_late | 1,253 | 0 s | fault shown |
+| cx_sched_cap_start | 19,919 | 0 s | fault shown |
+
+```
+sched_cap: pass, 17691024 states, 78714168 rules fired, 111 s
+cx_sched_cap_late: counterexample found as expected (granted a cell against an empty bucket), 1253 states, 2232 rules fired, 0 s
+cx_sched_cap_start: counterexample found as expected (bucket level at or above -WMAX), 19919 states, 46355 rules fired, 0 s
+```
+
+The plan expected the capped model to reach up to fourteen times the states of
+`sched`, and to fit in 300 s with the fill fixed at one word every other
+decision if it did not fit with a free fill. With the far egress of 4 rows
+that the other scheduler configurations use, `check.sh` timed out with 37.5 M
+states explored. Run by hand without the time-out, the same model passed in
+44.9 M states (9.6 times `sched`). The fixed fill did not help, because its
+phase is one more bit of state while a free fill only adds transitions, and it
+timed out with 2.0 M states still queued. Leaving out the carried-deficit flag
+or the capped client's wait count, tried on copies, removed only 20% and 6% of
+the states. `sched_cap` keeps the free fill and cuts the far egress to
+3 rows.
+
+| Settings (cap on and off at any step) | Run | States | Time | Result |
+|---|---|---|---|---|
+| egress 4 rows, fill 0 or 1 word | `check.sh` | 37.5 M explored | 300 s | time-out |
+| egress 4 rows, fill 0 or 1 word | by hand, no time-out | 44,910,884 | 405 s | pass |
+| same, initial state set of 1 GiB | by hand, no time-out | 44,910,884 | 361 s | pass |
+| egress 4 rows, a word every other decision | `check.sh` | 38.6 M explored | 300 s | time-out |
+| egress 4 rows, no fill | `check.sh` | 37.2 M explored | 300 s | time-out |
+| egress 4 rows, no carried-deficit flag | by hand | 36,084,492 | 313 s | pass |
+| egress 4 rows, no wait count for client 1 | by hand | 42,195,380 | 357 s | pass |
+| egress 3 rows, fill 0 or 1 word | by hand | 17,691,024 | 132 s | pass |
+
+Most of these runs overlapped with one other model run, at a load of 15 to 22. The checks were also run by hand on changed copies of
+`sched.m` with the settings of `sched_cap`:
+
+| Change | States | Time | Result |
+|---|---|---|---|
+| wait bound 8 | 16,843,101 | 112 s | fails, wait bound |
+| cap held on from the first decision, wait bound 8 | 7,554,944 | 48 s | fails, wait bound |
+| cap held on from the first decision, wait bound 9 | 7,741,039 | 52 s | pass |
+| cap left out of the eligibility | 12,651 | 0 s | fails, sampled `cap_ok` low |
+| floor of `-WMAX + 1` | 366,814 | 1 s | fails, the level reaches -4 |
+
+The trace of the held-on case is the derivation of the bound in Protocol
+models: client 1 takes two turns of four 1-word cells at a word a decision
+around a lost decision of client 0. The 4-row egress with the cap and rates
+above a word a decision are not checked by `make model`, and the RTL of the
+cap does not exist yet.
