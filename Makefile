@@ -42,6 +42,9 @@ $(BUILD)/synth/ilish_top.json: $(RTL) flow/synth.tcl
 	@# Yosys carries on after an ABC crash with the mapping it had, so a crash is caught here
 	@! grep -m 3 -E "^ABC: .*(Assertion .* failed|Segmentation fault|Aborted)" $(BUILD)/synth/synth.log \
 	  || { echo "synthesis: ABC crashed (build/synth/synth.log)"; rm -f $@; exit 1; }
+	@# opt_merge folds a kept flop into an equal one without keep, so each listed copy is checked
+	@$(PYTHON) scripts/kept_copies.py $@ flow/copies.txt > $(BUILD)/synth/kept_copies.txt \
+	  || { cat $(BUILD)/synth/kept_copies.txt; echo "synthesis: a register copy was merged"; rm -f $@; exit 1; }
 
 synth: $(BUILD)/synth/ilish_top.json
 

@@ -207,14 +207,16 @@ module link_control
     logic [127:0] row;
   } write_t;
 
-  write_t stage_q, out_q;
+  write_t stage_q;
+  (* keep *) write_t out_q;
   // The valid of each egress port leaves a flop of its own. Decoding it from
   // out_q put a LUT across the die in front of the shared CRC step, which was
   // the worst core_clk path.
-  logic [7:0] out_for_q;
+  (* keep *) logic [7:0] out_for_q;
   // The shared CRC step sits apart from every egress port, so it takes a
   // copy of the valids and of the row of its own: one flop cannot sit beside
-  // both an egress buffer and the frame check.
+  // both an egress buffer and the frame check. Both copies carry keep, since
+  // opt_merge folds a kept flop into an equal one that is not.
   (* keep *) logic [7:0]   crc_for_q;
   (* keep *) logic [127:0] crc_data_q;
   (* keep *) logic         crc_first_q, crc_last_q;
