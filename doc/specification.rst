@@ -134,7 +134,8 @@ Module                        Behaviour
                               (power-on); ``wr_flush``/``rd_flush`` make one side adopt the other
                               side's synchronized pointer
 ``handshake_bundle``          carries a multi-bit value by toggle request and acknowledge;
-                              the destination copy changes only as a whole
+                              the destination copy changes only as a whole, and ``dst_update``
+                              marks a change in the bits of ``UPDATE_MASK`` (default all)
 ============================  ==================================================================
 
 
@@ -968,7 +969,9 @@ when the resync of that far life first reached it, that is, when the client's
 image itself is not fresh. A new far epoch in ``tx_epoch`` takes it again. The
 choice between the held and the running ``top`` is registered, so for up to two
 line cycles after a bundle update the running ``top`` is sent. That can only
-pass over a frame, never deliver one twice.
+pass over a frame, never deliver one twice. Only an update that changes the
+``resync``, ``fresh``, ``far_fresh`` or ``tx_epoch`` of some client counts
+here, because the choice reads no other field.
 Cells that are still in the cell FIFO when the far reset is seen leave above
 that ``top``, so they are sent again after the drop. Only ``ptr_rst`` clears
 the tracking. Because it is taken

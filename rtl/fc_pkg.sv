@@ -165,6 +165,33 @@ package fc_pkg;
     return c;
   endfunction
 
+  // Parallel form of crc32_word. Every register bit is shifted out exactly
+  // once over a word, in the order the word's bits come in, so the step equals
+  // crc32_word(crc ^ byte-swapped word, 0). That is linear, and each bit is the
+  // parity of a fixed set of the 32 mixed bits, taken from crc32_word at
+  // elaboration. Synthesis builds a balanced XOR tree for each, where the byte
+  // loop left the register's own feedback eight LUTs deep. The set of bit j is
+  // in [32j+31:32j].
+  function automatic logic [1023:0] crc32_word_masks();
+    logic [1023:0] masks;
+    logic [31:0]   column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32_word(32'(1) << i, 32'h0);
+      for (int j = 0; j < 32; j++) masks[32 * j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [1023:0] CRC32_WORD_MASKS = crc32_word_masks();
+
+  function automatic logic [31:0] crc32_word_parallel(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] mixed;
+    logic [31:0] c;
+    mixed = crc ^ {word[7:0], word[15:8], word[23:16], word[31:24]};
+    for (int j = 0; j < 32; j++) c[j] = ^(mixed & CRC32_WORD_MASKS[32 * j +: 32]);
+    return c;
+  endfunction
+
   // row word k at bits [32k+31:32k], word 0 earliest; words counts 1 to 4
   function automatic logic [31:0] crc32_row(input logic [31:0] crc, input logic [127:0] row,
                                             input logic [2:0] words);

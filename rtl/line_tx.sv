@@ -153,7 +153,24 @@ module line_tx
     assign sent_line[c] = info_line[c*BUNDLE_BITS + CREDIT_INFO_BITS +: ROWCNT_BITS];
   end
 
-  handshake_bundle #(.WIDTH(CLIENTS * BUNDLE_BITS)) u_info (
+  // info_update only guards the framer's use_held choice, so it marks changes
+  // of the fields that choice reads (resync, fresh, far_fresh and tx_epoch of
+  // each client). Over the whole bundle, its 400-bit compare set the line_clk
+  // limit.
+  function automatic logic [CLIENTS*BUNDLE_BITS-1:0] hold_fields();
+    credit_info_t                   fields;
+    logic [CLIENTS*BUNDLE_BITS-1:0] mask;
+    fields           = '0;
+    fields.resync    = '1;
+    fields.fresh     = 1'b1;
+    fields.far_fresh = 1'b1;
+    fields.tx_epoch  = '1;
+    mask             = '0;
+    for (int c = 0; c < CLIENTS; c++) mask[c*BUNDLE_BITS +: CREDIT_INFO_BITS] = fields;
+    return mask;
+  endfunction
+
+  handshake_bundle #(.WIDTH(CLIENTS * BUNDLE_BITS), .UPDATE_MASK(hold_fields())) u_info (
     .src_clk   (core_clk),
     .src_rst   (core_rst),
     .src_data  (info_core),

@@ -318,7 +318,7 @@ module client_rx
             else begin
               first_entry <= '{1'b1, CW_DATA, word};
               frame_words <= frame_words + 10'd1;
-              crc         <= crc32_word(crc, word);
+              crc         <= crc32_word_parallel(crc, word);
               if (invalid) code_bad <= 1'b1;
             end
           end else if (is_eof) begin

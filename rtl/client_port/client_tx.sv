@@ -295,6 +295,7 @@ module client_tx
       gap_words   <= '0;
       rrdy_sent   <= '0;
       stall       <= '0;
+      credit_timeout <= 1'b0;
       stored_words   <= '0;
       resend_index   <= '0;
       resend_pending <= 1'b0;
@@ -377,14 +378,17 @@ module client_tx
         endcase
       end
 
+      // credit_timeout is registered from the count one below the limit, to
+      // keep the wide compare out of the port state logic
       if (usable && waiting_frame && !credit_ok) begin
-        if (stall != STALL_BITS'(ED_TOV_CYCLES)) stall <= stall + 1'b1;
-      end else
-        stall <= '0;
+        if (!credit_timeout) stall <= stall + 1'b1;
+        credit_timeout <= credit_timeout || stall == STALL_BITS'(ED_TOV_CYCLES - 1);
+      end else begin
+        stall          <= '0;
+        credit_timeout <= 1'b0;
+      end
     end
   end
-
-  assign credit_timeout = stall == STALL_BITS'(ED_TOV_CYCLES);
 
   // output
   // The transceiver stays disabled until the zeros held in the output

@@ -51,9 +51,9 @@ module port_state
   logic                  lrr_sent_here;
 
   // Loss of sync for R_T_TOV ends in NOS, and so does a Link Reset that gets no
-  // answer for as long.
+  // answer for as long. timed_out is registered from the count one below the
+  // limit, which keeps the wide compare out of the state and timer loop.
   assign timer_running = !synced || state == LR1;
-  assign timed_out     = timer == TIMER_BITS'(RT_TOV_CYCLES);
 
   always_comb begin
     state_next = state;
@@ -147,16 +147,20 @@ module port_state
     if (rst) begin
       state           <= OL1;
       timer           <= '0;
+      timed_out       <= 1'b0;
       lr_sent_here    <= 1'b0;
       lrr_sent_here   <= 1'b0;
       entering_active <= 1'b0;
     end else begin
       state           <= state_next;
       entering_active <= state_next == AC && state != AC;
-      if (state_next != state || !timer_running || timed_out)
-        timer <= '0;
-      else
-        timer <= timer + 1'b1;
+      if (state_next != state || !timer_running || timed_out) begin
+        timer     <= '0;
+        timed_out <= 1'b0;
+      end else begin
+        timer     <= timer + 1'b1;
+        timed_out <= timer == TIMER_BITS'(RT_TOV_CYCLES - 1);
+      end
       if (state_next != state) begin
         lr_sent_here  <= 1'b0;
         lrr_sent_here <= 1'b0;

@@ -3,12 +3,14 @@
 // The source loads src_data into a holding register and toggles req whenever
 // the previous request has been acknowledged, so dst_data follows src_data
 // with a delay of about one round trip, and dst_update marks the cycles in
-// which dst_data takes a different value. The holding register and both
-// synchronizers are left out of the resets on purpose: after a reset of one
-// side alone the other side still sees the true toggle levels, so the
-// destination can never capture the holding register while it changes.
+// which a bit of dst_data under UPDATE_MASK takes a different value. The
+// holding register and both synchronizers are left out of the resets on
+// purpose: after a reset of one side alone the other side still sees the true
+// toggle levels, so the destination can never capture the holding register
+// while it changes.
 module handshake_bundle #(
-  parameter int WIDTH = 32
+  parameter int               WIDTH       = 32,
+  parameter logic [WIDTH-1:0] UPDATE_MASK = '1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -50,7 +52,7 @@ module handshake_bundle #(
       if (req_sync[1] != ack) begin
         ack        <= req_sync[1];
         dst_data   <= hold;
-        dst_update <= hold != dst_data;
+        dst_update <= (hold & UPDATE_MASK) != (dst_data & UPDATE_MASK);
       end
     end
   end

@@ -260,6 +260,9 @@ module line_tx_framer
   // compare out of the credit word path. It lags held by a cycle, and in the
   // cycle of a bundle update the running value is sent, so a lag can only
   // send the higher top, which never lets a frame be delivered twice.
+  // credit_update marks only the updates that change a field held reads
+  // (resync, fresh, far_fresh, tx_epoch). While those stay put, use_held set
+  // means held is still set, so other updates need no guard.
   //
   // A core reset drops the cells granted but not yet here, in frame_buffer
   // and the cell FIFO, and the scheduler keeps their rows counted as sent. No
@@ -366,7 +369,7 @@ module line_tx_framer
   select_e     select_1;
   logic [63:0] data_1;
   logic [1:0]  marker_1;
-  client_t     client_1;
+  logic [CLIENTS-1:0] credit_client_1;
   logic        scramble_1;
   logic        restart_1;
 
@@ -374,13 +377,13 @@ module line_tx_framer
     if (rst) begin
       select_1   <= SEL_IDLE;
       marker_1   <= '0;
-      client_1   <= '0;
+      credit_client_1 <= '0;
       scramble_1 <= 1'b0;
       restart_1  <= 1'b0;
     end else begin
       select_1   <= select;
       marker_1   <= position[1:0];
-      client_1   <= position[7:5];
+      credit_client_1 <= marker_slot || !credit_slot ? '0 : CLIENTS'(1) << position[7:5];
       scramble_1 <= !marker_slot;
       restart_1  <= position == 11'(MARKER_WORDS);
     end
@@ -390,47 +393,63 @@ module line_tx_framer
     data_1 <= upper_half ? head.entry.data[127:64] : head.entry.data[63:0];
   end
 
-  credit_info_t info_1;
-  credit_t      credit_1;
-  logic [63:0]  word_1;
-
-  assign info_1 = credit_info[client_1];
+  // Every client's credit word is built in place, and the slot's client is
+  // picked by a one-hot register set with the slot. Picked through the encoded
+  // client number, the choice of tx_seq came after an eight-way select and set
+  // the line_clk limit. credit_1 is zero outside credit slots, so it is ORed
+  // into word_1 instead of selected.
+  credit_t [CLIENTS-1:0] credit_word;
+  credit_t               credit_1;
+  logic [63:0]           word_1;
 
   logic unused;
   assign unused = ^{head.entry.spare, head.entry.last_row, head.entries, sent_tag_word.wtype,
                     sent_tag_word.cell_index, sent_tag_word.sof, sent_tag_word.eof,
                     sent_tag_word.status, sent_tag_word.words_m1, sent_tag_word.spare,
-                    sent_tag_word.crc, incoming_tag, info_1.tx_seq, second.entry, second.is_tag};
+                    sent_tag_word.crc, incoming_tag, second.entry, second.is_tag};
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_credit_word
+    credit_t word;
+
+    always_comb begin
+      word           = '0;
+      word.wtype     = LW_CREDIT;
+      word.client    = client_t'(c);
+      word.resync    = credit_packed[c].resync;
+      word.fresh     = credit_packed[c].fresh;
+      word.rx_next   = credit_packed[c].rx_next;
+      word.rx_epoch  = credit_packed[c].rx_epoch;
+      word.rx_freed  = credit_packed[c].rx_freed;
+      word.far_fresh = credit_packed[c].far_fresh;
+      word.rows      = track_rows[c];
+      if (credit_packed[c].resync == RESYNC_NONE) begin
+        word.tx_seq   = track_seq[c];
+        word.tx_epoch = track_epoch[c];
+      end else begin
+        word.tx_seq   = use_held[c] && !credit_update ? held_newest[c] : track_newest[c];
+        word.tx_epoch = credit_packed[c].tx_epoch;
+      end
+    end
+
+    assign credit_word[c] = word;
+  end
 
   always_comb begin
-    credit_1           = '0;
-    credit_1.wtype     = LW_CREDIT;
-    credit_1.client    = client_1;
-    credit_1.resync    = info_1.resync;
-    credit_1.fresh     = info_1.fresh;
-    credit_1.rx_next   = info_1.rx_next;
-    credit_1.rx_epoch  = info_1.rx_epoch;
-    credit_1.rx_freed  = info_1.rx_freed;
-    credit_1.far_fresh = info_1.far_fresh;
-    credit_1.rows      = track_rows[client_1];
-    if (info_1.resync == RESYNC_NONE) begin
-      credit_1.tx_seq   = track_seq[client_1];
-      credit_1.tx_epoch = track_epoch[client_1];
-    end else begin
-      credit_1.tx_seq   = use_held[client_1] && !credit_update ? held_newest[client_1] : track_newest[client_1];
-      credit_1.tx_epoch = info_1.tx_epoch;
-    end
+    credit_1 = '0;
+    for (int c = 0; c < CLIENTS; c++)
+      credit_1 = credit_1 | (credit_word[c] & {$bits(credit_t){credit_client_1[c]}});
   end
 
   always_comb begin
     case (select_1)
       SEL_MARKER: word_1 = marker_word(marker_1);
-      SEL_CREDIT: word_1 = credit_1;
       SEL_TAG:    word_1 = {LW_TAG, data_1[61:8], 8'h00};
       SEL_DATA:   word_1 = data_1;
+      SEL_CREDIT,
       SEL_PAD:    word_1 = '0;
       default:    word_1 = IDLE_WORD;
     endcase
+    word_1 = word_1 | credit_1;
   end
 
   // stage 2: check byte

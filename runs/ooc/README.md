@@ -218,3 +218,108 @@ the scheduler's sent rows that it now carries after a core reset. In the
 full-size runs both clocks keep 16% or more over their own rates. Neither
 miss was fixed, and the frame buffer's and host_regs' changes after
 `9a9c3f6` were not run here.
+
+## Receive CRC and credit word pick
+
+`OOC_JOBS=2 bash flow/ooc.sh client_port line_tx` on commit `39659a1`, whose
+client_port and line_tx RTL is that of `9a9c3f6`, gave the two misses above
+again on seed 1 (`rx_clk` 136.9 MHz, `line_clk` 145.2 MHz). The net names in
+the nextpnr path report are made up by synthesis from a cell that the net
+feeds, so `crossing.wr_push_...` and `hold_now_...` did not name the logic on
+the path. The `src` attributes of the two end flops in the synthesized netlist
+do:
+
+* client_port: both ends are flops of the CRC-32 register in client_rx's
+  parser, and the path is its own update through the byte loop of
+  `crc32_word`, eight LUTs deep. The FIFO's write pointer is not on it, and
+  `wr_gray` already comes from a flop loaded beside `wr_bin`.
+* line_tx: the path starts at `client_1` (the registered `position[7:5]`) and
+  ends at `word_2[30]`, bit 7 of `tx_seq`. The eight-way pick of
+  `credit_info` and the tracking arrays by `client_1` came before the choice
+  of `tx_seq` by `resync` and `use_held`.
+
+The CRC now uses `crc32_word_parallel` (fc_pkg), which steps the register XORed
+with the byte-swapped word through one parity tree a bit. It equals
+`crc32_word` on all 64 unit inputs and 200,000 random pairs, in Verilator and
+Icarus, and a wrong byte order gave 199,966 mismatches. The framer builds the
+credit word of every client in place and picks it with a one-hot register
+(`credit_client_1`) set with the slot. A lockstep simulation of the old and new
+framer over 3,000,000 random cycles (93,743 credit words, 2,309 of them with
+the held top) found no difference in `line_word` or `cell_pop`.
+
+Two limits came up behind these. In line_tx, the handshake bundle's own
+`dst_update` compared all 400 bits of `credit_info` and the sent rows (5.99 ns,
+166.8 MHz on seed 2). `handshake_bundle` takes an `UPDATE_MASK` (all bits by
+default), and line_tx sets it to the 56 bits that `held` reads (`resync`,
+`fresh`, `far_fresh`, `tx_epoch`). This changes the credit words. In a cycle
+where an update leaves those bits alone and `use_held` is set, the held top is
+now sent where the running top was. That is safe because `use_held` set and
+those bits unchanged imply `held` is still set (`holding` follows `hold_now`,
+and `held_epoch` is not reloaded while `held`), so the word is the one the
+specification asks for. The narrower compare also saves 311 LUT4.
+
+In client_port, `tx_clk` then missed on seeds 1 and 3 (140.8 and 139.5 MHz)
+through the port state machine, where `timer == R_T_TOV` and `stall == E_D_TOV`
+fed `state_next` and the timer enable. Both flags are now registered from the
+count one below the limit. A lockstep simulation of the old and new client_tx
+over 2,000,000 random cycles (`R_T_TOV` 60, `E_D_TOV` 90, 3,928 and 2,712
+timeouts) found no difference at its ports, and a limit off by one gave 53
+mismatches.
+
+| Unit, seed | LUT4 | FF | Before, `39659a1` (MHz) | After (MHz) |
+|---|---|---|---|---|
+| client_port, 1 | 1,283 / 1,328 | 906 / 908 | core 159.5, rx 136.9, tx 151.8 (fail) | core 181.2, rx 145.8, tx 161.0 |
+| client_port, 2 | | | core 157.4, rx 146.8, tx 147.4 | core 163.9, rx 159.0, tx 167.7 |
+| client_port, 3 | | | core 157.8, rx 146.5, tx 155.8 | core 173.8, rx 169.7, tx 164.3 |
+| line_tx, 1 | 1,836 / 1,470 | 2,481 / 2,486 | core 175.7, line 145.2 (fail) | core 159.6, line 175.2 |
+| line_tx, 2 | | | core 174.1, line 155.9 (fail) | core 167.7, line 180.1 |
+| line_tx, 3 | | | core 178.4, line 151.6 (fail) | core 163.2, line 182.5 |
+| line_rx, 1 | 2,749 / 2,737 | 3,108 | core 180.0, line 180.7 | core 171.1, line 167.1 |
+| line_rx, 2 | | | core 172.1, line 179.1 | core 173.7, line 181.3 |
+
+Every run after the change passes. Each client port is 45 LUT4 larger, 360 for
+the image, about what line_tx saves. line_rx's RTL is unchanged apart from the
+bundle, whose `dst_update` it leaves unused, yet the new compare expression
+changed its mapping (12 fewer LUT4). On seed 1 its
+`line_clk` now passes by 0.1 MHz, in the parser's loss-of-lock logic
+(`u_parse.lose`). Worst paths on seed 1, before and after, with the generated
+names shortened and the register added in parentheses where the name hides it:
+
+```
+client_port rx_clk before
+  clk-to-q  0.40  0.40 Source crossing.wr_push_..._TRELLIS_FF_Q.Q          (crc, client_rx.sv:266)
+  setup     0.00  7.30 Source crossing.wr_push_..._TRELLIS_FF_Q.DI         (crc, client_rx.sv:266)
+  1.84 ns logic, 5.47 ns routing
+client_port rx_clk after
+  clk-to-q  0.40  0.40 Source receive.los_sync.stage_..._TRELLIS_FF_DI_Q_...
+  setup     0.00  6.86 Source crossing.wr_push_LUT4_Z_C_LUT4_A_Z_LUT4_Z_C_TRELLIS_FF_Q.DI
+  1.65 ns logic, 5.21 ns routing
+line_tx line_clk before
+  clk-to-q  0.40  0.40 Source u_framer.word_1_LUT4_Z_41_D_..._TRELLIS_FF_Q.Q  (client_1)
+  setup     0.00  6.89 Source u_framer.word_2_TRELLIS_FF_Q_52.DI
+  1.65 ns logic, 5.23 ns routing
+line_tx line_clk after
+  clk-to-q  0.40  0.40 Source u_fifo.rd_rst_sync_TRELLIS_FF_Q_1.Q
+  setup     0.00  5.71 Source u_framer.staged.1.0_DO_..._TRELLIS_FF_Q_DI_....DI
+  2.25 ns logic, 3.45 ns routing
+```
+
+The new `rx_clk` limit is the parser's entry logic, from the word class and
+sync flops to its own registers, seven LUTs deep. The new `line_clk` limit is
+the framer's prefetch ring and take decision.
+
+On the final RTL, the unit tests of client_port, common, line,
+egress_to_client (both benches), egress_buffer and frame_check pass on seeds 1
+to 3, and `make lint`, the crossing check's own test and the four-state run
+pass. The crossing test's case rules name the bundle's destination block by its
+line, which moved from 43 to 45. The top-level scenarios `smoke`, `line_loss`,
+`domain_resets`, `client_clock_lost`, `core_reset_queued_grants`,
+`far_reset_last_cell`, `resync_after_far_reset`, the five `link_fresh_*`
+cases, `link_readopt_down`, `link_second_reset`, `link_image_twice` and
+`link_reset_outage` pass on seed 1, and the `running_top` plant is still
+caught.
+
+Not run: the full-size place and route and the crossing check on its routed
+delays, `make ooc` for the units whose RTL did not change, the rest of the
+top-level list, coverage and the plants other than `running_top`. Hold is not
+derived out of context.
