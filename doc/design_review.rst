@@ -57,6 +57,10 @@ been seen once before, in a probe of the 5 km line. Both cases were then worked
 through the resync phases of ``link_control``, the rewind register in
 ``ilish_top`` and the scheduler's decision phases.
 
+Row F6 was found by the resend monitor in the long link file
+``sched_deficit`` and then worked through the resync phases of
+``link_control`` for a cut of one direction of the line.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -670,6 +674,30 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - ``top:irq_bits_2_3``
      - fixed. Passes at seeds 1 and 2 and fails on ``c850f6d`` (14 and 6
        uncorrectable reads). No test refuses an open frame with the line up.
+   * - F6
+     - #. The line from west to east is cut for 40 µs while east clients 0 to
+          3 are in cell 9 of frame 1 toward west. East loses lock, drops its
+          own partial frames and sends request words.
+       #. West still has the line from east and takes those words in
+          ``DONE``. It goes to ``REQ`` but keeps its partial frames,
+          expecting cell 9.
+       #. After the resync east rewinds to west's ``rx_next`` and sends
+          frame 1 again from cell 0, which west takes as a gap, so it asks
+          for a resend of each of the four clients.
+     - low. Nothing is lost, but each client that was in mid-frame loses one
+       round trip (about 52 µs on the 5 km line). ``sched_deficit`` showed 8
+       such requests after its 300 µs outage.
+     - A request word heard in ``DONE`` abandons the partial frame and sets
+       the expected cell to 0, as a line loss does. A request word in
+       ``ACK`` is still ignored (specification, Line loss and resync, for
+       the two narrow cases where it can meet a partial frame).
+     - ``top:link_outage_from_a``, ``top:link_outage_from_b``,
+       ``unit:link_control`` (``one_way_outage``), ``top:link_sched_deficit``
+       in the long list, ``model:link`` and the other link configurations
+     - fixed. Both new link files pass on seed 1 and fail on ``39659a1``
+       with 4 unexplained resend requests each. ``link_sched_deficit``
+       passes with none (share ratio 0.5116). The link model allows a
+       resend request, so it passes with either rule.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -108,20 +108,20 @@ The configurations in the makefile are:
 ================================  ===================================================  ==========  =====  ======
 Configuration                     Settings                                             States      Time   Result
 ================================  ===================================================  ==========  =====  ======
-``link``                          line of 2, 2 faults, 1 line loss, progress           4,620,270   198 s  pass
+``link``                          line of 2, 2 faults, 1 line loss, progress           4,621,705   147 s  pass
 ``link_deep``                     line of 4, 2 faults, no line loss, progress          460,595     27 s   pass
-``link_deep_down``                line of 3, 1 fault, 1 line loss, progress            3,479,765   171 s  pass
+``link_deep_down``                line of 3, 1 fault, 1 line loss, progress            3,481,365   119 s  pass
 ``link_reset``                    core reset of either end, 1 fault, progress          1,105,393   44 s   pass
-``link_reset_sender_down``        core reset of the sending end, 1 line loss,          173,565     6 s    pass
+``link_reset_sender_down``        core reset of the sending end, 1 line loss,          173,718     4 s    pass
                                   2 frames, progress
-``link_reset_receiver_down``      core reset of the receiving end, 1 line loss,        11,854,109  180 s  pass
+``link_reset_receiver_down``      core reset of the receiving end, 1 line loss,        6,264,345   60 s   pass
                                   2 frames, no progress check
 ``link_reset_image``              whole-image reset of either end, 1 fault, progress   620,896     24 s   pass
 ``link_reset_twice``              two core resets of either end, progress              2,161,036   68 s   pass
 ``link_reset_twice_fault``        two core resets, 1 fault, 2 frames, progress         2,733,475   94 s   pass
 ``link_reset_mixed``              two resets, core or whole image, progress            4,637,239   171 s  pass
 ``link_reset_twice_down``         two core resets, 1 line loss, 1 frame, progress      1,335,322   54 s   pass
-``link_reset_sender_twice_down``  two core resets of the sending end, 1 line loss,     496,611     8 s    pass
+``link_reset_sender_twice_down``  two core resets of the sending end, 1 line loss,     496,688     5 s    pass
                                   2 frames, no progress check
 ``link_reset_fifo``               core reset of the receiving end, one-cell FIFO,      209,550     7 s    pass
                                   progress
@@ -145,7 +145,9 @@ earlier run and was not tried with it again. A line of 3 or 4 words is not
 combined with resets.
 
 State counts and times are from the runs recorded in ``runs/model/README.md``
-(two threads, on a shared machine).
+(two threads, on a shared machine). The rows of the five configurations with a
+line loss whose counts changed are from the run after the rule for a request
+word in ``DONE``.
 
 What the link model leaves out:
 
@@ -673,6 +675,10 @@ state:
   ``DONE``.
 * A request word in ``ACK`` and an acknowledge word in ``DONE`` are expected and
   ignored.
+* A request word in ``DONE`` abandons the partial frame too, because the far
+  sender sends it again from cell 0. The model allows a resend request, so it
+  passes with either rule, and the resend that the earlier rule cost was found
+  by the top-level testbench.
 * A bad tag makes ``line_rx`` drop credit words up to the marker as well. The
   models allow any word to be lost, so either choice is covered.
 * ``link_control`` advances ``next`` when it accepts the tag of a frame's last

@@ -1216,6 +1216,25 @@ A line loss abandons the partial frame, sets the expected cell to 0 and sends
 every client to ``REQ`` from ``ACK`` as well as from ``DONE``. A request word in
 ``ACK`` and an acknowledge word in ``DONE`` are expected and ignored.
 
+A request word heard in ``DONE`` abandons the partial frame and sets the
+expected cell to 0 in the same way. The far end leaves ``REQ`` only by applying
+one of our resync words, which rewinds it to our ``rx_next`` or below, so it will send
+that frame again from cell 0. This is how a cut of one direction of the line
+reaches the end whose receive side stays up. For example, with the line from B
+cut while client 0 of A is in cell 9 of frame 1, A loses lock and sends request
+words, and B takes them in ``DONE``. Had B kept its partial frame, it would take
+cell 0 of frame 1 after the resync as a gap and ask for a resend, one round
+trip for each client in mid-frame (about 52 µs on the 5 km line).
+
+A request word in ``ACK`` is left alone, because there is normally no partial
+frame to drop. Every way into ``REQ`` abandons it, and the far end sends new
+cells only in ``DONE``. A far request can still meet a partial frame in ``ACK``
+in two narrow cases: the far end reaches ``DONE``, sends cells and goes back to
+``REQ`` before any of its normal words reaches us (within about one credit
+rotation, 2.05 µs), or cells left in the far cell FIFO when it left ``DONE``
+start a new frame just after its first request word. Each costs one resend and
+loses nothing.
+
 The client is enabled for scheduling when it reaches ``DONE``, and the image
 clears its fresh bit for that client at the same time. The top level keeps the
 client from the scheduler while a rewind of it waits for the decision edge

@@ -377,7 +377,12 @@ module link_control
             phase      = PHASE_DONE;
             fresh_d[c] = 1'b0;
           end
-          default: if (word.resync == RESYNC_REQ) phase = PHASE_REQ;
+          // The far sender will restart its partial frame at cell 0 after
+          // the resync, so ours is dropped now, as on a line loss.
+          default: if (word.resync == RESYNC_REQ) begin
+            phase   = PHASE_REQ;
+            kill[c] = 1'b1;
+          end
         endcase
       end
       if (line_ok) phase_d[c] = phase;

@@ -540,7 +540,9 @@ begin
         e[x].fresh := false;
       endif;
     case P_DONE:
+      -- the far sender will send its partial frame again from cell 0
       if w.rs = RS_REQ then
+        abandon(x);
         e[x].phase := P_REQ;
       endif;
     endswitch;

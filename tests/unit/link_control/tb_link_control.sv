@@ -467,6 +467,25 @@ module tb_link_control;
     check(credit_info[5].resync == RESYNC_REQ && credit_info[5].fresh, "client 5 still fresh");
     check(written_rows[5] == 0 && requests[5] == 0, "client 5 quiet");
 
+    // ---- a far request in DONE drops the partial frame, which the far end sends
+    // again from cell 0 after the resync (one_way_outage)
+    a0 = abandon_pulses[6];
+    q0 = committed[6];
+    k0 = requests[6];
+    send_cell(6, 21, 0, 1'b0, 8, 4, E, 72);
+    credit(6, RESYNC_REQ, 1'b0, 1'b0, 106, 1, 0, 20, E, 4);
+    idle(3);
+    check(credit_info[6].resync == RESYNC_REQ && abandon_pulses[6] == a0 + 1 && part_rows[6] == 0,
+          "one_way_outage: far request in DONE abandons the partial frame");
+    credit(6, RESYNC_ACK, 1'b0, 1'b0, 106, 1, 0, 20, E, 4);
+    credit(6, RESYNC_ACK, 1'b0, 1'b0, 106, 1, 0, 20, E, 4);
+    idle(3);
+    check(client_enable[6], "one_way_outage: DONE again");
+    send_cell(6, 21, 0, 1'b1, 8, 6, E, 73);
+    idle(6);
+    check(requests[6] == k0 && committed[6] == q0 + 1 && last_committed_word[6] == 32'd73,
+          "one_way_outage: frame sent again from cell 0 taken without a request");
+
     // ---- the far end resets while client 6 waits in REQ: frames it may hold are dropped
     // (drop_sent_req)
     credit(6, RESYNC_REQ, 1'b0, 1'b0, 0, 1, 0, 19, 0, 0);

@@ -25,6 +25,7 @@ them from a clean checkout.
 | `floorplan/` | where the floorplan's routed delays come from |
 | `netlist/` | the smoke scenario on the synthesized netlist, and the cause of its earlier failure |
 | `resend_after_resync/` | the resend request after the drop that ends a resync toward a reset end, before and after its fix |
+| `one_way_outage/` | the resend requests after a cut of one direction of the line, before and after its fix |
 | `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
 | `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
 | `ecc_power_on/` | the ECC report of `domain_resets` at power-on, seeds 1 to 10, and its cause |

@@ -263,3 +263,26 @@ models: client 1 takes two turns of four 1-word cells at a word a decision
 around a lost decision of client 0. The 4-row egress with the cap and rates
 above a word a decision are not checked by `make model`, and the RTL of the
 cap does not exist yet.
+
+# A request word in DONE
+
+The receiver now abandons its partial frame on a far request word heard in
+`DONE`, as `link_control` does (see `runs/one_way_outage/`). We ran
+`make -C model/murphi` with the default build folder on the working tree on top
+of `39659a1`, with the same rumur, compiler and two threads, beside other jobs
+(load about 20). Every configuration that must pass passed, every
+counterexample configuration showed its fault, and make exited with status 0.
+Only the configurations with a line loss changed their counts:
+
+| Configuration | States | Time | Result | States before |
+|---|---|---|---|---|
+| link | 4,621,705 | 147 s | pass | 4,620,270 |
+| link_deep_down | 3,481,365 | 119 s | pass | 3,479,765 |
+| link_reset_sender_down | 173,718 | 4 s | pass | 173,565 |
+| link_reset_receiver_down | 6,264,345 | 60 s | pass (no progress check) | 11,854,109 |
+| link_reset_sender_twice_down | 496,688 | 5 s | pass (no progress check) | 496,611 |
+
+The other passing configurations kept their counts. `link_reset_receiver_down`
+lost nearly half its states, because a receiving end that used to carry its
+partial frame through `REQ` and `ACK` now starts those phases with none. The
+model allows a resend request, so neither rule fails in it.
