@@ -189,9 +189,18 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - Grants and link recovery are gated on free quota pages, not on drained
        slots: a grant needs ``(held + 1) * 34`` free pages and recovery needs
        ``advertised * 34``. Frames that fit the far egress are acknowledged and
-       free enough pages.
-     - ``top:link_reset_outage``, ``cpp`` proxy cases
-     - proxy unit, model and top tests pass
+       free enough pages. That holds up to 6 credits: at *n* credits *n* - 3
+       frames stay, and ``336 - 34 (n - 3) >= 34 n`` fails from 7 on (200
+       free pages against 238), whatever the grant rule, because the credits
+       come from the link initialization. ``ADVERTISED`` is clamped to 6.
+     - ``top:link_reset_outage``, ``top:outage_at_clamp`` (7 written at both
+       images, six largest frames queued at each end through the outage and
+       the Link Resets), ``cpp`` proxy cases
+     - fixed at 6 credits. ``top:outage_at_clamp`` passes on seed 1 (links
+       Active 97 µs after the line returns) and fails on the RTL of
+       ``39659a1``, where a write of 7 stores 7, seven frames stay queued
+       at 200 free pages and both links stay in OL2.
+       ``top:link_reset_outage`` passes on seed 1
    * - S2
      - One bad tag soon after a marker drops all 512 rows of a lone client's
        credit. The resend needs credit, which only a good tag could return.
@@ -569,17 +578,48 @@ in ``tests/known_misses.txt`` and the README's known issues.
        rises, and neither a Link Reset nor a link initialization through
        OL2 completes. Every link of the image stays down.
      - medium
-     - A write of 10 to 15 stores 9, the most credits that 336 pages back
-       at 34 pages a credit (``ADVERTISED_MAX`` in ``ilish_pkg``). A write
-       of 0 still stores 1.
+     - A write of 7 to 15 stores 6 (``ADVERTISED_MAX`` in ``ilish_pkg``).
+       The quota of 336 pages would back 9 credits at 34 pages a credit,
+       but row S1 allows no more than 6. A write of 0 still stores 1.
      - ``unit:host_regs`` (writes of 0 to 15, with upper bits set, and
        through a core reset), ``top:advertised_clamp`` (15 written at both
        images before the first link initialization, then a login, a Link
-       Reset and nine frames sent without an R_RDY)
-     - fixed. Both tests pass on seed 1 and fail on the RTL of release
-       1.0, where ``ADVERTISED`` reads 15 and every link of both images
-       stays in OL2. The case of row S1 is still open at 7 to 9 credits
-       (README, known issue 17).
+       Reset and six frames sent without an R_RDY)
+     - fixed. Both tests pass on seed 1 and fail on the RTL of ``39659a1``,
+       where a write of 7 to 15 stores 7 to 9 (``unit:host_regs`` 30 of 34,
+       ``top:advertised_clamp`` reads 9 and logs in with BB_Credit 9). On the
+       RTL of release 1.0 ``ADVERTISED`` read 15 and every link stayed in OL2
+   * - D1
+     - #. Client 3 at both ends sends largest frames and withholds R_RDY.
+          Each image sends it 8 frames on its BB_Credit, and its egress
+          buffer then fills (512 rows), so remote credit at the far image
+          falls to 0.
+       #. Each far queue grows until no grant is left: nine frames, 30 free
+          pages, ``held`` 0.
+       #. Both clients start a Link Reset. ``lr_allow`` needs 204 free pages,
+          so six frames must leave each queue, but each drains only into a
+          far egress buffer that empties once the other link is Active.
+          Neither link comes back, and 12 frames each way stay undelivered.
+     - high
+     - A grant also needs ``held + unsent + 1 <= (9 - advertised) + fit``,
+       with ``unsent`` the client's frames in ``frame_buffer`` not yet sent
+       in full and ``fit`` the largest frames that the scheduler's remote
+       credit of the client holds (0 to 3). Behind a full far egress at
+       most ``9 - advertised`` frames then stay queued, which leaves the
+       ``30 + 34 x advertised`` free pages that ``lr_allow`` needs.
+       ``lr_allow`` is unchanged. A link initialization still loads
+       ``held`` without the rule, so a client that stalls again at both
+       ends right after each Link Reset, with a far BB_Credit too small to
+       empty the far egress, can deadlock again (worked by hand).
+     - ``top:client_stall_both_ends``, ``unit:credit_proxy`` (the rule's
+       boundaries and a stalled far end), ``unit:frame_buffer`` (the count
+       of unsent frames), ``unit:scheduler`` (``remote_fit``), ``cpp`` proxy
+       frame cases
+     - fixed, except the reload after a Link Reset. ``top:client_stall_both_ends``
+       passes on seeds 1 to 3 (queues stop at 3 frames and 234 free pages,
+       links Active 1.0 µs after the Link Resets) and fails on the RTL of
+       ``39659a1`` (9 frames, 30 free pages, links in OL2). The unit and
+       model cases fail on the earlier rule (9 of 56 and 9 of 815)
    * - F2
      - #. The line is cut for 100 µs while every west client sends four
           largest frames. 9 µs after every west client is enabled again,
@@ -749,27 +789,6 @@ not built, and *Covered by* names the test or run that the plan lists.
      - Fix
      - Covered by
      - Status
-   * - D1
-     - #. Client 3 at both ends sends largest frames and withholds R_RDY.
-          Each image sends it 8 frames on its BB_Credit, and its egress
-          buffer then fills (512 rows), so remote credit at the far image
-          falls to 0.
-       #. Each far queue grows until no grant is left: nine frames, 30 free
-          pages, ``held`` 0.
-       #. Both clients start a Link Reset. ``lr_allow`` needs 204 free pages,
-          so six frames must leave each queue, but each drains only into a
-          far egress buffer that empties once the other link is Active.
-          Neither link comes back, and 12 frames each way stay undelivered.
-     - high
-     - None yet. The grant rule would have to keep the pages not yet sent,
-       plus 34 for each credit held, within 336 - 34 x ``advertised`` plus
-       the far egress room less one largest frame, which needs a count of
-       unsent pages from ``frame_buffer`` and the remote credit at each
-       proxy. A limit on ``quota_free`` alone would also have to hold the
-       pages on the line within 132, where the 5 km line needs 119.
-     - ``top:client_stall_both_ends``; with ``+stall_ends=1`` (one end
-       stalled) it passes
-     - open, listed miss
    * - RC1
      - With every weight at 255 and client 0 capped at 50 MB/s, the other
        seven quanta take 126 µs of line time between its turns, not the

@@ -98,7 +98,7 @@ Registers
    * - 0x0007 ``ADVERTISED``
      - RW
      - 6
-     - 3:0 BB_Credit advertised to every client, 1 to 9. A write of 0 stores 1, and a write of 10 to 15 stores 9, because the quota of 336 pages backs at most 9 credits at 34 pages a credit
+     - 3:0 BB_Credit advertised to every client, 1 to 6. A write of 0 stores 1, and a write of 7 to 15 stores 6, because above 6 credits a full set of largest frames queued at both ends through a line outage leaves too few free pages for a Link Reset to complete (specification, Credit proxy rules)
    * - 0x0008 ``TRACE_STATUS``
      - RO
      - 0
@@ -179,8 +179,13 @@ Each client port behaves as an FC N_Port's link partner with BB_Credit
 FLOGI, PLOGI, FDISC, PDISC and service-parameter LS_ACC delivered to the
 client carries ``ADVERTISED`` with a correct CRC. R_RDY is returned when the
 client's free quota covers every credit the client will then hold at 34 pages
-a credit (see the specification's credit proxy rules), and never while the line
-is down. A frame toward the client is started only when it is complete and
+a credit, and when the credits it will hold plus its frames not yet sent in
+full stay within 9 - ``ADVERTISED`` plus the largest frames that its far
+egress buffer has room for (see the specification's credit proxy rules), and
+never while the line is down. So with ``ADVERTISED`` at 6 an idle client gets
+its sixth R_RDY only once the frame that used the credit has been sent in
+full, and a client whose far end has stopped taking frames is left with no
+more than three frames queued. A frame toward the client is started only when it is complete and
 checked in the egress buffer, and only while the client has credit (its own
 BB_Credit from its login, 1 before a login is seen).
 
@@ -278,6 +283,12 @@ being read                        acknowledgement needs the frame's last cell at
                                   holds across a rewind.                                (resync acknowledgements over
                                                                                         frames still being read, and
                                                                                         no row read of a freed frame)
+An SOF, the grant of a last       All three apply. The SOF counts at once, the last     ``unit_frame_buffer`` (the count
+cell and a rewind on one          cell comes off one cycle later, in the cycle the      against the frames accepted and
+client's count of frames not      scheduler's ``remote_fit`` shows the same grant,      granted every cycle, and the
+sent in full                      and a rewind counts the frames from its target        buffer's own check of the count
+                                  again. A grant in the cycle of the rewind leaves      against its cursors)
+                                  the cursor at the target, so its frame is counted.
 A page freed and allocated in     The allocation takes a page from the prefetch queue,  top ``host`` (west monitor)
 one cycle                         and the freed page joins the free list. Neither
                                   waits on the other.

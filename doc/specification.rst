@@ -308,6 +308,9 @@ Port                          Dir   Meaning
 ``link_active``,              in    from ``client_port``
 ``link_init_done``
 ``quota_free[8:0]``           in    free pages in the client's quota, from ``frame_buffer``
+``unsent_frames[7:0]``        in    the client's frames not yet sent in full, from ``frame_buffer``
+``remote_fit[1:0]``           in    largest frames that the client's remote credit holds, from
+                                    ``scheduler``
 ``line_up``                   in    from ``link_control``
 ``advertised_credit[3:0]``    in    host register, default 6
 ``grant_count[7:0]``          out   cumulative R_RDY grants
@@ -323,17 +326,17 @@ Port                          Dir   Meaning
 ============================  ====  ===============================================================
 
 The proxy registers ``link_active``, ``link_init_done``, ``line_up``,
-``quota_free``, ``advertised_credit`` and its SOF strobe as they enter, and
-``held``, the grants, the violation count and ``lr_request`` are worked out
-from these copies. The units that drive them are far apart on the die (the
-port by its pins at the edge, ``frame_buffer`` in the middle), and without the
-register stage the grant and ``held`` loop ran across the die and missed
-``core_clk``. The quota compare is made one cycle ahead against every value
-that ``held`` can take next (one less, the same, one more, or the advertised
-credit), and the registered change of ``held`` picks the result, so the
-10-bit compare is out of the loop. Each of these outputs therefore follows the inputs one
-core cycle later than on the raw inputs. ``lr_allow`` and the login snoop still
-take their inputs directly.
+``quota_free``, ``unsent_frames``, ``remote_fit``, ``advertised_credit`` and
+its SOF strobe as they enter, and ``held``, the grants, the violation count and
+``lr_request`` are worked out from these copies. The units that drive them are
+far apart on the die (the port by its pins at the edge, ``frame_buffer`` in the
+middle), and without the register stage the grant and ``held`` loop ran across
+the die and missed ``core_clk``. The quota compare and the frame compare are
+made one cycle ahead against every value that ``held`` can take next (one
+less, the same, one more, or the advertised credit), and the registered change
+of ``held`` picks the result, so neither compare is in the loop. Each of these
+outputs therefore follows the inputs one core cycle later than on the raw
+inputs. ``lr_allow`` and the login snoop still take their inputs directly.
 
 ``lr_request`` is registered. It rises on the second Active cycle in a row
 without ``link_init_done`` since the link last initialized, as the proxy sees
@@ -364,6 +367,8 @@ Port                          Dir   Meaning
 ``cw_*[8]``                   in    the eight client word streams (``cw_ready`` out)
 ``quota_free[8][8:0]``        out   336 less pages in use, less the pages the open frame may still
                                     take (34 less those it has)
+``unsent_frames[8][7:0]``     out   frames of the client not yet sent in full, the open frame and a
+                                    frame partly sent included
 ``cell_avail[8]``             out   the client has a cell ready to send
 ``cell_words[8][5:0]``        out   4-byte words of that cell, 1 to 32 (never 0 or above 32
                                     while ``cell_avail`` is high)
@@ -407,7 +412,16 @@ each of the 240 descriptor slots a client has left, because 336 one-page
 frames would overrun 256 descriptors. It drops by 34 in the cycle after an
 SOF, and a rise can lag by up to 11 cycles. ``grant_space_ok`` is high while
 fewer than 12 of the 16 grant queue slots are full, and the scheduler's
-``tx_space_ok`` includes it. A rewind takes effect at the end of the fourth
+``tx_space_ok`` includes it. ``unsent_frames`` counts a frame from the cycle
+after its SOF, like the quota drop, and takes it off one cycle after the grant
+of its last cell moves the cursor, which is when the scheduler's
+``remote_fit`` shows the same grant. A rewind counts the frames from its
+target on again at the edge where it takes effect, and a frame that closes
+with no word leaves the count a cycle after its close. The SOF only selects
+between the next count and the next count plus one, because it arrives late in
+the cycle. In simulation the buffer checks every cycle that the count equals
+the frames from the send cursor to the write side, plus the open frame and
+any last cell or empty frame not yet taken off. A rewind takes effect at the end of the fourth
 cycle after ``rewind_valid``, with ``cell_avail`` of the client low meanwhile,
 and a target outside the held frames is clamped to ``una``. An SOF with no
 free descriptor slot is dropped, and a frame refused a page closes as
@@ -444,6 +458,7 @@ Port                          Dir   Meaning
 ``grant_client``,
 ``grant_rows_after``
 ``remote_credit[8][9:0]``     out   for the host
+``remote_fit[8][1:0]``        out   to the proxies, largest frames that each client's credit holds
 ``sent_rows[8][9:0]``         out   the ``sent`` row counts, to ``line_tx``
 ``decision_*``                out   decision trace for the testbench (inputs and result of each
                                     decision), left unconnected in the image
@@ -451,7 +466,10 @@ Port                          Dir   Meaning
 
 The decision is defined in `Scheduling decision`_. ``freed_rows`` is registered
 on entry, so the first stage forms credit from the freed counts of the cycle
-before. A late count can only understate credit, and the Murphi scheduler
+before. ``remote_fit`` is ``floor(credit / 134)`` of the credit of every cycle,
+not only of the sampling cycle, registered and cleared by a core reset. A
+grant reaches ``sent`` at the edge after ``grant_valid`` and ``remote_fit`` one
+edge later. A late count can only understate credit, and the Murphi scheduler
 model already lets a freed count arrive later than the true one.
 
 
@@ -807,7 +825,12 @@ and incremented with each grant. A grant is made when all of the following hold:
 * ``held`` is below the advertised credit, so the client is owed an R_RDY for a
   frame it has sent,
 * ``quota_free >= (held + 1) * 34``, that is, the client's free pages still
-  cover every credit it will hold at the largest frame size.
+  cover every credit it will hold at the largest frame size,
+* ``held + unsent + 1 <= (9 - advertised) + fit``, where ``unsent`` is the
+  number of the client's frames in the buffer not yet sent in full (a frame
+  partly sent counts) and ``fit`` is the number of largest frames that the
+  scheduler's remote credit of the client holds, ``floor(credit / 134)``, 0 to
+  3, with credit as the scheduler forms it (see `Scheduling decision`_).
 
 The proxy evaluates this every core cycle and makes at most one grant a cycle.
 The condition uses ``held`` as registered at the start of the cycle and the
@@ -821,15 +844,50 @@ credit, no grant is made and an SOF is ignored. So each credit is backed by 34 f
 the client's own 336, whatever happens on the line. During a line outage no grants are made, and frames
 collect in the buffer. The multiplication by 34 is a shift and an add.
 
+**Frame rule.** The last condition is there for a client that stops returning
+R_RDY at both ends. Its far egress buffer then fills and stops draining, and
+only the frames that ``fit`` counts can still leave its queue. Those leave
+because the far egress has room for their rows, and they are acknowledged and
+freed as soon as their last cell arrives. If the client also sends on every
+credit it holds, at most ``held + unsent - fit`` frames stay queued, and the
+rule keeps that at ``9 - advertised`` or below. At 34 pages a frame the queue
+then leaves at least ``336 - 34 (9 - advertised) = 30 + 34 x advertised`` free
+pages, so ``lr_allow`` rises and both ends can complete a Link Reset. With
+``advertised`` at 6 the rule reads ``held + unsent + 1 <= 3 + fit``. An idle
+client with an empty far egress holds all six credits. When it sends a frame
+while holding six, the R_RDY for that frame waits until the scheduler has
+granted the frame's last cell (5 + 1 + 1 is above 3 + 3). In ``client_stall_both_ends``, where client 3 withholds
+R_RDY at both images, each queue now stops at three frames with 234 free
+pages, where the quota rule alone let it grow to nine frames with 30, and
+both links are Active 1.0 µs after the Link Resets (seeds 1 to 3).
+
+``fit`` is a lower bound of the frames that can still leave. ``unsent``
+counts every frame whatever its length, while ``fit`` counts only largest
+frames, so a short frame is counted as if it were a largest one, which only
+delays grants. A frame partly sent needs fewer than 134 rows to finish, so
+``fit`` can fall at one of its earlier cells while the frame it stood for still
+leaves, and a ``fit`` seen a cycle late after such a grant is still a lower
+bound. A rewind counts the rewound frames as unsent at once, while the rows of
+their dropped copies return to ``fit`` only with the far end's next freed
+count, so the proxy makes fewer grants during a resync.
+
 The input stage only delays grants. The proxy makes exactly the grants that the
 same rules make on the raw inputs, each one core cycle later, because the SOF
 strobe is delayed together with everything else. The frame buffer lowers
-``quota_free`` by one largest frame in the cycle after an SOF, and every other
-change raises it, so the proxy sees the same pair of SOF count and quota that
-the raw rules saw a cycle earlier and never more free pages for a given
-``held``. A client cannot use a credit before its R_RDY arrives, so a grant
-made a cycle later is backed by the same 34 pages. The cycle matters only where
-an input falls:
+``quota_free`` by one largest frame and raises ``unsent_frames`` by one in the
+cycle after an SOF, so the proxy sees the same triple of SOF count, quota and
+unsent count that the raw rules saw a cycle earlier, and never more free pages
+or fewer unsent frames for a given ``held``. The grant of a frame's last cell
+lowers ``unsent_frames`` and can lower ``remote_fit``, and both show it in the
+same cycle (see `frame_buffer`_ and `scheduler`_), so the proxy never sees the
+frame gone while its rows still count as room. A rewind raises
+``unsent_frames`` in the cycle after it takes effect and reaches the proxy a
+cycle after that, like every other input. The remaining changes cannot make a
+late grant wrong: a rise of ``quota_free`` or ``remote_fit``, a frame that
+closes with no word leaving the count, and a fall of ``remote_fit`` at a cell
+that does not end its frame. A client cannot use a credit before its R_RDY
+arrives, so a grant made a cycle later is backed by the same 34 pages and the
+same room. The cycle matters only where an input falls:
 
 * When ``line_up`` falls, one grant can still be made in the first cycle of the
   outage. It is backed by quota like any other, and grants stop one core cycle
@@ -844,26 +902,43 @@ an input falls:
 Link recovery completes only when ``lr_allow`` is high:
 ``quota_free >= advertised * 34`` and the line is up. Held frames stay queued,
 so recovery does not wait for the buffer to drain, only for enough space to back
-a full set of credits. This removes the deadlock in which both ends hold six
-frames, both clients start Link Reset and each far egress can take only part of
-the other's frames. As soon as the line returns, the frames that fit in the far
-egress leave, are acknowledged, and free enough pages for ``lr_allow``.
+a full set of credits. This removes the deadlock in which both ends hold a full
+set of frames after a line outage, both clients start Link Reset and each far
+egress can take only part of the other's frames. As soon as the line returns,
+the frames that fit in the far egress leave, are acknowledged, and free enough
+pages for ``lr_allow``, as long as the advertised credit is 6 or less. The far
+egress holds three largest frames (512 rows of 134), so after an outage in
+which each client sent ``advertised`` largest frames, ``advertised - 3`` stay
+queued, and recovery needs ``336 - 34 (advertised - 3) >= 34 x advertised``.
+At 6 credits three frames stay and leave 234 free pages against the 204
+needed. At 7 credits four stay and leave 200 free pages against 238, and
+neither link comes back. No grant rule can prevent this, because those credits
+come from the link initialization and not from grants, so ``ADVERTISED`` is
+clamped to 6 (see :doc:`interface`). The requirement that a proxy grants only
+as many credits as its reserved slots hold at the largest frame size gives an
+upper bound of 9 (336 / 34), which 6 meets. ``outage_at_clamp`` runs this case
+at 6 credits.
 
-The rule does not cover a client that stops returning R_RDY at both ends.
-Each image then fills its egress buffer toward the client (512 rows), remote
-credit at the far image falls to 0, and the far queue grows until no grant is
-left, nine largest frames with 30 free pages and ``held`` at 0. Once both
-clients start a Link Reset, ``lr_allow`` needs six of those frames to leave,
-but each queue drains only into the far egress buffer, and that empties only
-once the other link is Active, so neither link comes back. The top-level
-scenario ``client_stall_both_ends`` shows this. The grant rule would have to
-count the pages not yet sent, apart from those on the line, and keep them with
-34 pages for each credit held within 336 - 34 x ``advertised`` plus the room
-left in the far egress less one largest frame. A client may use all six
-credits it holds after its far egress fills, and six frames held plus six
-fresh credits need 408 pages, so a limit on ``quota_free`` alone would have to
-keep the pages on the line within the same 132 pages, of which the 5 km line
-needs 119 (see `Sums`_).
+``lr_allow`` keeps its quota test alone and does not take the frame rule. At a
+Link Reset after a stall, the queue holds frames that can leave only into a
+far egress that empties once the far link is Active again, so a test that
+waited for them would restore the deadlock. The frame rule already leaves
+``30 + 34 x advertised`` free pages once the frames that fit have left, which
+is all that ``lr_allow`` asks for.
+
+A link initialization or a Link Reset loads ``held`` with the advertised
+credit without the frame rule, because the client takes those credits from the
+protocol and the proxy cannot withhold them. Right after the Link Resets that
+end a stall, each queue can still hold three frames while the client holds six
+credits again, and the far egress is still full. A client that stalls again at
+both ends at once can then leave nine frames queued, and the queue must lose
+six of them before the next pair of Link Resets can complete. The far egress
+makes room only for the frames that the far image delivers to its client on
+that client's own BB_Credit before it stalls. With BB_Credit 8, as in
+``client_stall_both_ends``, all of them fit. With BB_Credit 1 about one frame
+leaves each queue, 272 pages stay in use, and by this reasoning both links stay
+in OL2 after the next Link Resets, with the frame rule as without it. This
+case is worked by hand only, and no test runs it.
 
 Login snooping at ingress looks at the first payload word of each frame whose
 R_CTL is an extended link service (0x22 request, 0x23 reply). FLOGI (0x04),

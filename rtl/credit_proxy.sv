@@ -3,8 +3,10 @@
 // held counts the frames the client may still send without another R_RDY. It
 // is loaded with the advertised credit when the link comes up, drops at each
 // SOF and rises at each grant. A grant is made only while held is below the
-// advertised credit, so every R_RDY answers a frame the client has sent, and
-// while the client's free pages back one more largest frame than it holds.
+// advertised credit, so every R_RDY answers a frame the client has sent, while
+// the client's free pages back one more largest frame than it holds, and while
+// the frames it could leave queued, with the far egress full, still let a Link
+// Reset complete.
 // The grant rules work on a copy of their inputs registered one cycle earlier,
 // because the inputs come from units spread across the die. A link that is
 // Active but was never seen to initialize (after a core reset or a loss of
@@ -29,6 +31,8 @@ module credit_proxy
   input  logic        link_active,
   input  logic        link_init_done,
   input  logic [8:0]  quota_free,
+  input  logic [7:0]  unsent_frames,
+  input  logic [1:0]  remote_fit,
   input  logic        line_up,
   input  logic [3:0]  advertised_credit,
 
@@ -117,6 +121,39 @@ module credit_proxy
                   : held_fell   ? quota_ok_less
                   :               quota_ok_same;
 
+  // frame compare
+  // held + unsent + 1 <= (9 - advertised) + fit, worked out a cycle ahead for
+  // every next held in the same way as the quota compare.
+  function automatic logic frames_ok(input logic [4:0] held_after, input logic [7:0] unsent,
+                                     input logic [3:0] advertised, input logic [1:0] fit);
+    return 10'(held_after) + 10'(unsent) + 10'(advertised) + 10'd1 <= 10'(QUOTA_FRAMES) + 10'(fit);
+  endfunction
+
+  logic frames_ok_less;
+  logic frames_ok_same;
+  logic frames_ok_more;
+  logic frames_ok_load;
+  logic frames_ok_now;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      frames_ok_less <= 1'b0;
+      frames_ok_same <= 1'b0;
+      frames_ok_more <= 1'b0;
+      frames_ok_load <= 1'b0;
+    end else begin
+      frames_ok_less <= frames_ok(5'(held) - 5'd1, unsent_frames, advertised_credit, remote_fit);
+      frames_ok_same <= frames_ok(5'(held), unsent_frames, advertised_credit, remote_fit);
+      frames_ok_more <= frames_ok(5'(held) + 5'd1, unsent_frames, advertised_credit, remote_fit);
+      frames_ok_load <= frames_ok(5'(advertised_q), unsent_frames, advertised_credit, remote_fit);
+    end
+  end
+
+  assign frames_ok_now = held_loaded ? frames_ok_load
+                       : held_rose   ? frames_ok_more
+                       : held_fell   ? frames_ok_less
+                       :               frames_ok_same;
+
   // grants
   // The grant count crosses to the transmit clock as a cumulative Gray count,
   // so only the power-on reset clears it.
@@ -126,7 +163,7 @@ module credit_proxy
   logic active_before;
 
   assign grant = !core_rst && !init_done_q && initialized && line_up_q && active_q
-                 && held < advertised_q && quota_ok;
+                 && held < advertised_q && quota_ok && frames_ok_now;
 
   always_ff @(posedge core_clk or posedge ptr_rst) begin
     if (ptr_rst)    grant_count <= '0;

@@ -19,6 +19,7 @@ module frame_buffer
   input  logic [1:0]  cw_kind    [CLIENTS],
   input  logic [31:0] cw_data    [CLIENTS],
   output logic [8:0]  quota_free [CLIENTS],
+  output logic [7:0]  unsent_frames [CLIENTS],
 
   output logic        cell_avail [CLIENTS],
   output logic [5:0]  cell_words [CLIENTS],
@@ -1214,6 +1215,67 @@ module frame_buffer
   end
 
   // ---------------------------------------------------------------------
+  // frames not yet sent in full
+
+  // A frame counts from its SOF until the grant of its last cell, and a
+  // rewind counts the frames from its target on again. The grant of a last
+  // cell comes off a cycle late, in the cycle the scheduler's fit shows the
+  // same grant, so the proxy never sees the frame gone and its rows still
+  // free. An SOF counts at once, like the quota drop it comes with.
+  //
+  // sof_accept arrives late in the cycle from the client streams, so it only
+  // picks between the count and the count plus one, both from flops. The
+  // rewound frames are taken from the cursor a cycle before the rewind, and
+  // a last cell granted in that cycle is then already in them. A frame that
+  // closes with no word comes off a cycle after its close, from a flop.
+  logic       advanced_q        [CLIENTS];
+  logic       empty_closed      [CLIENTS];
+  logic [7:0] unsent            [CLIENTS];
+  logic [7:0] unsent_base       [CLIENTS];
+  logic [7:0] unsent_kept       [CLIENTS];
+  logic [7:0] unsent_kept_plus  [CLIENTS];
+  logic [1:0] unsent_off        [CLIENTS];
+  logic [7:0] rewind_back_given;
+  logic [7:0] rewind_back_una;
+  logic [7:0] rewind_back;
+
+  always_ff @(posedge core_clk) begin
+    rewind_back_given <= 8'(send_seq[rewind_line_client[LAST-1]] - rewind_given);
+    rewind_back_una   <= 8'(send_seq[rewind_line_client[LAST-1]] - rewind_una_held);
+  end
+
+  assign rewind_back = rewind_clamped ? rewind_back_una : rewind_back_given;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      unsent_off[c]       = rewound[c] ? 2'(empty_closed[c]) : 2'(empty_closed[c]) + 2'(advanced_q[c]);
+      unsent_base[c]      = rewound[c] ? unsent[c] + rewind_back : unsent[c];
+      unsent_kept[c]      = unsent_base[c] - 8'(unsent_off[c]);
+      unsent_kept_plus[c] = unsent_base[c] + 8'd1 - 8'(unsent_off[c]);
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        advanced_q[c]   <= 1'b0;
+        empty_closed[c] <= 1'b0;
+        unsent[c]       <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        advanced_q[c]   <= advanced[c] && !rewound[c];
+        empty_closed[c] <= close_done[c] && !close_real;
+        unsent[c]       <= sof_accept[c] ? unsent_kept_plus[c] : unsent_kept[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_unsent
+    assign unsent_frames[c] = unsent[c];
+  end
+
+  // ---------------------------------------------------------------------
   // grant queue
 
   grant_entry_t                grant_entry;
@@ -1833,6 +1895,16 @@ module frame_buffer
 `ifndef SYNTHESIS
   // simulation checks, counted for the testbench
   int unsigned assert_failures;
+
+  // the frames from the send cursor to the open frame, and a last cell or
+  // an empty frame of the cycle before that the count has yet to take off
+  int unsigned unsent_expected [CLIENTS];
+
+  always_comb
+    for (int c = 0; c < CLIENTS; c++)
+      unsent_expected[c] = 32'(seq_t'(write_seq[c] - send_seq[c])) + 32'(frame_open[c]) + 32'(advanced_q[c])
+                         + 32'(empty_closed[c]);
+
   logic        any_input_overflow;
 
   always_comb begin
@@ -1877,6 +1949,13 @@ module frame_buffer
       if (rewind_now && rewind_clamped) begin
         $display("frame_buffer: rewind of client %0d to %0d outside its frames", rewind_at, rewind_line_seq[LAST]);
         assert_failures <= assert_failures + 1;
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (32'(unsent[c]) != unsent_expected[c]) begin
+          $display("frame_buffer: client %0d counts %0d frames not sent in full, its cursors %0d",
+                   c, unsent[c], unsent_expected[c]);
+          assert_failures <= assert_failures + 1;
+        end
       end
     end
   end

@@ -24,8 +24,13 @@ package ilish_pkg;
   localparam int WEIGHT_BITS    = 8;
   localparam int DEFICIT_BITS   = 16;
   localparam int ADVERTISED_CREDIT = 6;
-  // the most credit the reserved slots back at the largest frame: 336 / 34
-  localparam int ADVERTISED_MAX = QUOTA_PAGES / MAX_FRAME_PAGES;
+  // largest frames in a quota and in a far egress buffer: 9 and 3
+  localparam int QUOTA_FRAMES   = QUOTA_PAGES / MAX_FRAME_PAGES;
+  localparam int EGRESS_FRAMES  = EGRESS_ROWS / MAX_FRAME_ROWS;
+  // The far egress holds three largest frames, so a set of more than six
+  // credits left queued after an outage cannot free the pages that recovery
+  // needs: 336 - 34 (n - 3) >= 34 n holds up to n = 6.
+  localparam int ADVERTISED_MAX = (QUOTA_PAGES + EGRESS_FRAMES * MAX_FRAME_PAGES) / (2 * MAX_FRAME_PAGES);
 
   // line timing in line words
   localparam int MARKER_PERIOD  = 2048;

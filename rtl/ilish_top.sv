@@ -121,6 +121,8 @@ module ilish_top
   logic [7:0][7:0]   client_bb_credit;
   logic [7:0][3:0]   held_credit;
   logic [7:0][8:0]   quota_free;
+  logic [7:0][7:0]   unsent_frames;
+  logic [7:0][1:0]   remote_fit;
   logic [7:0]        crc_error, code_error, credit_violation;
   logic [7:0]        frame_delivered, frame_cut, frame_lost;
   logic              line_up;
@@ -233,6 +235,8 @@ module ilish_top
       .link_active       (link_active[i]),
       .link_init_done    (link_init_done[i]),
       .quota_free        (quota_free[i]),
+      .unsent_frames     (unsent_frames[i]),
+      .remote_fit        (remote_fit[i]),
       .line_up           (line_up),
       .advertised_credit (advertised_credit),
       .grant_count       (grant_count[i]),
@@ -305,6 +309,7 @@ module ilish_top
   logic [1:0]  fb_cw_kind [8];
   logic [31:0] fb_cw_data [8];
   logic [8:0]  fb_quota_free [8];
+  logic [7:0]  fb_unsent_frames [8];
   logic [5:0]  fb_cell_words [8];
   logic [9:0]  fb_tx_una [8];
   logic        fb_grant_space_ok;
@@ -315,6 +320,7 @@ module ilish_top
     assign fb_cw_data[i]  = cw_data[i];
     assign cw_ready[i]    = fb_cw_ready[i];
     assign quota_free[i]  = fb_quota_free[i];
+    assign unsent_frames[i] = fb_unsent_frames[i];
     assign cell_avail[i]  = fb_cell_avail[i];
     assign cell_words[i]  = fb_cell_words[i];
     assign tx_una[i]      = fb_tx_una[i];
@@ -358,6 +364,7 @@ module ilish_top
     .cw_kind           (fb_cw_kind),
     .cw_data           (fb_cw_data),
     .quota_free        (fb_quota_free),
+    .unsent_frames     (fb_unsent_frames),
     .cell_avail        (fb_cell_avail),
     .cell_words        (fb_cell_words),
     .grant_space_ok    (fb_grant_space_ok),
@@ -418,6 +425,7 @@ module ilish_top
     .grant_client     (grant_client),
     .grant_rows_after (grant_rows_after),
     .remote_credit    (remote_credit),
+    .remote_fit       (remote_fit),
     .sent_rows        (sent_rows),
     .decision_valid   (decision_edge),
     .decision_avail   (),

@@ -31,6 +31,7 @@ module scheduler (
   output logic [9:0]             grant_rows_after,
 
   output logic [7:0][9:0]        remote_credit,
+  output logic [7:0][1:0]        remote_fit,
   output logic [7:0][9:0]        sent_rows,
 
   output logic                   decision_valid,
@@ -48,6 +49,8 @@ module scheduler (
 
   localparam logic signed [15:0] DEFICIT_MAX = 16'sh7fff;
   localparam logic signed [15:0] DEFICIT_MIN = -16'sh8000;
+  // far egress rows of a largest frame
+  localparam int FRAME_ROWS = 134;
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value[17:15] == 3'b000 || value[17:15] == 3'b111) return value[15:0];
@@ -97,6 +100,19 @@ module scheduler (
       if (outstanding > 10'd512) credit_now[i] = '0;
       else                       credit_now[i] = 10'd512 - outstanding;
     end
+  end
+
+  // Largest frames that each client's credit holds, for the proxies. It is
+  // taken from the credit of every cycle, so a grant shows in it one cycle
+  // after it reaches the sent count, as frame_buffer shows the frame sent.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) remote_fit <= '0;
+    else
+      for (int i = 0; i < 8; i++)
+        remote_fit[i] <= credit_now[i] >= 10'(3 * FRAME_ROWS) ? 2'd3
+                       : credit_now[i] >= 10'(2 * FRAME_ROWS) ? 2'd2
+                       : credit_now[i] >= 10'(FRAME_ROWS)     ? 2'd1
+                       :                                        2'd0;
   end
 
   logic signed [17:0]       quantum_now [8];

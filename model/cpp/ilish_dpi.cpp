@@ -85,7 +85,8 @@ int ilish_sched_sent(int image, int client) { return schedulers[image & 7].sent(
 void ilish_proxy_reset(int image, int client) { proxies[image & 7][client & 7].reset(); }
 
 int ilish_proxy_step(int image, int client, svBit link_init_done, svBit sof, svBit link_active,
-                     svBit line_up, int quota_free, int advertised) {
+                     svBit line_up, int quota_free, int advertised, int unsent_frames,
+                     int remote_fit) {
   ilish::ProxyInputs in;
   in.link_init_done = link_init_done & 1;
   in.sof = sof & 1;
@@ -93,6 +94,8 @@ int ilish_proxy_step(int image, int client, svBit link_init_done, svBit sof, svB
   in.line_up = line_up & 1;
   in.quota_free = quota_free;
   in.advertised = advertised;
+  in.unsent_frames = unsent_frames;
+  in.remote_fit = remote_fit;
   const ilish::ProxyResult result = proxies[image & 7][client & 7].step(in);
   return (result.grant ? 1 : 0) | (result.violation ? 2 : 0) | (result.lr_allow ? 4 : 0) |
          (result.held << 4) | (result.grant_count << 8);

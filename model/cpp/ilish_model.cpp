@@ -117,8 +117,14 @@ ProxyResult ProxyModel::decide(const ProxyInputs& in) {
 
   // (held + 1) * 34 is at most 544, so it is formed in 10 bits
   const int needed = ((held_ + 1) << 5) + ((held_ + 1) << 1);
+
+  // held + unsent + 1 <= (9 - advertised) + fit, with the far egress full
+  // the frames the client could leave queued
+  const int queued = held_ + (in.unsent_frames & 0xff) + 1;
+  const bool frames_ok = queued + advertised <= kQuotaFrames + (in.remote_fit & 3);
+
   const bool grant = !in.link_init_done && initialized_ && in.line_up && in.link_active &&
-                     held_ < advertised && quota_free >= needed;
+                     held_ < advertised && quota_free >= needed && frames_ok;
 
   // a Link Reset is asked for once the link has been Active for two cycles
   // without an initialization

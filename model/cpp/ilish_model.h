@@ -10,6 +10,8 @@ constexpr int kClients = 8;
 constexpr int kRowCountMask = 0x3ff;
 constexpr int kEgressRows = 512;
 constexpr int kFramePages = 34;
+// largest frames in a client's quota of 336 pages
+constexpr int kQuotaFrames = 9;
 constexpr int kCellWordMask = 0x3f;
 
 // saturate to signed 16 bits
@@ -78,6 +80,10 @@ struct ProxyInputs {
   bool line_up = false;
   int quota_free = 0;
   int advertised = 6;
+  // frames of the client not yet sent in full, and largest frames that the
+  // scheduler's remote credit holds (0 to 3)
+  int unsent_frames = 0;
+  int remote_fit = 3;
 };
 
 // Values registered at the end of the stepped cycle.

@@ -568,6 +568,7 @@
       "host":                 host();
       "host_registers":       host_registers();
       "advertised_clamp":     advertised_clamp();
+      "outage_at_clamp":      outage_at_clamp();
       "resync_after_far_reset": resync_after_far_reset();
       "reset_twice", "reset_during_line_loss", "client_los", "client_nos_ols", "client_no_login",
       "credit_violation", "client_clock_lost":

@@ -17,6 +17,8 @@
     longint start;
     longint bound_ps;
     int     active_before[2];
+    logic [7:0] grants_before[2];
+    int     steady;
     bit     full;
     bit     back;
     int     stall_ends;
@@ -39,17 +41,29 @@
           queue_frames(image, i, 8, 400, 800);
     end
 
-    // Full means no grant is possible even with held at 0, which takes 8
-    // frames to the far client, 3 to its egress buffer and 9 to the queue.
+    // Full means that the client holds no credit, its far egress buffer has
+    // no room for another largest frame and no grant has come for 20 us. It
+    // takes 8 frames to the far client and 3 to its egress buffer. The queue
+    // then holds 3 frames (234 free pages) under the frame rule of the
+    // proxy, and 9 (30 free pages) under the quota rule alone.
     start = $time;
     full = 0;
+    steady = 0;
+    for (int image = 0; image < 2; image++)
+      grants_before[image] = `PEEK(image, grant_count[stall_client]);
     while (!full && $time - start < 700 * US) begin
+      bit stuck;
       #(2 * US);
-      full = 1;
-      for (int image = 0; image < 2; image++)
-        if (stall_ends[1 - image] && (`PEEK(image, quota_free[stall_client]) >= 9'd34
-                                      || target[image].outstanding < target[image].image_credit))
-          full = 0;
+      stuck = 1;
+      for (int image = 0; image < 2; image++) begin
+        if (stall_ends[1 - image] && (target[image].outstanding < target[image].image_credit
+                                      || `PEEK(image, remote_credit[stall_client]) >= 10'd134
+                                      || `PEEK(image, grant_count[stall_client]) != grants_before[image]))
+          stuck = 0;
+        grants_before[image] = `PEEK(image, grant_count[stall_client]);
+      end
+      steady = stuck ? steady + 1 : 0;
+      full = steady >= 10;
     end
     if (!full) begin
       fail($sformatf("client %0d queues not full after %0d us (%s; %s)", stall_client, ($time - start) / US,

@@ -148,6 +148,8 @@ module tb_top;
       .line_up        (u_``NAME.line_up), \
       .quota_free     (u_``NAME.quota_free[i]), \
       .advertised     (u_``NAME.advertised_credit), \
+      .unsent_frames  (u_``NAME.unsent_frames[i]), \
+      .remote_fit     (u_``NAME.remote_fit[i]), \
       .grant_count    (u_``NAME.grant_count[i]), \
       .held           (u_``NAME.held_credit[i]), \
       .lr_allow       (u_``NAME.lr_allow[i]) \

@@ -415,6 +415,104 @@ ilish::ProxyInputs proxy_inputs(int quota_free) {
   return in;
 }
 
+// A grant also needs held + unsent + 1 <= (9 - advertised) + fit
+ilish::ProxyInputs frame_inputs(int unsent, int fit) {
+  ilish::ProxyInputs in = proxy_inputs(336);
+  in.unsent_frames = unsent;
+  in.remote_fit = fit;
+  return in;
+}
+
+// proxy initialized at advertised 6 with the given held, quota and room ample
+void proxy_at(ilish::ProxyModel& proxy, int held) {
+  ilish::ProxyInputs in = frame_inputs(0, 3);
+  in.link_init_done = true;
+  proxy.decide(in);
+  in.link_init_done = false;
+  in.sof = true;
+  in.line_up = false;
+  for (int k = held; k < 6; k++) proxy.decide(in);
+}
+
+void proxy_frame_cases() {
+  // at held 5 with quota and an empty far egress, one frame not sent in full
+  // is the only thing that stops the grant: 5 + 1 + 1 > 3 + 3
+  ilish::ProxyModel edge;
+  proxy_at(edge, 5);
+  check("frame rule held", edge.held(), 5);
+  ilish::ProxyResult result = edge.decide(frame_inputs(1, 3));
+  check("held 5, 1 unsent, fit 3: no grant", result.grant, 0);
+  result = edge.decide(frame_inputs(0, 3));
+  check("held 5, 0 unsent, fit 3: grant", result.grant, 1);
+  check("held 5, 0 unsent, fit 3: held 6", result.held, 6);
+
+  // the far egress holds one frame less: held 4 is the most
+  ilish::ProxyModel fit_two;
+  proxy_at(fit_two, 5);
+  check("held 5, fit 2: no grant", fit_two.decide(frame_inputs(0, 2)).grant, 0);
+  proxy_at(fit_two, 4);
+  check("held 4, fit 2: grant", fit_two.decide(frame_inputs(0, 2)).grant, 1);
+
+  // a full far egress: the queue keeps growing to three frames, so 102 of
+  // the 336 pages are in use and a Link Reset finds 234 free
+  ilish::ProxyModel full_egress;
+  proxy_at(full_egress, 0);
+  check("held 0, 2 unsent, fit 0: grant", full_egress.decide(frame_inputs(2, 0)).grant, 1);
+  proxy_at(full_egress, 0);
+  check("held 0, 3 unsent, fit 0: no grant", full_egress.decide(frame_inputs(3, 0)).grant, 0);
+  check("held 0, 3 unsent, fit 1: grant", full_egress.decide(frame_inputs(3, 1)).grant, 1);
+
+  // the count is taken in 8 bits, the fit in 2
+  ilish::ProxyModel wide;
+  proxy_at(wide, 0);
+  check("256 unsent reads as 0", wide.decide(frame_inputs(256, 0)).grant, 1);
+  proxy_at(wide, 0);
+  check("fit 4 reads as 0", wide.decide(frame_inputs(3, 4)).grant, 0);
+
+  // an SOF and a grant in one cycle use the held before the SOF
+  ilish::ProxyModel both;
+  proxy_at(both, 5);
+  ilish::ProxyInputs in = frame_inputs(0, 3);
+  in.sof = true;
+  result = both.decide(in);
+  check("SOF with held 5 and the rule met: grant", result.grant, 1);
+  check("SOF with held 5 and the rule met: held 5", result.held, 5);
+  in = frame_inputs(1, 3);
+  in.sof = true;
+  result = both.decide(in);
+  check("SOF with held 5 and one unsent: no grant", result.grant, 0);
+  check("SOF with held 5 and one unsent: held 4", result.held, 4);
+
+  // advertised 9: an idle client gets back only 12 - 9 credits
+  ilish::ProxyModel nine;
+  in = frame_inputs(0, 3);
+  in.advertised = 9;
+  in.link_init_done = true;
+  nine.decide(in);
+  in.link_init_done = false;
+  in.sof = true;
+  in.line_up = false;
+  for (int k = 0; k < 9; k++) nine.decide(in);
+  in.sof = false;
+  in.line_up = true;
+  for (int k = 0; k < 5; k++) nine.decide(in);
+  check("advertised 9, idle: held 3", nine.held(), 3);
+
+  // A link initialization loads held without the rule: three frames queued
+  // behind a full far egress still give back all six credits.
+  ilish::ProxyModel reload;
+  proxy_at(reload, 0);
+  in = frame_inputs(3, 0);
+  in.link_init_done = true;
+  result = reload.decide(in);
+  check("init with 3 unsent and fit 0: held 6", result.held, 6);
+  in.link_init_done = false;
+  in.sof = true;
+  result = reload.decide(in);
+  check("then a frame: no grant", result.grant, 0);
+  check("then a frame: held 5", result.held, 5);
+}
+
 void proxy_cases() {
   // init takes the advertised credit and makes no grant
   ilish::ProxyModel proxy;
@@ -550,25 +648,24 @@ void proxy_cases() {
   for (int k = 0; k < 3; k++) result = none.decide(in);
   check("advertised 0 no grant", result.grant_count, 0);
 
-  // advertised 15: held 14 needs 15 * 34 = 510 of the 9-bit quota
+  // advertised 15: the frame rule allows no grant, whatever the quota
+  // (held + 1 + 15 is above 9 + 3 even at held 0)
   ilish::ProxyModel full;
   in = proxy_inputs(336);
   in.advertised = 15;
+  in.remote_fit = 3;
   in.link_init_done = true;
   full.decide(in);
   in.link_init_done = false;
   in.sof = true;
-  result = full.decide(in);
-  check("advertised 15 held 14", result.held, 14);
+  in.line_up = false;
+  for (int k = 0; k < 15; k++) full.decide(in);
+  check("advertised 15 held 0", full.held(), 0);
   in.sof = false;
-  in.quota_free = 509;
-  check("advertised 15 at 509", full.decide(in).grant, 0);
-  in.quota_free = 510;
-  result = full.decide(in);
-  check("advertised 15 at 510", result.grant, 1);
-  check("advertised 15 held 15", result.held, 15);
+  in.line_up = true;
   in.quota_free = 511;
-  check("advertised 15 full", full.decide(in).grant, 0);
+  for (int k = 0; k < 3; k++) result = full.decide(in);
+  check("advertised 15 no grant", result.grant_count, 0);
 
   // violation at held 0
   ilish::ProxyModel violator;
@@ -864,6 +961,7 @@ int main() {
   deficit_capped_by_turn();
   gating();
   proxy_cases();
+  proxy_frame_cases();
   proxy_request_cases();
   proxy_register_cases();
   std::printf("%d passed, %d failed\n", passed, failed);

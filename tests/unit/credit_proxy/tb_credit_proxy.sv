@@ -15,6 +15,8 @@ module tb_credit_proxy;
   logic        link_active = 1'b0;
   logic        link_init_done = 1'b0;
   logic [8:0]  quota_free = '0;
+  logic [7:0]  unsent_frames = '0;
+  logic [1:0]  remote_fit = 2'd3;
   logic        line_up = 1'b0;
   logic [3:0]  advertised_credit = 4'd6;
   logic [7:0]  grant_count;
@@ -61,6 +63,13 @@ module tb_credit_proxy;
   bit  ref_line_up_q;
   int  ref_quota_q;
   int  ref_advertised_q;
+  int  ref_unsent_q;
+  int  ref_fit_q;
+  int  ref_frame_blocked;   // grants that only the frame rule held back
+
+  function automatic bit ref_frames_ok(input int held);
+    return held + ref_unsent_q + 1 <= (9 - ref_advertised_q) + ref_fit_q;
+  endfunction
 
   task automatic ref_step();
     bit sof;
@@ -70,10 +79,13 @@ module tb_credit_proxy;
     sof = ref_sof_q;
     trusted = ref_initialized;
     grant = !ref_init_done_q && ref_initialized && ref_line_up_q && ref_active_q
-            && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34;
+            && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && ref_frames_ok(ref_held);
     if (!ref_init_done_q && !ref_initialized && ref_line_up_q && ref_active_q
-        && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34)
+        && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && ref_frames_ok(ref_held))
       ref_blocked++;
+    if (!ref_init_done_q && ref_initialized && ref_line_up_q && ref_active_q
+        && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && !ref_frames_ok(ref_held))
+      ref_frame_blocked++;
 
     // held is trusted from a link initialization until the link leaves Active or core is reset
     // a Link Reset is asked for after two Active cycles with no initialization
@@ -112,6 +124,8 @@ module tb_credit_proxy;
     ref_line_up_q = line_up;
     ref_quota_q = int'(quota_free);
     ref_advertised_q = int'(advertised_credit);
+    ref_unsent_q = int'(unsent_frames);
+    ref_fit_q = int'(remote_fit);
   endtask
 
   // C++ model, stepped on the same inputs; grant and violation are compared
@@ -129,7 +143,7 @@ module tb_credit_proxy;
     bit  rtl_violation;
     sof = cw_valid && cw_ready && cw_kind == CW_SOF;
     result = ilish_proxy_step(0, 0, link_init_done, sof, link_active, line_up, int'(quota_free),
-                              int'(advertised_credit));
+                              int'(advertised_credit), int'(unsent_frames), int'(remote_fit));
     rtl_grant = int'(grant_count) != last_grant_count;
     rtl_violation = int'(violation_count) != last_violation_count;
     model_cycles++;
@@ -167,6 +181,8 @@ module tb_credit_proxy;
       ref_line_up_q = 1'b0;
       ref_quota_q = 0;
       ref_advertised_q = 0;
+      ref_unsent_q = 0;
+      ref_fit_q = 0;
     end
     last_grant_count = int'(grant_count);
     last_violation_count = int'(violation_count);
@@ -282,6 +298,66 @@ module tb_credit_proxy;
           || outstanding > advertised)
         client_errors++;
     end
+  endtask
+
+  // Client and far end of the stalled case. The client sends a frame on
+  // every credit it holds, one SOF every 40 cycles at most. A frame moves
+  // from the queue to the far egress every 30 cycles while the egress has
+  // room, and the far client takes one from the egress every 50 cycles until
+  // it has taken 8. unsent_frames and quota_free follow the queue a cycle
+  // after each SOF, as frame_buffer gives them.
+  int stall_sent;
+  int stall_rrdys;
+  int stall_queued;
+  int stall_room;
+
+  task automatic stall_run(input int count);
+    int credit;
+    int taken;
+    int last_count;
+    int gap;
+    credit = int'(held_credit);
+    taken = 0;
+    stall_sent = 0;
+    stall_rrdys = 0;
+    stall_queued = 0;
+    stall_room = 3;
+    gap = 0;
+    last_count = int'(grant_count);
+    for (int k = 0; k < count; k++) begin
+      cw_valid = credit > 0 && gap == 0;
+      cw_kind = CW_SOF;
+      cw_ready = 1'b1;
+      remote_fit = 2'(stall_room);
+      unsent_frames = 8'(stall_queued);
+      quota_free = 9'(336 - 34 * stall_queued);
+      tick();
+      if (gap > 0) gap--;
+      if (cw_valid) begin
+        credit--;
+        stall_sent++;
+        stall_queued++;
+        gap = 40;
+      end
+      cw_valid = 1'b0;
+      if (int'(grant_count) != last_count) begin
+        credit++;
+        stall_rrdys++;
+      end
+      last_count = int'(grant_count);
+      if (k % 30 == 29 && stall_queued > 0 && stall_room > 0) begin
+        stall_queued--;
+        stall_room--;
+      end
+      if (k % 50 == 49 && stall_room < 3 && taken < 8) begin
+        stall_room++;
+        taken++;
+      end
+    end
+    remote_fit = 2'(stall_room);
+    unsent_frames = 8'(stall_queued);
+    quota_free = 9'(336 - 34 * stall_queued);
+    tick(3);
   endtask
 
   initial begin
@@ -530,6 +606,68 @@ module tb_credit_proxy;
     ok = ok && lr_allow;
     check(ok, "lr_allow: 204 of advertised 6 and line up, not 203, not line down");
 
+    // Frame rule: held + unsent + 1 <= (9 - advertised) + fit. At held 5,
+    // with quota for it and an empty far egress, one frame not sent in full
+    // is the only thing that holds the grant back.
+    quota_free = 9'd336;
+    line_up = 1'b1;
+    remote_fit = 2'd3;
+    unsent_frames = 8'd0;
+    init_link(6);
+    tick(5);
+    grants_before = int'(grant_count);
+    cw_valid = 1'b1; cw_kind = CW_SOF;
+    tick();
+    cw_valid = 1'b0;
+    unsent_frames = 8'd1;
+    tick(20);
+    ok = held_credit == 4'd5 && int'(grant_count) == grants_before;
+    unsent_frames = 8'd0;
+    tick();
+    ok = ok && held_credit == 4'd5;
+    tick();
+    check(ok && held_credit == 4'd6 && int'(grant_count) == grants_before + 1,
+          "held 5, quota 336, fit 3: one unsent frame alone holds the grant back, its last cell releases it");
+
+    // room for two largest frames in the far egress: held 4 is the most
+    remote_fit = 2'd2;
+    cw_valid = 1'b1; cw_kind = CW_SOF;
+    tick();
+    cw_valid = 1'b0;
+    tick(20);
+    ok = held_credit == 4'd5 && int'(grant_count) == grants_before + 1;
+    cw_valid = 1'b1; cw_kind = CW_SOF;
+    tick();
+    cw_valid = 1'b0;
+    tick(5);
+    check(ok && held_credit == 4'd5 && int'(grant_count) == grants_before + 2,
+          "fit 2: no grant at held 5, one at held 4");
+
+    // a Link Reset reloads held without the rule, whatever is queued
+    unsent_frames = 8'd3;
+    remote_fit = 2'd0;
+    tick(2);
+    link_init_done = 1'b1;
+    tick();
+    link_init_done = 1'b0;
+    tick(10);
+    check(held_credit == 4'd6 && int'(grant_count) == grants_before + 2,
+          "link_init_done with 3 unsent and fit 0: held 6, no grant");
+    unsent_frames = 8'd0;
+    remote_fit = 2'd3;
+
+    // A client whose far end takes 8 frames and then stops returning R_RDY,
+    // so that its far egress fills. Each queued frame takes 34 quota pages
+    // and moves to the egress while it has room. The queue must stop at three
+    // frames behind held 0, 234 free pages, which lr_allow accepts.
+    stall_run(6000);
+    $display("stalled far end: %0d frames sent, %0d R_RDYs, %0d queued, quota %0d, held %0d, egress room %0d",
+             stall_sent, stall_rrdys, stall_queued, quota_free, held_credit, stall_room);
+    check(stall_queued == 3 && stall_room == 0 && held_credit == 4'd0 && quota_free == 9'd234 && lr_allow,
+          "stalled far end: the queue stops at 3 frames, 234 free pages, lr_allow");
+    unsent_frames = 8'd0;
+    remote_fit = 2'd3;
+
     // well-behaved client with advertised 6, quota varying
     client_frames = 0;
     client_rrdys = 0;
@@ -558,6 +696,7 @@ module tb_credit_proxy;
     grants_seen = 0;
     violations_seen = 0;
     ref_blocked = 0;
+    ref_frame_blocked = 0;
     ref_requests = 0;
     init_delay = -1;
     core_resets = 0;
@@ -581,6 +720,9 @@ module tb_credit_proxy;
       core_rst = k % 4000 == 3999;
       if (core_rst) core_resets++;
       if ($urandom_range(99) == 0) advertised_credit = 4'($urandom_range(15));
+      if ($urandom_range(9) == 0)
+        unsent_frames = $urandom_range(7) == 0 ? 8'($urandom_range(255)) : 8'($urandom_range(6));
+      if ($urandom_range(9) == 0) remote_fit = 2'($urandom_range(3));
 
       // Stretches of a starved quota drain held and bring SOFs at held 0.
       // Below 68 pages a grant can only come at held 0.
@@ -603,8 +745,11 @@ module tb_credit_proxy;
              grants_seen, violations_seen, ref_blocked);
     $display("random: %0d core resets, %0d cycles with a Link Reset request, %0d mismatches",
              core_resets, ref_requests, mismatches);
+    $display("random: %0d cycles in which only the frame rule held a grant back", ref_frame_blocked);
     check(mismatches == 0 && grants_seen > 1000 && violations_seen > 100 && ref_blocked > 500
-          && ref_requests > 500 && core_resets == 10, "every cycle equals the reference");
+          && ref_requests > 500 && core_resets == 10 && ref_frame_blocked > 500, "every cycle equals the reference");
+    unsent_frames = 8'd0;
+    remote_fit = 2'd3;
 
     // login snooping
     line_up = 1'b0;

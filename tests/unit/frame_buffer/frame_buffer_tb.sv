@@ -33,6 +33,7 @@ module frame_buffer_tb;
   logic [1:0]  cw_kind    [CLIENTS];
   logic [31:0] cw_data    [CLIENTS];
   logic [8:0]  quota_free [CLIENTS];
+  logic [7:0]  unsent_frames [CLIENTS];
   logic        cell_avail [CLIENTS];
   logic [5:0]  cell_words [CLIENTS];
   logic        grant_valid;
@@ -62,6 +63,7 @@ module frame_buffer_tb;
     .cw_kind           (cw_kind),
     .cw_data           (cw_data),
     .quota_free        (quota_free),
+    .unsent_frames     (unsent_frames),
     .cell_avail        (cell_avail),
     .cell_words        (cell_words),
     .grant_valid       (grant_valid),
@@ -155,6 +157,8 @@ module frame_buffer_tb;
   int  hold_left    [CLIENTS];          // rewind hold, cycles left
   int  hold_frame   [CLIENTS];
   int  hold_epoch   [CLIENTS];
+  int  cursor_counted [CLIENTS];        // cursor as the count of unsent frames follows it
+  int  unsent_peak;
 
   // expected cells in grant order
   typedef struct {
@@ -304,6 +308,17 @@ module frame_buffer_tb;
     end else begin
       cycle++;
 
+      // Frames not sent in full: SOFs accepted less frames whose last cell
+      // was granted, counted again from a rewind target. A last cell comes
+      // off a step late, and a rewind shows at once.
+      for (int c = 0; c < CLIENTS; c++) begin
+        check(int'(unsent_frames[c]) == started[c] - cursor_counted[c],
+              $sformatf("client %0d counts %0d frames not sent in full, the reference %0d", c, unsent_frames[c],
+                        started[c] - cursor_counted[c]));
+        if (started[c] - cursor_frame[c] > unsent_peak) unsent_peak = started[c] - cursor_frame[c];
+        cursor_counted[c] = cursor_frame[c];
+      end
+
       // readiness against the rule
       for (int c = 0; c < CLIENTS; c++) begin
         bit ready;
@@ -415,6 +430,7 @@ module frame_buffer_tb;
           hold_left[c]--;
           if (hold_left[c] == 0) begin
             cursor_frame[c] = hold_frame[c];
+            cursor_counted[c] = hold_frame[c];
             cursor_cell[c]  = 0;
             epoch_ref[c]    = hold_epoch[c];
           end
@@ -773,7 +789,7 @@ module frame_buffer_tb;
       started[c] = 0; position[c] = 0; write_frame[c] = 0; sof_wait[c] = 0;
       drive_frame[c] = 0; cursor_frame[c] = 0; cursor_cell[c] = 0; epoch_ref[c] = 0; sent_rows[c] = 0; streak[c] = 0;
       hold_left[c] = 0; rx_next[c] = 0; rx_epoch[c] = 0; acked[c] = 0; delivered[c] = 0; rewinds[c] = 0;
-      rx_cell[c] = 0; resend_now[c] = 1'b0; rx_bad_data[c] = 1'b0;
+      rx_cell[c] = 0; resend_now[c] = 1'b0; rx_bad_data[c] = 1'b0; cursor_counted[c] = 0;
       for (int f = 0; f < FRAMES; f++) begin
         accepted[c][f] = 0; ended[c][f] = 1'b0; rows_in[c][f] = 0;
       end
@@ -782,7 +798,7 @@ module frame_buffer_tb;
     seen_corrected = 0; seen_uncorrectable = 0; poison_client = -1; poison_frame = -1; poison_resent = 1'b0;
     sched_state = 0; sched_gap = 0; boundary_frames = 0; rewind_count_total = 0;
     meetings_same_cycle = 0; meetings_in_hold = 0; meetings_freed = 0; meeting_worst = 0;
-    resyncs = 0; freed_reads = 0;
+    resyncs = 0; freed_reads = 0; unsent_peak = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       meeting_ack[c] = 0; meeting_deadline[c] = 0;
     end
@@ -808,7 +824,10 @@ module frame_buffer_tb;
       check(int'(tx_una[c]) == FRAMES, $sformatf("client %0d tx_una %0d", c, tx_una[c]));
       check(quota_free[c] == 9'(QUOTA_PAGES), $sformatf("client %0d quota_free %0d after all acks", c, quota_free[c]));
       check(dut.used[c] == '0, $sformatf("client %0d pages in use %0d after all acks", c, dut.used[c]));
+      check(unsent_frames[c] == '0, $sformatf("client %0d counts %0d frames not sent in full at the end", c,
+                                              unsent_frames[c]));
     end
+    check(unsent_peak >= 8, $sformatf("at most %0d frames of a client waited to be sent", unsent_peak));
     check(dut.pages_free == 12'(PAGES), $sformatf("free pages %0d after all acks", dut.pages_free));
     check(expected.size() == 0 && !in_cell, "every granted cell was sent");
     check(injections.size() == 2, $sformatf("%0d rows corrupted, expected 2", injections.size()));
@@ -830,6 +849,7 @@ module frame_buffer_tb;
     $display("acknowledgements with a rewind: %0d in its cycle, %0d while it was held, %0d freed, the slowest in %0d cycles",
              meetings_same_cycle, meetings_in_hold, meetings_freed, meeting_worst);
     $display("resync acknowledgements over frames being read: %0d, row reads of freed frames: %0d", resyncs, freed_reads);
+    $display("frames of one client not yet sent in full: at most %0d", unsent_peak);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "frame_buffer testbench failed");
     $finish;

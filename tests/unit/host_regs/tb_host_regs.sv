@@ -254,18 +254,19 @@ module tb_host_regs;
                                        15'h0087, 15'h010D, 15'h010E, 15'h010F, 15'h0180, 15'h0200,
                                        15'h07FF, 15'h1000, 15'h7FFF};
 
-  // ADVERTISED holds 1 to 9, with 0 stored as 1 and 10 to 15 as 9
+  // ADVERTISED holds 1 to 6, with 0 stored as 1 and 7 to 15 as 6
   function automatic logic [31:0] advertised_stored(int field);
     if (field == 0)
       return 32'd1;
-    return field > 9 ? 32'd9 : 32'(field);
+    return field > 6 ? 32'd6 : 32'(field);
   endfunction
 
-  logic [31:0] advertised_writes [] = '{32'd0, 32'd1, 32'd9, 32'd10, 32'd15, 32'hFFFF_FFF0,
-                                        32'h0000_001C, 32'h8000_00A3, 32'h0000_0FF9, 32'hFFFF_FFFB};
+  logic [31:0] advertised_writes [] = '{32'd0, 32'd1, 32'd5, 32'd6, 32'd7, 32'd9, 32'd10, 32'd15,
+                                        32'hFFFF_FFF0, 32'h0000_001C, 32'h8000_00A3, 32'h0000_0FF9,
+                                        32'hFFFF_FFFB, 32'h0000_0032};
 
   task automatic check_advertised();
-    start("ADVERTISED clamps to 1 to 9");
+    start("ADVERTISED clamps to 1 to 6");
     foreach (advertised_writes[w]) begin
       spi_write(15'h0007, advertised_writes[w]);
       read_expect($sformatf("ADVERTISED after a write of 0x%08h", advertised_writes[w]), 15'h0007,
@@ -276,15 +277,15 @@ module tb_host_regs;
     finish();
 
     // The register table gives ADVERTISED a reset value of 6, so a core
-    // reset must not keep a clamped value.
+    // reset must not keep a written value.
     start("ADVERTISED after a core reset");
-    spi_write(15'h0007, 32'd15);
-    read_expect("ADVERTISED before the core reset", 15'h0007, 32'd9);
+    spi_write(15'h0007, 32'd2);
+    read_expect("ADVERTISED before the core reset", 15'h0007, 32'd2);
     spi_write(15'h0003, 32'h0000_0001);
     read_expect("ADVERTISED after the core reset", 15'h0007, 32'd6);
     expect_eq("advertised_credit port after the core reset", 32'(advertised_credit), 32'd6);
     spi_write(15'h0007, 32'd13);
-    read_expect("ADVERTISED written 13 after the core reset", 15'h0007, 32'd9);
+    read_expect("ADVERTISED written 13 after the core reset", 15'h0007, 32'd6);
     spi_write(15'h0007, 32'd6);
     finish();
   endtask

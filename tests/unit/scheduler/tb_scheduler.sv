@@ -21,6 +21,7 @@ module tb_scheduler;
   logic [2:0]       grant_client;
   logic [9:0]       grant_rows_after;
   logic [7:0][9:0]  remote_credit;
+  logic [7:0][1:0]  remote_fit;
   logic [7:0][9:0]  sent_rows;
   logic             decision_valid;
   logic [7:0]       decision_avail;
@@ -151,6 +152,15 @@ module tb_scheduler;
   int     hand_log [$];
   int     last_decision_cycle;
   int     cycle;
+
+  // largest frames that the credit holds, expected at the next edge
+  int     fit_expect [8];
+  bit     fit_armed;
+  int     fit_errors = 0;
+  int     fit_seen [4] = '{default: 0};
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) fit_armed = 1'b0;
 
   // C++ model comparison
   int     model_decisions;
@@ -315,6 +325,17 @@ module tb_scheduler;
     // the edge that just passed used the inputs driven one negedge ago
     for (int k = 3; k > 0; k--) history[k] = history[k-1];
     history[0] = current_drive();
+
+    // remote_fit is floor(credit / 134) of the sent count and the registered
+    // freed count of the cycle before
+    for (int i = 0; i < 8; i++) begin
+      if (fit_armed) begin
+        if (int'(remote_fit[i]) != fit_expect[i]) fit_errors++;
+        fit_seen[fit_expect[i]]++;
+      end
+      fit_expect[i] = credit_of(int'(sent_rows[i]), int'(history[0].freed[i])) / 134;
+    end
+    fit_armed = !core_rst;
     for (int i = 0; i < 8; i++)
       disabled_for[i] = history[0].enable[i] ? 0 : disabled_for[i] + 1;
     if (history[0].rebase) begin
@@ -408,6 +429,7 @@ module tb_scheduler;
     mismatches = 0;
     trace_errors = 0;
     cadence_errors = 0;
+
     overdrawn = 0;
     carries_dropped = 0;
     bound_errors_before = bound_errors;
@@ -678,6 +700,9 @@ module tb_scheduler;
           "every deficit between -31 and quantum - 1 at every decision (cells of 1 to 32 words)");
     check(model_mismatches == 0 && model_decisions > 250000,
           "every decision equals the C++ model (grant, client, rows after, cur, deficits, sent)");
+    check(fit_errors == 0 && fit_seen[0] > 1000 && fit_seen[1] > 1000 && fit_seen[2] > 1000 && fit_seen[3] > 1000,
+          $sformatf("remote_fit is floor(credit / 134) a cycle later (%0d errors, %0d %0d %0d %0d cycles at 0 to 3)",
+                    fit_errors, fit_seen[0], fit_seen[1], fit_seen[2], fit_seen[3]));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

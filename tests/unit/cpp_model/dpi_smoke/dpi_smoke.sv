@@ -70,35 +70,44 @@ module dpi_smoke;
 
     // proxy, which acts on each step's inputs at the next step
     ilish_proxy_reset(0, 2);
-    result = ilish_proxy_step(0, 2, 1, 0, 1, 1, 336, 6);
+    result = ilish_proxy_step(0, 2, 1, 0, 1, 1, 336, 6, 0, 3);
     check("proxy init registered", result, 4);
-    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 336, 6);
+    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 336, 6, 0, 3);
     check("proxy init", result, (6 << 4) | 4);
-    result = ilish_proxy_step(0, 2, 0, 1, 1, 1, 203, 6);
+    result = ilish_proxy_step(0, 2, 0, 1, 1, 1, 203, 6, 0, 3);
     check("proxy owes nothing at held 6", result, 6 << 4);
-    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 203, 6);
+    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 203, 6, 0, 3);
     check("proxy frame", result, 5 << 4);
-    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 204, 6);
+    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 204, 6, 0, 3);
     check("proxy short of quota", result, 4 | (5 << 4));
-    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 204, 6);
+    result = ilish_proxy_step(0, 2, 0, 0, 1, 1, 204, 6, 0, 3);
     check("proxy grant", result, 1 | 4 | (6 << 4) | (1 << 8));
     // a violation counts only after a link initialization, here with no credit
     ilish_proxy_reset(0, 4);
-    void'(ilish_proxy_step(0, 4, 1, 0, 1, 0, 0, 0));
-    void'(ilish_proxy_step(0, 4, 0, 1, 1, 0, 0, 6));
-    result = ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 6);
+    void'(ilish_proxy_step(0, 4, 1, 0, 1, 0, 0, 0, 0, 3));
+    void'(ilish_proxy_step(0, 4, 0, 1, 1, 0, 0, 6, 0, 3));
+    result = ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 6, 0, 3);
     check("proxy violation", result, 2);
     check("proxy violation count", ilish_proxy_violations(0, 4), 1);
     ilish_proxy_reset(0, 5);
-    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6);
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
     check("proxy Active without init", result, 4);
-    void'(ilish_proxy_step(0, 5, 1, 0, 1, 1, 336, 6));
-    result = ilish_proxy_step(0, 5, 0, 1, 1, 1, 336, 6);
+    void'(ilish_proxy_step(0, 5, 1, 0, 1, 1, 336, 6, 0, 3));
+    result = ilish_proxy_step(0, 5, 0, 1, 1, 1, 336, 6, 0, 3);
     check("proxy init after Active", result, 4 | (6 << 4));
-    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6);
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
     check("proxy frame after init", result, 4 | (5 << 4));
-    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6);
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
     check("proxy grant after init", result, 1 | 4 | (6 << 4) | (1 << 8));
+    // one frame not sent in full and a far egress with room for two: held 5
+    // would leave 5 + 1 + 1 > 3 + 2 frames queued
+    void'(ilish_proxy_step(0, 5, 0, 1, 1, 1, 336, 6, 1, 2));
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 1, 2);
+    check("proxy frame with one unsent, fit 2", result, 4 | (5 << 4) | (1 << 8));
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
+    check("proxy frames rule, no grant at held 5", result, 4 | (5 << 4) | (1 << 8));
+    result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
+    check("proxy frames rule met", result, 1 | 4 | (6 << 4) | (2 << 8));
 
     // images are independent
     ilish_sched_reset(0);
@@ -111,10 +120,10 @@ module dpi_smoke;
     check("image 0 untouched", ilish_sched_sent(0, 1), 0);
     check("image 0 cur", ilish_sched_cur(0), 0);
     ilish_proxy_reset(1, 4);
-    void'(ilish_proxy_step(1, 4, 1, 0, 1, 0, 0, 0));
-    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6));
-    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6));
-    void'(ilish_proxy_step(1, 4, 0, 0, 1, 0, 0, 6));
+    void'(ilish_proxy_step(1, 4, 1, 0, 1, 0, 0, 0, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 0, 1, 0, 0, 6, 0, 3));
     check("image 1 proxy violations", ilish_proxy_violations(1, 4), 2);
     check("image 0 proxy violations", ilish_proxy_violations(0, 4), 1);
 

@@ -27,7 +27,7 @@ them from a clean checkout.
 | `resend_after_resync/` | the resend request after the drop that ends a resync toward a reset end, before and after its fix |
 | `one_way_outage/` | the resend requests after a cut of one direction of the line, before and after its fix |
 | `sched_core_reset/` | the scheduler against the C++ model at a core reset in the cycle after a grant |
-| `client_stall/` | one client withholding R_RDY at both ends, and the Link Reset that never completes |
+| `client_stall/` | one client withholding R_RDY at both ends, the Link Reset that never completed, and the frame rule that fixed it |
 | `ecc_power_on/` | the ECC report of `domain_resets` at power-on, seeds 1 to 10, and its cause |
 | `placed_cases/` | the scenarios that place a last cell in the cell FIFO at a far reset, rows in the egress slice at a transmit reset, and interrupt bits 2 and 3, and the share window of `sched_deficit` |
 | `routing_time/` | why router1 took up to two and a half hours a seed, where the overuse stays, and the fixes |

@@ -323,3 +323,36 @@ Not run: the full-size place and route and the crossing check on its routed
 delays, `make ooc` for the units whose RTL did not change, the rest of the
 top-level list, coverage and the plants other than `running_top`. Hold is not
 derived out of context.
+
+## Frame rule of the credit proxy
+
+`OOC_JOBS=2 bash flow/ooc.sh credit_proxy frame_buffer` after the proxy took
+the frame rule and the frame buffer its count of frames not yet sent in full,
+beside other work on the machine. The frame buffer was also run on seed 2, and
+on the RTL of `39659a1` with both seeds for comparison.
+
+| Unit | RTL | Seed | LUT4 | CCU2C | FF | EBR | Achieved / target (MHz) | Result |
+|---|---|---|---|---|---|---|---|---|
+| credit_proxy | frame rule | 1 | 131 | 80 | 98 | 0 | core 153.0 / 120 | pass |
+| frame_buffer | `39659a1` | 1 | 9,579 | 517 | 7,287 | 93 | core 122.4 / 120 | pass |
+| frame_buffer | first count | 1 | 9,855 | 580 | 7,359 | 93 | core 109.7 / 120 | fail |
+| frame_buffer | second count | 1 | 9,970 | 684 | 7,376 | 93 | core 110.3 / 120 | fail |
+| frame_buffer | final count | 1 | 9,865 | 619 | 7,384 | 93 | core 116.8 / 120 | fail |
+| frame_buffer | final count | 2 | 9,865 | 619 | 7,384 | 93 | core 121.1 / 120 | pass |
+| frame_buffer | `39659a1` | 2 | 9,579 | 517 | 7,287 | 93 | core 120.9 / 120 | pass |
+
+The first count took the SOF straight into its adder, and the worst path ran
+from a client's row assembler through `sof_accept` and two carry chains into
+the count (9.12 ns, 6.20 ns of it routing). The second took the SOF only as
+the last select between the count and the count plus one, and the worst path
+moved to the close of an empty frame, whose length test fed the same adder.
+The final count takes that close a cycle later from a flop and the rewound
+frames from flops loaded a cycle before the rewind. Its worst path on seed 1
+starts at the store's output side register and crosses the die (2.83 ns in
+one net) into a counter carry chain outside the new count, and on seed 2 it is
+the free engine's check, as on `39659a1`. The credit proxy's worst path is
+the frame compare, down from 200.2 MHz before the rule.
+
+So the frame buffer misses 120 MHz on seed 1 by 0.23 ns and meets it on seed 2,
+where the RTL before the change met it on both. The full design was not
+placed and routed with the change.
