@@ -35,7 +35,7 @@ release check and writes `build/release/summary.md`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, run by `.ci/run`: every check in `tests/checks.txt`, eight at a time, ending with `N passed, N failed` |
+| `make test` | the test command, run by `.ci/run`: every check in `tests/checks.txt`, as many at a time as the machine has cores (at most twelve), ending with `N passed, N failed`; `make release` adds the slow checks of `tests/checks_release.txt` |
 | `make lint` | Verilator lint of the whole design |
 | `make synth`, `make pack` | whole-design synthesis into `build/synth/` (fails if ABC crashes inside Yosys), then nextpnr packing on the frozen pinout |
 | `make ooc` | every unit synthesized, placed and timed alone, a third above its own clocks |
@@ -128,7 +128,7 @@ Each item is open at the latest commit unless it says it was fixed after release
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
 5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`), the line unit test and the top-level scenario `far_reset_last_cell`. Three core resets of one image within one round trip are not covered by the rules. At the release commit, grants queued between the scheduler and the line at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's remote credit stays short by their rows until the client sends again (review row F2). `core_reset_queued_grants` (seed 1) measured 46 to 54 rows a client, with every west credit at 458 to 466 rows 44 µs after the reset and nothing in flight. After the release, `line_tx` moves its row count up to the scheduler's while a client is fresh, and the scenario passes on seeds 1 to 3 with every credit at 512 rows within 7 µs of the reset (client 2 at 5.5 µs, seed 1).
 6. **Reset stretch limits.** Every `rst_n` pulse is stretched on `ref_clk` to 20.48 µs after it ends. The stretch does not reach the PLLs, which keep their lock through `rst_n`, it stops with `ref_clk`, and a runt pulse below the device's minimum reset width may be missed or give a shorter reset. The check that a reset image takes no early credit word has force only on the 5 km line (`reset_short_pulse` in the full list).
-7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units miss the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 in the receive crossing FIFO's write pointer, and line_tx's `line_clk` at 145.2 MHz against 167 in the framer's word path, which grew with the sent rows it now carries after a core reset. The frame buffer meets 120 MHz at 123.3 MHz. The changes to the frame buffer and host_regs after `9a9c3f6` were not run out of context.
+7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units missed the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 and line_tx's `line_clk` at 145.2 MHz against 167. The causes were the receive CRC-32 register through the byte loop of `crc32_word` and the eight-way pick of `credit_info` into the credit word (nextpnr's generated names had pointed at the crossing FIFO and `hold_now`). With a parallel CRC step, credit words built in place and a masked bundle update, `bash flow/ooc.sh` gives 145.8, 159.0 and 169.7 MHz for `rx_clk` and 175.2, 180.1 and 182.5 MHz for `line_clk` on seeds 1 to 3 (`runs/ooc/`, section Receive CRC and credit word pick). line_rx meets 167 MHz on seed 1 by 0.1 MHz, and client_port's `rx_clk` is now limited by the frame parser's control logic.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
 10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
@@ -141,6 +141,6 @@ Each item is open at the latest commit unless it says it was fixed after release
 17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned. This case is open: a clamp at 6 would close it, while the requirements' rule that a proxy grants as many credits as its reserved slots hold at the largest frame gives 9, and the clamp stays at 9 until that is decided.
 18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built. A grant rule in frames was tried on a working tree after these runs and is not committed: a grant also needs the credits held plus the frames not yet sent in full plus one to stay within 9 - `ADVERTISED` plus the largest frames that the scheduler's remote credit holds (floor of rows / 134). With it `client_stall_both_ends` passed on seeds 1 to 3 (queues stop with 234 free pages, both links Active 1.0 µs after the Link Resets), as did `login`, `link_reset_outage`, `credit_violation`, `line_loss`, `domain_resets`, the credit proxy unit test (56 of 56 on seeds 1 to 3) and the C++ model's tests, but `advertised_clamp` failed, because at 7 to 9 credits an idle client gets back only 12 - `ADVERTISED` of them. By the same arithmetic the case of row S1 needs `ADVERTISED` at 6 or less (known issue 17). Not run with it: the full-length rate runs on the 5 km line, where by hand the rule should cost nothing up to 7 credits with largest frames, the frame buffer unit test, the netlist and the rest of the list. A link initialization reloads `held` without the new check, which by hand can deadlock again a client with BB_Credit 1 that stalls right after each Link Reset.
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
-20. **A resend after a one-way line outage.** When only one direction of the line is cut, the end whose line stays up goes from `DONE` to `REQ` on the far request word without dropping the partial frame it was receiving, so it still expects the next cell after the resync, while the far end restarts the frame at cell 0 as the resync rules say. The far end then asks for a resend, one round trip for each client that was mid-frame (about 52 µs on the 5 km line). The long link file `sched_deficit` shows it: 8 unexplained resend requests after its 300 µs one-way outage, on `c850f6d` and on `9a9c3f6` alike, so it fails in `make release` since the resend monitor was added. Dropping the partial frame when a far request moves a client from `DONE` to `REQ`, as a local line loss does, removed all 8 on a working tree (share ratio 0.5116), but it is not committed: it changes the resync rules, and the CI list, the other long link files, the link model and the 5 km line were not run with it. The link model allows a resend request, so it cannot find this. The cases `line_loss` and `line_return` cut both directions.
-21. **CI time.** The clean-clone `.ci/run` of the last landing took 1,729 s, above the 25 minutes aimed at, and the scenarios added since (`client_stall_both_ends`, `advertised_clamp`, `client_loss_counters`, `core_reset_queued_grants`, `far_reset_last_cell`, `client_tx_reset_slice`, `irq_bits_2_3`, `resync_after_far_reset`) add about 40 minutes of single-core simulation to the list. No `.ci/run` was timed alone on the machine, and no check has been split out of the list yet.
+20. **A resend after a one-way line outage (fixed after the release).** When only one direction of the line was cut, the end whose receive side stayed up went from `DONE` to `REQ` on the far request word but kept its partial frame. The far end then restarted that frame at cell 0, and this end asked for a resend, one round trip for each client in mid-frame (8 in `sched_deficit`). A far request heard in `DONE` now drops the partial frame as a line loss does (review row F6). `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained request (ratio 0.5116), and the two new files fail on `39659a1` (`runs/one_way_outage/`). A far request heard in `ACK` still keeps a partial frame. By reasoning it can meet one only when the far end returns to `REQ` within about one credit word rotation of reaching `DONE`, or when cells left in the far cell FIFO start a frame just after its first request word, and each case costs one resend, never a frame. No test produces either. In `outage_from_b` with the fix, west made one more resend request while east was still disabled, which the monitor allows and whose cause was not traced.
+21. **CI time.** The landed CI of `7fb722c` took 1,577 s, and a clean-clone `.ci/run` of it on a loaded machine (four place-and-route runs beside it) took 2,527 s. The four-state run, the `host` scenario (the longest single check) and the eight link files of the protocol counterexamples, 31% of the list's time, now run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve. No `.ci/run` of the split list was timed alone.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.
