@@ -41,10 +41,12 @@ The smallest rate is 176 (0.97 MB/s), and a write with the cap on and a lower
 rate stores 176. The bound comes from link recovery. A client that starts a
 Link Reset with frames queued gets LRR only once ``lr_allow`` rises, and that
 can need ``ADVERTISED`` largest frames to leave first (3,210 words at the
-default of 6, and up to nine frames or 4,815 words). A client in LR1 declares
-Link Failure after R_T_TOV (100 ms, as in our own port), and we keep a factor
-of five below it, so 4,815 words must leave within 20 ms. At rate 176 they take
-19.9 ms, and the default's 3,210 words take 13.3 ms.
+default of 6). The plan was sized for nine frames or 4,815 words, the most that
+``ADVERTISED`` held when it was written. A client in LR1 declares Link Failure
+after R_T_TOV (100 ms, as in our own port), and we keep a factor of five below
+it, so 4,815 words must leave within 20 ms. At rate 176 they take 19.9 ms.
+``ADVERTISED`` now stores at most 6 (Credit proxy rules in the specification),
+so at most 3,210 words are needed, and they take 13.3 ms.
 
 The burst is 8 bits in units of 16 words (64 bytes, the unit of the weight
 quantum), up to 4,080 words or 7.6 largest frames. A write with the cap on and

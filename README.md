@@ -71,8 +71,8 @@ run through `make release` (`runs/release_9a9c3f6/`).
 | Release run of `9a9c3f6` | clean clone, empty build folder and HOME, from 19:49 UTC (its coverage stage was still running when this was written): test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
 | Routing time | router1 needed 588 to 2,752 s a seed in the release run of `9a9c3f6`, against 5,074 to 8,799 s in that of `c850f6d` (`runs/routing_time/`) |
 | Registered lost flag | each client's clock-lost flag passes a core_clk flop beside its port; seed 1 of `c8ba8f1` met core_clk at 102.05 MHz and all four seeds met every clock (0.797 to 1.016 ns worst slack) |
-| Deadlock of a client stalled at both ends | shown by `client_stall_both_ends`, a listed miss; not fixed (known issue 18) |
-| `ADVERTISED` | writes of 10 to 15 store 9 (`unit_host_regs`, `advertised_clamp`) |
+| Deadlock of a client stalled at both ends | fixed by a grant rule in frames: `client_stall_both_ends` passes on seeds 1 to 3 and fails on `39659a1` (known issue 18) |
+| `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`) |
 | Credit after a core reset | grants queued at the reset no longer leave that client's remote credit short (`core_reset_queued_grants`) |
 | Resend after a resync toward a reset end | fixed (`resync_after_far_reset`, full-length `reset_short_pulse` with 0 unexplained requests) |
 | Counters | frames cut with EOFa and frames lost to a transmit reset, per client (`client_loss_counters`) |
@@ -138,8 +138,8 @@ Each item is open at the latest commit unless it says it was fixed after release
 14. **Size against the estimates** (`doc/size.rst`, `make size` on `18b3928`). With every unit kept, host_regs is 8,960 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 78 saturating 32-bit counters; the frame buffer 10,616 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,109 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 54,328 LUTs flat against the estimate of 49,500 (52,068 at release 1.0; the cut and lost counters and the credit restore after a core reset added most of the rest), and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
 16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
-17. **`ADVERTISED` above 9 (fixed after the release).** In release 1.0 the register stored 10 to 15, but the quota of 336 pages backs at most 9 credits at 34 pages a credit, so `lr_allow` never rose and neither a Link Reset nor a link initialization through OL2 completed. Found by working the rule through the RTL (`credit_proxy`, `host_regs`). A write of 10 to 15 now stores 9 and a write of 0 still stores 1 (review row H1). `unit_host_regs` checks the stored value for writes of 0 to 15, with and without upper bits set, and the return to 6 through a core reset. `top_advertised_clamp` writes 15 at both images before the first link initialization and checks that every link comes up, logs in with BB_Credit 9 and goes through a Link Reset with 9 credits held, and that a client with the line cut sends nine frames without an R_RDY. Both pass on seed 1 and fail on the release RTL, where `ADVERTISED` reads 15 and every link of both images stays in OL2 (`bash tests/unit/host_regs/run.sh`, `tests/top/run.sh advertised_clamp`, `SEED=1`). Neither has been part of a release run. The clamp does not make 7 to 9 credits safe in the case of review row S1. When both ends of a pair start a Link Reset after an outage in which each client sent a full set of largest frames, only three frames fit each far egress buffer, so at 9 credits six frames (204 pages) stay held, `quota_free` stays at 132 against the 306 that `lr_allow` needs, and neither link recovers. The argument of row S1 holds up to 6 credits. A run of `advertised_clamp` with its last step replaced by this case (client 6 of both images, nine 2,140-byte frames each, `SEED=1`, not committed) showed `quota_free` at 132, `lr_allow` low and both links in OL2 for 600 µs after the line returned. This case is open: a clamp at 6 would close it, while the requirements' rule that a proxy grants as many credits as its reserved slots hold at the largest frame gives 9, and the clamp stays at 9 until that is decided.
-18. **Deadlock with one client stalled at both ends.** `client_stall_both_ends` shows it and is a listed miss. Client 3 at both images sends largest frames and withholds every R_RDY. Each image sends its client 8 frames on the client's BB_Credit, and the next ones fill the egress buffer (512 of 512 rows, three whole frames and part of a fourth), so remote credit at the far image falls to 0 and the far queue grows to nine frames with `held` at 0 and 30 free quota pages. After both clients start a Link Reset, `lr_allow` needs 6 x 34 = 204 free pages, so each queue must lose six frames, and it can lose them only into the far egress buffer, which empties only once the other link is Active. At seeds 1 and 2, and on `c850f6d` at seed 1, both links were still in OL2 30.8 µs after the Link Resets with `lr_allow` low at both ends, and 12 frames each way were never delivered. With the client stalled at east or west alone (`+stall_ends=1` or `2`, run by hand) the same scenario passes (`runs/client_stall/`). The specification's argument for `lr_allow` covers six frames held through a line outage, not this case. A client can still use every credit it holds after its far egress fills, and six such frames plus six fresh credits need 408 pages of a 336-page quota, so a limit on `quota_free` alone would also have to hold the pages on the 5 km line (119) within 132. A rule that does remove it keeps the pages not yet sent plus 34 for each credit held within 336 - 34 x `ADVERTISED`, plus the room left in the far egress less one largest frame. It needs a count of unsent pages from the frame buffer and the remote credit at each proxy. It is not built. A grant rule in frames was tried on a working tree after these runs and is not committed: a grant also needs the credits held plus the frames not yet sent in full plus one to stay within 9 - `ADVERTISED` plus the largest frames that the scheduler's remote credit holds (floor of rows / 134). With it `client_stall_both_ends` passed on seeds 1 to 3 (queues stop with 234 free pages, both links Active 1.0 µs after the Link Resets), as did `login`, `link_reset_outage`, `credit_violation`, `line_loss`, `domain_resets`, the credit proxy unit test (56 of 56 on seeds 1 to 3) and the C++ model's tests, but `advertised_clamp` failed, because at 7 to 9 credits an idle client gets back only 12 - `ADVERTISED` of them. By the same arithmetic the case of row S1 needs `ADVERTISED` at 6 or less (known issue 17). Not run with it: the full-length rate runs on the 5 km line, where by hand the rule should cost nothing up to 7 credits with largest frames, the frame buffer unit test, the netlist and the rest of the list. A link initialization reloads `held` without the new check, which by hand can deadlock again a client with BB_Credit 1 that stalls right after each Link Reset.
+17. **`ADVERTISED` above 6 (fixed after the release).** Release 1.0 stored 10 to 15, so `lr_allow` never rose. A write of 7 to 15 now stores 6 and 0 stores 1 (review rows H1 and S1). After an outage in which each client at both ends sent a full set of largest frames, only three fit each far egress buffer, and the rest leave too few pages for `lr_allow` from 7 credits on (at 7, 200 free pages against 238). No grant rule can prevent this, because the credits come from the link initialization. The requirements' rule that a proxy grants only as many credits as its reserved slots hold at the largest frame size is an upper bound (9), which 6 meets. `unit_host_regs`, `advertised_clamp` (15 written) and `outage_at_clamp` (7 written, six largest frames at each end through the outage and both Link Resets, links Active 97 µs after the line returns) pass at seed 1 and fail on `39659a1`. The clamp at 6 replaces the clamp at 9 that was first built, which left this case open.
+18. **Deadlock with one client stalled at both ends (fixed after the release).** A grant also needs `held + unsent + 1 <= (9 - ADVERTISED) + fit`, where `unsent` is the client's frames in `frame_buffer` not yet sent in full and `fit` is floor(remote credit / 134). Behind a full far egress buffer at most three frames then stay queued, which leaves 234 free pages. `client_stall_both_ends` passes on seeds 1 to 3 with both links Active 1.0 µs after the Link Resets, fails on `39659a1`, and is no longer a listed miss. `lr_allow` is unchanged. `saturated_largest` and `saturated_short` on the 5 km line kept their rates (lowest ratios 0.99986 and 0.99973, seed 1) on an earlier form of the count whose grants differ by one cycle in two counter cases. A link initialization still reloads `held` without the rule, so by reasoning a client that stalls again at both ends right after each Link Reset, with a small far BB_Credit, can deadlock again. No test runs this. The rule counts a short frame as a largest one, which only delays grants. The frame buffer's out-of-context figure fell to 116.8 MHz against 120 on seed 1 (121.1 on seed 2, against 122.4 and 120.9 before), with the worst path in the store's output side, not the new count (`runs/ooc/`).
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
 20. **A resend after a one-way line outage (fixed after the release).** When only one direction of the line was cut, the end whose receive side stayed up went from `DONE` to `REQ` on the far request word but kept its partial frame. The far end then restarted that frame at cell 0, and this end asked for a resend, one round trip for each client in mid-frame (8 in `sched_deficit`). A far request heard in `DONE` now drops the partial frame as a line loss does (review row F6). `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained request (ratio 0.5116), and the two new files fail on `39659a1` (`runs/one_way_outage/`). A far request heard in `ACK` still keeps a partial frame. By reasoning it can meet one only when the far end returns to `REQ` within about one credit word rotation of reaching `DONE`, or when cells left in the far cell FIFO start a frame just after its first request word, and each case costs one resend, never a frame. No test produces either. In `outage_from_b` with the fix, west made one more resend request while east was still disabled, which the monitor allows and whose cause was not traced.
 21. **CI time.** The landed CI of `7fb722c` took 1,577 s, and a clean-clone `.ci/run` of it on a loaded machine (four place-and-route runs beside it) took 2,527 s. The four-state run, the `host` scenario (the longest single check) and the eight link files of the protocol counterexamples, 31% of the list's time, now run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve. No `.ci/run` of the split list was timed alone.
