@@ -356,3 +356,22 @@ the frame compare, down from 200.2 MHz before the rule.
 So the frame buffer misses 120 MHz on seed 1 by 0.23 ns and meets it on seed 2,
 where the RTL before the change met it on both. The full design was not
 placed and routed with the change.
+
+## Units changed since 9a9c3f6, at 5eba692
+
+`OOC_JOBS=2 bash flow/ooc.sh scheduler link_control host_regs` on the RTL of
+`5eba692` at nice 15, seed 1, beside the release run of that commit. With the
+sections above (client_port and line_tx on seeds 1 to 3, credit_proxy and
+frame_buffer on the frame rule), every unit whose RTL changed after `9a9c3f6`
+has been run. egress_buffer, frame_check and line_rx (beyond the bundle
+compare run above) have not changed since their last run.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Achieved / target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| scheduler | 1,241 | 473 | 1,175 | 0 | core 136.1 / 120 | pass |
+| link_control | 1,660 | 392 | 1,815 | 0 | core 143.6 / 120 | pass |
+| host_regs | 6,415 | 1,256 | 3,395 | 4 | core 143.3 / 120 | pass |
+
+The scheduler fell from 157.6 MHz, with the registered `remote_fit` beside the
+credit compare. The frame buffer's miss on seed 1 (116.8 MHz, above) is the
+only unit below its target at this commit.
