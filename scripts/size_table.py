@@ -47,20 +47,23 @@ REASONS = {
         "the frame being sent, which the estimate did not foresee (specification, Client loss). Everything "
         "the estimate lists is in it: ordered sets, delimiters, the CRC-32 check, loss of sync, the port "
         "state machine and R_RDY both ways.")),
-    "credit proxy": (185, 0, lambda each: (
+    "credit proxy": (290, 0, lambda each: (
         "The remote credit mirror is kept in the scheduler, where the decision reads it, and the BB_Credit "
         "rewrite is done on the egress buffer's read side (specification, Units). The proxy keeps the grant "
-        "rule, its held count and login snooping. Proxy and egress buffer together come to "
+        "rules (quota and frames, each compared a cycle ahead for every next held), its held count and "
+        "login snooping. Proxy and egress buffer together come to "
         f"{each['credit proxy'] + each['egress buffer']:,.0f} LUTs a client against 1,600.")),
-    "frame buffer": (9951, 93, lambda each: (
+    "frame buffer": (11173, 93, lambda each: (
         "Besides the banked store, ECC, links, descriptors and free list of the estimate, the unit holds the "
-        "eight row assemblers that turn each client's word stream into 128-bit rows, the write arbiter and "
-        "the cell read side. Its 84 data blocks are as estimated. Six more hold the descriptor table and "
+        "eight row assemblers that turn each client's word stream into 128-bit rows, the write arbiter, "
+        "the cell read side and each client's count of frames not yet sent in full for the proxy's frame "
+        "rule. Its 84 data blocks are as estimated. Six more hold the descriptor table and "
         "three the page links.")),
-    "scheduler": (1977, 0, lambda each: (
-        "The decision against eight deficit and eight remote credit counters fits in flip-flops and carry "
-        "chains, so the scheduler needs no block RAM, and its logic came out smaller than estimated.")),
-    "line transmit": (2152, 4, lambda each: (
+    "scheduler": (2178, 0, lambda each: (
+        "The decision against eight deficit and eight remote credit counters, and the largest frames that "
+        "each credit holds for the proxies, fit in flip-flops and carry chains, so the scheduler needs no "
+        "block RAM, and its logic came out smaller than estimated.")),
+    "line transmit": (1788, 4, lambda each: (
         "The interleave decision is the scheduler's and the cells are read by the frame buffer, so line_tx "
         "keeps the cell crossing FIFO, tags, credit words, markers, the scrambler and the lane gearing, "
         "the eight resync tops held when a far life is first seen, and the scheduler's sent rows that a "
