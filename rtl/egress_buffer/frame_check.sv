@@ -80,21 +80,27 @@ module frame_check
   // because a LUT RAM read through an encoded client number put the RAM far
   // from the step and set the core_clk limit. No reset is needed, because a
   // first row never reads its remainder.
+  //
+  // Each client's state half of the step is formed from its own flops before
+  // the pick, so row_valid, which comes from link_control across the die,
+  // only selects a finished step instead of feeding the parity trees.
   logic [7:0][31:0] saved;
-  logic [31:0]      selected;
+  logic [7:0][31:0] saved_step;
   logic [31:0]      state_step;
   logic [31:0]      remainder;
   logic [31:0]      remainder_q;
 
-  always_comb begin
-    selected = '0;
-    for (int c = 0; c < 8; c++)
-      selected = selected | (saved[c] & {32{row_valid[c]}});
+  for (genvar c = 0; c < 8; c++) begin : g_client_step
+    for (genvar i = 0; i < 32; i++) begin : g_state_parity
+      localparam logic [31:0] MASK = state_mask(5'(i));
+      assign saved_step[c][i] = ^(saved[c] & MASK);
+    end
   end
 
-  for (genvar i = 0; i < 32; i++) begin : g_state_parity
-    localparam logic [31:0] MASK = state_mask(5'(i));
-    assign state_step[i] = ^(selected & MASK);
+  always_comb begin
+    state_step = '0;
+    for (int c = 0; c < 8; c++)
+      state_step = state_step | (saved_step[c] & {32{row_valid[c]}});
   end
 
   assign remainder = (row_first ? START_STEP : state_step) ^ row_step;
