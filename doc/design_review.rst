@@ -61,6 +61,13 @@ Row F6 was found by the resend monitor in the long link file
 ``sched_deficit`` and then worked through the resync phases of
 ``link_control`` for a cut of one direction of the line.
 
+Rows D2 and F7 come from a review of the frame rule, the clamp of
+``ADVERTISED`` at 6 and the rule for a request word in ``DONE``. The cases
+were worked through the Credit proxy rules and the Line loss and resync
+section of the specification and through the RTL of ``credit_proxy``,
+``frame_buffer``, the scheduler and ``link_control``. F7 was then shown by a
+link file written for it.
+
 Tests named ``top:...`` are scenarios of the top-level testbench
 (``tests/top``), ``unit:...`` are unit testbenches, ``model:...`` are the
 Murphi models (``make model``) and ``cpp:...`` the C++ model's runs. The
@@ -738,6 +745,66 @@ in ``tests/known_misses.txt`` and the README's known issues.
        with 4 unexplained resend requests each. ``link_sched_deficit``
        passes with none (share ratio 0.5116). The link model allows a
        resend request, so it passes with either rule.
+   * - D2
+     - #. As in D1, client 3 withholds R_RDY at both ends, each queue stops
+          at three largest frames and both Link Resets complete. Both
+          clients logged in with BB_Credit 5.
+       #. Client 3 keeps withholding R_RDY. The Link Reset loads ``held``
+          with 6 at each proxy, and the client sends six more frames, so
+          nine enter each queue.
+       #. Each far image delivers 5 frames to its client on that BB_Credit,
+          and its egress buffer takes one frame of the queue for each, so 5
+          leave and 4 stay (136 pages, 200 free).
+       #. Both clients start a Link Reset again. ``lr_allow`` needs 204 free
+          pages, and neither far egress drains while its link is out of
+          Active, so both links stay down even after the client returns
+          R_RDY again.
+       #. With a BB_Credit *b* at both ends, 9 - *b* frames stay and recovery
+          needs ``336 - 34 (9 - b) >= 34 x 6``. Every *b* from 1 to 5 fails,
+          and 6 leaves three frames and 234 free pages.
+     - medium. Both links of the pair stay down until a core reset, which
+       drops the queued frames. It needs a client that withholds R_RDY at
+       both ends through two Link Resets and a BB_Credit below 6 at both.
+     - None yet. Advertising the smaller of ``ADVERTISED`` and the far
+       client's own BB_Credit, which the egress buffer reads in the login it
+       already rewrites, would keep the queue at ``9 - advertised`` frames
+       or fewer after every Link Reset. That changes the login rewrite and
+       the proxy, and a client with BB_Credit 1 then gets one credit.
+     - none. ``client_stall_both_ends`` returns R_RDY at the first Link
+       Reset, and link files log in with BB_Credit 8 and cannot hold R_RDY
+       through a Link Reset. Worked by hand.
+     - open
+   * - F7
+     - #. End A sends two-cell frames (64 words) on all eight clients. In
+          the burst after an earlier cut the line limits, so the cell FIFO
+          of A fills. The line from B is cut and A loses lock.
+       #. The cells granted before the loss keep leaving for up to 466 FIFO
+          entries (about 7 µs of line), while the first request word of
+          each client leaves within one credit rotation (2.05 µs).
+       #. B takes that word in ``DONE`` and drops the partial frame (F6).
+          When the next cell of the client is cell 0 of a new frame, B takes
+          it in ``REQ`` and keeps the frame open into ``ACK``, where the
+          later request words are ignored.
+       #. After the resync A rewinds to B's ``rx_next`` and sends the frame
+          from cell 0, which B takes as a gap, so it asks for a resend.
+     - low. Nothing is lost or delivered twice, but each case costs one
+       round trip (about 52 µs on the 5 km line), so a one-way cut under
+       load still costs resends. A drained cell that continues the dropped
+       frame instead makes B request in ``REQ``, which only counts in the
+       resend counter.
+     - None yet. A request word heard in ``ACK`` could abandon the partial
+       frame as well. The far end keeps sending request words until it
+       hears one of ours, which after a cut or a reset takes longer than its
+       FIFO drain, so every cell after its last one starts from its rewind.
+       That would also cover the two cases that the specification leaves to
+       ``ACK``, and it needs the link model first.
+     - ``top:link_outage_fifo_drain`` (five cuts of the line from B, 250
+       frames on each client of A)
+     - open. Fails on seed 1 with 6 unexplained resend requests, four
+       clients at the fourth cut and two at the fifth (``west asks for a
+       resend of client 2 ... last tag frame 14 cell 0 epoch 4, expected
+       frame 14 cell 1``), and 13 requests of the other kind while east was
+       in resync. Every frame arrives once and in order.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -144,3 +144,5 @@ Each item is open at the latest commit unless it says it was fixed after release
 20. **A resend after a one-way line outage (fixed after the release).** When only one direction of the line was cut, the end whose receive side stayed up went from `DONE` to `REQ` on the far request word but kept its partial frame. The far end then restarted that frame at cell 0, and this end asked for a resend, one round trip for each client in mid-frame (8 in `sched_deficit`). A far request heard in `DONE` now drops the partial frame as a line loss does (review row F6). `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained request (ratio 0.5116), and the two new files fail on `39659a1` (`runs/one_way_outage/`). A far request heard in `ACK` still keeps a partial frame. By reasoning it can meet one only when the far end returns to `REQ` within about one credit word rotation of reaching `DONE`, or when cells left in the far cell FIFO start a frame just after its first request word, and each case costs one resend, never a frame. No test produces either. In `outage_from_b` with the fix, west made one more resend request while east was still disabled, which the monitor allows and whose cause was not traced.
 21. **CI time.** The landed CI of `7fb722c` took 1,577 s, and a clean-clone `.ci/run` of it on a loaded machine (four place-and-route runs beside it) took 2,527 s. The four-state run, the `host` scenario (the longest single check) and the eight link files of the protocol counterexamples, 31% of the list's time, now run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve. No `.ci/run` of the split list was timed alone.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.
+23. **A client that stalls again through a second Link Reset (review row D2).** The frame rule keeps each queue at three largest frames behind a full far egress, but a Link Reset reloads `held` with the advertised credit. If the client keeps withholding R_RDY at both ends and logged in with a BB_Credit *b* below 6 at both, it sends six more frames, each far egress takes only *b* of them, and 9 - *b* stay, too many for `lr_allow` (at *b* = 5, 200 free pages against 204). Both links then stay down until a core reset. Worked by hand, with no test, because link files log in with BB_Credit 8 and the stall scenario returns R_RDY at the first Link Reset. Advertising the smaller of `ADVERTISED` and the far client's own BB_Credit would close it and is not built.
+24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) shows it and is a listed miss: 6 unexplained resend requests at seed 1. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
