@@ -60,28 +60,33 @@ random stimulus run on seeds 1 to 3.
 ## Status after release 1.0
 
 The RTL has changed since release 1.0 to fix the faults found in it. These
-changes are not a release: no release run of the latest commit exists. The
-last release run, of `9a9c3f6`, failed core_clk on its committed seed, and the
-two changes that followed it were placed and routed on all four seeds but not
-run through `make release` (`runs/release_9a9c3f6/`).
+changes are not a release. The release run of `5eba692` (`runs/release_5eba692/`)
+had not ended when this was written, and it misses core_clk on two of the
+three seeds that had routed. The commits after it add the frame check change
+`dae9d6f` (placed and routed on seed 2 only, `runs/pnr_dae9d6f/`), records,
+documents and a link file of the release list. The figures below come from
+the run each row names.
 
 | Item | Check and result |
 |---|---|
-| Place and route of `18b3928` | committed seed 1 meets every clock, hold too: core_clk 93.08 MHz against 90 (0.36 ns of slack), `client_tx_clk` 117.84, line clocks 153.26 and 144.26 MHz, worst derived hold slack 0.327 ns, the bitstream packs; seed 2 meets (core_clk 92.70 MHz); seed 4 misses core_clk at 89.81 MHz; seed 3 had not finished routing when this was written (`runs/pnr_18b3928/`) |
-| Release run of `9a9c3f6` | clean clone, empty build folder and HOME, from 19:49 UTC (its coverage stage was still running when this was written): test list 73 passed, 0 failed, 2 known misses; four-state run 27 of 27; crossings 306 of 306; netlist smoke and its plant pass; full-length runs 6 of 6 (lowest rate ratios 0.99973 and 0.99986, added latency 21.381 µs); place and route 2 of 4 seeds (seed 1 core_clk 89.49 MHz); long link files 4 of 5 (`sched_deficit`, known issue 20); plants 14 of 17 caught as named (the three new ones lacked their error lines, added after and rerun: 3 of 3); size failed on two stale reasons, since rewritten |
-| Routing time | router1 needed 588 to 2,752 s a seed in the release run of `9a9c3f6`, against 5,074 to 8,799 s in that of `c850f6d` (`runs/routing_time/`) |
-| Registered lost flag | each client's clock-lost flag passes a core_clk flop beside its port; seed 1 of `c8ba8f1` met core_clk at 102.05 MHz and all four seeds met every clock (0.797 to 1.016 ns worst slack) |
-| Deadlock of a client stalled at both ends | fixed by a grant rule in frames: `client_stall_both_ends` passes on seeds 1 to 3 and fails on `39659a1` (known issue 18) |
-| `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`) |
+| Place and route, release run of `5eba692` | seed 1 misses core_clk at 86.06 MHz against 90, seed 4 at 83.44 MHz, seed 3 meets at 90.34 MHz, seed 2 had not finished; every other clock met on seeds 1, 3 and 4, every bitstream packs; the worst path of seeds 1 and 4 runs from the egress check results across the die into link_control (known issue 1) |
+| Place and route of `dae9d6f` | seed 2 meets every clock, core_clk 90.39 MHz, worst path the same egress result path; seed 1 had not finished (`runs/pnr_dae9d6f/`) |
+| Test list, release run of `5eba692` | 79 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss |
+| Netlist smoke, four-state plant, crossings | release run of `5eba692`: smoke passes (0 errors, 703 µs) and its plant is caught, the four-state plant is caught, crossings 306 of 306 on seed 1 |
+| Full-length runs on the 5 km line | release run of `5eba692`: `saturated_largest` and `saturated_short` lowest ratios 0.99986 and 0.99973, added latency 21.381 µs, resync 109.4 µs, `reset_short_pulse` with 0 unexplained resend requests; `soak` had not ended |
+| Deadlock of a client stalled at both ends | fixed by a grant rule in frames: `client_stall_both_ends` passes on seeds 1 to 3 and fails on `39659a1` (known issue 18); a second stall through the next Link Reset is open (known issue 23) |
+| `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`, known issue 17) |
+| One-way line outage | a far request in `DONE` drops the partial frame: `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained resend request (known issue 20); under load the FIFO drain still costs resends (`link_outage_fifo_drain`, listed miss, known issue 24) |
 | Credit after a core reset | grants queued at the reset no longer leave that client's remote credit short (`core_reset_queued_grants`) |
 | Resend after a resync toward a reset end | fixed (`resync_after_far_reset`, full-length `reset_short_pulse` with 0 unexplained requests) |
 | Counters | frames cut with EOFa and frames lost to a transmit reset, per client (`client_loss_counters`) |
 | Refused frame | its cells stop at the stored pages (`irq_bits_2_3`, known issue 19) |
-| New scenarios | `far_reset_last_cell`, `client_tx_reset_slice`, `irq_bits_2_3`, `sched_deficit` judged from the first grant after receive lock; every image plant in `make release` |
-| Out of context | 8 of 10 units meet a clock a third above their own (known issue 7) |
-| Size | 44,998 LUT4, 4,665 CCU2C (54,328 LUTs against the estimate of 49,500), 37,130 flip-flops, 160 block RAMs after synthesis of `18b3928` (`doc/size.rst`) |
+| Out of context | every unit whose RTL changed since `9a9c3f6` was run; every unit meets a clock a third above its own except the frame buffer on seed 1 (116.8 MHz against 120; 121.1 on seed 2) (`runs/ooc/`, known issue 7) |
+| CI time | the slowest checks run only in `make release` (`tests/checks_release.txt`) and the CI list runs up to twelve wide; the split list was not timed alone (known issue 21) |
+| Size | 45,079 LUT4, 5,124 CCU2C (55,327 LUTs against the estimate of 49,500), 37,446 flip-flops, 160 block RAMs after synthesis of `5eba692` (`doc/size.rst`); `dae9d6f` adds 1,134 LUT4 |
+| Murphi models | the scheduler model with the rate cap's bucket: `sched_cap` passes, `cx_sched_cap_late` and `cx_sched_cap_start` fail as they must; the link model with the `DONE` drop passes (`runs/model/`) |
 | Host ID | `VERSION` still reads 0x00010000 |
-| Per-client rate cap | planned in `doc/rate_cap.rst`, not built |
+| Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
 
 ## Status of release 1.0
 
@@ -122,7 +127,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds, core_clk at 102.05, 96.96, 101.16 and 97.42 MHz (worst slack 0.810, 0.797, 1.016 and 0.846 ns), with the worst core_clk path of every seed from link_control's row register into the shared frame check, not the scheduler's decision loop. The fixes that followed added about 1,760 LUTs, and the release run of `9a9c3f6` met core_clk on two seeds of four (89.49, 90.07, 87.42 and 91.21 MHz), its worst path again link_control into the frame check through a valid decoded across the die. `18b3928` registers those valids and the host read address: its committed seed 1 meets core_clk at 93.08 MHz (0.36 ns of slack) and seed 2 at 92.70 MHz, but seed 4 misses at 89.81 MHz, because each valid's flop sits beside its egress port and crosses the die to the frame check, and seed 3 had not finished routing. So not every seed meets every clock at the latest commit. The next change, a kept copy of the valids for the frame check, is written and passes the link_control unit test, but was not placed and routed (`runs/pnr_18b3928/`). Routing time, known to take up to two and a half hours a seed, was cut to 588 to 2,752 s in the release run of `9a9c3f6` (`runs/routing_time/`).
+1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds (core_clk 102.05, 96.96, 101.16 and 97.42 MHz). The fixes that followed added about 3,000 LUTs, and the worst path moved to link_control's egress row into the shared frame check, then, with the frame check's own kept copy of the row (`39659a1`, `40424de`, and `dae9d6f`, which forms each client's step before the valid picks it), to the egress buffers' check results into link_control. In the release run of `5eba692` seeds 1 and 4 miss core_clk at 86.06 and 83.44 MHz and seed 3 meets at 90.34 MHz; `dae9d6f` meets at 90.39 MHz on seed 2. The eight egress buffers sit at the west side and link_control at the east side, and link_control uses `eg_done` and `eg_good` in the cycle they arrive for its check count, `done_bad`, the overtake test and the kill, so the crossing and seven LUT levels share one period (`runs/release_5eba692/`). Registering them at link_control's inputs would give the crossing a cycle of its own, at the cost of a cycle on every check result that the check count and the overtake test must allow for. It is not built. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit, and not every seed meets it. Routing took 749 to 4,220 s a seed in that run, and a seed of `39659a1` beside heavier load was stopped after 9,850 s (`runs/pnr_39659a1/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
@@ -131,13 +136,13 @@ Each item is open at the latest commit unless it says it was fixed after release
 7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units missed the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 and line_tx's `line_clk` at 145.2 MHz against 167. The causes were the receive CRC-32 register through the byte loop of `crc32_word` and the eight-way pick of `credit_info` into the credit word (nextpnr's generated names had pointed at the crossing FIFO and `hold_now`). With a parallel CRC step, credit words built in place and a masked bundle update, `bash flow/ooc.sh` gives 145.8, 159.0 and 169.7 MHz for `rx_clk` and 175.2, 180.1 and 182.5 MHz for `line_clk` on seeds 1 to 3 (`runs/ooc/`, section Receive CRC and credit word pick). line_rx meets 167 MHz on seed 1 by 0.1 MHz, and client_port's `rx_clk` is now limited by the frame parser's control logic.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
-10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
+10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It runs in `make release` only (`tests/checks_release.txt`). It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
 11. **Test gaps.** Bit 2 of `IRQ_STATUS` is raised at the top level only by a row that the testbench corrupts on its way into the store (`irq_bits_2_3`), since no pin can cause an ECC error. The image plants (`tests/top/run.sh --plants`, which holds `registers`, `rates`, `running_top`, `slice_reset` and `irq_stuck` beside the twelve on `smoke`, `tests/top/xprop/run.sh --plant` and the netlist plant of `make netlist`) run in `make release`, not in CI. The `rates` plant runs on `client_clock_lost`: on `client_nos_ols` the event's own clients kept 90% of their rate over the 50 µs window at seeds 1 to 3, so that scenario could not show it; why has not been looked into. No test shows that the frame buffer's count of cells granted before a rewind is needed (its mutation survives), and `host` no longer meets an acknowledgement of a frame being read, which the unit bench covers. Whether `far_reset_last_cell` places a last cell in the cell FIFO is a matter of timing; seeds 1 and 2 placed it in the first round. The link scenario file `readopt_down` was not run on the RTL before the T2 fix. The host ID register and link files are deterministic benches, so `unit_host_regs` and `unit_link_control` run on one seed. The five long link files run in `make release`, outside CI.
 12. **Share of weights at image level.** With all eight clients saturated the line is not oversubscribed (7.48 of 8.00 Gb/s), so each client gets its full rate whatever the weights; the 3% share criterion is met on the model with every queue backlogged (specification, Share test).
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
 14. **Size against the estimates** (`doc/size.rst`, `make size` on `18b3928`). With every unit kept, host_regs is 8,960 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 78 saturating 32-bit counters; the frame buffer 10,616 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,109 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 54,328 LUTs flat against the estimate of 49,500 (52,068 at release 1.0; the cut and lost counters and the credit restore after a core reset added most of the rest), and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
-16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. No RTL, model or test of the cap exists, and its figures come from hand arithmetic and throwaway scripts.
+16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. The Murphi scheduler model has the cap's bucket (`sched_cap` passes, `cx_sched_cap_late` and `cx_sched_cap_start` fail as they must, with the far egress cut to 3 rows to fit 300 s, `runs/model/`). No RTL, C++ model or testbench of the cap exists, and its other figures come from hand arithmetic and throwaway scripts.
 17. **`ADVERTISED` above 6 (fixed after the release).** Release 1.0 stored 10 to 15, so `lr_allow` never rose. A write of 7 to 15 now stores 6 and 0 stores 1 (review rows H1 and S1). After an outage in which each client at both ends sent a full set of largest frames, only three fit each far egress buffer, and the rest leave too few pages for `lr_allow` from 7 credits on (at 7, 200 free pages against 238). No grant rule can prevent this, because the credits come from the link initialization. The requirements' rule that a proxy grants only as many credits as its reserved slots hold at the largest frame size is an upper bound (9), which 6 meets. `unit_host_regs`, `advertised_clamp` (15 written) and `outage_at_clamp` (7 written, six largest frames at each end through the outage and both Link Resets, links Active 97 µs after the line returns) pass at seed 1 and fail on `39659a1`. The clamp at 6 replaces the clamp at 9 that was first built, which left this case open.
 18. **Deadlock with one client stalled at both ends (fixed after the release).** A grant also needs `held + unsent + 1 <= (9 - ADVERTISED) + fit`, where `unsent` is the client's frames in `frame_buffer` not yet sent in full and `fit` is floor(remote credit / 134). Behind a full far egress buffer at most three frames then stay queued, which leaves 234 free pages. `client_stall_both_ends` passes on seeds 1 to 3 with both links Active 1.0 µs after the Link Resets, fails on `39659a1`, and is no longer a listed miss. `lr_allow` is unchanged. `saturated_largest` and `saturated_short` on the 5 km line kept their rates (lowest ratios 0.99986 and 0.99973, seed 1) on an earlier form of the count whose grants differ by one cycle in two counter cases. A link initialization still reloads `held` without the rule, so by reasoning a client that stalls again at both ends right after each Link Reset, with a small far BB_Credit, can deadlock again. No test runs this. The rule counts a short frame as a largest one, which only delays grants. The frame buffer's out-of-context figure fell to 116.8 MHz against 120 on seed 1 (121.1 on seed 2, against 122.4 and 120.9 before), with the worst path in the store's output side, not the new count (`runs/ooc/`).
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
