@@ -61,17 +61,17 @@ random stimulus run on seeds 1 to 3.
 
 The RTL has changed since release 1.0 to fix the faults found in it. These
 changes are not a release. The release run of `5eba692` (`runs/release_5eba692/`)
-had not ended when this was written, and it misses core_clk on two of the
-three seeds that had routed. The commits after it add the frame check change
+had not ended when this was written, and it misses core_clk on three of its
+four seeds. The commits after it add the frame check change
 `dae9d6f` (placed and routed on seed 2 only, `runs/pnr_dae9d6f/`), records,
 documents and a link file of the release list. The figures below come from
 the run each row names.
 
 | Item | Check and result |
 |---|---|
-| Place and route, release run of `5eba692` | seed 1 misses core_clk at 86.06 MHz against 90, seed 4 at 83.44 MHz, seed 3 meets at 90.34 MHz, seed 2 had not finished; every other clock met on seeds 1, 3 and 4, every bitstream packs; the worst path of seeds 1 and 4 runs from the egress check results across the die into link_control (known issue 1) |
+| Place and route, release run of `5eba692` | seeds 1, 2 and 4 miss core_clk at 86.06, 86.04 and 83.44 MHz against 90, seed 3 meets at 90.34 MHz; every other clock met on all four; the bitstreams of seeds 1, 3 and 4 pack; the worst path of seeds 1, 2 and 4 runs from the egress check results across the die into link_control (known issue 1) |
 | Place and route of `dae9d6f` | seed 2 meets every clock, core_clk 90.39 MHz, worst path the same egress result path; seed 1 had not finished (`runs/pnr_dae9d6f/`) |
-| Test list, release run of `5eba692` | 79 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss |
+| Test list, release run of `5eba692` | 79 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss; the five long link files pass; the 17 testbench plants are caught |
 | Netlist smoke, four-state plant, crossings | release run of `5eba692`: smoke passes (0 errors, 703 µs) and its plant is caught, the four-state plant is caught, crossings 306 of 306 on seed 1 |
 | Full-length runs on the 5 km line | release run of `5eba692`: `saturated_largest` and `saturated_short` lowest ratios 0.99986 and 0.99973, added latency 21.381 µs, resync 109.4 µs, `reset_short_pulse` with 0 unexplained resend requests; `soak` had not ended |
 | Deadlock of a client stalled at both ends | fixed by a grant rule in frames: `client_stall_both_ends` passes on seeds 1 to 3 and fails on `39659a1` (known issue 18); a second stall through the next Link Reset is open (known issue 23) |
@@ -127,7 +127,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds (core_clk 102.05, 96.96, 101.16 and 97.42 MHz). The fixes that followed added about 3,000 LUTs, and the worst path moved to link_control's egress row into the shared frame check, then, with the frame check's own kept copy of the row (`39659a1`, `40424de`, and `dae9d6f`, which forms each client's step before the valid picks it), to the egress buffers' check results into link_control. In the release run of `5eba692` seeds 1 and 4 miss core_clk at 86.06 and 83.44 MHz and seed 3 meets at 90.34 MHz; `dae9d6f` meets at 90.39 MHz on seed 2. The eight egress buffers sit at the west side and link_control at the east side, and link_control uses `eg_done` and `eg_good` in the cycle they arrive for its check count, `done_bad`, the overtake test and the kill, so the crossing and seven LUT levels share one period (`runs/release_5eba692/`). Registering them at link_control's inputs would give the crossing a cycle of its own, at the cost of a cycle on every check result that the check count and the overtake test must allow for. It is not built. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit, and not every seed meets it. Routing took 749 to 4,220 s a seed in that run, and a seed of `39659a1` beside heavier load was stopped after 9,850 s (`runs/pnr_39659a1/`).
+1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds (core_clk 102.05, 96.96, 101.16 and 97.42 MHz). The fixes that followed added about 3,000 LUTs, and the worst path moved to link_control's egress row into the shared frame check, then, with the frame check's own kept copy of the row (`39659a1`, `40424de`, and `dae9d6f`, which forms each client's step before the valid picks it), to the egress buffers' check results into link_control. In the release run of `5eba692` seeds 1, 2 and 4 miss core_clk at 86.06, 86.04 and 83.44 MHz and seed 3 meets at 90.34 MHz; `dae9d6f` meets at 90.39 MHz on seed 2. The eight egress buffers sit at the west side and link_control at the east side, and link_control uses `eg_done` and `eg_good` in the cycle they arrive for its check count, `done_bad`, the overtake test and the kill, so the crossing and seven LUT levels share one period (`runs/release_5eba692/`). Registering them at link_control's inputs would give the crossing a cycle of its own, at the cost of a cycle on every check result that the check count and the overtake test must allow for. It is not built. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit, and not every seed meets it. Routing took 749 to 5,431 s a seed in that run, and a seed of `39659a1` beside heavier load was stopped after 9,850 s (`runs/pnr_39659a1/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
