@@ -242,183 +242,261 @@ module link_control
   logic [1:0] phase_d     [8];
   logic       fresh_d     [8];
 
-  logic [7:0] kill, request, accept, done_bad, overtake, issue, issue_last;
+  logic [7:0] kill, request, accept, issue, issue_last;
   logic [7:0] ack_for, rewind_for, rewind_una_for;
   write_t     row_in, row_out;
 
+  // A client's next state, formed once for each check result it can get
+  typedef struct packed {
+    seq_t       next;
+    logic [1:0] pend;
+    logic       open_last;
+    epoch_t     epoch;
+    logic       discard;
+    logic [4:0] cell_no;
+    rowcnt_t    seen;
+    logic       ffresh;
+    logic       adopted;
+    epoch_t     far_epoch;
+    epoch_t     served;
+    rowcnt_t    freed;
+    logic [1:0] phase;
+    logic       fresh;
+    logic       ack, rewind, rewind_una;
+    logic       kill, request, accept, issue, issue_last;
+  } client_next_t;
+
+  localparam int RES_NONE = 0;   // no check result this cycle
+  localparam int RES_GOOD = 1;   // the oldest pending frame passed
+  localparam int RES_BAD  = 2;   // it failed
+
+  client_next_t next_for [3][8];
+  client_next_t next_sel [8];
+
+  // The check results leave flops inside the egress buffers, across the die
+  // from here. So that they do not pass through the whole next-state logic,
+  // that logic is formed for each of the three results a client can get, and
+  // the result itself only picks one of the three at the end. State and
+  // outputs are the same as with the result used in place, which
+  // tests/formal/link_control_equiv.sh proves against the earlier form.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        client_next_t n;
+        logic res_done, res_good, bad, overtake;
+        logic mine_tag, mine_word, cut, heard, adopt, drop_sent;
+        logic [1:0] phase;
+        seq_t adopt_next;
+
+        res_done = r != RES_NONE;
+        res_good = r == RES_GOOD;
+
+        // the staged row leaves unless its client was dropped since
+        bad          = res_done && !res_good && pend_q[c] != 2'd0;
+        overtake     = stage_for[c] && stage_q.last && check_q[c] && !res_done;
+        n            = '0;
+        n.issue      = stage_for[c] && !kill_q[c] && !bad && !overtake;
+        n.issue_last = n.issue && stage_q.last;
+
+        n.next      = next_q[c];
+        n.pend      = pend_q[c];
+        n.open_last = open_last_q[c] && !n.issue_last;
+        n.epoch     = epoch_q[c];
+        n.discard   = discard_q[c];
+        n.cell_no      = cell_q[c];
+        n.seen      = seen_q[c];
+        n.ffresh    = ffresh_q[c];
+        n.adopted   = adopted_q[c];
+        n.far_epoch = far_epoch_q[c];
+        n.served    = served_q[c];
+        n.freed     = freed_q[c];
+        n.phase     = phase_q[c];
+        n.fresh     = fresh_q[c];
+        n.ack     = 1'b0;
+        n.rewind  = 1'b0;
+        n.rewind_una = 1'b0;
+        n.kill        = start;
+        n.request     = 1'b0;
+        n.accept      = 1'b0;
+
+        mine_tag  = in_tag_for[c];
+        mine_word = in_word_for[c];
+
+        // line lost
+        if (line_ok_prev && !line_ok) n.kill = 1'b1;
+        if (!line_ok) n.phase = PHASE_REQ;
+
+        // check results, in the order the frames were written
+        if (res_done && pend_q[c] != 2'd0) n.pend = pend_q[c] - 2'd1;
+        if (bad) begin
+          n.next      = next_q[c] - seq_t'(pend_q[c]);
+          n.pend      = 2'd0;
+          n.open_last = 1'b0;
+          n.request     = 1'b1;
+        end
+
+        // a tag whose cell was cut short breaks that frame, and so does a last
+        // row that would overtake the check of the frame before it
+        cut = is_tag && cur_active_q && cur_left_q != 4'd0 && cur_for[c];
+        if (cut || overtake) n.request = 1'b1;
+
+        // tag
+        if (mine_tag) begin
+          n.seen = tag.rows;
+          if (n.kill || bad || cut || fresh_q[c] || tag.epoch != epoch_q[c]) begin
+            // old copy, or nothing is taken before the resync
+          end else if (discard_q[c]) begin
+            if (tag.cell_index == 5'd0 && tag.seq == next_q[c]) n.accept = 1'b1;
+            else n.request = 1'b1;
+          end else if (tag.seq == next_q[c] && tag.cell_index == cell_q[c]) begin
+            n.accept = 1'b1;
+          end else begin
+            n.request = 1'b1;
+          end
+          if (n.accept) begin
+            n.discard = 1'b0;
+            n.cell_no    = tag.cell_index + 5'd1;
+            if (tag.last) begin
+              n.next      = next_q[c] + seq_t'(1);
+              n.pend      = n.pend + 2'd1;
+              n.open_last = 1'b1;
+              n.cell_no      = 5'd0;
+            end
+          end
+        end
+
+        // A fresh end hears only words sent after the far end saw this life of
+        // it, which echo its reset epoch in tx_epoch.
+        heard = mine_word && (!fresh_q[c] || (word.far_fresh && in_own_epoch[c]));
+
+        // credit word, receive side
+        adopt      = 1'b0;
+        adopt_next = word.tx_seq + seq_t'(1);
+        phase      = n.phase;
+        if (mine_word) begin
+          n.seen   = word.rows;
+          n.ffresh = word.fresh;
+          if (word.fresh) n.far_epoch = word.rx_epoch;
+          if (word.fresh && (!ffresh_q[c] || in_far_epoch_new[c])) begin
+            // new life of the far end
+            n.kill      = 1'b1;
+            phase        = PHASE_REQ;
+            n.adopted = 1'b0;
+          end
+
+          // Adopt once for each far life. A line loss before DONE keeps next,
+          // because the far sender may have sent frames from it in the outage.
+          if (heard && word.resync != RESYNC_NONE && (fresh_q[c] || word.fresh) && phase == PHASE_REQ &&
+              !n.adopted)
+            adopt = 1'b1;
+          // the far end has sent frame next in full in this epoch
+          if (word.resync == RESYNC_NONE && !fresh_q[c] && word.tx_epoch == epoch_q[c] &&
+              seq_t'(word.tx_seq - next_q[c]) < seq_t'(512))
+            n.request = 1'b1;
+        end
+
+        // credit word, send side and resync phase
+        drop_sent = word.fresh && !fresh_q[c] && word.resync == RESYNC_ACK;
+        if (heard) begin
+          if (!(word.fresh && word.resync == RESYNC_REQ)) n.freed = word.rx_freed;
+          if (word.resync == RESYNC_NONE && !word.fresh) begin
+            n.ack = 1'b1;
+            if (word.rx_epoch != served_q[c]) begin
+              n.rewind = 1'b1;
+              n.served   = word.rx_epoch;
+            end
+          end
+          case (phase)
+            PHASE_REQ: if (word.resync != RESYNC_NONE) begin
+              n.rewind = 1'b1;
+              n.served   = word.rx_epoch;
+              if ((fresh_q[c] || word.fresh) && !drop_sent) n.rewind_una = 1'b1;
+              else n.ack = 1'b1;
+              phase = PHASE_ACK;
+            end
+            PHASE_ACK: if (word.resync != RESYNC_REQ) begin
+              if (drop_sent) begin
+                n.ack    = 1'b1;
+                n.rewind = 1'b1;
+                n.served   = word.rx_epoch;
+              end
+              phase      = PHASE_DONE;
+              n.fresh = 1'b0;
+            end
+            // The far sender will restart its partial frame at cell 0 after
+            // the resync, so ours is dropped now, as on a line loss.
+            default: if (word.resync == RESYNC_REQ) begin
+              phase   = PHASE_REQ;
+              n.kill = 1'b1;
+            end
+          endcase
+        end
+        if (line_ok) n.phase = phase;
+
+        // a lost line ends what this end knew of the far end's life
+        if (!line_ok) n.ffresh = 1'b0;
+
+        // request: new epoch, partial frame dropped
+        if (n.request) begin
+          n.epoch   = epoch_q[c] + epoch_t'(1);
+          n.discard = 1'b1;
+          n.kill      = 1'b1;
+        end
+        if (start) n.epoch = reset_epoch;
+
+        // drop whatever of this client is on its way to the egress
+        if (n.kill) begin
+          n.cell_no = 5'd0;
+          if (open_last_q[c] && !n.issue_last && !bad) begin
+            n.next      = next_q[c] - seq_t'(1);
+            n.pend      = n.pend - 2'd1;
+            n.open_last = 1'b0;
+          end
+        end
+
+        // the first frame that a far sender, reset or seeing this end reset,
+        // never sent in full
+        if (adopt) begin
+          n.adopted   = 1'b1;
+          n.next      = adopt_next;
+          n.pend      = 2'd0;
+          n.open_last = 1'b0;
+          n.discard   = 1'b0;
+          n.cell_no      = 5'd0;
+          if (adopt_next != next_q[c]) n.kill = 1'b1;
+        end
+
+        next_for[r][c] = n;
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic mine_tag, mine_word, cut, heard, adopt, drop_sent;
-      logic [1:0] phase;
-      seq_t adopt_next;
-
-      next_d[c]      = next_q[c];
-      pend_d[c]      = pend_q[c];
-      open_last_d[c] = open_last_q[c] && !issue_last[c];
-      epoch_d[c]     = epoch_q[c];
-      discard_d[c]   = discard_q[c];
-      cell_d[c]      = cell_q[c];
-      seen_d[c]      = seen_q[c];
-      ffresh_d[c]    = ffresh_q[c];
-      adopted_d[c]   = adopted_q[c];
-      far_epoch_d[c] = far_epoch_q[c];
-      served_d[c]    = served_q[c];
-      freed_d[c]     = freed_q[c];
-      phase_d[c]     = phase_q[c];
-      fresh_d[c]     = fresh_q[c];
-      ack_for[c]     = 1'b0;
-      rewind_for[c]  = 1'b0;
-      rewind_una_for[c] = 1'b0;
-      kill[c]        = start;
-      request[c]     = 1'b0;
-      accept[c]      = 1'b0;
-
-      mine_tag  = in_tag_for[c];
-      mine_word = in_word_for[c];
-
-      // line lost
-      if (line_ok_prev && !line_ok) kill[c] = 1'b1;
-      if (!line_ok) phase_d[c] = PHASE_REQ;
-
-      // check results, in the order the frames were written
-      if (eg_done[c] && pend_q[c] != 2'd0) pend_d[c] = pend_q[c] - 2'd1;
-      if (done_bad[c]) begin
-        next_d[c]      = next_q[c] - seq_t'(pend_q[c]);
-        pend_d[c]      = 2'd0;
-        open_last_d[c] = 1'b0;
-        request[c]     = 1'b1;
-      end
-
-      // a tag whose cell was cut short breaks that frame, and so does a last
-      // row that would overtake the check of the frame before it
-      cut = is_tag && cur_active_q && cur_left_q != 4'd0 && cur_for[c];
-      if (cut || overtake[c]) request[c] = 1'b1;
-
-      // tag
-      if (mine_tag) begin
-        seen_d[c] = tag.rows;
-        if (kill[c] || done_bad[c] || cut || fresh_q[c] || tag.epoch != epoch_q[c]) begin
-          // old copy, or nothing is taken before the resync
-        end else if (discard_q[c]) begin
-          if (tag.cell_index == 5'd0 && tag.seq == next_q[c]) accept[c] = 1'b1;
-          else request[c] = 1'b1;
-        end else if (tag.seq == next_q[c] && tag.cell_index == cell_q[c]) begin
-          accept[c] = 1'b1;
-        end else begin
-          request[c] = 1'b1;
-        end
-        if (accept[c]) begin
-          discard_d[c] = 1'b0;
-          cell_d[c]    = tag.cell_index + 5'd1;
-          if (tag.last) begin
-            next_d[c]      = next_q[c] + seq_t'(1);
-            pend_d[c]      = pend_d[c] + 2'd1;
-            open_last_d[c] = 1'b1;
-            cell_d[c]      = 5'd0;
-          end
-        end
-      end
-
-      // A fresh end hears only words sent after the far end saw this life of
-      // it, which echo its reset epoch in tx_epoch.
-      heard = mine_word && (!fresh_q[c] || (word.far_fresh && in_own_epoch[c]));
-
-      // credit word, receive side
-      adopt      = 1'b0;
-      adopt_next = word.tx_seq + seq_t'(1);
-      phase      = phase_d[c];
-      if (mine_word) begin
-        seen_d[c]   = word.rows;
-        ffresh_d[c] = word.fresh;
-        if (word.fresh) far_epoch_d[c] = word.rx_epoch;
-        if (word.fresh && (!ffresh_q[c] || in_far_epoch_new[c])) begin
-          // new life of the far end
-          kill[c]      = 1'b1;
-          phase        = PHASE_REQ;
-          adopted_d[c] = 1'b0;
-        end
-
-        // Adopt once for each far life. A line loss before DONE keeps next,
-        // because the far sender may have sent frames from it in the outage.
-        if (heard && word.resync != RESYNC_NONE && (fresh_q[c] || word.fresh) && phase == PHASE_REQ &&
-            !adopted_d[c])
-          adopt = 1'b1;
-        // the far end has sent frame next in full in this epoch
-        if (word.resync == RESYNC_NONE && !fresh_q[c] && word.tx_epoch == epoch_q[c] &&
-            seq_t'(word.tx_seq - next_q[c]) < seq_t'(512))
-          request[c] = 1'b1;
-      end
-
-      // credit word, send side and resync phase
-      drop_sent = word.fresh && !fresh_q[c] && word.resync == RESYNC_ACK;
-      if (heard) begin
-        if (!(word.fresh && word.resync == RESYNC_REQ)) freed_d[c] = word.rx_freed;
-        if (word.resync == RESYNC_NONE && !word.fresh) begin
-          ack_for[c] = 1'b1;
-          if (word.rx_epoch != served_q[c]) begin
-            rewind_for[c] = 1'b1;
-            served_d[c]   = word.rx_epoch;
-          end
-        end
-        case (phase)
-          PHASE_REQ: if (word.resync != RESYNC_NONE) begin
-            rewind_for[c] = 1'b1;
-            served_d[c]   = word.rx_epoch;
-            if ((fresh_q[c] || word.fresh) && !drop_sent) rewind_una_for[c] = 1'b1;
-            else ack_for[c] = 1'b1;
-            phase = PHASE_ACK;
-          end
-          PHASE_ACK: if (word.resync != RESYNC_REQ) begin
-            if (drop_sent) begin
-              ack_for[c]    = 1'b1;
-              rewind_for[c] = 1'b1;
-              served_d[c]   = word.rx_epoch;
-            end
-            phase      = PHASE_DONE;
-            fresh_d[c] = 1'b0;
-          end
-          // The far sender will restart its partial frame at cell 0 after
-          // the resync, so ours is dropped now, as on a line loss.
-          default: if (word.resync == RESYNC_REQ) begin
-            phase   = PHASE_REQ;
-            kill[c] = 1'b1;
-          end
-        endcase
-      end
-      if (line_ok) phase_d[c] = phase;
-
-      // a lost line ends what this end knew of the far end's life
-      if (!line_ok) ffresh_d[c] = 1'b0;
-
-      // request: new epoch, partial frame dropped
-      if (request[c]) begin
-        epoch_d[c]   = epoch_q[c] + epoch_t'(1);
-        discard_d[c] = 1'b1;
-        kill[c]      = 1'b1;
-      end
-      if (start) epoch_d[c] = reset_epoch;
-
-      // drop whatever of this client is on its way to the egress
-      if (kill[c]) begin
-        cell_d[c] = 5'd0;
-        if (open_last_q[c] && !issue_last[c] && !done_bad[c]) begin
-          next_d[c]      = next_q[c] - seq_t'(1);
-          pend_d[c]      = pend_d[c] - 2'd1;
-          open_last_d[c] = 1'b0;
-        end
-      end
-
-      // the first frame that a far sender, reset or seeing this end reset,
-      // never sent in full
-      if (adopt) begin
-        adopted_d[c]   = 1'b1;
-        next_d[c]      = adopt_next;
-        pend_d[c]      = 2'd0;
-        open_last_d[c] = 1'b0;
-        discard_d[c]   = 1'b0;
-        cell_d[c]      = 5'd0;
-        if (adopt_next != next_q[c]) kill[c] = 1'b1;
-      end
+      next_sel[c] = !eg_done[c] ? next_for[RES_NONE][c] :
+                    eg_good[c]  ? next_for[RES_GOOD][c] : next_for[RES_BAD][c];
+      next_d[c]         = next_sel[c].next;
+      pend_d[c]         = next_sel[c].pend;
+      open_last_d[c]    = next_sel[c].open_last;
+      epoch_d[c]        = next_sel[c].epoch;
+      discard_d[c]      = next_sel[c].discard;
+      cell_d[c]         = next_sel[c].cell_no;
+      seen_d[c]         = next_sel[c].seen;
+      ffresh_d[c]       = next_sel[c].ffresh;
+      adopted_d[c]      = next_sel[c].adopted;
+      far_epoch_d[c]    = next_sel[c].far_epoch;
+      served_d[c]       = next_sel[c].served;
+      freed_d[c]        = next_sel[c].freed;
+      phase_d[c]        = next_sel[c].phase;
+      fresh_d[c]        = next_sel[c].fresh;
+      ack_for[c]        = next_sel[c].ack;
+      rewind_for[c]     = next_sel[c].rewind;
+      rewind_una_for[c] = next_sel[c].rewind_una;
+      kill[c]           = next_sel[c].kill;
+      request[c]        = next_sel[c].request;
+      accept[c]         = next_sel[c].accept;
+      issue[c]          = next_sel[c].issue;
+      issue_last[c]     = next_sel[c].issue_last;
     end
   end
 
@@ -438,14 +516,8 @@ module link_control
     row_in.row    = in_data;
   end
 
-  // the staged row leaves unless its client was dropped since
+  // the staged row leaves unless its client was dropped since (issue above)
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      done_bad[c] = eg_done[c] && !eg_good[c] && pend_q[c] != 2'd0;
-      overtake[c]   = stage_for[c] && stage_q.last && check_q[c] && !eg_done[c];
-      issue[c]      = stage_for[c] && !kill_q[c] && !done_bad[c] && !overtake[c];
-      issue_last[c] = issue[c] && stage_q.last;
-    end
     row_out       = stage_q;
     row_out.valid = |issue;
   end

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Sequential equivalence of link_control against an earlier revision of it.
+#
+#   tests/formal/link_control_equiv.sh [--plant] [REV]
+#
+# REV (default dae9d6f, the last revision that used the egress check results
+# in place) gives the gold design from git; the gate is the working tree's
+# rtl/link_control.sv. Both are read with the working tree's packages, the
+# asynchronous resets made synchronous, and every register matched by name;
+# equiv_simple and equiv_induct must prove every output and register input
+# equal. --plant swaps the picks of the passed and failed check results in
+# the gate, which must fail. Needs the repository's git history, so it is not
+# in the CI list.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+plant=0
+if [[ ${1:-} == --plant ]]; then plant=1; shift; fi
+rev=${1:-dae9d6f}
+out=build/formal/link_control_equiv
+if [[ $plant == 1 ]]; then out=${out}_plant; fi
+mkdir -p "$out"
+git show "$rev:rtl/link_control.sv" > "$out/gold.sv"
+cp rtl/link_control.sv "$out/gate.sv"
+if [[ $plant == 1 ]]; then
+  sed -i 's/eg_good\[c\]  ? next_for\[RES_GOOD\]\[c\] : next_for\[RES_BAD\]\[c\]/eg_good[c]  ? next_for[RES_BAD][c] : next_for[RES_GOOD][c]/' "$out/gate.sv"
+  if cmp -s rtl/link_control.sv "$out/gate.sv"; then
+    echo "link_control_equiv: the plant did not apply"; exit 1
+  fi
+fi
+pkgs="rtl/ilish_pkg.sv rtl/fc_pkg.sv rtl/line/line_pkg.sv"
+cat > "$out/equiv.ys" <<YS
+read_slang -DSYNTHESIS $pkgs $out/gold.sv --top link_control
+proc; opt_clean
+rename link_control gold
+design -stash gold
+read_slang -DSYNTHESIS $pkgs $out/gate.sv --top link_control
+proc; opt_clean
+rename link_control gate
+design -stash gate
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+async2sync
+opt -fast
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+YS
+status=0
+yosys -q -l "$out/equiv.log" "$out/equiv.ys" > "$out/stdout.txt" 2>&1 || status=$?
+grep -E "Of those cells|Equivalence successfully proven|unproven \\\$equiv" "$out/equiv.log" | tail -3 || true
+if [[ $plant == 1 ]]; then
+  if [[ $status == 0 ]]; then echo "link_control_equiv plant: proven equal, so the check missed the plant"; exit 1; fi
+  if ! grep -q "unproven \$equiv cells in 'equiv_status -assert'" "$out/equiv.log"; then
+    echo "link_control_equiv plant: yosys failed without an equivalence verdict (see $out/equiv.log)"; exit 1
+  fi
+  echo "link_control_equiv plant: caught"; exit 0
+fi
+if [[ $status != 0 ]]; then echo "link_control_equiv: FAILED against $rev"; exit 1; fi
+grep -q "Equivalence successfully proven" "$out/equiv.log" || { echo "link_control_equiv: no verdict"; exit 1; }
+echo "link_control_equiv: equal to $rev"
