@@ -375,3 +375,24 @@ compare run above) have not changed since their last run.
 The scheduler fell from 157.6 MHz, with the registered `remote_fit` beside the
 credit compare. The frame buffer's miss on seed 1 (116.8 MHz, above) is the
 only unit below its target at this commit.
+
+## link_control with the check result picked last, at df2a73d
+
+`OOC_BUILD=build/ooc_lc bash flow/ooc.sh link_control`, seed 1, on `df2a73d`
+and on `7360267` (the RTL before it) in a second worktree, both while the
+CI list ran ten wide.
+
+| RTL | LUT4 | CCU2C | FF | EBR | Achieved / target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| `7360267` | 1,660 | 392 | 1,815 | 0 | core 143.6 / 120 | pass |
+| `df2a73d` | 2,124 | 392 | 1,815 | 0 | core 121.2 / 120 | pass |
+
+Out of context the check results are inputs with no routing, so the change
+shows only its cost here. The worst path of `7360267` ran from the tag
+register through the issue decision into the next expected sequence number,
+eight LUTs and 6.97 ns. On `df2a73d` it is ten LUTs from a state flop into
+the same register (8.25 ns, 6.23 ns of it routing), because each of the three
+forms has its own copy of the accept and kill decisions, and the pick by the
+result is one more LUT in front of every register. The unit still meets 120
+MHz, with 0.08 ns to spare, and in the full design that path stays inside
+link_control's own region, while the path it replaces crossed the die.
