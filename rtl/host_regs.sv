@@ -101,7 +101,6 @@ module host_regs
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] read_shift;
   logic [4:0]  read_load;
-  logic [31:0] read_value_q;
   logic        write_strobe;
   logic        is_read;
   logic [14:0] address;
@@ -119,10 +118,8 @@ module host_regs
       read_load    <= '0;
       write_strobe <= 1'b0;
       spi_miso     <= 1'b0;
-      read_value_q <= '0;
     end else begin
       read_load    <= {read_load[3:0], 1'b0};
-      read_value_q <= read_value;
       write_strobe <= 1'b0;
       if (!selected) begin
         bit_count <= '0;
@@ -146,7 +143,7 @@ module host_regs
         end
         // trace RAM read, its output register, two mux levels and the final register
         if (read_load[4]) begin
-          read_shift <= read_value_q;
+          read_shift <= read_value;
         end
         if (sclk_fall && bit_count >= 6'd16 && bit_count < 6'd48) begin
           spi_miso   <= read_shift[31];
@@ -343,7 +340,7 @@ module host_regs
 
   // read mux, in two registered levels because the SPI read has cycles to spare
   logic [7:0][31:0] client_read;
-  logic [31:0]      misc_read;
+  logic [31:0]      client_pick;
 
   for (genvar c = 0; c < 8; c++) begin : g_client_read
     always_ff @(posedge core_clk) begin
@@ -363,6 +360,9 @@ module host_regs
     end
   end
 
+  always_ff @(posedge core_clk)
+    client_pick <= client_read[address[6:4]];
+
   // The address of the register block passes a flop of its own first. The
   // decode from the SPI header to this mux had crossed the die twice on
   // core_clk's worst path; the trace read still settles in the same cycle.
@@ -371,35 +371,58 @@ module host_regs
   always_ff @(posedge core_clk)
     read_address <= address;
 
+  // The other registers are picked in groups beside their own flops, and a
+  // second level picks the group a cycle later. The lane delays sit at the
+  // receive pins and the weights beside the scheduler, and one mux over all
+  // of them crossed the die and back on core_clk's worst path. Every source
+  // is still sampled in the same cycle as the client registers.
+  localparam int GROUP_FIXED  = 0;
+  localparam int GROUP_WEIGHT = 1;
+  localparam int GROUP_LANE   = 2;
+  localparam int GROUP_LINE   = 3;
+  localparam int GROUP_TRACE  = 4;
+
+  logic [31:0] fixed_read, weight_read, lane_read, line_read, trace_word_read;
+  logic [4:0]  read_group;
+  logic [31:0] misc_read;
+
   always_ff @(posedge core_clk) begin
-    misc_read <= '0;
-    case (read_address)
-      15'h0000: misc_read <= ID_VALUE;
-      15'h0001: misc_read <= VERSION_VALUE;
-      15'h0002: misc_read <= {16'd0, client_tx_off, 5'd0, trace_clear, trace_arm, line_tx_enable};
-      15'h0003: misc_read <= {16'd0, client_soft_rst, 4'd0, soft_rst};
-      15'h0004: misc_read <= status_q;
-      15'h0005: misc_read <= {16'd0, irq_status};
-      15'h0006: misc_read <= {16'd0, irq_mask};
-      15'h0007: misc_read <= {28'd0, advertised_credit};
-      15'h0008: misc_read <= {20'd0, trace_full, 1'b0, trace_write_index};
-      default: begin
-        if (read_address[14:3] == 12'h002) begin
-          misc_read <= {24'd0, weight[read_address[2:0]]};
-        end else if (read_address[14:4] == 11'h002) begin
-          misc_read <= {25'd0, lane_delay[read_address[3:0]]};
-        end else if (read_address[14:3] == 12'h010 && read_address[2:0] < 3'(LINE_COUNTERS)) begin
-          misc_read <= line_count[read_address[2:0]];
-        end else if (read_address[14:11] == 4'h1) begin
-          misc_read <= read_address[0] ? trace_read_q[63:32] : trace_read_q[31:0];
-        end
-      end
+    fixed_read <= '0;
+    case (read_address[3:0])
+      4'h0: fixed_read <= ID_VALUE;
+      4'h1: fixed_read <= VERSION_VALUE;
+      4'h2: fixed_read <= {16'd0, client_tx_off, 5'd0, trace_clear, trace_arm, line_tx_enable};
+      4'h3: fixed_read <= {16'd0, client_soft_rst, 4'd0, soft_rst};
+      4'h4: fixed_read <= status_q;
+      4'h5: fixed_read <= {16'd0, irq_status};
+      4'h6: fixed_read <= {16'd0, irq_mask};
+      4'h7: fixed_read <= {28'd0, advertised_credit};
+      4'h8: fixed_read <= {20'd0, trace_full, 1'b0, trace_write_index};
+      default: fixed_read <= '0;
     endcase
+    weight_read     <= {24'd0, weight[read_address[2:0]]};
+    lane_read       <= {25'd0, lane_delay[read_address[3:0]]};
+    line_read       <= read_address[2:0] < 3'(LINE_COUNTERS) ? line_count[read_address[2:0]] : '0;
+    trace_word_read <= read_address[0] ? trace_read_q[63:32] : trace_read_q[31:0];
+
+    read_group <= '0;
+    read_group[GROUP_FIXED]  <= read_address[14:4] == 11'h000 && read_address[3:0] <= 4'h8;
+    read_group[GROUP_WEIGHT] <= read_address[14:3] == 12'h002;
+    read_group[GROUP_LANE]   <= read_address[14:4] == 11'h002;
+    read_group[GROUP_LINE]   <= read_address[14:3] == 12'h010;
+    read_group[GROUP_TRACE]  <= read_address[14:11] == 4'h1;
   end
+
+  always_ff @(posedge core_clk)
+    misc_read <= ({32{read_group[GROUP_FIXED]}}  & fixed_read)
+               | ({32{read_group[GROUP_WEIGHT]}} & weight_read)
+               | ({32{read_group[GROUP_LANE]}}   & lane_read)
+               | ({32{read_group[GROUP_LINE]}}   & line_read)
+               | ({32{read_group[GROUP_TRACE]}}  & trace_word_read);
 
   always_comb begin
     if (address[14:7] == 8'h02) begin
-      read_value = client_read[address[6:4]];
+      read_value = client_pick;
     end else begin
       read_value = misc_read;
     end

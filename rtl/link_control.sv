@@ -74,12 +74,6 @@ module link_control
   localparam logic [1:0] PHASE_ACK  = 2'd1;
   localparam logic [1:0] PHASE_DONE = 2'd2;
 
-  // The tag error count and the egress fill are read by the host directly;
-  // the rules here need neither.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
-  assign unused_inputs = rx_tag_error ^ (^eg_rows_used) ^ (^rx_entry[141:128]);
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // The sender's row count is never rebased: resync words carry it like
   // normal words and the receiver follows it.
@@ -119,6 +113,41 @@ module link_control
   assign reset_epoch = {!gen_q, 2'b00};
 
   // --------------------------------------------------------------------
+  // entry register
+
+  // line_rx sits at the receive pins on the far side of the die from the
+  // per-client state, so every entry passes a register of its own before the
+  // decode. Without it the placer left the decode register beside the
+  // receive FIFO, and the route from there into the sequence compare was on
+  // the worst core_clk path.
+  logic          entry_valid;
+  logic [143:0]  entry;
+  logic          entry_lock, entry_los;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      entry_valid <= 1'b0;
+      entry_lock  <= 1'b0;
+      entry_los   <= 1'b1;
+    end else begin
+      entry_valid <= rx_valid;
+      entry_lock  <= rx_lock;
+      entry_los   <= line_los;
+    end
+  end
+
+  // the entry is read only under its valid, so it needs no reset
+  always_ff @(posedge core_clk)
+    entry <= rx_entry;
+
+  // The tag error count and the egress fill are read by the host directly;
+  // the rules here need neither.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = rx_tag_error ^ (^eg_rows_used) ^ (^entry[141:128]);
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // --------------------------------------------------------------------
   // input register and decode
 
   logic          in_valid;
@@ -152,17 +181,17 @@ module link_control
       line_ok_prev <= 1'b0;
       start        <= 1'b1;
     end else begin
-      in_valid     <= rx_valid;
-      in_kind      <= rx_entry[143:142];
-      in_data      <= rx_entry[127:0];
-      if (rx_valid && rx_entry[143:142] != CE_ROW) in_word <= rx_entry[63:0];
+      in_valid     <= entry_valid;
+      in_kind      <= entry[143:142];
+      in_data      <= entry[127:0];
+      if (entry_valid && entry[143:142] != CE_ROW) in_word <= entry[63:0];
       for (int c = 0; c < 8; c++) begin
-        in_tag_for[c]  <= rx_valid && rx_entry[143:142] == CE_TAG && rx_entry[61:59] == 3'(c);
-        in_word_for[c] <= rx_valid && rx_entry[143:142] == CE_CREDIT && rx_entry[61:59] == 3'(c);
-        in_own_epoch[c]     <= rx_entry[22:20] == (start ? reset_epoch : epoch_q[c]);
-        in_far_epoch_new[c] <= rx_entry[45:43] != far_epoch_d[c];
+        in_tag_for[c]  <= entry_valid && entry[143:142] == CE_TAG && entry[61:59] == 3'(c);
+        in_word_for[c] <= entry_valid && entry[143:142] == CE_CREDIT && entry[61:59] == 3'(c);
+        in_own_epoch[c]     <= entry[22:20] == (start ? reset_epoch : epoch_q[c]);
+        in_far_epoch_new[c] <= entry[45:43] != far_epoch_d[c];
       end
-      line_ok      <= rx_lock && !line_los;
+      line_ok      <= entry_lock && !entry_los;
       line_ok_prev <= line_ok;
       start        <= 1'b0;
     end

@@ -4,8 +4,9 @@
 #   tests/formal/link_control_equiv.sh [--plant] [REV]
 #
 # REV (default dae9d6f, the last revision that used the egress check results
-# in place) gives the gold design from git; the gate is the working tree's
-# rtl/link_control.sv. Both are read with the working tree's packages, the
+# in place and decoded the entries straight from line_rx) gives the gold
+# design from git, behind the entry register that the working tree's
+# rtl/link_control.sv has added; the gate is the working tree's module. Both are read with the working tree's packages, the
 # asynchronous resets made synchronous, and every register matched by name;
 # equiv_simple and equiv_induct must prove every output and register input
 # equal. --plant swaps the picks of the passed and failed check results in
@@ -19,7 +20,32 @@ rev=${1:-dae9d6f}
 out=build/formal/link_control_equiv
 if [[ $plant == 1 ]]; then out=${out}_plant; fi
 mkdir -p "$out"
-git show "$rev:rtl/link_control.sv" > "$out/gold.sv"
+git show "$rev:rtl/link_control.sv" > "$out/gold_core.sv"
+
+# The gate registers rx_valid, rx_entry, rx_lock and line_los once more
+# before its decode, so the gold design is the old module with the same
+# register put in front of its body, with the names the gate uses.
+python3 - "$out/gold_core.sv" "$out/gold.sv" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+end = text.index(");", re.search(r"module link_control\b", text).end()) + 2
+head, body = text[:end], text[end:]
+for old, new in (("rx_valid", "entry_valid"), ("rx_entry", "entry"), ("rx_lock", "entry_lock"),
+                 ("line_los", "entry_los")):
+    body = re.sub(r"\b%s\b" % old, new, body)
+stage = """
+  logic         entry_valid, entry_lock, entry_los;
+  logic [143:0] entry;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      entry_valid <= 1'b0; entry_lock <= 1'b0; entry_los <= 1'b1;
+    end else begin
+      entry_valid <= rx_valid; entry_lock <= rx_lock; entry_los <= line_los;
+    end
+  always_ff @(posedge core_clk) entry <= rx_entry;
+"""
+open(sys.argv[2], "w").write(head + stage + body)
+PY
 cp rtl/link_control.sv "$out/gate.sv"
 if [[ $plant == 1 ]]; then
   sed -i 's/eg_good\[c\]  ? next_for\[RES_GOOD\]\[c\] : next_for\[RES_BAD\]\[c\]/eg_good[c]  ? next_for[RES_BAD][c] : next_for[RES_GOOD][c]/' "$out/gate.sv"

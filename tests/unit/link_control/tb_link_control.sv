@@ -329,7 +329,7 @@ module tb_link_control;
     idle(3);
     check(requests[0] == k0 + 1, "lost final frame: request from tx_seq");
     credit(0, RESYNC_NONE, 1'b0, 1'b0, 42, 2, 0, 44, E + 2, 18);
-    idle(3);
+    idle(4);
     check(requests[0] == k0 + 2, "resent_frame_lost: second request with discard set");
     check(credit_info[0].rx_epoch == E + 3, "resent_frame_lost: epoch 7");
     check(rx_freed_of(0) == 18, "rows of lost cells freed from the credit word");
@@ -389,7 +389,7 @@ module tb_link_control;
 
     // ---- the credit word's rows return lost rows, no rebase ever (stale_rebase)
     credit(0, RESYNC_NONE, 1'b0, 1'b0, 112, 5, 0, 49, E + 6, 40);
-    idle(3);
+    idle(4);
     check(rx_freed_of(0) == 40, "stale_rebase: lost rows freed from the far count");
     check(rebases == 0, "stale_rebase: no rebase");
 
@@ -422,7 +422,7 @@ module tb_link_control;
     // ---- far end reset while this end waits in ACK (fresh_during_ack)
     a0 = abandons[0];
     credit(0, RESYNC_REQ, 1'b1, 1'b0, 0, 0, 0, 1023, 0, 0);
-    idle(3);
+    idle(4);
     check(credit_info[0].resync == RESYNC_ACK, "fresh_during_ack: far fresh REQ applied at once");
     check(far_fresh[0], "fresh_during_ack: far_fresh set");
     check(credit_info[0].rx_next == 10'd0, "fresh_during_ack: next adopted from the fresh far end");
@@ -474,7 +474,7 @@ module tb_link_control;
     k0 = requests[6];
     send_cell(6, 21, 0, 1'b0, 8, 4, E, 72);
     credit(6, RESYNC_REQ, 1'b0, 1'b0, 106, 1, 0, 20, E, 4);
-    idle(3);
+    idle(4);
     check(credit_info[6].resync == RESYNC_REQ && abandon_pulses[6] == a0 + 1 && part_rows[6] == 0,
           "one_way_outage: far request in DONE abandons the partial frame");
     credit(6, RESYNC_ACK, 1'b0, 1'b0, 106, 1, 0, 20, E, 4);
