@@ -120,8 +120,14 @@ module link_control
   // decode. Without it the placer left the decode register beside the
   // receive FIFO, and the route from there into the sequence compare was on
   // the worst core_clk path.
+  //
+  // The rows go on to the egress ports and the frame check beside the
+  // receive side, while the decode feeds the per-client state, so each takes
+  // a copy of the entry of its own. With one copy both stayed by the FIFO.
+  // Both copies carry keep, since opt_merge folds equal registers.
   logic          entry_valid;
-  logic [143:0]  entry;
+  (* keep *) logic [143:0]  entry;
+  (* keep *) logic [65:0]   entry_word;   // kind and the low 64 bits
   logic          entry_lock, entry_los;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -137,8 +143,10 @@ module link_control
   end
 
   // the entry is read only under its valid, so it needs no reset
-  always_ff @(posedge core_clk)
-    entry <= rx_entry;
+  always_ff @(posedge core_clk) begin
+    entry      <= rx_entry;
+    entry_word <= {rx_entry[143:142], rx_entry[63:0]};
+  end
 
   // The tag error count and the egress fill are read by the host directly;
   // the rules here need neither.
@@ -184,12 +192,12 @@ module link_control
       in_valid     <= entry_valid;
       in_kind      <= entry[143:142];
       in_data      <= entry[127:0];
-      if (entry_valid && entry[143:142] != CE_ROW) in_word <= entry[63:0];
+      if (entry_valid && entry_word[65:64] != CE_ROW) in_word <= entry_word[63:0];
       for (int c = 0; c < 8; c++) begin
-        in_tag_for[c]  <= entry_valid && entry[143:142] == CE_TAG && entry[61:59] == 3'(c);
-        in_word_for[c] <= entry_valid && entry[143:142] == CE_CREDIT && entry[61:59] == 3'(c);
-        in_own_epoch[c]     <= entry[22:20] == (start ? reset_epoch : epoch_q[c]);
-        in_far_epoch_new[c] <= entry[45:43] != far_epoch_d[c];
+        in_tag_for[c]  <= entry_valid && entry_word[65:64] == CE_TAG && entry_word[61:59] == 3'(c);
+        in_word_for[c] <= entry_valid && entry_word[65:64] == CE_CREDIT && entry_word[61:59] == 3'(c);
+        in_own_epoch[c]     <= entry_word[22:20] == (start ? reset_epoch : epoch_q[c]);
+        in_far_epoch_new[c] <= entry_word[45:43] != far_epoch_d[c];
       end
       line_ok      <= entry_lock && !entry_los;
       line_ok_prev <= line_ok;
