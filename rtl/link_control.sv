@@ -308,7 +308,6 @@ module link_control
   localparam int RES_BAD  = 2;   // it failed
 
   client_next_t next_for [3][8];
-  client_next_t next_sel [8];
 
   // The check results leave flops inside the egress buffers, across the die
   // from here. So that they do not pass through the whole next-state logic,
@@ -508,32 +507,35 @@ module link_control
     end
   end
 
+  // Icarus cannot select a member of an array element, so the pick goes
+  // through a variable of its own.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      next_sel[c] = !eg_done[c] ? next_for[RES_NONE][c] :
-                    eg_good[c]  ? next_for[RES_GOOD][c] : next_for[RES_BAD][c];
-      next_d[c]         = next_sel[c].next;
-      pend_d[c]         = next_sel[c].pend;
-      open_last_d[c]    = next_sel[c].open_last;
-      epoch_d[c]        = next_sel[c].epoch;
-      discard_d[c]      = next_sel[c].discard;
-      cell_d[c]         = next_sel[c].cell_no;
-      seen_d[c]         = next_sel[c].seen;
-      ffresh_d[c]       = next_sel[c].ffresh;
-      adopted_d[c]      = next_sel[c].adopted;
-      far_epoch_d[c]    = next_sel[c].far_epoch;
-      served_d[c]       = next_sel[c].served;
-      freed_d[c]        = next_sel[c].freed;
-      phase_d[c]        = next_sel[c].phase;
-      fresh_d[c]        = next_sel[c].fresh;
-      ack_for[c]        = next_sel[c].ack;
-      rewind_for[c]     = next_sel[c].rewind;
-      rewind_una_for[c] = next_sel[c].rewind_una;
-      kill[c]           = next_sel[c].kill;
-      request[c]        = next_sel[c].request;
-      accept[c]         = next_sel[c].accept;
-      issue[c]          = next_sel[c].issue;
-      issue_last[c]     = next_sel[c].issue_last;
+      client_next_t pick;
+      pick = !eg_done[c] ? next_for[RES_NONE][c] :
+             eg_good[c]  ? next_for[RES_GOOD][c] : next_for[RES_BAD][c];
+      next_d[c]         = pick.next;
+      pend_d[c]         = pick.pend;
+      open_last_d[c]    = pick.open_last;
+      epoch_d[c]        = pick.epoch;
+      discard_d[c]      = pick.discard;
+      cell_d[c]         = pick.cell_no;
+      seen_d[c]         = pick.seen;
+      ffresh_d[c]       = pick.ffresh;
+      adopted_d[c]      = pick.adopted;
+      far_epoch_d[c]    = pick.far_epoch;
+      served_d[c]       = pick.served;
+      freed_d[c]        = pick.freed;
+      phase_d[c]        = pick.phase;
+      fresh_d[c]        = pick.fresh;
+      ack_for[c]        = pick.ack;
+      rewind_for[c]     = pick.rewind;
+      rewind_una_for[c] = pick.rewind_una;
+      kill[c]           = pick.kill;
+      request[c]        = pick.request;
+      accept[c]         = pick.accept;
+      issue[c]          = pick.issue;
+      issue_last[c]     = pick.issue_last;
     end
   end
 
