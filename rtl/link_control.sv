@@ -161,7 +161,7 @@ module link_control
   logic          in_valid;
   logic [1:0]    in_kind;
   logic [127:0]  in_data;
-  logic [63:0]   in_word;
+  (* keep *) logic [63:0]   in_word;
   logic [7:0]    in_tag_for, in_word_for;
   logic [7:0]    in_own_epoch, in_far_epoch_new;
   logic          line_ok, line_ok_prev, start;
@@ -205,8 +205,38 @@ module link_control
     end
   end
 
+  // Each client's next state reads bits 58:8 of the tag or credit word from
+  // a copy of its own, which the placer can put beside that client's state.
+  // With the one register the placer kept it near the receive side, and its
+  // route across the die into the sequence compares was the worst core_clk
+  // path. Every copy carries keep, since opt_merge folds equal registers.
+  for (genvar c = 0; c < 8; c++) begin : g_copy
+    (* keep *) logic [50:0] word;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) word <= '0;
+      else if (entry_valid && entry_word[65:64] != CE_ROW) word <= entry_word[58:8];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+      assert (core_rst || word == in_word[58:8])
+        else $error("link_control: word copy of client %0d differs from in_word", c);
+    end
+`endif
+  end
+
+  logic [7:0][50:0] word_copy;
+  for (genvar c = 0; c < 8; c++) begin : g_copy_out
+    assign word_copy[c] = g_copy[c].word;
+  end
+
+  // The per-client state reads its fields from its own copy, so some bits
+  // here are read only by the copy's check in simulation.
+  /* verilator lint_off UNUSEDSIGNAL */
   tag_t    tag;
   credit_t word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic    is_tag, is_row;
   logic [3:0] tag_rows;
 
@@ -323,6 +353,10 @@ module link_control
         logic mine_tag, mine_word, cut, heard, adopt, drop_sent;
         logic [1:0] phase;
         seq_t adopt_next;
+        /* verilator lint_off UNUSEDSIGNAL */
+        tag_t tag_c;       // a client's own copy of the fields it reads
+        credit_t word_c;
+        /* verilator lint_on UNUSEDSIGNAL */
 
         res_done = r != RES_NONE;
         res_good = r == RES_GOOD;
@@ -357,6 +391,8 @@ module link_control
 
         mine_tag  = in_tag_for[c];
         mine_word = in_word_for[c];
+        tag_c     = tag_t'({5'd0, word_copy[c], 8'd0});
+        word_c    = credit_t'({5'd0, word_copy[c], 8'd0});
 
         // line lost
         if (line_ok_prev && !line_ok) n.kill = 1'b1;
@@ -378,21 +414,21 @@ module link_control
 
         // tag
         if (mine_tag) begin
-          n.seen = tag.rows;
-          if (n.kill || bad || cut || fresh_q[c] || tag.epoch != epoch_q[c]) begin
+          n.seen = tag_c.rows;
+          if (n.kill || bad || cut || fresh_q[c] || tag_c.epoch != epoch_q[c]) begin
             // old copy, or nothing is taken before the resync
           end else if (discard_q[c]) begin
-            if (tag.cell_index == 5'd0 && tag.seq == next_q[c]) n.accept = 1'b1;
+            if (tag_c.cell_index == 5'd0 && tag_c.seq == next_q[c]) n.accept = 1'b1;
             else n.request = 1'b1;
-          end else if (tag.seq == next_q[c] && tag.cell_index == cell_q[c]) begin
+          end else if (tag_c.seq == next_q[c] && tag_c.cell_index == cell_q[c]) begin
             n.accept = 1'b1;
           end else begin
             n.request = 1'b1;
           end
           if (n.accept) begin
             n.discard = 1'b0;
-            n.cell_no    = tag.cell_index + 5'd1;
-            if (tag.last) begin
+            n.cell_no    = tag_c.cell_index + 5'd1;
+            if (tag_c.last) begin
               n.next      = next_q[c] + seq_t'(1);
               n.pend      = n.pend + 2'd1;
               n.open_last = 1'b1;
@@ -403,17 +439,17 @@ module link_control
 
         // A fresh end hears only words sent after the far end saw this life of
         // it, which echo its reset epoch in tx_epoch.
-        heard = mine_word && (!fresh_q[c] || (word.far_fresh && in_own_epoch[c]));
+        heard = mine_word && (!fresh_q[c] || (word_c.far_fresh && in_own_epoch[c]));
 
         // credit word, receive side
         adopt      = 1'b0;
-        adopt_next = word.tx_seq + seq_t'(1);
+        adopt_next = word_c.tx_seq + seq_t'(1);
         phase      = n.phase;
         if (mine_word) begin
-          n.seen   = word.rows;
-          n.ffresh = word.fresh;
-          if (word.fresh) n.far_epoch = word.rx_epoch;
-          if (word.fresh && (!ffresh_q[c] || in_far_epoch_new[c])) begin
+          n.seen   = word_c.rows;
+          n.ffresh = word_c.fresh;
+          if (word_c.fresh) n.far_epoch = word_c.rx_epoch;
+          if (word_c.fresh && (!ffresh_q[c] || in_far_epoch_new[c])) begin
             // new life of the far end
             n.kill      = 1'b1;
             phase        = PHASE_REQ;
@@ -422,46 +458,46 @@ module link_control
 
           // Adopt once for each far life. A line loss before DONE keeps next,
           // because the far sender may have sent frames from it in the outage.
-          if (heard && word.resync != RESYNC_NONE && (fresh_q[c] || word.fresh) && phase == PHASE_REQ &&
+          if (heard && word_c.resync != RESYNC_NONE && (fresh_q[c] || word_c.fresh) && phase == PHASE_REQ &&
               !n.adopted)
             adopt = 1'b1;
           // the far end has sent frame next in full in this epoch
-          if (word.resync == RESYNC_NONE && !fresh_q[c] && word.tx_epoch == epoch_q[c] &&
-              seq_t'(word.tx_seq - next_q[c]) < seq_t'(512))
+          if (word_c.resync == RESYNC_NONE && !fresh_q[c] && word_c.tx_epoch == epoch_q[c] &&
+              seq_t'(word_c.tx_seq - next_q[c]) < seq_t'(512))
             n.request = 1'b1;
         end
 
         // credit word, send side and resync phase
-        drop_sent = word.fresh && !fresh_q[c] && word.resync == RESYNC_ACK;
+        drop_sent = word_c.fresh && !fresh_q[c] && word_c.resync == RESYNC_ACK;
         if (heard) begin
-          if (!(word.fresh && word.resync == RESYNC_REQ)) n.freed = word.rx_freed;
-          if (word.resync == RESYNC_NONE && !word.fresh) begin
+          if (!(word_c.fresh && word_c.resync == RESYNC_REQ)) n.freed = word_c.rx_freed;
+          if (word_c.resync == RESYNC_NONE && !word_c.fresh) begin
             n.ack = 1'b1;
-            if (word.rx_epoch != served_q[c]) begin
+            if (word_c.rx_epoch != served_q[c]) begin
               n.rewind = 1'b1;
-              n.served   = word.rx_epoch;
+              n.served   = word_c.rx_epoch;
             end
           end
           case (phase)
-            PHASE_REQ: if (word.resync != RESYNC_NONE) begin
+            PHASE_REQ: if (word_c.resync != RESYNC_NONE) begin
               n.rewind = 1'b1;
-              n.served   = word.rx_epoch;
-              if ((fresh_q[c] || word.fresh) && !drop_sent) n.rewind_una = 1'b1;
+              n.served   = word_c.rx_epoch;
+              if ((fresh_q[c] || word_c.fresh) && !drop_sent) n.rewind_una = 1'b1;
               else n.ack = 1'b1;
               phase = PHASE_ACK;
             end
-            PHASE_ACK: if (word.resync != RESYNC_REQ) begin
+            PHASE_ACK: if (word_c.resync != RESYNC_REQ) begin
               if (drop_sent) begin
                 n.ack    = 1'b1;
                 n.rewind = 1'b1;
-                n.served   = word.rx_epoch;
+                n.served   = word_c.rx_epoch;
               end
               phase      = PHASE_DONE;
               n.fresh = 1'b0;
             end
             // The far sender will restart its partial frame at cell 0 after
             // the resync, so ours is dropped now, as on a line loss.
-            default: if (word.resync == RESYNC_REQ) begin
+            default: if (word_c.resync == RESYNC_REQ) begin
               phase   = PHASE_REQ;
               n.kill = 1'b1;
             end

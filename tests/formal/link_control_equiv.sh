@@ -9,8 +9,11 @@
 # rtl/link_control.sv has added; the gate is the working tree's module. Both are read with the working tree's packages, the
 # asynchronous resets made synchronous, and every register matched by name;
 # equiv_simple and equiv_induct must prove every output and register input
-# equal. --plant swaps the picks of the passed and failed check results in
-# the gate, which must fail. Needs the repository's git history, so it is not
+# equal. The per-client copies of in_word[58:8] are first proven equal to it
+# by induction, and the gate then reads them through in_word. --plant swaps
+# the picks of the passed and failed check results in the gate, which must
+# fail; PLANT_COPY=1 flips a bit of client 3's copy, which the induction
+# must refuse. Needs the repository's git history, so it is not
 # in the CI list.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -46,7 +49,34 @@ stage = """
 """
 open(sys.argv[2], "w").write(head + stage + body)
 PY
-cp rtl/link_control.sv "$out/gate.sv"
+# Each client's next state reads its own copy of in_word[58:8]. The copies
+# are extra state that equiv_induct cannot match by name, so the proof has
+# two parts: the copies equal in_word[58:8] in every cycle (an induction on
+# the working tree's module, below), and, with the copies read through
+# in_word, the gate equals the gold design.
+cp rtl/link_control.sv "$out/gate_copies.sv"
+sed 's/assign word_copy\[c\] = g_copy\[c\]\.word;/assign word_copy[c] = in_word[58:8];/' \
+  rtl/link_control.sv > "$out/gate.sv"
+if cmp -s rtl/link_control.sv "$out/gate.sv"; then
+  echo "link_control_equiv: the copies could not be read through in_word"; exit 1
+fi
+if [[ ${PLANT_COPY:-0} == 1 ]]; then
+  sed -i 's/word <= entry_word\[58:8\];/word <= entry_word[58:8] ^ 51'"'"'(c == 3);/' "$out/gate_copies.sv"
+fi
+python3 - "$out/gate_copies.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+end = text.rindex("endmodule")
+check = """
+  (* keep *) logic copy_ok;
+  always_comb begin
+    copy_ok = 1'b1;
+    for (int c = 0; c < 8; c++) if (word_copy[c] != in_word[58:8]) copy_ok = 1'b0;
+  end
+"""
+open(path, "w").write(text[:end] + check + text[end:])
+PY
 if [[ $plant == 1 ]]; then
   sed -i 's/eg_good\[c\]  ? next_for\[RES_GOOD\]\[c\] : next_for\[RES_BAD\]\[c\]/eg_good[c]  ? next_for[RES_BAD][c] : next_for[RES_GOOD][c]/' "$out/gate.sv"
   if cmp -s rtl/link_control.sv "$out/gate.sv"; then
@@ -73,6 +103,22 @@ equiv_simple -seq 2
 equiv_induct -seq 2
 equiv_status -assert
 YS
+cat > "$out/copies.ys" <<YS
+read_slang -DSYNTHESIS $pkgs $out/gate_copies.sv --top link_control
+proc; flatten; async2sync; opt_clean -purge
+sat -tempinduct -set-init-zero -maxsteps 8 -prove copy_ok 1 -verify
+YS
+copy_status=0
+yosys -q -l "$out/copies.log" "$out/copies.ys" > "$out/copies_stdout.txt" 2>&1 || copy_status=$?
+if [[ ${PLANT_COPY:-0} == 1 ]]; then
+  if [[ $copy_status == 0 ]]; then echo "link_control_equiv copy plant: proven, so the check missed the plant"; exit 1; fi
+  grep -q "failed" "$out/copies.log" || { echo "link_control_equiv copy plant: yosys failed without a verdict"; exit 1; }
+  echo "link_control_equiv copy plant: caught"; exit 0
+fi
+if [[ $copy_status != 0 ]] || ! grep -q "Induction step proven: SUCCESS" "$out/copies.log"; then
+  echo "link_control_equiv: the copies of in_word are not proven equal to it (see $out/copies.log)"; exit 1
+fi
+echo "link_control_equiv: the eight copies equal in_word[58:8] in every cycle"
 status=0
 yosys -q -l "$out/equiv.log" "$out/equiv.ys" > "$out/stdout.txt" 2>&1 || status=$?
 grep -E "Of those cells|Equivalence successfully proven|unproven \\\$equiv" "$out/equiv.log" | tail -3 || true
