@@ -33,3 +33,10 @@ them from a clean checkout.
 | `routing_time/` | why router1 took up to two and a half hours a seed, where the overuse stays, and the fixes |
 | `release_9a9c3f6/` | the release run of the fixes after release 1.0, which failed core_clk on its committed seed |
 | `pnr_18b3928/` | place and route of the four seeds after the core_clk fixes that followed that run |
+| `pnr_39659a1/` | place and route of the frame check's own copy of the egress row |
+| `release_5eba692/` | the release run of the deadlock fix, the clamp at 6 and the drop in `DONE`, which missed core_clk on three seeds |
+| `pnr_dae9d6f/` | place and route of each client's step formed before the frame check's pick |
+| `pnr_df2a73d/` | place and route of link_control's next state formed for every check result |
+| `equiv_link_control/` | the equivalence of link_control's refactors with `dae9d6f` |
+| `pnr_e2cffbf/` | place and route of the entry register at link_control's input |
+| `release_3c301ed/` | the release run of the entry register and its copies, cut off by a machine stop |
