@@ -800,11 +800,14 @@ in ``tests/known_misses.txt`` and the README's known issues.
        ``ACK``, and it needs the link model first.
      - ``top:link_outage_fifo_drain`` (five cuts of the line from B, 250
        frames on each client of A)
-     - open. Fails on seed 1 with 6 unexplained resend requests, four
-       clients at the fourth cut and two at the fifth (``west asks for a
-       resend of client 2 ... last tag frame 14 cell 0 epoch 4, expected
-       frame 14 cell 1``), and 13 requests of the other kind while east was
-       in resync. Every frame arrives once and in order.
+     - open. Failed on seed 1 up to ``729f9dc`` with 6 unexplained resend
+       requests, four clients at the fourth cut and two at the fifth (``west
+       asks for a resend of client 2 ... last tag frame 14 cell 0 epoch 4,
+       expected frame 14 cell 1``), and 13 requests of the other kind while
+       east was in resync. Every frame arrived once and in order. It passed
+       in the release run of ``3c301ed``, because the entry register of
+       ``e2cffbf`` moves the drain against the request words by a cycle, so
+       the case stays in the rules with no test that produces it.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

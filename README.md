@@ -147,7 +147,7 @@ Each item is open at the latest commit unless it says it was fixed after release
 18. **Deadlock with one client stalled at both ends (fixed after the release).** A grant also needs `held + unsent + 1 <= (9 - ADVERTISED) + fit`, where `unsent` is the client's frames in `frame_buffer` not yet sent in full and `fit` is floor(remote credit / 134). Behind a full far egress buffer at most three frames then stay queued, which leaves 234 free pages. `client_stall_both_ends` passes on seeds 1 to 3 with both links Active 1.0 µs after the Link Resets, fails on `39659a1`, and is no longer a listed miss. `lr_allow` is unchanged. `saturated_largest` and `saturated_short` on the 5 km line kept their rates (lowest ratios 0.99986 and 0.99973, seed 1) on an earlier form of the count whose grants differ by one cycle in two counter cases. A link initialization still reloads `held` without the rule, so by reasoning a client that stalls again at both ends right after each Link Reset, with a small far BB_Credit, can deadlock again. No test runs this. The rule counts a short frame as a largest one, which only delays grants. The frame buffer's out-of-context figure fell to 116.8 MHz against 120 on seed 1 (121.1 on seed 2, against 122.4 and 120.9 before), with the worst path in the store's output side, not the new count (`runs/ooc/`).
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
 20. **A resend after a one-way line outage (fixed after the release).** When only one direction of the line was cut, the end whose receive side stayed up went from `DONE` to `REQ` on the far request word but kept its partial frame. The far end then restarted that frame at cell 0, and this end asked for a resend, one round trip for each client in mid-frame (8 in `sched_deficit`). A far request heard in `DONE` now drops the partial frame as a line loss does (review row F6). `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained request (ratio 0.5116), and the two new files fail on `39659a1` (`runs/one_way_outage/`). A far request heard in `ACK` still keeps a partial frame. By reasoning it can meet one only when the far end returns to `REQ` within about one credit word rotation of reaching `DONE`, or when cells left in the far cell FIFO start a frame just after its first request word, and each case costs one resend, never a frame. No test produces either. In `outage_from_b` with the fix, west made one more resend request while east was still disabled, which the monitor allows and whose cause was not traced.
-21. **CI time.** The landed CI of `7fb722c` took 1,577 s, and a clean-clone `.ci/run` of it on a loaded machine (four place-and-route runs beside it) took 2,527 s. The four-state run, the `host` scenario (the longest single check) and the eight link files of the protocol counterexamples, 31% of the list's time, now run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve. No `.ci/run` of the split list was timed alone.
+21. **CI time.** The landed CI of `7360267`, a clean clone run by `.ci/run` alone on the machine after the session had stopped, took 992 s for the CI list, within the 25 minutes asked. The four-state run, the `host` scenario and the eight link files of the protocol counterexamples run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.
 23. **A client that stalls again through a second Link Reset (review row D2).** The frame rule keeps each queue at three largest frames behind a full far egress, but a Link Reset reloads `held` with the advertised credit. If the client keeps withholding R_RDY at both ends and logged in with a BB_Credit *b* below 6 at both, it sends six more frames, each far egress takes only *b* of them, and 9 - *b* stay, too many for `lr_allow` (at *b* = 5, 200 free pages against 204). Both links then stay down until a core reset. Worked by hand, with no test, because link files log in with BB_Credit 8 and the stall scenario returns R_RDY at the first Link Reset. Advertising the smaller of `ADVERTISED` and the far client's own BB_Credit would close it and is not built.
-24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) shows it and is a listed miss: 6 unexplained resend requests at seed 1. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
+24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It is no longer a listed miss. The case itself is still in the rules, by reasoning, and no test now produces it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
