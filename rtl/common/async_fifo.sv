@@ -150,7 +150,6 @@ module async_fifo #(
       rd_bin       <= '0;
       rd_gray      <= '0;
       rd_tail      <= '0;
-      rd_used      <= '0;
       ram_valid    <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
@@ -159,7 +158,6 @@ module async_fifo #(
       wr_seen_bin  <= wr_seen_next;
       rd_tail      <= rd_tail_next;
       rd_gray      <= to_gray(rd_tail_next);
-      rd_used      <= wr_seen_next - rd_tail_next;
 
       if (rd_flush || rd_rst_sync[1]) begin
         rd_bin    <= rd_tail_next;
@@ -183,6 +181,12 @@ module async_fifo #(
   always_ff @(posedge rd_clk) begin
     if (load_out) out_q <= ram_q;
   end
+
+  // The count is formed from the registered pointers. Taken from the decoded
+  // write pointer, it put the gray decode and the subtraction in one line_tx
+  // cycle (8.05 ns on one seed of the full device). The value is the same in
+  // every cycle, since wr_seen_bin and rd_tail register what it was formed of.
+  assign rd_used = wr_seen_bin - rd_tail;
 
   assign rd_valid = out_valid && !rd_hold;
   assign rd_data  = out_q;
