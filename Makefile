@@ -94,11 +94,14 @@ share:
 
 # full-length testbench runs on the 5 km line, their record tables, then coverage
 TOP_BUILD ?= $(CURDIR)/$(BUILD)/top
+# coverage runs even when a full-length run failed, and the target then fails
 full:
 	JOBS=4 BUILD_JOBS=4 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --full; status=$$?; \
 	  $(PYTHON) runs/full/record.py $(TOP_BUILD)/logs | tee $(TOP_BUILD)/full_record.md; \
-	  [[ $$status -eq 0 && $${PIPESTATUS[0]} -eq 0 ]]
-	JOBS=6 BUILD_JOBS=4 TEST_TIMEOUT=5400 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --coverage
+	  record=$${PIPESTATUS[0]}; \
+	  JOBS=6 BUILD_JOBS=4 TEST_TIMEOUT=5400 TOP_BUILD=$(TOP_BUILD) bash tests/top/run.sh --coverage; \
+	  coverage=$$?; \
+	  [[ $$status -eq 0 && $$record -eq 0 && $$coverage -eq 0 ]]
 
 # every result in runs/ from committed files
 results: release model share

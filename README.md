@@ -60,32 +60,31 @@ random stimulus run on seeds 1 to 3.
 ## Status after release 1.0
 
 The RTL has changed since release 1.0 to fix the faults found in it. These
-changes are not a release. The release run of `5eba692` (`runs/release_5eba692/`)
-had not ended when this was written, and it misses core_clk on three of its
-four seeds. The commits after it add the frame check change
-`dae9d6f` (placed and routed on seed 2 only, `runs/pnr_dae9d6f/`), records,
-documents and a link file of the release list. The figures below come from
-the run each row names.
+changes are not a release. The figures below come from the release run of
+`67a0e76` (`runs/release_67a0e76/`) unless a row names another run. That run
+ended "14 passed, 2 failed": `reset_short_pulse` on the 5 km line missed its
+drain window, and line coverage did not run after it. The commits after
+`67a0e76` change records, documents and the `full` target, which now runs
+line coverage whatever the full-length runs give.
 
 | Item | Check and result |
 |---|---|
-| Place and route, release run of `5eba692` | seeds 1, 2 and 4 miss core_clk at 86.06, 86.04 and 83.44 MHz against 90, seed 3 meets at 90.34 MHz; every other clock met on all four; the bitstreams of seeds 1, 3 and 4 pack; the worst path of seeds 1, 2 and 4 runs from the egress check results across the die into link_control (known issue 1) |
-| Place and route of `dae9d6f` | seed 2 meets every clock, core_clk 90.39 MHz, worst path the same egress result path; seed 1 had not finished (`runs/pnr_dae9d6f/`) |
-| Test list, release run of `5eba692` | 79 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss; the five long link files pass; the 17 testbench plants are caught |
-| Netlist smoke, four-state plant, crossings | release run of `5eba692`: smoke passes (0 errors, 703 µs) and its plant is caught, the four-state plant is caught, crossings 306 of 306 on seed 1 |
-| Full-length runs on the 5 km line | release run of `5eba692`: `saturated_largest` and `saturated_short` lowest ratios 0.99986 and 0.99973, added latency 21.381 µs, resync 109.4 µs, `reset_short_pulse` with 0 unexplained resend requests; `soak` had not ended |
-| Deadlock of a client stalled at both ends | fixed by a grant rule in frames: `client_stall_both_ends` passes on seeds 1 to 3 and fails on `39659a1` (known issue 18); a second stall through the next Link Reset is open (known issue 23) |
+| Place and route | all four seeds meet every clock, hold too, and every bitstream packs. core_clk 101.19, 96.31, 101.92 and 100.57 MHz against 90 (committed seed 1 by 1.229 ns), `client_tx_clk` 117.99 MHz or more against 106.26, line clocks 147.89 MHz or more against 125, client receive clocks 136.18 MHz or more, worst derived hold slack 0.327 ns. The worst core_clk paths run from link_control's CRC row flags into the shared frame check (seeds 1, 2) and from the scheduler's grant into the frame buffer's grant queue (seeds 3, 4) |
+| Routing time | router1 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4, beside the other stages and other work; seed 2 is over the 90 minutes aimed at (known issue 1) |
+| Test list | 80 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss |
+| Long link files | 5 of 5 pass |
+| Netlist smoke, plants, crossings | smoke passes (0 errors, 703 µs), 17 of 17 testbench plants, the four-state plant and the netlist plant caught, crossings 306 of 306 on seed 1 |
+| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99984 and 0.99986, added latency 21.381 µs, resync 109.4 µs, `soak` passes with 1,338 line errors injected; `reset_short_pulse` fails, its drain ending just after its window (known issue 25) |
+| Line coverage | not run in this release run (known issue 25) |
+| core_clk fixes | link_control registers line entries at its input, and the decode and each client's next state read copies of their own (`tests/formal/link_control_equiv.sh` proves the module equal to `dae9d6f` behind the entry register, the copies by induction). line_tx's FIFO count is formed from registered pointers (`tests/formal/async_fifo_count_equiv.sh`) |
+| Deadlock of a client stalled at both ends | fixed by a grant rule in frames (`client_stall_both_ends`, known issue 18); a second stall through the next Link Reset is open (known issue 23) |
 | `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`, known issue 17) |
-| One-way line outage | a far request in `DONE` drops the partial frame: `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained resend request (known issue 20); under load the FIFO drain still costs resends (`link_outage_fifo_drain`, listed miss, known issue 24) |
-| Credit after a core reset | grants queued at the reset no longer leave that client's remote credit short (`core_reset_queued_grants`) |
-| Resend after a resync toward a reset end | fixed (`resync_after_far_reset`, full-length `reset_short_pulse` with 0 unexplained requests) |
-| Counters | frames cut with EOFa and frames lost to a transmit reset, per client (`client_loss_counters`) |
-| Refused frame | its cells stop at the stored pages (`irq_bits_2_3`, known issue 19) |
-| Out of context | every unit whose RTL changed since `9a9c3f6` was run; every unit meets a clock a third above its own except the frame buffer on seed 1 (116.8 MHz against 120; 121.1 on seed 2) (`runs/ooc/`, known issue 7) |
-| CI time | the slowest checks run only in `make release` (`tests/checks_release.txt`) and the CI list runs up to twelve wide; the split list was not timed alone (known issue 21) |
-| Size | 45,079 LUT4, 5,124 CCU2C (55,327 LUTs against the estimate of 49,500), 37,446 flip-flops, 160 block RAMs after synthesis of `5eba692` (`doc/size.rst`); `dae9d6f` adds 1,134 LUT4 |
-| Murphi models | the scheduler model with the rate cap's bucket: `sched_cap` passes, `cx_sched_cap_late` and `cx_sched_cap_start` fail as they must; the link model with the `DONE` drop passes (`runs/model/`) |
-| Host ID | `VERSION` still reads 0x00010000 |
+| One-way line outage | a far request in `DONE` drops the partial frame (`link_outage_from_a`, `link_outage_from_b`, `sched_deficit`, known issue 20); `link_outage_fifo_drain` passes, and the case it was written for is still open by reasoning (known issue 24) |
+| Credit after a core reset, resend after a resync, loss counters, refused frame | fixed (`core_reset_queued_grants`, `resync_after_far_reset`, `client_loss_counters`, `irq_bits_2_3`) |
+| Size | 46,627 LUT4, 5,180 CCU2C (56,987 LUTs against the estimate of 49,500), 38,174 flip-flops, 160 block RAMs (`doc/size.rst`) |
+| Out of context | every unit meets a clock a third above its own except the frame buffer on seed 1 (116.8 MHz against 120), last run on the RTL before the entry register (`runs/ooc/`, known issue 7) |
+| CI time | the landed CI of `7360267` took 992 s alone on the machine (known issue 21) |
+| Host ID | `VERSION` reads 0x00010000 |
 | Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
 
 ## Status of release 1.0
@@ -127,7 +126,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. Each client's lost flag now passes a core_clk flop beside its port, and `c8ba8f1` met every clock on all four seeds (core_clk 102.05, 96.96, 101.16 and 97.42 MHz). The fixes that followed added about 3,000 LUTs, and the worst path moved to link_control's egress row into the shared frame check, then, with the frame check's own kept copy of the row (`39659a1`, `40424de`, and `dae9d6f`, which forms each client's step before the valid picks it), to the egress buffers' check results into link_control. In the release run of `5eba692` seeds 1, 2 and 4 miss core_clk at 86.06, 86.04 and 83.44 MHz and seed 3 meets at 90.34 MHz; `dae9d6f` meets at 90.39 MHz on seed 2. The eight egress buffers sit at the west side and link_control at the east side, and link_control uses `eg_done` and `eg_good` in the cycle they arrive for its check count, `done_bad`, the overtake test and the kill, so the crossing and seven LUT levels share one period (`runs/release_5eba692/`). Registering them at link_control's inputs would give the crossing a cycle of its own, at the cost of a cycle on every check result that the check count and the overtake test must allow for. It is not built. So the committed seed does not meet core_clk with 0.3 ns of slack at the latest commit, and not every seed meets it. Routing took 749 to 5,431 s a seed in that run, and a seed of `39659a1` beside heavier load was stopped after 9,850 s (`runs/pnr_39659a1/`).
+1. **core_clk margin and routing time.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. The fixes after the release moved the worst path from that flag (now registered beside each port) to the egress row into the shared frame check, then to the egress check results into link_control (each client's step now formed for every result, `df2a73d`), then to the line entry and the decode register, which the placer kept at the receive side, 4.1 to 4.2 ns from the per-client sequence compares at the east side (release run of `3c301ed`, seed 1 by 0.22 ns, `runs/release_3c301ed/`). An entry register at link_control's input (`e2cffbf`) and a copy of the entry for the decode (`729f9dc`) did not move it. Each client's own kept copy of the decode word (`420e9f3`) did: in the release run of `67a0e76` all four seeds meet core_clk at 96.31 to 101.92 MHz, committed seed 1 by 1.229 ns, and every other clock and hold on all four. Seed 1 of `420e9f3` had missed `line_tx_clk` by 0.05 ns on the gray decode and subtraction of line_tx's FIFO count, which `67a0e76` forms from registered pointers (`runs/release_420e9f3/`). Routing time is not closed: router1 took 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4 in that run, so seed 2 needed 117 minutes against the 90 aimed at, beside the release's own stages and other work at low priority. Seed 2 of `420e9f3` made no progress in 23 minutes. Where these placements congest was not read; `runs/routing_time/` has the last study, on `c8ba8f1`.
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
@@ -142,12 +141,13 @@ Each item is open at the latest commit unless it says it was fixed after release
 13. **Pin count.** The requirements' "about 246 of 259 pins" assumed single-data-rate client buses, which the external bank rules cannot hold; the design keeps the bank rules and uses 190 pins (specification, Pin arithmetic).
 14. **Size against the estimates** (`doc/size.rst`, `make size` on `18b3928`). With every unit kept, host_regs is 8,960 LUTs (LUT4 plus two a carry cell) against 3,400, mostly its 78 saturating 32-bit counters; the frame buffer 10,616 against 4,500 with 93 block RAMs against 84, since it also holds the row assemblers, write arbiter and cell read side; each egress buffer 1,109 against 700; each client port 3 block RAMs against 2, two of them the resend store. The whole design is 54,328 LUTs flat against the estimate of 49,500 (52,068 at release 1.0; the cut and lost counters and the credit restore after a core reset added most of the rest), and 160 block RAMs against 150. Nothing was cut or padded to match an estimate. The placement picture and the floorplan give cells to units by the names synthesis gave them, which for logic merged across units can be another unit's name.
 15. **Floorplan.** No region constraint is used. nextpnr 0.11 skips UGROUP and REGION lines in an LPF without a warning, so the pin check refuses them. The floorplan's figures come from one seed.
-16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. The Murphi scheduler model has the cap's bucket (`sched_cap` passes, `cx_sched_cap_late` and `cx_sched_cap_start` fail as they must, with the far egress cut to 3 rows to fit 300 s, `runs/model/`). No RTL, C++ model or testbench of the cap exists, and its other figures come from hand arithmetic and throwaway scripts.
+16. **Per-client rate cap.** It follows this release. `doc/rate_cap.rst` plans it and a review of the plan found twelve faults (rows RC1 to RC12 of `doc/design_review.rst`), whose fixes are in the plan. The Murphi scheduler model has the cap's bucket (`sched_cap` passes, `cx_sched_cap_late` and `cx_sched_cap_start` fail as they must, with the far egress cut to 3 rows to fit 300 s, `runs/model/`). No RTL, C++ model or testbench of the cap is in this repository yet, and its other figures come from hand arithmetic and throwaway scripts. The plan's 13-bit proxy level cannot hold its range (-8,192 to 4,624 words), so the level port and register need 14 bits.
 17. **`ADVERTISED` above 6 (fixed after the release).** Release 1.0 stored 10 to 15, so `lr_allow` never rose. A write of 7 to 15 now stores 6 and 0 stores 1 (review rows H1 and S1). After an outage in which each client at both ends sent a full set of largest frames, only three fit each far egress buffer, and the rest leave too few pages for `lr_allow` from 7 credits on (at 7, 200 free pages against 238). No grant rule can prevent this, because the credits come from the link initialization. The requirements' rule that a proxy grants only as many credits as its reserved slots hold at the largest frame size is an upper bound (9), which 6 meets. `unit_host_regs`, `advertised_clamp` (15 written) and `outage_at_clamp` (7 written, six largest frames at each end through the outage and both Link Resets, links Active 97 µs after the line returns) pass at seed 1 and fail on `39659a1`. The clamp at 6 replaces the clamp at 9 that was first built, which left this case open.
 18. **Deadlock with one client stalled at both ends (fixed after the release).** A grant also needs `held + unsent + 1 <= (9 - ADVERTISED) + fit`, where `unsent` is the client's frames in `frame_buffer` not yet sent in full and `fit` is floor(remote credit / 134). Behind a full far egress buffer at most three frames then stay queued, which leaves 234 free pages. `client_stall_both_ends` passes on seeds 1 to 3 with both links Active 1.0 µs after the Link Resets, fails on `39659a1`, and is no longer a listed miss. `lr_allow` is unchanged. `saturated_largest` and `saturated_short` on the 5 km line kept their rates (lowest ratios 0.99986 and 0.99973, seed 1) on an earlier form of the count whose grants differ by one cycle in two counter cases. A link initialization still reloads `held` without the rule, so by reasoning a client that stalls again at both ends right after each Link Reset, with a small far BB_Credit, can deadlock again. No test runs this. The rule counts a short frame as a largest one, which only delays grants. The frame buffer's out-of-context figure fell to 116.8 MHz against 120 on seed 1 (121.1 on seed 2, against 122.4 and 120.9 before), with the worst path in the store's output side, not the new count (`runs/ooc/`).
 19. **Reads of a refused frame beyond its stored pages (fixed after the release).** A frame refused a page kept its full word count in its descriptor, and the rows taken after the refusal were counted as written, so its cells beyond the stored pages followed a link that was never written and read rows of pages the frame never held. `irq_bits_2_3` showed it: east client 5's tenth frame was refused at row 120, and 14 later reads of page 1200, which no frame had written, were uncorrectable (seed 1; 6 at seed 2). On the device these reads return another frame's data, possibly another client's, inside the aborted frame that the far egress drops, and cost up to one largest frame of line time a refusal. Now a refused frame closes with 16 words for each stored page plus one, that last row passes the store unread (zero, no ECC check), and the count of rows written counts only rows written (review row F5). `irq_bits_2_3` passes at seeds 1 and 2 and fails on `c850f6d`. No test refuses an open frame while the line is up, so the count change is covered only by reading.
 20. **A resend after a one-way line outage (fixed after the release).** When only one direction of the line was cut, the end whose receive side stayed up went from `DONE` to `REQ` on the far request word but kept its partial frame. The far end then restarted that frame at cell 0, and this end asked for a resend, one round trip for each client in mid-frame (8 in `sched_deficit`). A far request heard in `DONE` now drops the partial frame as a line loss does (review row F6). `link_outage_from_a`, `link_outage_from_b` and `sched_deficit` pass with no unexplained request (ratio 0.5116), and the two new files fail on `39659a1` (`runs/one_way_outage/`). A far request heard in `ACK` still keeps a partial frame. By reasoning it can meet one only when the far end returns to `REQ` within about one credit word rotation of reaching `DONE`, or when cells left in the far cell FIFO start a frame just after its first request word, and each case costs one resend, never a frame. No test produces either. In `outage_from_b` with the fix, west made one more resend request while east was still disabled, which the monitor allows and whose cause was not traced.
 21. **CI time.** The landed CI of `7360267`, a clean clone run by `.ci/run` alone on the machine after the session had stopped, took 992 s for the CI list, within the 25 minutes asked. The four-state run, the `host` scenario and the eight link files of the protocol counterexamples run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve.
-22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1 is to read 0x00010001.
+22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1, with the rate cap, is to read 0x00010001.
 23. **A client that stalls again through a second Link Reset (review row D2).** The frame rule keeps each queue at three largest frames behind a full far egress, but a Link Reset reloads `held` with the advertised credit. If the client keeps withholding R_RDY at both ends and logged in with a BB_Credit *b* below 6 at both, it sends six more frames, each far egress takes only *b* of them, and 9 - *b* stay, too many for `lr_allow` (at *b* = 5, 200 free pages against 204). Both links then stay down until a core reset. Worked by hand, with no test, because link files log in with BB_Credit 8 and the stall scenario returns R_RDY at the first Link Reset. Advertising the smaller of `ADVERTISED` and the far client's own BB_Credit would close it and is not built.
 24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It is no longer a listed miss. The case itself is still in the rules, by reasoning, and no test now produces it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
+25. **`reset_short_pulse` on the 5 km line.** In the release run of `67a0e76` the drain after the west reset ended just after the scenario's window of 1,500 µs: east client 6 still had one frame without R_RDY at 1,876 µs, and its R_RDY came by 1,897 µs. Nothing was lost beyond what the reset allows and there was no unexplained resend request. Run alone with the same testbench, the scenario passes on `5eba692` and `dae9d6f` and fails on `e2cffbf`, whose entry register delays every line entry by a cycle; the passing runs left about 15 µs of the window unused. The window was sized for 300 queued frames a client, about 1.1 ms of client link, and why the drain after the reset takes about 400 µs more has not been traced. The window is unchanged, so the full list fails. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`).
