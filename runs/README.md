@@ -40,3 +40,5 @@ them from a clean checkout.
 | `equiv_link_control/` | the equivalence of link_control's refactors with `dae9d6f` |
 | `pnr_e2cffbf/` | place and route of the entry register at link_control's input |
 | `release_3c301ed/` | the release run of the entry register and its copies, cut off by a machine stop |
+| `release_420e9f3/` | the release run of each client's own copy of the decode word, stopped after seed 1 missed `line_tx_clk` on the FIFO count |
+| `release_67a0e76/` | the release run of the core_clk fixes: every clock met on all four seeds, `reset_short_pulse` over its drain window |
