@@ -84,6 +84,7 @@ line coverage whatever the full-length runs give.
 | Size | 46,627 LUT4, 5,180 CCU2C (56,987 LUTs against the estimate of 49,500), 38,174 flip-flops, 160 block RAMs (`doc/size.rst`) |
 | Out of context | every unit meets a clock a third above its own except the frame buffer on seed 1 (116.8 MHz against 120), last run on the RTL before the entry register (`runs/ooc/`, known issue 7) |
 | CI time | the landed CI of `7360267` took 992 s alone on the machine (known issue 21) |
+| Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 weight sets and frame mixes within 3% |
 | Host ID | `VERSION` reads 0x00010000 |
 | Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
 

@@ -82,7 +82,13 @@ by a cycle. The window of 1,400 µs plus four line delays was sized for about
 all but about 15 µs of it. Why the drain after the reset takes about 400 µs
 longer than the client link needs has not been traced.
 
+## Models
+
+`make model` passed 17 configurations and found the 17 counterexamples that
+must fail, in 24.6 minutes (15:09 to 15:33). `make share` gave 35 passed, 0
+failed, every weight set and frame mix within 3% of its byte share over a
+million frames.
+
 ## Not checked
 
-Line coverage in this run. `make model` and `make share` had not ended when
-this was written.
+Line coverage in this run.
