@@ -82,7 +82,7 @@ line coverage whatever the full-length runs give.
 | One-way line outage | a far request in `DONE` drops the partial frame (`link_outage_from_a`, `link_outage_from_b`, `sched_deficit`, known issue 20); `link_outage_fifo_drain` passes, and the case it was written for is still open by reasoning (known issue 24) |
 | Credit after a core reset, resend after a resync, loss counters, refused frame | fixed (`core_reset_queued_grants`, `resync_after_far_reset`, `client_loss_counters`, `irq_bits_2_3`) |
 | Size | 46,627 LUT4, 5,180 CCU2C (56,987 LUTs against the estimate of 49,500), 38,174 flip-flops, 160 block RAMs (`doc/size.rst`) |
-| Out of context | every unit meets a clock a third above its own except the frame buffer on seed 1 (116.8 MHz against 120), last run on the RTL before the entry register (`runs/ooc/`, known issue 7) |
+| Out of context | link_control, host_regs, line_tx, line_rx and client_port rerun on `67a0e76`, all meeting a clock a third above their own on seeds 1 to 3 (link_control 123.6 MHz or more against 120); of the units not changed since, only the frame buffer misses, on seed 1 (116.8 MHz against 120) (`runs/ooc/`, known issue 7) |
 | CI time | the landed CI of `7360267` took 992 s alone on the machine (known issue 21) |
 | Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 weight sets and frame mixes within 3% |
 | Host ID | `VERSION` reads 0x00010000 |
