@@ -133,7 +133,7 @@ Each item is open at the latest commit unless it says it was fixed after release
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
 5. **Reset cases.** Review rows T1 and T2 are fixed. A reset end can still lose, never duplicate, the frames whose last cell leaves the far sender before the new life's resync reaches its `line_tx`: one line delay, the far receive path and the `credit_info` crossing, plus up to two line cycles after a bundle update. T1 is covered by the link model (`link_reset_fifo`, `cx_fifo_top`), the line unit test and the top-level scenario `far_reset_last_cell`. Three core resets of one image within one round trip are not covered by the rules. At the release commit, grants queued between the scheduler and the line at a core reset stay counted in the scheduler's sent rows and are never tagged, so that client's remote credit stays short by their rows until the client sends again (review row F2). `core_reset_queued_grants` (seed 1) measured 46 to 54 rows a client, with every west credit at 458 to 466 rows 44 µs after the reset and nothing in flight. After the release, `line_tx` moves its row count up to the scheduler's while a client is fresh, and the scenario passes on seeds 1 to 3 with every credit at 512 rows within 7 µs of the reset (client 2 at 5.5 µs, seed 1).
 6. **Reset stretch limits.** Every `rst_n` pulse is stretched on `ref_clk` to 20.48 µs after it ends. The stretch does not reach the PLLs, which keep their lock through `rst_n`, it stops with `ref_clk`, and a runt pulse below the device's minimum reset width may be missed or give a shorter reset. The check that a reset image takes no early credit word has force only on the 5 km line (`reset_short_pulse` in the full list).
-7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units missed the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 and line_tx's `line_clk` at 145.2 MHz against 167. The causes were the receive CRC-32 register through the byte loop of `crc32_word` and the eight-way pick of `credit_info` into the credit word (nextpnr's generated names had pointed at the crossing FIFO and `hold_now`). With a parallel CRC step, credit words built in place and a masked bundle update, `bash flow/ooc.sh` gives 145.8, 159.0 and 169.7 MHz for `rx_clk` and 175.2, 180.1 and 182.5 MHz for `line_clk` on seeds 1 to 3 (`runs/ooc/`, section Receive CRC and credit word pick). line_rx meets 167 MHz on seed 1 by 0.1 MHz, and client_port's `rx_clk` is now limited by the frame parser's control logic.
+7. **Timing.** The 250 MHz edge clocks of the line lanes are not timed by nextpnr; `doc/io_timing.rst` budgets them. Hold is derived from the minimum arrivals in nextpnr's report, without clock skew, which nextpnr does not model, and the 48 DELAYF control inputs have no Trellis hold figure. Out of context (`make ooc` on `9a9c3f6`, `runs/ooc/`) two units missed the clock a third above their own: client_port's `rx_clk` at 136.9 MHz against 142 and line_tx's `line_clk` at 145.2 MHz against 167. The causes were the receive CRC-32 register through the byte loop of `crc32_word` and the eight-way pick of `credit_info` into the credit word (nextpnr's generated names had pointed at the crossing FIFO and `hold_now`). With a parallel CRC step, credit words built in place and a masked bundle update, `bash flow/ooc.sh` gives 145.8, 159.0 and 169.7 MHz for `rx_clk` and 175.2, 180.1 and 182.5 MHz for `line_clk` on seeds 1 to 3 (`runs/ooc/`, section Receive CRC and credit word pick). line_rx met 167 MHz on seed 1 by 0.1 MHz then, and 172.1 MHz at `67a0e76`, and client_port's `rx_clk` is limited by the frame parser's control logic.
 8. **External budgets rest on assumed figures.** The transceiver, board and line module figures in `doc/io_timing.rst` are assumed, the data sheet's switching table was read only as the high-speed I/O technical note quotes it, and the edge clock skew between banks 2 and 3 is not published in the sources read. Deskew beyond 8 cycles is not exercised by any test.
 9. **Netlist smoke scope.** Only `smoke` (four frames a client) runs on the netlist, without the reference model comparisons, and it takes about 45 minutes, so it runs in `make release` and `make netlist`, outside CI. The DP16KD model in `rtl/sim` is checked against what Yosys assumes of the cell (`netlist_ram`), not against the device; a read and a write of one address at the same edge return the old data.
 10. **Four-state run scope.** The Icarus run covers power-on, link initialization, login, 28 frames a link each way, and in mid-traffic a client receive reset, a core reset, a line loss with `line_los` and its return, and a client transmit reset. It covers no `line_tx` or `line_rx` domain reset, no `rst_n` pulse after power-on, no line loss without `line_los` and no client clock loss. It runs in `make release` only (`tests/checks_release.txt`). It takes 8 to 10 minutes for 308 µs of simulated time (453 to 557 s, compile included, in three runs of `bash tests/top/xprop/run.sh` on a shared machine), most of it the images' bring-up and the line's return after its cut. Icarus reports 18 unique-case warnings at 2.62 µs because the core reset synchronizers stay X until the first core clock edge; the reset asserts in the same time step.
