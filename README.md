@@ -63,7 +63,8 @@ The RTL has changed since release 1.0 to fix the faults found in it. These
 changes are not a release. The figures below come from the release run of
 `67a0e76` (`runs/release_67a0e76/`) unless a row names another run. That run
 ended "14 passed, 2 failed": `reset_short_pulse` on the 5 km line missed its
-drain window, and line coverage did not run after it. The commits after
+drain window, and line coverage did not run after it (it was run on the same
+clone afterwards and passes). The commits after
 `67a0e76` change records, documents and the `full` target, which now runs
 line coverage whatever the full-length runs give.
 
@@ -75,7 +76,7 @@ line coverage whatever the full-length runs give.
 | Long link files | 5 of 5 pass |
 | Netlist smoke, plants, crossings | smoke passes (0 errors, 703 µs), 17 of 17 testbench plants, the four-state plant and the netlist plant caught, crossings 306 of 306 on seed 1 |
 | Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99984 and 0.99986, added latency 21.381 µs, resync 109.4 µs, `soak` passes with 1,338 line errors injected; `reset_short_pulse` fails, its drain ending just after its window (known issue 25) |
-| Line coverage | not run in this release run (known issue 25) |
+| Line coverage | not run inside the release run (known issue 25); the same command run on that clone right after: 96.6% of the RTL's lines (3,247 of 3,361), target 90% |
 | core_clk fixes | link_control registers line entries at its input, and the decode and each client's next state read copies of their own (`tests/formal/link_control_equiv.sh` proves the module equal to `dae9d6f` behind the entry register, the copies by induction). line_tx's FIFO count is formed from registered pointers (`tests/formal/async_fifo_count_equiv.sh`) |
 | Deadlock of a client stalled at both ends | fixed by a grant rule in frames (`client_stall_both_ends`, known issue 18); a second stall through the next Link Reset is open (known issue 23) |
 | `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`, known issue 17) |
