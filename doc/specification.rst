@@ -49,10 +49,11 @@ falling    ``d[7:4]`` and code violation    ``d[7:4]`` and odd parity over
            in bit 4                         ``d[7:0]`` and K in bit 4
 =========  ===============================  ====================================
 
-The receive bus is captured by IDDRX1F on ``client_rx_clk[i]``. The transmit bus
-leaves through ODDRX1F on ``client_tx_clk``, and ``client_tx_fwd_clk[i]`` is
-forwarded by an ODDRX1F driven with constant 1 and 0 so that it has the same
-delay as the data.
+The falling edge carries the upper half of the character whose lower half came
+on the rising edge before it. This holds in both directions. The receive bus is
+captured by IDDRX1F on ``client_rx_clk[i]``. The transmit bus leaves through
+ODDRX1F on ``client_tx_clk``, and ``client_tx_fwd_clk[i]`` is forwarded by an
+ODDRX1F driven with constant 1 and 0 so that it has the same delay as the data.
 
 Transmission words are four characters. A word that begins with K28.5 is an
 ordered set. The first character of a data word goes in bits ``[31:24]`` of the
@@ -115,8 +116,9 @@ in the scheduler, where the decision reads it, and the BB_Credit rewrite is done
 on the egress buffer's read side, where the frame is already known to qualify.
 Both still follow the proxy rules below.
 
-Shared sizes, codes and the line word layouts are in ``rtl/ilish_pkg.sv`` and are
-not repeated here. Clock crossing blocks are in ``rtl/common``.
+Shared sizes and internal codes are in ``rtl/ilish_pkg.sv``. The line words,
+which both images must agree on, are laid out in `Line format`_. Clock crossing
+blocks are in ``rtl/common``.
 
 
 Common blocks
@@ -210,9 +212,10 @@ accepts one word a cycle from each client.
 special character outside the first position, or a first special character
 other than K28.5. Sync is acquired after three ordered sets with no invalid
 word between. Each invalid word raises an error level and every two valid words
-in a row lower it by one. Level 4 loses sync. A primitive sequence counts as
-received after three identical words in a row and is held until another is
-recognized, and loss of sync clears it.
+in a row lower it by one. Level 4 loses sync. ``client_rx_los`` high loses sync
+at once, after a two-flop synchronizer, and sync is not acquired again while it
+stays high. A primitive sequence counts as received after three identical words
+in a row and is held until another is recognized, and loss of sync clears it.
 
 **Port states.** After ``tx_rst`` the port starts in OL1.
 
@@ -285,11 +288,16 @@ rising ``rx_clk_lost`` flushes the FIFO, while a receive reset alone only
 closes the frame and waits for the next SOF.
 
 **Transmit details.** While ``tx_rst`` is high the data pins are held at zero,
-``eg_ready`` is low and the forwarded clock keeps running. ``tx_disable``
-stays high for two cycles after ``tx_rst`` ends, and the host can force it
-high. An egress underrun in the middle of a frame (never expected, because
-frames are committed whole) ends the frame with EOFa, and the frame is sent
-again like a cut one.
+parity included, ``eg_ready`` is low and the forwarded clock keeps running.
+``tx_disable`` stays high for two cycles after ``tx_rst`` ends, and the host
+can force it high. After a ``client_tx_clk`` reset or ``rst_n``, the
+transmitter starts from negative running disparity. The transceiver's encoder
+must also start from negative disparity when ``client_tx_disable`` falls after
+such a reset, because the zeros on the pins carry no disparity across it. The
+pins carry one D0.0, which is neutral, as ``client_tx_disable`` falls, and the
+first ordered set follows it. An egress underrun in the middle of a frame
+(never expected, because frames are committed whole) ends the frame with EOFa,
+and the frame is sent again like a cut one.
 
 Link recovery is completed only with ``lr_allow`` high. While it is low, the
 port withholds LRR, and a port that receives OLS keeps sending OLS instead of
@@ -566,7 +574,13 @@ aligns all lanes to the latest one (up to 8 cycles of skew), descrambles,
 checks CRC-8 on tags and credit words, and follows tag word counts to tell data
 from control words. Entries cross to core through an EBR FIFO in line order. A
 tag with a bad CRC-8 is dropped together with everything up to the next marker,
-and ``rx_tag_error`` pulses. Bad credit words are dropped alone.
+and ``rx_tag_error`` pulses. The receiver cannot tell which kind of word was
+damaged, so wherever a tag or an idle can stand (outside the marker, the credit
+positions and the data words of a cell), a word whose CRC-8 fails, an idle word
+included, counts and drops as a bad tag. So does a word there of type 2 or 3,
+and a tag whose cell would not end before the next marker. Bad credit words,
+those at a credit position whose CRC-8 fails or whose type is not 2, are
+dropped alone and pulse ``rx_credit_error``.
 
 ============================  ====  ==============  =========================================================
 Port                          Dir   Clock           Meaning
@@ -795,15 +809,97 @@ carry the marker, which is not scrambled: on every lane the nibbles ``F``,
 word, 64 in a period, for clients 0 to 7 in turn. Every other position carries
 a tag, a data word or an idle. The additive scrambler (PRBS31,
 x\ :sup:`31` + x\ :sup:`28` + 1, seed all ones) restarts at position 4 and
-advances 64 bits for every word after it, credit words included.
+advances 64 bits for every word after it, credit words included. Its output is
+the feedback bit of each step, the XOR of the bits 31 and 28 steps earlier, and
+the 31 bits before the first step are the seed. Each word takes 64 steps, and
+step *k* scrambles bit *k* of the word, so the first step after the restart
+scrambles bit 0 of the word at position 4. For example, the words at positions
+4 and 5 are XORed with 0x3F00000070000000 and 0x0FFF00001C700000, and an idle
+at position 4 goes on the line as 0x3F00000070000044.
 
 A cell is a tag and 1 to 16 data words, and may be split around credit words
 but never around a marker. The tag's ``words_m1`` gives the number of 4-byte
 words, so the receiver knows how many data words follow (``ceil(words/2)``).
-Field positions of tags and credit words are in ``tag_t`` and ``credit_t``.
-CRC-8 uses x\ :sup:`8` + x\ :sup:`2` + x + 1 with an initial value of all ones
-over bits ``[63:8]``, most significant bit first. An idle word has type 0,
-zeros in ``[61:8]`` and its CRC-8.
+Each data word carries two 4-byte words of the cell, the earlier one in bits
+``[31:0]``. When a cell has an odd number of words, bits ``[63:32]`` of its
+last data word carry no data and the receiver ignores them.
+
+Tags, credit words and idles carry their type in bits ``[63:62]`` and a CRC-8
+in bits ``[7:0]``. CRC-8 uses x\ :sup:`8` + x\ :sup:`2` + x + 1 with an initial
+value of all ones over bits ``[63:8]``, most significant bit first. Type 3 is
+never sent.
+
+=======  ==============  =============================================================
+Bits     Tag field       Contents
+=======  ==============  =============================================================
+63:62    ``wtype``       1
+61:59    ``client``      client number, 0 to 7
+58:49    ``seq``         sequence number of the frame
+48:44    ``cell_index``  cell of the frame, 0 for the first
+43:40    ``sof``         SOF code, valid in cell 0
+39       ``last``        the cell ends the frame
+38:36    ``eof``         EOF code, valid with ``last``
+35:34    ``status``      ingress status, valid with ``last``
+33:28    ``words_m1``    4-byte words in the cell, less one
+27:18    ``rows``        the client's running row count after this cell (``sent`` in
+                         the scheduler, modulo 1,024)
+17:15    ``epoch``       epoch being served
+14:8     --              zero
+7:0      ``crc``         CRC-8
+=======  ==============  =============================================================
+
+=======  ==============  =============================================================
+Bits     Credit field    Contents
+=======  ==============  =============================================================
+63:62    ``wtype``       2
+61:59    ``client``      client number, 0 to 7
+58:57    ``resync``      0 normal, 1 resync request, 2 resync acknowledge
+56       ``fresh``       the sender's core was reset and this client's resync has not
+                         completed since
+55:46    ``rx_next``     next sequence the sender's receiver expects, less the frames
+                         waiting for their CRC check
+45:43    ``rx_epoch``    epoch the sender's receiver requests
+42:33    ``rx_freed``    the sender's receiver's freed-row count (see `Replay`_)
+32:23    ``tx_seq``      normal words: the sequence that ``line_tx`` tracks from the
+                         last tag with ``last`` (see `Replay`_). Resync words:
+                         ``top - 1``
+22:20    ``tx_epoch``    normal words: the epoch tracked with it. Resync words:
+                         ``rx_epoch`` of the last fresh far word while ``far_fresh`` is
+                         set, otherwise ``epoch_served``
+19:10    ``rows``        the sender's running row count of the client, as ``line_tx``
+                         tracks it
+9        --              zero
+8        ``far_fresh``   the last credit word of this client received from the far end
+                         had ``fresh`` set
+7:0      ``crc``         CRC-8
+=======  ==============  =============================================================
+
+=======  ==============  =============================================================
+Bits     Idle field      Contents
+=======  ==============  =============================================================
+63:62    ``wtype``       0
+61:8     --              zero
+7:0      ``crc``         CRC-8, 0x44
+=======  ==============  =============================================================
+
+The receiver takes any word of type 0 with a good CRC-8 as an idle, whatever
+bits ``[61:8]`` hold. The codes in the tag are these:
+
+====  ===========  ===========  ===========
+Code  ``sof``      ``eof``      ``status``
+====  ===========  ===========  ===========
+0     SOFc1        EOFt         good
+1     SOFi1        EOFn         CRC error
+2     SOFn1        EOFa         code violation
+3     SOFi2        EOFni        aborted
+4     SOFn2        EOFdt
+5     SOFi3        EOFdti
+6     SOFn3        EOFrt
+7     SOFc4        EOFrti
+8     SOFi4
+9     SOFn4
+10    SOFf
+====  ===========  ===========  ===========
 
 Sequence numbers are 10 bits and compared modulo 1,024. At most 168 frames of
 one client can be held (336 pages of two), so the window is far inside half the
@@ -1382,25 +1478,31 @@ third ordered set and a loss of sync on the fourth invalid word. The receive
 pipeline then takes five ``client_rx_clk`` cycles (IDDRX1F, character, word,
 class and level registers), the level crosses into ``client_tx_clk`` and must
 be seen in two samples (four cycles), the cut waits up to four cycles for a
-word boundary, and the EOFa reaches the pins three cycles later. A stopped
-client clock freezes our receiver instead, so its levels stay at in sync and
-Idle until the clock monitor declares the clock lost and the receive reset
-clears sync. That takes 128 quiet core cycles (1.42 µs), 3 core cycles and 2
-client cycles for the monitor's toggle, and the same transmit cycles. We call
-the time from the event at our receive pins to the first EOFa character at our
-transmit pins the detection time.
+word boundary, and the EOFa reaches the pins three cycles later. A rise of
+``client_rx_los`` passes a two-flop synchronizer and clears sync at the next
+edge, two to three ``client_rx_clk`` cycles after the pin rises, and then takes
+the same transmit cycles, 9 to 14 client cycles in all. A stopped client clock
+freezes our receiver instead, so its levels stay at in sync and Idle until the
+clock monitor declares the clock lost and the receive reset clears sync. That
+takes 128 quiet core cycles (1.42 µs), 3 core cycles and 2 client cycles for
+the monitor's toggle, and the same transmit cycles. We call the time from the
+event at our receive pins to the first EOFa character at our transmit pins the
+detection time.
 
 ======================================  ===============  ===================
 Event at our receive pins               Detection time   Window, 10 m cable
 ======================================  ===============  ===================
 first character of LR, LRR, OLS or NOS  0.22 to 0.26 µs  0.36 µs
 first of four invalid words             0.26 to 0.29 µs  0.39 µs
+rise of ``client_rx_los``               0.09 to 0.13 µs  0.23 µs
 last edge of a stopped clock            about 1.58 µs    1.68 µs
 ======================================  ===============  ===================
 
 The first two rows are counted from the RTL and agree with a simulation of
 ``client_port`` that moved the event over 24 phases against the word boundary.
-That sweep is not one of the project's tests. The third row is counted only.
+The ``client_rx_los`` row is counted in the same way, and the same kind of
+sweep gave 89 to 125 ns. These sweeps are not among the project's tests. The
+stopped clock row is counted only.
 
 The client stops receiving when it starts the sequence (or when its receiver
 fails), and we see that one cable delay plus the detection time later. An EOF
@@ -1413,9 +1515,9 @@ when the window ends is cut and kept.
 The loss is at most the smaller of the client's BB_Credit and the number of
 frames that can end in the window. A frame of the smallest size takes 15 words
 (0.56 µs) with its SOF, EOF and gap, so on a 10 m cable (0.1 µs there and back)
-at most one frame can be lost after a primitive sequence or a loss of sync, and
-at most three after a stopped clock. A 100 m cable adds a µs to every window,
-which allows two more frames.
+at most one frame can be lost after a primitive sequence, a loss of sync or a
+rise of ``client_rx_los``, and at most three after a stopped clock. A 100 m
+cable adds a µs to every window, which allows two more frames.
 
 This falls short of the requirement that no frame is lost through a client
 loss, and no change to the transmitter can close it without duplicates. A
