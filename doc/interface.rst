@@ -49,11 +49,45 @@ bits. For a write the data comes on ``spi_mosi`` and the register is written
 when the last bit arrives. For a read the register is sampled in a single core
 cycle, the fifth or sixth after the 16th rising edge of ``spi_sclk`` at the pin
 (the synchronizer takes two or three), and its value leaves on ``spi_miso``
-during the data bits. The pins are oversampled in core, so ``spi_sclk`` must
-stay at or below 5 MHz. A host may stop ``spi_sclk`` between edges for any
-length of time.
-Raising ``spi_cs_n`` early abandons a write. Unused addresses read as zero and
-ignore writes.
+during the data bits. A host may stop ``spi_sclk`` between edges for any
+length of time. Raising ``spi_cs_n`` early abandons a write. Unused addresses
+read as zero and ignore writes.
+
+The pins are oversampled at ``core_clk`` (11.1 ns) through three-flop
+synchronizers, and the host must meet these times at the pins:
+
+================================================  =======
+Time                                              Least
+================================================  =======
+``spi_sclk`` high                                 100 ns
+``spi_sclk`` low                                  100 ns
+``spi_mosi`` setup to the rising edge             16 ns
+``spi_mosi`` hold after the rising edge           5 ns
+``spi_cs_n`` low before the first rising edge     16 ns
+``spi_cs_n`` high between transactions            16 ns
+================================================  =======
+
+A rising edge is found from the second and third flops of ``spi_sclk``, and
+``spi_mosi`` and ``spi_cs_n`` are taken from their third flops, so they are
+sampled at the last core edge that still saw ``spi_sclk`` low, up to one core
+period before the rising edge. The setup is that period plus 4 ns (*assumed*)
+for the difference between the untimed routes from the pins to the
+synchronizers, and the hold is the same 4 ns and the flop's own window. After
+the 16th rising edge the read value is loaded into the shift register, so the
+falling edge must be seen at least six core cycles (66.7 ns) after the rising
+one. ``spi_miso`` changes up to three core cycles (33.3 ns) after a falling
+edge, which leaves about 65 ns of the low time for the output delay and the
+host's own setup. 100 ns each is 5 MHz at a 50% duty cycle.
+
+Start no transaction until 21 µs after ``rst_n`` rises, or poll ``ID`` until it
+reads 0x494C5348. The core leaves reset at most 20.62 µs after ``rst_n`` rises
+(two reference cycles in the ``rst_n`` synchronizer, the 20.48 µs stretch and
+five core cycles to the release of ``core_rst``) as long as ``pll_core`` has
+locked, which after power-on it may not have, so a host that cannot be sure of
+that polls ``ID``. A transaction whose first rising edge of ``spi_sclk`` comes
+before a reset ends returns undefined data and writes nothing. A core reset
+written to ``SOFT_RESET`` ends about 0.1 µs after the 48th rising edge of that
+write.
 
 
 Registers
@@ -118,19 +152,19 @@ Registers
    * - 0x0100 + 0x10 *i* + *k*
      - RC
      - 0
-     - client *i* counters, *k*: 0 frames in, 1 frames delivered, 2 CRC errors, 3 code violations, 4 credit violations, 5 resend requests, 6 frames dropped at egress, 7 frames cut with EOFa toward the client
+     - client *i* counters, *k*: 0 frames in (every SOF from the client, bad frames included), 1 frames delivered, 2 CRC errors, 3 code violations, 4 credit violations, 5 resend requests, 6 frames that were good at ingress and failed the CRC check at egress or did not fit in the egress buffer, 7 frames cut with EOFa toward the client. The egress buffer also drops the frames that were bad at ingress, and counter 6 does not count them
    * - 0x0108 + 0x10 *i*
      - RO
-     - --
+     - 512 after power-on
      - 9:0 remote credit of client *i* in rows
    * - 0x0109 + 0x10 *i*
      - RO
      - 1
-     - 7:0 BB_Credit snooped from client *i*
+     - 7:0 BB_Credit snooped from client *i*, 255 when the client logged in with more
    * - 0x010A + 0x10 *i*
      - RO
-     - --
-     - 3:0 credits the proxy believes client *i* holds
+     - 0
+     - 3:0 credits the proxy believes client *i* holds, 0 after a power-on or core reset until the link initializes
    * - 0x010B + 0x10 *i*
      - RO
      - 336
@@ -159,7 +193,11 @@ registers. ``host_irq_n`` follows the unmasked status one core cycle later, so
 a write that unmasks a pending bit or clears the last one moves the pin before
 the host can start another transaction. Power-on and core resets clear both
 registers and leave the pin high. After bring-up the host finds bit 1 and all
-eight link bits set and clears them before it unmasks anything.
+eight link bits set and clears them before it unmasks anything. After a core
+reset the host finds bit 1 (once the line is up) and the bits of the links that
+were Active set, as after bring-up. Each of those links then runs a Link Reset,
+which sets its bit again, so the host clears the link bits once the links are
+back in Active.
 
 A ``LANE_DELAY`` write moves its lane's DELAYF one tap every four
 ``line_rx_clk`` cycles (32 ns) until it reaches the new setting, so a change of
@@ -181,13 +219,16 @@ client carries ``ADVERTISED`` with a correct CRC. R_RDY is returned when the
 client's free quota covers every credit the client will then hold at 34 pages
 a credit, and when the credits it will hold plus its frames not yet sent in
 full stay within 9 - ``ADVERTISED`` plus the largest frames that its far
-egress buffer has room for (see the specification's credit proxy rules), and
-never while the line is down. So with ``ADVERTISED`` at 6 an idle client gets
-its sixth R_RDY only once the frame that used the credit has been sent in
-full, and a client whose far end has stopped taking frames is left with no
-more than three frames queued. A frame toward the client is started only when it is complete and
-checked in the egress buffer, and only while the client has credit (its own
-BB_Credit from its login, 1 before a login is seen).
+egress buffer has room for (see the specification's credit proxy rules). So
+with ``ADVERTISED`` at 6 an idle client gets its sixth R_RDY only once the
+frame that used the credit has been sent in full, and a client whose far end
+has stopped taking frames is left with no more than three frames queued. No
+grant is made while the line is down, apart from one that the proxy can still
+make in the first core cycle of an outage. An R_RDY granted before the line
+went down can still leave after the frame being sent toward the client, which
+can be several µs into the outage. A frame toward the client is started only
+when it is complete and checked in the egress buffer, and only while the client
+has credit (its own BB_Credit from its login, 1 before a login is seen).
 
 A frame counts as delivered when its own EOF leaves while the client is in
 sync and sending Idles as our receiver sees it. If the client stops being so
@@ -195,9 +236,10 @@ after the SOF and before the EOF, the frame ends with EOFa at the next word
 boundary and is sent again whole, with the same SOF, before any later frame,
 once the link is back in Active. A Link Reset that the port starts itself
 never cuts a frame. The transmitter sees a client leave 0.22 to 0.29 µs after
-it did, or about 1.58 µs after its clock stopped, plus twice the client's cable
-delay. Frames whose EOF left in that time count as delivered and are not sent
-again (specification, Client loss).
+it did, 0.09 to 0.13 µs after ``client_rx_los`` rises, or about 1.58 µs after
+its clock stopped, plus twice the client's cable delay. Frames whose EOF left
+in that time count as delivered and are not sent again (specification, Client
+loss).
 
 Three counters of each client follow its frames out of the transmitter. Frames
 delivered counts a frame once the last character of its EOF has left the pins,
