@@ -3,10 +3,11 @@
 // Two PLLs make core_clk and the transmit edge clock from ref_clk, and each
 // edge clock is divided by two for its fabric domain after a short stop and
 // divider reset sequence run from core. Any low pulse on rst_n is stretched
-// on ref_clk to at least STRETCH_CYCLES after it ends. Every domain reset is
-// asserted asynchronously and released in its own domain, never before
-// ptr_rst, and a domain whose clock is lost, as seen by a monitor in core,
-// stays in reset until its clock has run steadily again.
+// on ref_clk to at least STRETCH_CYCLES after it ends. A domain reset from
+// ptr_rst, an unlocked PLL or a lost clock is asserted at once, a host soft
+// reset at an edge of the domain's own clock, and every release is on that
+// clock, never before ptr_rst. A domain whose clock is lost, as seen by a
+// monitor in core, stays in reset until its clock has run steadily again.
 module clock_reset (
   input  logic       ref_clk,
   input  logic       rst_n,
@@ -145,9 +146,9 @@ module clock_reset (
   // cannot change it.
   sync_reset pointer_reset (.clk(core_clk), .rst_in(stretched_rst), .rst_out(ptr_rst));
 
-  // The soft reset bits are registered outside core_rst. The core bit comes
-  // from a register that core_rst itself clears, and taking it straight into
-  // the reset would close an asynchronous loop.
+  // The soft reset bits are registered here, outside core_rst, so that every
+  // request synchronizer is fed straight from a flop. The core bit comes from
+  // a register that core_rst itself clears.
   logic [3:0] soft_held;
   logic [7:0] client_soft_held;
 
@@ -161,8 +162,13 @@ module clock_reset (
     end
   end
 
-  sync_reset core_reset (
-    .clk(core_clk), .rst_in(ptr_rst || !core_locked || soft_held[0]), .rst_out(core_rst)
+  // A host soft reset reaches each domain through a synchronizer on that
+  // domain's clock. Set asynchronously, it would land at any phase of the
+  // clock, and the flops and gates of one FIFO pointer could take it at two
+  // different edges. Only ptr_rst, an unlocked PLL and a lost clock still set
+  // a reset at once, because the clock they reset may not be running.
+  domain_reset core_reset (
+    .clk(core_clk), .hard_rst(ptr_rst || !core_locked), .request(soft_held[0]), .rst_out(core_rst)
   );
 
   // clock monitors, clients 0 to 7 and the line receive clock as 8
@@ -301,26 +307,29 @@ module clock_reset (
   end
 
   // domain resets
-  sync_reset line_tx_reset (
+  domain_reset line_tx_reset (
     .clk(line_tx_clk),
-    .rst_in(ptr_rst || !line_locked || !edge_ready[0] || soft_held[1]),
+    .hard_rst(ptr_rst || !line_locked || !edge_ready[0]),
+    .request(soft_held[1]),
     .rst_out(line_tx_rst)
   );
 
-  sync_reset line_rx_reset (
+  domain_reset line_rx_reset (
     .clk(line_rx_clk),
-    .rst_in(ptr_rst || !edge_ready[1] || soft_held[2]),
+    .hard_rst(ptr_rst || !edge_ready[1]),
+    .request(soft_held[2]),
     .rst_out(line_rx_rst)
   );
 
-  sync_reset client_tx_reset (
-    .clk(client_tx_clk), .rst_in(ptr_rst || soft_held[3]), .rst_out(client_tx_rst)
+  domain_reset client_tx_reset (
+    .clk(client_tx_clk), .hard_rst(ptr_rst), .request(soft_held[3]), .rst_out(client_tx_rst)
   );
 
   for (genvar c = 0; c < 8; c++) begin : client_rx_reset
-    sync_reset reset (
+    domain_reset reset (
       .clk(client_rx_clk[c]),
-      .rst_in(ptr_rst || client_rx_clk_lost[c] || client_soft_held[c]),
+      .hard_rst(ptr_rst || client_rx_clk_lost[c]),
+      .request(client_soft_held[c]),
       .rst_out(client_rx_rst[c])
     );
   end

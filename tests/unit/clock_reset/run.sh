@@ -53,7 +53,7 @@ else
     failed=$((failed + 1))
   fi
   if build_verilator verilator_clock_reset tb_clock_reset "${models[@]}" \
-      "$rtl/common/sync_bit.sv" "$rtl/common/sync_reset.sv" "$rtl/clock_reset.sv" \
+      "$rtl/common/sync_bit.sv" "$rtl/common/sync_reset.sv" "$rtl/common/domain_reset.sv" "$rtl/clock_reset.sv" \
       "$here/tb_clock_reset.sv"; then
     run_sim verilator_clock_reset "$build/verilator_clock_reset/tb_clock_reset"
   else
@@ -76,7 +76,7 @@ else
     failed=$((failed + 1))
   fi
   if iverilog -g2012 -o "$build/icarus_clock_reset.vvp" "${models[@]}" \
-      "$rtl/common/sync_bit.sv" "$rtl/common/sync_reset.sv" "$rtl/clock_reset.sv" \
+      "$rtl/common/sync_bit.sv" "$rtl/common/sync_reset.sv" "$rtl/common/domain_reset.sv" "$rtl/clock_reset.sv" \
       "$here/tb_clock_reset.sv" > "$build/icarus_clock_reset.build.log" 2>&1; then
     run_sim icarus_clock_reset vvp -n "$build/icarus_clock_reset.vvp"
   else

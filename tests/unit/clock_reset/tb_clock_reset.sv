@@ -66,6 +66,8 @@ module tb_clock_reset;
   real release_time [RESETS];
   real last_rise [RESETS];
   int  async_release [RESETS];
+  int  async_assert [RESETS];
+  int  assert_count [RESETS];
   string reset_name [RESETS] = '{"ptr_rst", "core_rst", "line_tx_rst", "line_rx_rst", "client_tx_rst",
     "client_rx_rst[0]", "client_rx_rst[1]", "client_rx_rst[2]", "client_rx_rst[3]",
     "client_rx_rst[4]", "client_rx_rst[5]", "client_rx_rst[6]"};
@@ -78,8 +80,14 @@ module tb_clock_reset;
       release_time[r] = -1.0;
       last_rise[r] = -1.0;
       async_release[r] = 0;
+      async_assert[r] = 0;
+      assert_count[r] = 0;
     end
     always @(posedge clock_vector[r]) last_rise[r] = $realtime;
+    always @(posedge reset_vector[r]) begin
+      assert_count[r]++;
+      if ($realtime != last_rise[r]) async_assert[r]++;
+    end
     always @(negedge reset_vector[r]) begin
       release_time[r] = $realtime;
       if ($realtime != last_rise[r]) async_release[r]++;
@@ -123,6 +131,8 @@ module tb_clock_reset;
   bit  count_core = 1'b0;
   always @(posedge core_rst) if (count_core) core_rst_events++;
 
+  int  asserts_before;
+  int  async_before;
   real period;
   real stop_time, lost_time, restart_time, good_time;
   bit  ok;
@@ -212,18 +222,23 @@ module tb_clock_reset;
     measure(3, 100, period);
     check(period > 7999.0 && period < 8001.0, $sformatf("line_rx_clk back at %0.1f ps", period));
 
-    // soft resets
-    @(posedge core_clk) soft_rst <= 4'b0010;
-    @(posedge core_clk) soft_rst <= 4'b0000;
-    #100ns;
-    check(!line_tx_rst && release_time[2] > $realtime - 100000.0, "line_tx soft reset pulses line_tx_rst");
+    // Soft resets, each asserted on a rising edge of its own clock. Only the
+    // core bit is a one-cycle pulse, as the host register makes it.
+    soft_check(2, 4'b0010, 8'h00, 20, "line_tx");
+    soft_check(3, 4'b0100, 8'h00, 20, "line_rx");
+    soft_check(4, 4'b1000, 8'h00, 20, "client_tx");
+    asserts_before = assert_count[10];
+    async_before = async_assert[10];
     @(posedge core_clk) client_soft_rst <= 8'h20;
-    repeat (3) @(posedge core_clk);
+    repeat (6) @(posedge core_clk);
     check(client_rx_rst == 8'h20, "client 5 soft reset affects client 5 alone");
     @(posedge core_clk) client_soft_rst <= 8'h00;
     #200ns;
     check(client_rx_rst == 8'h00, "client 5 reset released");
+    check(async_assert[10] == async_before && assert_count[10] == asserts_before + 1,
+          "client 5 soft reset asserted on an edge of its own clock");
     check(core_rst_events == 0, "core reset untouched by other domains");
+    soft_check(1, 4'b0001, 8'h00, 1, "core");
 
     // reference clock lost: PLLs unlock, pointer reset stays released
     ref_run = 1'b0;
@@ -243,6 +258,32 @@ module tb_clock_reset;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // One soft reset alone: asserted once, on an edge of its own clock, held
+  // while the request is, and released again.
+  task automatic soft_check(input int index, input logic [3:0] bits, input logic [7:0] client_bits,
+                            input int cycles, input string name);
+    int  asserts_before;
+    int  async_before;
+    bit  alone;
+    asserts_before = assert_count[index];
+    async_before   = async_assert[index];
+    @(posedge core_clk) begin
+      soft_rst        <= bits;
+      client_soft_rst <= client_bits;
+    end
+    repeat (cycles) @(posedge core_clk);
+    soft_rst        <= '0;
+    client_soft_rst <= '0;
+    alone = 1'b1;
+    for (int r = 0; r < RESETS; r++) if (r != index && reset_vector[r]) alone = 1'b0;
+    #300ns;
+    check(assert_count[index] == asserts_before + 1 && !reset_vector[index] && release_time[index] > $realtime - 300000.0,
+          $sformatf("%s soft reset pulses %s once", name, reset_name[index]));
+    check(async_assert[index] == async_before,
+          $sformatf("%s soft reset asserted on a rising edge of its own clock", name));
+    check(alone, $sformatf("%s soft reset affects its own domain alone", name));
+  endtask
 
   // Every domain must be held through the whole stretch, and ptr_rst must
   // fall 512 reference cycles (20.48 us) after rst_n rises, whatever the width.
