@@ -263,6 +263,29 @@ module client_rx
 
   assign status = code_bad ? ST_CODE : crc_good ? ST_GOOD : ST_CRC;
 
+  // FIFO write, one pending entry a cycle, or the ABORT of a frame the
+  // parser has left. The write register has no reset, so a reset that lands
+  // at an edge can change only this one enable and never the separate flops
+  // of the FIFO's write pointer. In reset the parser holds no entry and the
+  // FIFO shows full, so the enable falls at the next edge.
+  logic        write_next;
+  logic [35:0] write_data_next;
+
+  always_comb begin
+    write_next      = 1'b0;
+    write_data_next = {2'b00, CW_ABORT, ABORT_DATA};
+    if (first_entry.valid) begin
+      write_next      = !fifo_wr_full;
+      write_data_next = {2'b00, first_entry.kind, first_entry.data};
+    end else if (open && !in_frame && !class_strobe && !fifo_wr_full)
+      write_next = 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    fifo_wr_en <= write_next;
+    if (write_next) fifo_wr_data <= write_data_next;
+  end
+
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
       in_frame     <= 1'b0;
@@ -273,27 +296,20 @@ module client_rx
       crc_good     <= 1'b0;
       first_entry  <= '0;
       second_entry <= '0;
-      fifo_wr_en   <= 1'b0;
-      fifo_wr_data <= '0;
     end else begin
-      fifo_wr_en <= 1'b0;
-      crc_good   <= crc32_check(crc);
+      crc_good <= crc32_check(crc);
 
-      // write one pending entry a cycle
+      // pending entries and the open flag follow the write above
       if (first_entry.valid) begin
         if (!fifo_wr_full) begin
-          fifo_wr_en   <= 1'b1;
-          fifo_wr_data <= {2'b00, first_entry.kind, first_entry.data};
           if (first_entry.kind == CW_SOF) open <= 1'b1;
           else if (first_entry.kind != CW_DATA) open <= 1'b0;
         end else if (first_entry.kind == CW_SOF || first_entry.kind == CW_DATA)
           in_frame <= 1'b0;
         first_entry  <= second_entry;
         second_entry <= '0;
-      end else if (open && !in_frame && !class_strobe && !fifo_wr_full) begin
-        fifo_wr_en   <= 1'b1;
-        fifo_wr_data <= {2'b00, CW_ABORT, ABORT_DATA};
-        open         <= 1'b0;
+      end else if (write_next) begin
+        open <= 1'b0;
       end
 
       // one word every four cycles, so the pending entries are empty here and
