@@ -1,12 +1,13 @@
 // One client link: DDR bus both ways, FC-1 and FC-FS port logic, receive crossing into core
 //
 // The receive half runs on the client's own clock and writes frame entries into
-// an EBR FIFO read in core. R_RDY tallies and receive levels cross to the
+// an EBR FIFO read in core. The FIFO's write side is closed while core is in
+// reset, and core flushes it before opening it again. R_RDY tallies and receive levels cross to the
 // transmit half, which runs on the common client transmit clock, and grants,
 // lr_allow, lr_request and the client's BB_Credit cross from core. The port
 // state comes back to core as one bundle so that link_state and link_init_done
 // agree.
-// The receive and core resets are also sampled as levels by synchronizers
+// The receive, transmit and core resets are also sampled as levels by synchronizers
 /* verilator lint_off SYNCASYNCNET */
 module client_port
   import ilish_pkg::*;
@@ -76,6 +77,39 @@ module client_port
     .rrdy_count  (rrdy_count_rx)
   );
 
+  // reset gate, receive side
+  // The write side takes the FIFO's reset input while core has not accepted,
+  // so the parser sees the FIFO full and drops what the client sends. It
+  // answers a gate request only once it has been closed for two cycles, by
+  // when its last write has passed the FIFO's write pointer.
+  logic       rx_accept;
+  logic       accept_rx;
+  logic       gate_request;
+  logic       request_rx;
+  logic [1:0] closed_run;
+  logic       gate_answer_rx;
+  logic       gate_answer;
+  logic       core_down;
+  logic       fifo_wr_hold;
+
+  sync_bit accept_to_rx (.clk(rx_clk), .rst(rx_rst), .d(rx_accept), .q(accept_rx));
+  sync_bit request_to_rx (.clk(rx_clk), .rst(ptr_rst), .d(gate_request), .q(request_rx));
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) closed_run <= '1;
+    else        closed_run <= {closed_run[0], !accept_rx};
+  end
+
+  always_ff @(posedge rx_clk or posedge ptr_rst) begin
+    if (ptr_rst)                       gate_answer_rx <= 1'b0;
+    else if (&closed_run && !accept_rx) gate_answer_rx <= request_rx;
+  end
+
+  assign fifo_wr_hold = rx_rst || !accept_rx;
+
+  sync_bit #(.STAGES(3)) answer_to_core (.clk(core_clk), .rst(ptr_rst), .d(gate_answer_rx), .q(gate_answer));
+  sync_bit #(.RESET_VALUE(1'b1)) core_reset_seen (.clk(core_clk), .rst(ptr_rst), .d(core_rst), .q(core_down));
+
   // crossing FIFO, one PDPW16KD
   logic        fifo_rd_valid;
   logic        fifo_rd_en;
@@ -90,7 +124,7 @@ module client_port
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) crossing (
     .ptr_rst (ptr_rst),
     .wr_clk  (rx_clk),
-    .wr_rst  (rx_rst),
+    .wr_rst  (fifo_wr_hold),
     .wr_en   (fifo_wr_en),
     .wr_data (fifo_wr_data),
     .wr_full (fifo_wr_full),
@@ -122,8 +156,13 @@ module client_port
   client_rx_core receive_core (
     .core_clk     (core_clk),
     .core_rst     (core_rst),
+    .ptr_rst      (ptr_rst),
+    .core_down    (core_down),
     .rx_clk_lost  (rx_clk_lost_q),
     .rx_in_reset  (rx_in_reset),
+    .rx_accept    (rx_accept),
+    .gate_request (gate_request),
+    .gate_answer  (gate_answer),
     .fifo_rd_valid(fifo_rd_valid),
     .fifo_rd_data (fifo_rd_data[33:0]),
     .fifo_rd_en   (fifo_rd_en),
@@ -135,6 +174,15 @@ module client_port
     .crc_error    (crc_error),
     .code_error   (code_error)
   );
+
+  // transmit reset
+  // tx_rst comes from a one-flop copy that is set asynchronously, so it can
+  // change anywhere in a tx_clk cycle. The transmit half takes it through a
+  // synchronizer of its own, so that eg_ready and the egress slice that takes
+  // it change at one edge. Only ptr_rst asserts it at once.
+  logic tx_reset;
+
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_sync (.clk(tx_clk), .rst(ptr_rst), .d(tx_rst), .q(tx_reset));
 
   // crossings into the transmit half
   logic       rx_synced_tx;
@@ -148,10 +196,10 @@ module client_port
   logic       bb_credit_update;      // the value is used as it stands
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sync_bit synced_to_tx (.clk(tx_clk), .rst(tx_rst), .d(rx_synced), .q(rx_synced_tx));
+  sync_bit synced_to_tx (.clk(tx_clk), .rst(tx_reset), .d(rx_synced), .q(rx_synced_tx));
 
   for (genvar i = 0; i < 3; i++) begin : g_sequence
-    sync_bit sequence_to_tx (.clk(tx_clk), .rst(tx_rst), .d(rx_sequence[i]), .q(rx_sequence_tx[i]));
+    sync_bit sequence_to_tx (.clk(tx_clk), .rst(tx_reset), .d(rx_sequence[i]), .q(rx_sequence_tx[i]));
   end
 
   gray_count_sync #(.WIDTH(8)) rrdy_to_tx (
@@ -170,15 +218,15 @@ module client_port
     .dst_count(grant_count_tx)
   );
 
-  sync_bit lr_allow_to_tx (.clk(tx_clk), .rst(tx_rst), .d(lr_allow), .q(lr_allow_tx));
-  sync_bit lr_request_to_tx (.clk(tx_clk), .rst(tx_rst), .d(lr_request), .q(lr_request_tx));
+  sync_bit lr_allow_to_tx (.clk(tx_clk), .rst(tx_reset), .d(lr_allow), .q(lr_allow_tx));
+  sync_bit lr_request_to_tx (.clk(tx_clk), .rst(tx_reset), .d(lr_request), .q(lr_request_tx));
 
   handshake_bundle #(.WIDTH(8)) bb_credit_to_tx (
     .src_clk   (core_clk),
     .src_rst   (core_rst),
     .src_data  (client_bb_credit),
     .dst_clk   (tx_clk),
-    .dst_rst   (tx_rst),
+    .dst_rst   (tx_reset),
     .dst_data  (bb_credit_tx),
     .dst_update(bb_credit_update)
   );
@@ -190,7 +238,7 @@ module client_port
 
   client_tx #(.RT_TOV_CYCLES(RT_TOV_CYCLES), .ED_TOV_CYCLES(ED_TOV_CYCLES)) transmit (
     .tx_clk           (tx_clk),
-    .tx_rst           (tx_rst),
+    .tx_rst           (tx_reset),
     .rx_synced_level  (rx_synced_tx),
     .rx_sequence_level(rx_sequence_tx),
     .rrdy_count       (rrdy_count_tx),
@@ -218,11 +266,8 @@ module client_port
   // is seen can never be sent again and is counted as lost. The reset clears
   // the transmitter's own record, so the open flag and the counts live on
   // ptr_rst instead and the reset is sampled as a level.
-  logic       tx_in_reset;
   logic       frame_open;
   logic [3:0] delivered_count_tx, cut_count_tx, lost_count_tx;
-
-  sync_bit tx_reset_seen (.clk(tx_clk), .rst(ptr_rst), .d(tx_rst), .q(tx_in_reset));
 
   always_ff @(posedge tx_clk or posedge ptr_rst) begin
     if (ptr_rst) begin
@@ -234,7 +279,7 @@ module client_port
       if (delivered_tx) delivered_count_tx <= delivered_count_tx + 4'd1;
       if (cut_tx)       cut_count_tx       <= cut_count_tx + 4'd1;
 
-      if (tx_in_reset && frame_open) begin
+      if (tx_reset && frame_open) begin
         frame_open    <= 1'b0;
         lost_count_tx <= lost_count_tx + 4'd1;
       end else if (taken_tx) begin
@@ -293,7 +338,7 @@ module client_port
 
   handshake_bundle #(.WIDTH(5)) state_to_core (
     .src_clk   (tx_clk),
-    .src_rst   (tx_rst),
+    .src_rst   (tx_reset),
     .src_data  ({1'b1, link_state_tx, init_toggle_tx}),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),

@@ -133,6 +133,7 @@ module tb_client_port;
     bit          optional;
   } cw_entry_t;
 
+  bit        hold_ready = 0;
   cw_entry_t cw_expected[$];
   int        cw_mismatch = 0;
   int        cw_seen = 0;
@@ -177,7 +178,7 @@ module tb_client_port;
       if (crc_error) crc_error_pulses++;
       if (code_error) code_error_pulses++;
       if (link_init_done) init_pulses++;
-      cw_ready <= ($urandom_range(0, 9) != 0);
+      cw_ready <= !hold_ready && ($urandom_range(0, 9) != 0);
     end
   end
 
@@ -537,14 +538,36 @@ module tb_client_port;
   assign eg_row   = eg_mem[eg_head % 4096][127:0];
   assign eg_meta  = eg_mem[eg_head % 4096][143:128];
 
+  // The port takes tx_rst through a two-flop synchronizer on tx_clk, so its
+  // transmit half is in reset from the second edge after tx_rst rises to the
+  // second edge after it falls.
+  logic [1:0] tx_rst_seen = '1;
+  logic       tx_port_reset;
+  realtime    tx_rise_time = 0;
+  int         eg_ready_off_edge = 0;
+
+  assign tx_port_reset = tx_rst_seen[1];
+
   always @(posedge tx_clk) begin
+    tx_rise_time = $realtime;
+    tx_rst_seen <= {tx_rst_seen[0], tx_rst};
     if (eg_valid && eg_ready) eg_head <= eg_head + 1;
-    if (tx_rst && eg_ready) eg_ready_in_reset++;
+    if (tx_port_reset && eg_ready) eg_ready_in_reset++;
   end
 
+  // The egress slice takes eg_ready at each edge, so it may fall only with
+  // an edge, whenever tx_rst rises.
+  always @(negedge eg_ready) begin
+    if ($realtime != tx_rise_time) begin
+      eg_ready_off_edge++;
+      $display("%t eg_ready fell between tx_clk edges", $time);
+    end
+  end
+
+  // the pins change 100 ps after each edge
   always @(posedge tx_clk or negedge tx_clk) begin
-    #1;
-    if (tx_rst && tx_data != 0) begin
+    #200;
+    if (tx_port_reset && tx_data != 0) begin
       tx_nonzero_in_reset++;
       $display("%t data %b during transmit reset, clock %b", $time, tx_data, tx_clk);
     end
@@ -691,6 +714,8 @@ module tb_client_port;
   int frames_before;
   bit state4_seen;
   int dropped_before;
+  realtime reset_end;
+  real gate_open_ns;
 
   always @(posedge core_clk) if (link_state == 3'd4) state4_seen = 1;
 
@@ -921,6 +946,26 @@ module tb_client_port;
     check(ok && frames_dropped_by_reset == dropped_before + 1 && tx_expected.size() == 0
           && tx_frame_errors == 0 && tx_crc_errors == 0, "frames after a transmit reset arrive whole");
 
+    // A transmit reset that rises in the middle of a tx_clk cycle in which
+    // the transmitter takes a row. The row is still taken at the next edge
+    // and the egress slice sees eg_ready change only at edges.
+    dropped_before = frames_dropped_by_reset;
+    for (int i = 0; i < 3; i++) egress_frame(SOF_N3, EOF_N, 60);
+    while (!client_in_frame) @(posedge tx_clk);
+    do begin
+      @(posedge tx_clk);
+      #1000;
+    end while (!eg_ready);
+    tx_rst = 1;
+    wait_ns(1000);
+    @(posedge tx_clk) tx_rst <= 0;
+    wait_active(100000, ok);
+    wait_ns(30000);
+    check(eg_ready_off_edge == 0, "eg_ready changes only at tx_clk edges when tx_rst rises mid-cycle");
+    check(ok && eg_ready_in_reset == 0 && frames_dropped_by_reset == dropped_before + 1
+          && tx_expected.size() == 0 && tx_frame_errors == 0 && tx_crc_errors == 0,
+          "frames after a mid-cycle transmit reset arrive whole");
+
     // Two transmit resets in a row, so that one of them follows an odd number
     // of link initializations. Each must still give one link_init_done.
     for (int k = 0; k < 2; k++) begin
@@ -1008,6 +1053,75 @@ module tb_client_port;
     wait_ns(3000);
     check(cw_mismatch == 0 && cw_expected.size() == 0 && link_active,
           "core reset mid-frame drops the rest of the frame and restarts on SOF");
+
+    // Whole frames that wait in the crossing FIFO when core is reset belong
+    // to the client link's life before the reset and are dropped.
+    hold_ready = 1;
+    for (int i = 0; i < 2; i++) client_frame_send(SOF_N3, EOF_N, 14, 0, -1, 0);
+    wait_client_idle();
+    wait_ns(500);
+    core_rst = 1;
+    wait_ns(300);
+    @(posedge core_clk) core_rst <= 0;
+    hold_ready = 0;
+    wait_ns(1000);
+    client_frame_send(SOF_I3, EOF_T, 9);
+    wait_client_idle();
+    wait_ns(3000);
+    check(cw_mismatch == 0 && cw_expected.size() == 0,
+          "frames held in the crossing FIFO through a core reset are dropped");
+
+    // A frame sent wholly inside a core reset, and one that starts inside it
+    // and ends after it, never reach core.
+    core_rst = 1;
+    wait_ns(200);
+    client_frame_send(SOF_N3, EOF_N, 13, 0, -1, 0);
+    wait_client_idle();
+    client_send(sof_word(SOF_N3), 1);
+    for (int i = 0; i < 60; i++) client_send(32'ha000 + i, 0);
+    while (client_q.size() > 30) @(posedge rx_clk);
+    @(posedge core_clk) core_rst <= 0;
+    reset_end = $realtime;
+    for (int i = 60; i < 120; i++) client_send(32'ha000 + i, 0);
+    client_send(eof_word(EOF_N, 0), 1);
+    repeat (6) client_send(OS_IDLE, 1);
+    wait (dut.accept_rx);
+    gate_open_ns = ($realtime - reset_end) / 1000.0;
+    wait_client_idle();
+    client_frame_send(SOF_I3, EOF_T, 5);
+    wait_client_idle();
+    wait_ns(3000);
+    $display("receive crossing open %0.1f ns after core_rst falls", gate_open_ns);
+    check(cw_mismatch == 0 && cw_expected.size() == 0,
+          "frames sent inside a core reset, wholly or at the start, never reach core");
+    check(gate_open_ns > 0 && gate_open_ns < 400.0, "receive crossing opens within 400 ns of the core reset's end");
+
+    // A frame that starts just after the crossing opens again passes whole.
+    core_rst = 1;
+    wait_ns(300);
+    @(posedge core_clk) core_rst <= 0;
+    wait (dut.accept_rx);
+    client_frame_send(SOF_N3, EOF_N, 3);
+    wait_client_idle();
+    wait_ns(3000);
+    check(cw_mismatch == 0 && cw_expected.size() == 0 && link_active,
+          "a frame just after the crossing reopens reaches core whole");
+
+    // Two core resets closer together than the gate's round trip
+    core_rst = 1;
+    wait_ns(100);
+    @(posedge core_clk) core_rst <= 0;
+    repeat (3) @(posedge core_clk);
+    core_rst = 1;
+    client_frame_send(SOF_N3, EOF_N, 7, 0, -1, 0);
+    wait_ns(100);
+    @(posedge core_clk) core_rst <= 0;
+    wait_client_idle();
+    wait (dut.accept_rx);
+    client_frame_send(SOF_I3, EOF_N, 6);
+    wait_client_idle();
+    wait_ns(3000);
+    check(cw_mismatch == 0 && cw_expected.size() == 0, "two core resets in quick succession pass nothing stale");
 
     // a clock loss longer than R_T_TOV takes the link through NOS and back
     init_before = init_pulses;
