@@ -226,7 +226,7 @@ module clock_reset (
 
   // edge clock start sequences, 0 transmit and 1 receive
   logic [1:0] edge_wanted;
-  logic [1:0] edge_ready;
+  logic [1:0] edge_down;
   logic [1:0] edge_stop;
   logic [1:0] edge_divider_rst;
   logic       line_locked_core;
@@ -257,7 +257,10 @@ module clock_reset (
     logic [3:0]  hold;
     logic        stop;
     logic        divider_rst;
-    logic        ready;
+
+    // Kept by name, because it may set the domain reset at once and the
+    // crossing rules allow that only from the sources they name.
+    (* keep *) logic down;
 
     always_ff @(posedge core_clk or posedge ptr_rst) begin
       if (ptr_rst) begin
@@ -265,13 +268,13 @@ module clock_reset (
         hold        <= '0;
         stop        <= 1'b0;
         divider_rst <= 1'b0;
-        ready       <= 1'b0;
+        down        <= 1'b1;
       end else if (!edge_wanted[e]) begin
         state       <= EDGE_IDLE;
         hold        <= '0;
         stop        <= 1'b0;
         divider_rst <= 1'b0;
-        ready       <= 1'b0;
+        down        <= 1'b1;
       end else begin
         hold <= hold + 1'b1;
         case (state)
@@ -294,7 +297,7 @@ module clock_reset (
             state <= EDGE_RUN;
             hold  <= '0;
             stop  <= 1'b0;
-            ready <= 1'b1;
+            down  <= 1'b0;
           end
           default: hold <= '0;
         endcase
@@ -303,20 +306,20 @@ module clock_reset (
 
     assign edge_stop[e]        = stop;
     assign edge_divider_rst[e] = divider_rst;
-    assign edge_ready[e]       = ready;
+    assign edge_down[e]        = down;
   end
 
   // domain resets
   domain_reset line_tx_reset (
     .clk(line_tx_clk),
-    .hard_rst(ptr_rst || !line_locked || !edge_ready[0]),
+    .hard_rst(ptr_rst || !line_locked || edge_down[0]),
     .request(soft_held[1]),
     .rst_out(line_tx_rst)
   );
 
   domain_reset line_rx_reset (
     .clk(line_rx_clk),
-    .hard_rst(ptr_rst || !edge_ready[1]),
+    .hard_rst(ptr_rst || edge_down[1]),
     .request(soft_held[2]),
     .rst_out(line_rx_rst)
   );

@@ -548,9 +548,12 @@ def main():
         for candidate in rules:
             if (candidate["method"] == "input_sync") != from_pin and candidate["method"] != "reset_sync":
                 continue
-            if candidate["source"] and (from_pin or not any(
-                    candidate["source"].search(name) for name in netlist.register_names(crossing["source"]))):
-                continue
+            if candidate["source"]:
+                # a pin is known by its port, or by its cell and port for a clock cell output
+                names = [crossing["source"].split(" ", 1)[1]] if from_pin \
+                    else netlist.register_names(crossing["source"])
+                if not any(candidate["source"].search(name) for name in names):
+                    continue
             if METHODS[candidate["method"]][0] == crossing["kind"] and any(
                     candidate["regex"].search(name) for name in netlist.register_names(crossing["endpoint"])):
                 rule = candidate

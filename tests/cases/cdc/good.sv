@@ -3,6 +3,7 @@ module cdc_good (
   input  logic        a_clk,
   input  logic        b_clk,
   input  logic        power_rst,
+  input  logic        a_soft,
   input  logic        a_level,
   input  logic [15:0] a_value,
   input  logic        a_push,
@@ -21,9 +22,13 @@ module cdc_good (
   logic a_rst;
   logic b_rst;
 
+  logic in_soft;
+
+  always_ff @(posedge a_clk) in_soft <= a_soft;
+
   sync_reset u_ptr_reset (.clk(a_clk), .rst_in(power_rst), .rst_out(ptr_rst));
   sync_reset u_a_reset (.clk(a_clk), .rst_in(ptr_rst), .rst_out(a_rst));
-  sync_reset u_b_reset (.clk(b_clk), .rst_in(ptr_rst), .rst_out(b_rst));
+  domain_reset u_b_reset (.clk(b_clk), .hard_rst(ptr_rst), .request(in_soft), .rst_out(b_rst));
 
   // input registers
   logic        in_level;

@@ -38,7 +38,7 @@ place() {
   local name=$1 top=$2 out=$build/$1
   mkdir -p "$out"
   TMPDIR=/tmp yosys -q -l "$out/synth.log" -p "read_slang -v $cells --empty-blackboxes \
-    $common/sync_reset.sv $common/sync_bit.sv \
+    $common/sync_reset.sv $common/domain_reset.sv $common/sync_bit.sv \
     $common/handshake_bundle.sv $common/async_fifo.sv $cases/$name.sv --top $top; \
     synth_ecp5 -top $top -json $out/netlist.json" > /dev/null 2>&1 \
     && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
@@ -70,8 +70,9 @@ judge() {
 place good cdc_good & place logic_before_sync cdc_logic_before_sync & wait
 place no_sync cdc_no_sync & place sync_fanout cdc_sync_fanout & wait
 place pll_lock cdc_pll_lock & place pll_lock_gated cdc_pll_lock_gated & wait
+place soft_async cdc_soft_async & wait
 
-for name in good logic_before_sync no_sync sync_fanout pll_lock pll_lock_gated; do
+for name in good logic_before_sync no_sync sync_fanout pll_lock pll_lock_gated soft_async; do
   if [ ! -f "$build/$name/report.json" ]; then
     tail -5 "$build/$name/synth.log" "$build/$name/nextpnr.log" 2> /dev/null
     fail "$name: synthesis or place and route failed"
@@ -102,6 +103,8 @@ fi
 [ -f "$build/pll_lock/report.json" ] && judge pll_lock pass "" "$build/pll_lock" "$rules"
 [ -f "$build/pll_lock_gated/report.json" ] \
   && judge pll_lock_gated fail "combinational logic between" "$build/pll_lock_gated" "$rules"
+[ -f "$build/soft_async/report.json" ] \
+  && judge soft_async fail "reset in_soft into .* no delay" "$build/soft_async" "$rules"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
