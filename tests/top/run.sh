@@ -26,7 +26,8 @@ reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_lo
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
 client_cut_frame_lr advertised_clamp outage_at_clamp client_stall_both_ends client_loss_counters
-core_reset_queued_grants far_reset_last_cell client_tx_reset_slice irq_bits_2_3 resync_after_far_reset"
+core_reset_queued_grants far_reset_last_cell client_tx_reset_slice irq_bits_2_3 resync_after_far_reset
+ref_stop_frames ref_stop_random"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"

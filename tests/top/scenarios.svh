@@ -544,6 +544,7 @@
 `include "scenarios_corereset.svh"
 `include "scenarios_placed.svh"
 `include "scenarios_resend.svh"
+`include "scenarios_reset_words.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -580,6 +581,7 @@
       "core_reset_queued_grants": run_core_reset_scenario();
       "far_reset_last_cell", "client_tx_reset_slice", "irq_bits_2_3":
         run_placed_scenario(name);
+      "ref_stop_frames", "ref_stop_random": run_reset_words_scenario(name);
       default:
         if (name.substr(0, 4) == "link_" || name.substr(0, 4) == "case_")
           run_link_case();
