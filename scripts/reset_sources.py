@@ -59,7 +59,7 @@ def rules_error(path, number, message):
 
 
 def read_rules(path):
-    """check MODULE CLOCK_PORT INPUT..., and domain NAME CLOCK_REGEX SOURCE_REGEX..."""
+    """check MODULE CLOCK_PORT NET..., and domain NAME CLOCK_REGEX SOURCE_REGEX..."""
     checks = []
     domains = []
     try:
@@ -73,7 +73,7 @@ def read_rules(path):
         fields = text.split()
         if fields[0] == "check":
             if len(fields) < 4:
-                raise rules_error(path, number, f"expected 'check MODULE CLOCK_PORT INPUT...', got '{text}'")
+                raise rules_error(path, number, f"expected 'check MODULE CLOCK_PORT NET...', got '{text}'")
             checks.append({"line": number, "module": fields[1], "clock": fields[2], "inputs": fields[3:],
                            "instances": 0})
         elif fields[0] == "domain":
@@ -380,7 +380,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat JSON with $scopeinfo cells")
     parser.add_argument("--rules", required=True)
-    parser.add_argument("--list", action="store_true", help="print every traced input and its asynchronous sources")
+    parser.add_argument("--list", action="store_true", help="print every traced net and its asynchronous sources")
     args = parser.parse_args()
 
     try:
@@ -419,24 +419,30 @@ def main():
             path = re.sub(r"^\$flatten\\", "", scope)
             check["instances"] += 1
             clock_bits = netlist.net(f"{path}.{check['clock']}")
-            if not clock_bits or not isinstance(clock_bits[0], int):
+            if not clock_bits or not all(isinstance(bit, int) for bit in clock_bits):
                 problems.append(f"{path}: no net for clock port {check['clock']}")
-                continue
-            root = netlist.clock_root(clock_bits[0])
-            domain = roots.get(root)
-            if domain is None:
-                problems.append(f"{path}.{check['clock']} runs on {sorted(netlist.clock_names(root))[:3]}, "
-                                "which no domain of the rules names")
                 continue
             for port in check["inputs"]:
                 bits = netlist.net(f"{path}.{port}")
                 if bits is None:
-                    problems.append(f"{path}: no net for input {port} (rules line {check['line']})")
+                    problems.append(f"{path}: no net for {port} (rules line {check['line']})")
+                    continue
+                # a clock bus goes with a reset bus of its width, bit by bit
+                if len(clock_bits) != 1 and len(clock_bits) != len(bits):
+                    problems.append(f"{path}: {check['clock']} has {len(clock_bits)} bits and {port} {len(bits)}")
                     continue
                 for position, bit in enumerate(bits):
-                    if isinstance(bit, int):
-                        label = f"{path}.{port}" + (f"[{position}]" if len(bits) > 1 else "")
-                        endpoints.append((domain, label, bit))
+                    if not isinstance(bit, int):
+                        continue
+                    root = netlist.clock_root(clock_bits[position if len(clock_bits) > 1 else 0])
+                    domain = roots.get(root)
+                    clock_label = check["clock"] + (f"[{position}]" if len(clock_bits) > 1 else "")
+                    if domain is None:
+                        problems.append(f"{path}.{clock_label} runs on {sorted(netlist.clock_names(root))[:3]}, "
+                                        "which no domain of the rules names")
+                        continue
+                    label = f"{path}.{port}" + (f"[{position}]" if len(bits) > 1 else "")
+                    endpoints.append((domain, label, bit))
         if check["instances"] == 0:
             problems.append(f"check {check['module']} (rules line {check['line']}) finds no instance")
 
@@ -488,21 +494,21 @@ def main():
         if domain["root"] is None:
             continue
         if not counted[name]:
-            print(f"FAIL  {name}: no traced input runs on this domain's clock (rules line {domain['line']})")
+            print(f"FAIL  {name}: no traced net runs on this domain's clock (rules line {domain['line']})")
             failed += 1
             continue
         if own or unused:
             failed += 1
-            print(f"FAIL  {name}: {counted[name]} inputs traced")
+            print(f"FAIL  {name}: {counted[name]} nets traced")
             for (_, source, clock), hit in own:
                 hit = sorted(hit)
                 more = f" and {len(hit) - 1} more" if len(hit) > 1 else ""
                 print(f"      {source}, {clock}, asserts {hit[0]}{more} asynchronously")
             for pattern in unused:
-                print(f"      rules line {domain['line']} allows '{pattern}', which no traced input has as a source")
+                print(f"      rules line {domain['line']} allows '{pattern}', which no traced net has as a source")
         else:
             passed += 1
-            print(f"PASS  {name}: {counted[name]} inputs traced, asynchronous sources "
+            print(f"PASS  {name}: {counted[name]} nets traced, asynchronous sources "
                   f"{', '.join(pattern for pattern, _ in domain['sources'])}")
     for problem in problems:
         print(f"FAIL  {problem}")

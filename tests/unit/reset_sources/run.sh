@@ -80,7 +80,7 @@ if [ -f "$build/reset_good.json" ]; then
   grep -v '^domain b ' "$cases/cases_rules.txt" > "$build/no_domain_rules.txt"
   judge no_domain fail "which no domain of the rules names" "$good" "$build/no_domain_rules.txt"
   sed 's/^domain b .*/& b_lost_flag/' "$cases/cases_rules.txt" > "$build/stale_rules.txt"
-  judge stale_source fail "allows 'b_lost_flag', which no traced input has" "$good" "$build/stale_rules.txt"
+  judge stale_source fail "allows 'b_lost_flag', which no traced net has" "$good" "$build/stale_rules.txt"
   sed 's/^check skid_buffer/check skid_slice/' "$cases/cases_rules.txt" > "$build/no_module_rules.txt"
   judge no_module fail "check skid_slice (rules line [0-9]*) finds no instance" "$good" "$build/no_module_rules.txt"
   head -c 2000 "$good" > "$build/truncated.json"
