@@ -26,7 +26,7 @@
   endfunction
 
   // The east reference stops for stop_ps. The PLLs unlock, core_clk stops
-  // and core stays in reset until core_pll has locked again.
+  // and core stays in reset until pll_core has locked again.
   longint east_core_rose = -1;
   longint east_core_fell = -1;
 
