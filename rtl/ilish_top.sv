@@ -281,6 +281,7 @@ module ilish_top
       .freed_rows        (eg_freed_rows[i]),
       .rows_used         (eg_rows_used[i]),
       .advertised_credit (advertised_credit),
+      .login_credit      (),
       .rd_valid          (eg_rd_valid[i]),
       .rd_ready          (eg_rd_ready[i]),
       .rd_row            (eg_rd_row[i]),

@@ -3,8 +3,8 @@
 //
 // Rows are fetched one at a time into a head register and offered first-word
 // fall-through. In row 1 of a login frame the low half of payload word 1 is
-// replaced by the advertised credit that the write side stored in that row's
-// meta, and the CRC field is corrected by the change that replacement makes to
+// replaced by the login credit that the write side stored in that row's meta,
+// and the CRC field is corrected by the change that replacement makes to
 // the CRC, carried a row at a time from word 7 to the CRC field. Only good
 // frames are ever committed, so the corrected field is the CRC of the rewritten
 // frame. Every decision is made before row 0 is offered: we look ahead at row 1

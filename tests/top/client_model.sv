@@ -465,9 +465,10 @@ module client_model #(
           || (r_ctl == 8'h23 && command == 8'h02)) begin
         ctl.login_received = 1;
         ctl.image_credit = bb_credit_field(rx_words);
-        if (ctl.image_credit != advertised[IMAGE])
-          fail($sformatf("%s: login BB_Credit %0d, expected %0d", who(), ctl.image_credit,
-                         advertised[IMAGE]));
+        if (f != null && ctl.image_credit != login_credit_toward(IMAGE, bb_credit_field(f.words)))
+          fail($sformatf("%s: login BB_Credit %0d, expected %0d (ADVERTISED %0d, the sender's %0d)", who(),
+                         ctl.image_credit, login_credit_toward(IMAGE, bb_credit_field(f.words)),
+                         advertised[IMAGE], bb_credit_field(f.words)));
         if (ctl.image_credit < 1)
           ctl.image_credit = 1;
         if (r_ctl == 8'h22 && (command == 8'h04 || command == 8'h03) && ctl.answer_login)

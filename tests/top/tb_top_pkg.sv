@@ -307,6 +307,14 @@ package tb_top_pkg;
   bit      delivered_id[int unsigned];
   int      advertised[2] = '{ADVERTISED_CREDIT, ADVERTISED_CREDIT};
 
+  // The BB_Credit that a login frame gives the client it reaches: the smaller
+  // of that image's ADVERTISED and the sender's own, and at least 1.
+  function automatic int login_credit_toward(input int destination, input int own);
+    int credit;
+    credit = own < advertised[destination] ? own : advertised[destination];
+    return credit < 1 ? 1 : credit;
+  endfunction
+
   // Losses that a reset may cause, as windows of SOF time. A reset may lose
   // the frames held in the reset image and those in flight across it, and a
   // frame cut at the client by a transmit reset may be lost. No reset allows
@@ -373,7 +381,7 @@ package tb_top_pkg;
                                          output logic [31:0] words[$]);
     words = f.words;
     if (rewritten_login(f)) begin
-      words[HEADER_WORDS + 1][15:0] = 16'(advertised[destination]);
+      words[HEADER_WORDS + 1][15:0] = 16'(login_credit_toward(destination, bb_credit_field(f.words)));
       words[words.size() - 1] = crc_field(words, words.size() - 1);
     end
   endfunction

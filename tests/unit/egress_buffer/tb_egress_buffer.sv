@@ -1,4 +1,4 @@
-// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite
+// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite, login credit
 module tb_egress_buffer;
   import ilish_pkg::*;
   import fc_pkg::*;
@@ -27,6 +27,7 @@ module tb_egress_buffer;
   logic [9:0]   freed_rows;
   logic [9:0]   rows_used;
   logic [3:0]   advertised_credit = 4'd6;
+  logic [3:0]   login_credit;
   logic         rd_valid;
   logic [127:0] rd_row;
   logic [15:0]  rd_meta;
@@ -71,6 +72,7 @@ module tb_egress_buffer;
     bit          expect_commit;
     bit          expect_good;
     bit          rewritten;
+    int          credit;
     int          id;
     realtime     done_time;
   endclass
@@ -88,7 +90,7 @@ module tb_egress_buffer;
   function automatic Frame make_frame(input logic [7:0] r_ctl, input logic [7:0] command,
                                       input int payload_words, input bit bad_crc = 1'b0,
                                       input logic [1:0] status = ST_GOOD,
-                                      input logic [2:0] eof = EOF_T);
+                                      input logic [2:0] eof = EOF_T, input int own_credit = -1);
     Frame f;
     int   total;
     bit   request;
@@ -104,7 +106,9 @@ module tb_egress_buffer;
       logic [31:0] word;
       word = $urandom();
       if (k == 0) word = {command, 24'h000000};
-      if (k == 1) word = {16'h2020, 16'($urandom_range(600))};
+      if (k == 1) word = {16'h2020, $urandom_range(2) == 0 ? 16'($urandom_range(600))
+                                                          : 16'($urandom_range(16))};
+      if (k == 1 && own_credit >= 0) word[15:0] = 16'(own_credit);
       f.words.push_back(word);
     end
     total = f.words.size() + 1;
@@ -127,15 +131,20 @@ module tb_egress_buffer;
     return f;
   endfunction
 
-  // the rewrite uses the credit in force when the frame is written
-  function automatic void apply_rewrite(Frame f, input logic [3:0] credit);
+  // The rewrite uses the credit in force when the frame is written, or the
+  // frame's own BB_Credit where that is smaller, and never less than 1.
+  function automatic void apply_rewrite(Frame f, input logic [3:0] advertised);
     int total;
     total = f.words.size();
     f.expect_words = f.words;
     if (f.rewritten) begin
       logic [31:0] word;
+      int own;
       word = f.expect_words[7];
-      word[15:0] = {12'h000, credit};
+      own = int'(word[15:0]);
+      f.credit = own < int'(advertised) ? own : int'(advertised);
+      if (f.credit < 1) f.credit = 1;
+      word[15:0] = 16'(f.credit);
       f.expect_words[7] = word;
       f.expect_words[total - 1] = crc_of(f.expect_words, total - 1);
     end
@@ -157,8 +166,29 @@ module tb_egress_buffer;
 
   always @(posedge core_clk) core_cycle++;
 
+  // The login credit follows the latest committed login frame, a cycle
+  // after its commit, and only the power-on reset sets it back to 6.
+  int   login_expected = 6;
+  int   login_errors = 0;
+  int   login_changes = 0;
+  int   login_pending = -1;
+
+  task automatic check_login_credit();
+    if (login_pending >= 0) begin
+      if (login_pending != login_expected) login_changes++;
+      login_expected = login_pending;
+      login_pending = -1;
+    end
+    if (!ptr_rst && int'(login_credit) != login_expected) begin
+      login_errors++;
+      if (login_errors <= 5)
+        $display("%t login credit %0d, expected %0d", $realtime, login_credit, login_expected);
+    end
+  endtask
+
   // check done and good in every cycle
   always @(negedge core_clk) begin
+    check_login_credit();
     if (!core_rst) begin
       if (done_expected.exists(core_cycle)) begin
         if (!done || good != good_expected[core_cycle]) begin
@@ -171,6 +201,7 @@ module tb_egress_buffer;
           f = done_order.pop_front();
           f.done_time = $realtime;
           if (f.expect_commit) committed.push_back(f);
+          if (f.expect_commit && f.rewritten) login_pending = f.credit;
           if (frame_committed != f.expect_commit) begin
             done_errors++;
             $display("%t committed %0d expected %0d", $realtime, frame_committed, f.expect_commit);
@@ -403,8 +434,8 @@ module tb_egress_buffer;
 
   task automatic send(input logic [7:0] r_ctl, input logic [7:0] command, input int payload,
                       input bit bad_crc = 1'b0, input logic [1:0] status = ST_GOOD,
-                      input logic [2:0] eof = EOF_T);
-    last_frame = make_frame(r_ctl, command, payload, bad_crc, status, eof);
+                      input logic [2:0] eof = EOF_T, input int own_credit = -1);
+    last_frame = make_frame(r_ctl, command, payload, bad_crc, status, eof, own_credit);
     write_frame(last_frame);
   endtask
 
@@ -437,6 +468,7 @@ module tb_egress_buffer;
     core_rst = 1'b0;
     tx_rst = 1'b0;
     repeat (3) core_tick();
+    check(login_credit == 4'd6, "login credit 6 after power-on");
 
     // plain frames, good CRC
     for (int k = 0; k < 20; k++) send(8'h06, 8'h01, $urandom_range(0, 528));
@@ -505,11 +537,12 @@ module tb_egress_buffer;
     send(8'h22, 8'h05, 29);     // LOGO
     send(8'h06, 8'h04, 29);     // FCP frame with 0x04 in its first payload word
     send(8'h22, 8'h04, 1);      // FLOGI too short to hold payload word 1
-    send(8'h22, 8'h04, 2);      // FLOGI whose payload word 1 is in the last row
+    send(8'h22, 8'h04, 2);      // FLOGI whose CRC is alone in the last row
     send(8'h23, 8'h02, 30);     // LS_ACC, 9 full rows and one more word
     drain();
     check(frames_read - reads_before == 13 && rewrites_read - rewrites_before == 8
-          && tx_errors == 0, "login frames rewritten to the advertised credit with a good CRC");
+          && tx_errors == 0,
+          "login frames rewritten to the smaller of the advertised credit and their own, with a good CRC");
 
     // the same FLOGI with a bad CRC stays bad after the rewrite
     bads_before = bad_count;
@@ -519,6 +552,34 @@ module tb_egress_buffer;
     drain();
     check(bad_count - bads_before == 2 && frames_read - reads_before == 14 && tx_errors == 0,
           "FLOGI and LS_ACC with a bad CRC fail the check and are not delivered");
+
+    // The login credit follows each login frame committed. A frame that is
+    // not rewritten, or not committed, leaves it.
+    advertised_credit = 4'd6;
+    send(8'h22, 8'h04, 29, 1'b0, ST_GOOD, EOF_T, 2);
+    drain();
+    ok = login_credit == 4'd2 && last_frame.expect_words[7][15:0] == 16'd2;
+    send(8'h22, 8'h03, 29, 1'b0, ST_GOOD, EOF_T, 0);
+    drain();
+    ok = ok && login_credit == 4'd1 && last_frame.expect_words[7][15:0] == 16'd1;
+    advertised_credit = 4'd4;
+    send(8'h23, 8'h02, 29, 1'b0, ST_GOOD, EOF_T, 9);
+    drain();
+    ok = ok && login_credit == 4'd4;
+    send(8'h23, 8'h02, 28, 1'b0, ST_GOOD, EOF_T, 2);
+    send(8'h22, 8'h04, 29, 1'b1, ST_GOOD, EOF_T, 2);
+    send(8'h22, 8'h04, 1, 1'b0, ST_GOOD, EOF_T, 2);
+    drain();
+    ok = ok && login_credit == 4'd4;
+    advertised_credit = 4'd6;
+    send(8'h22, 8'h51, 29, 1'b0, ST_GOOD, EOF_T, 16'h0103);
+    drain();
+    ok = ok && login_credit == 4'd6;
+    send(8'h22, 8'h50, 29, 1'b0, ST_GOOD, EOF_T, 5);
+    drain();
+    ok = ok && login_credit == 4'd5;
+    check(ok && tx_errors == 0 && login_errors == 0,
+          "login credit: own 2 and 0 at advertised 6 give 2 and 1, own 9 at 4 gives 4, others leave it, 259 reads as large");
 
     // random traffic with back-to-back rows and a slow client
     gap_percent = 5;
@@ -660,6 +721,11 @@ module tb_egress_buffer;
     check(frames_cut == 1 && rows_after_cut > 0 && rest_errors == 0 && tx_errors == 0
           && committed.size() == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
           "through transmit resets every row waits, only rows already taken are lost");
+
+    $display("login credit: %0d changes, %0d errors, %0d at the end", login_changes, login_errors,
+             login_credit);
+    check(login_errors == 0 && login_changes > 20,
+          "login credit follows the latest committed login frame in every cycle, kept through a core reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

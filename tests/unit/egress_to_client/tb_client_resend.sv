@@ -50,7 +50,7 @@ module tb_client_resend;
     .wr_sof (wr_sof), .wr_eof (wr_eof), .wr_status (wr_status),
     .wr_last_words_m1 (wr_last_words_m1), .wr_abandon (1'b0), .crc_good (crc_good),
     .done (done), .good (good), .committed (), .freed_rows (freed_rows), .rows_used (rows_used),
-    .advertised_credit (ADVERTISED),
+    .advertised_credit (ADVERTISED), .login_credit (),
     .rd_valid (eg_rd_valid), .rd_row (eg_rd_row), .rd_meta (eg_rd_meta), .rd_ready (eg_rd_ready)
   );
 
@@ -121,7 +121,8 @@ module tb_client_resend;
   endfunction
 
   // A FLOGI, and the same frame as the client must see it, with the low half
-  // of payload word 1 set to the advertised credit and the CRC made again
+  // of payload word 1 set to the smaller of the advertised credit and its
+  // own, and the CRC made again
   function automatic words_t make_login(input int payload_words);
     words_t words;
     words = make_frame(payload_words);
@@ -140,7 +141,9 @@ module tb_client_resend;
   endfunction
 
   function automatic words_t rewritten(input words_t words);
-    words[7][15:0] = {12'h000, ADVERTISED};
+    int credit;
+    credit = int'(words[7][15:0]) < int'(ADVERTISED) ? int'(words[7][15:0]) : int'(ADVERTISED);
+    words[7][15:0] = 16'(credit < 1 ? 1 : credit);
     return reframe(words);
   endfunction
 

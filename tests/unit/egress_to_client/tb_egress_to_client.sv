@@ -51,7 +51,7 @@ module tb_egress_to_client;
     .wr_sof (wr_sof), .wr_eof (wr_eof), .wr_status (wr_status),
     .wr_last_words_m1 (wr_last_words_m1), .wr_abandon (1'b0), .crc_good (crc_good),
     .done (done), .good (good), .committed (), .freed_rows (freed_rows), .rows_used (rows_used),
-    .advertised_credit (ADVERTISED),
+    .advertised_credit (ADVERTISED), .login_credit (),
     .rd_valid (eg_rd_valid), .rd_row (eg_rd_row), .rd_meta (eg_rd_meta), .rd_ready (eg_rd_ready)
   );
 
@@ -115,7 +115,7 @@ module tb_egress_to_client;
       logic [31:0] word;
       word = $urandom();
       if (k == 0) word = {command, 24'h000000};
-      if (k == 1) word = {16'h2020, 16'd16};
+      if (k == 1) word = {16'h2020, payload_words % 2 == 0 ? 16'd16 : 16'd3};
       words.push_back(word);
     end
     words.push_back(crc_of(words, words.size()));
@@ -138,7 +138,9 @@ module tb_egress_to_client;
               && (command == 8'h04 || command == 8'h03 || command == 8'h51 || command == 8'h50);
     reply = r_ctl == 8'h23 && command == 8'h02 && total >= 36;
     if (request || reply) begin
-      result[7][15:0] = {12'h000, ADVERTISED};
+      int credit;
+      credit = int'(words[7][15:0]) < int'(ADVERTISED) ? int'(words[7][15:0]) : int'(ADVERTISED);
+      result[7][15:0] = 16'(credit < 1 ? 1 : credit);
       result[total - 1] = crc_of(result, total - 1);
     end
     return result;
