@@ -1,12 +1,12 @@
 // R_RDY grants for one client against its free quota, and login snooping
 //
-// held counts the frames the client may still send without another R_RDY. It
-// is loaded with the advertised credit when the link comes up, drops at each
-// SOF and rises at each grant. A grant is made only while held is below the
-// advertised credit, so every R_RDY answers a frame the client has sent, while
-// the client's free pages back one more largest frame than it holds, and while
-// the frames it could leave queued, with the far egress full, still let a Link
-// Reset complete.
+// held counts the frames the client may still send without another R_RDY, and
+// life is the credit that the client was given for this link life: both load
+// the login credit of the egress buffer when the link comes up. held drops at
+// each SOF and rises at each grant, and a grant is made only while held is
+// below life, the client's free pages back one more largest frame than it
+// holds, and the frames it could leave queued behind a full far egress still
+// let a Link Reset complete.
 // The grant rules work on a copy of their inputs registered one cycle earlier,
 // because the inputs come from units spread across the die. A link that is
 // Active but was never seen to initialize (after a core reset or a loss of
@@ -34,7 +34,7 @@ module credit_proxy
   input  logic [7:0]  unsent_frames,
   input  logic [1:0]  remote_fit,
   input  logic        line_up,
-  input  logic [3:0]  advertised_credit,
+  input  logic [3:0]  login_credit,
 
   output logic [7:0]  grant_count,
   output logic        lr_allow,
@@ -59,6 +59,7 @@ module credit_proxy
 
   logic take;
   logic [3:0] held;
+  logic [3:0] life;
   logic grant;
 
   assign take = cw_valid && cw_ready;
@@ -70,7 +71,7 @@ module credit_proxy
   logic       active_q;
   logic       init_done_q;
   logic       line_up_q;
-  logic [3:0] advertised_q;
+  logic [3:0] login_q;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -78,15 +79,24 @@ module credit_proxy
       active_q     <= 1'b0;
       init_done_q  <= 1'b0;
       line_up_q    <= 1'b0;
-      advertised_q <= '0;
+      login_q      <= '0;
     end else begin
       sof_q        <= take && cw_kind == CW_SOF;
       active_q     <= link_active;
       init_done_q  <= link_init_done;
       line_up_q    <= line_up;
-      advertised_q <= advertised_credit;
+      login_q      <= login_credit;
     end
   end
+
+  // A login with more credit during a life raises life and held by the same
+  // step. The compares below were formed for the old held, so no grant is
+  // made in that cycle or the next (held_jumped).
+  logic initialized;
+  logic rise;
+  logic held_jumped;
+
+  assign rise = initialized && !init_done_q && login_q > life;
 
   // quota compare
   // quota_free is compared at once against every value held can take at the
@@ -112,7 +122,7 @@ module credit_proxy
       quota_ok_less <= {1'b0, quota_free} >= times34(5'(held));
       quota_ok_same <= {1'b0, quota_free} >= times34(5'(held) + 5'd1);
       quota_ok_more <= {1'b0, quota_free} >= times34(5'(held) + 5'd2);
-      quota_ok_load <= {1'b0, quota_free} >= times34(5'(advertised_q) + 5'd1);
+      quota_ok_load <= {1'b0, quota_free} >= times34(5'(login_q) + 5'd1);
     end
   end
 
@@ -122,11 +132,12 @@ module credit_proxy
                   :               quota_ok_same;
 
   // frame compare
-  // held + unsent + 1 <= (9 - advertised) + fit, worked out a cycle ahead for
-  // every next held in the same way as the quota compare.
+  // held + unsent + 1 <= (9 - life) + fit, worked out a cycle ahead for
+  // every next held in the same way as the quota compare. life changes only
+  // at a load, which has a compare of its own, or at a rise.
   function automatic logic frames_ok(input logic [4:0] held_after, input logic [7:0] unsent,
-                                     input logic [3:0] advertised, input logic [1:0] fit);
-    return 10'(held_after) + 10'(unsent) + 10'(advertised) + 10'd1 <= 10'(QUOTA_FRAMES) + 10'(fit);
+                                     input logic [3:0] credit, input logic [1:0] fit);
+    return 10'(held_after) + 10'(unsent) + 10'(credit) + 10'd1 <= 10'(QUOTA_FRAMES) + 10'(fit);
   endfunction
 
   logic frames_ok_less;
@@ -142,10 +153,10 @@ module credit_proxy
       frames_ok_more <= 1'b0;
       frames_ok_load <= 1'b0;
     end else begin
-      frames_ok_less <= frames_ok(5'(held) - 5'd1, unsent_frames, advertised_credit, remote_fit);
-      frames_ok_same <= frames_ok(5'(held), unsent_frames, advertised_credit, remote_fit);
-      frames_ok_more <= frames_ok(5'(held) + 5'd1, unsent_frames, advertised_credit, remote_fit);
-      frames_ok_load <= frames_ok(5'(advertised_q), unsent_frames, advertised_credit, remote_fit);
+      frames_ok_less <= frames_ok(5'(held) - 5'd1, unsent_frames, life, remote_fit);
+      frames_ok_same <= frames_ok(5'(held), unsent_frames, life, remote_fit);
+      frames_ok_more <= frames_ok(5'(held) + 5'd1, unsent_frames, life, remote_fit);
+      frames_ok_load <= frames_ok(5'(login_q), unsent_frames, login_q, remote_fit);
     end
   end
 
@@ -159,11 +170,10 @@ module credit_proxy
   // so only the power-on reset clears it.
   // held is known only after a link initialization seen since the last core
   // reset, and link_active can rise a cycle before link_init_done arrives
-  logic initialized;
   logic active_before;
 
   assign grant = !core_rst && !init_done_q && initialized && line_up_q && active_q
-                 && held < advertised_q && quota_ok && frames_ok_now;
+                 && !rise && !held_jumped && held < life && quota_ok && frames_ok_now;
 
   always_ff @(posedge core_clk or posedge ptr_rst) begin
     if (ptr_rst)    grant_count <= '0;
@@ -173,9 +183,11 @@ module credit_proxy
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       held            <= '0;
+      life            <= '0;
       held_fell       <= 1'b0;
       held_rose       <= 1'b0;
       held_loaded     <= 1'b0;
+      held_jumped     <= 1'b0;
       violation_count <= '0;
       lr_allow        <= 1'b0;
       lr_request      <= 1'b0;
@@ -193,7 +205,12 @@ module credit_proxy
       // SOFs sent on credit from before a core reset or a loss of sync are not
       // the client's fault, so they are counted only once initialized
       if (init_done_q) begin
-        held <= advertised_q;
+        held <= login_q;
+        life <= login_q;
+      end else if (rise) begin
+        if (sof_q && held == 4'd0) violation_count <= violation_count + 16'd1;
+        held <= held - 4'(sof_q && held != 4'd0) + (login_q - life);
+        life <= login_q;
       end else if (sof_q && held == 4'd0) begin
         if (initialized) violation_count <= violation_count + 16'd1;
         if (grant) held <= 4'd1;
@@ -207,9 +224,10 @@ module credit_proxy
       held_loaded <= init_done_q;
       held_fell   <= !init_done_q && sof_q && held != 4'd0 && !grant;
       held_rose   <= !init_done_q && grant && !(sof_q && held != 4'd0);
+      held_jumped <= rise;
 
       // recovery gate, outside the grant loop, on the raw inputs
-      lr_allow <= line_up && {1'b0, quota_free} >= times34({1'b0, advertised_credit});
+      lr_allow <= line_up && {1'b0, quota_free} >= times34({1'b0, login_credit});
     end
   end
 

@@ -120,6 +120,7 @@ module ilish_top
   logic [7:0]        lr_allow, lr_request;
   logic [7:0][7:0]   client_bb_credit;
   logic [7:0][3:0]   held_credit;
+  logic [7:0][3:0]   login_credit;
   logic [7:0][8:0]   quota_free;
   logic [7:0][7:0]   unsent_frames;
   logic [7:0][1:0]   remote_fit;
@@ -238,7 +239,7 @@ module ilish_top
       .unsent_frames     (unsent_frames[i]),
       .remote_fit        (remote_fit[i]),
       .line_up           (line_up),
-      .advertised_credit (advertised_credit),
+      .login_credit      (login_credit[i]),
       .grant_count       (grant_count[i]),
       .lr_allow          (lr_allow[i]),
       .lr_request        (lr_request[i]),
@@ -281,7 +282,7 @@ module ilish_top
       .freed_rows        (eg_freed_rows[i]),
       .rows_used         (eg_rows_used[i]),
       .advertised_credit (advertised_credit),
-      .login_credit      (),
+      .login_credit      (login_credit[i]),
       .rd_valid          (eg_rd_valid[i]),
       .rd_ready          (eg_rd_ready[i]),
       .rd_row            (eg_rd_row[i]),

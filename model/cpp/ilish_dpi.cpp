@@ -85,7 +85,7 @@ int ilish_sched_sent(int image, int client) { return schedulers[image & 7].sent(
 void ilish_proxy_reset(int image, int client) { proxies[image & 7][client & 7].reset(); }
 
 int ilish_proxy_step(int image, int client, svBit link_init_done, svBit sof, svBit link_active,
-                     svBit line_up, int quota_free, int advertised, int unsent_frames,
+                     svBit line_up, int quota_free, int login_credit, int unsent_frames,
                      int remote_fit) {
   ilish::ProxyInputs in;
   in.link_init_done = link_init_done & 1;
@@ -93,7 +93,7 @@ int ilish_proxy_step(int image, int client, svBit link_init_done, svBit sof, svB
   in.link_active = link_active & 1;
   in.line_up = line_up & 1;
   in.quota_free = quota_free;
-  in.advertised = advertised;
+  in.login_credit = login_credit;
   in.unsent_frames = unsent_frames;
   in.remote_fit = remote_fit;
   const ilish::ProxyResult result = proxies[image & 7][client & 7].step(in);
@@ -104,5 +104,7 @@ int ilish_proxy_step(int image, int client, svBit link_init_done, svBit sof, svB
 int ilish_proxy_violations(int image, int client) {
   return proxies[image & 7][client & 7].violations();
 }
+
+int ilish_proxy_life(int image, int client) { return proxies[image & 7][client & 7].life(); }
 
 }

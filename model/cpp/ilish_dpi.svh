@@ -20,5 +20,6 @@ import "DPI-C" function int ilish_sched_sent(input int image, input int client);
 import "DPI-C" function void ilish_proxy_reset(input int image, input int client);
 import "DPI-C" function int ilish_proxy_step(input int image, input int client,
     input bit link_init_done, input bit sof, input bit link_active, input bit line_up,
-    input int quota_free, input int advertised, input int unsent_frames, input int remote_fit);
+    input int quota_free, input int login_credit, input int unsent_frames, input int remote_fit);
 import "DPI-C" function int ilish_proxy_violations(input int image, input int client);
+import "DPI-C" function int ilish_proxy_life(input int image, input int client);

@@ -88,6 +88,8 @@ Decision SchedulerModel::decide(const DecisionInputs& in) {
 
 void ProxyModel::reset() {
   held_ = 0;
+  life_ = 0;
+  jumped_ = false;
   grant_count_ = 0;
   lr_allow_ = false;
   lr_request_ = false;
@@ -97,34 +99,39 @@ void ProxyModel::reset() {
 
   // the input registers clear to zero
   registered_ = ProxyInputs();
-  registered_.advertised = 0;
+  registered_.login_credit = 0;
 }
 
 ProxyResult ProxyModel::step(const ProxyInputs& in) {
   ProxyResult result = decide(registered_);
   registered_ = in;
 
-  const int advertised = in.advertised & 0xf;
-  lr_allow_ = in.line_up && (in.quota_free & 0x1ff) >= (advertised << 5) + (advertised << 1);
+  const int login_credit = in.login_credit & 0xf;
+  lr_allow_ = in.line_up && (in.quota_free & 0x1ff) >= (login_credit << 5) + (login_credit << 1);
   result.lr_allow = lr_allow_;
   return result;
 }
 
 ProxyResult ProxyModel::decide(const ProxyInputs& in) {
   const int quota_free = in.quota_free & 0x1ff;
-  const int advertised = in.advertised & 0xf;
+  const int login_credit = in.login_credit & 0xf;
   ProxyResult result;
 
   // (held + 1) * 34 is at most 544, so it is formed in 10 bits
   const int needed = ((held_ + 1) << 5) + ((held_ + 1) << 1);
 
-  // held + unsent + 1 <= (9 - advertised) + fit, with the far egress full
+  // held + unsent + 1 <= (9 - life) + fit, with the far egress full
   // the frames the client could leave queued
   const int queued = held_ + (in.unsent_frames & 0xff) + 1;
-  const bool frames_ok = queued + advertised <= kQuotaFrames + (in.remote_fit & 3);
+  const bool frames_ok = queued + life_ <= kQuotaFrames + (in.remote_fit & 3);
 
-  const bool grant = !in.link_init_done && initialized_ && in.line_up && in.link_active &&
-                     held_ < advertised && quota_free >= needed && frames_ok;
+  // A login with more credit raises life and held by the same step. The
+  // RTL's compares are then a cycle stale, so no grant is made in that cycle
+  // or the next.
+  const bool rise = initialized_ && !in.link_init_done && login_credit > life_;
+
+  const bool grant = !in.link_init_done && initialized_ && in.line_up && in.link_active && !rise &&
+                     !jumped_ && held_ < life_ && quota_free >= needed && frames_ok;
 
   // a Link Reset is asked for once the link has been Active for two cycles
   // without an initialization
@@ -139,7 +146,8 @@ ProxyResult ProxyModel::decide(const ProxyInputs& in) {
     initialized_ = false;
 
   if (in.link_init_done) {
-    held_ = advertised;
+    held_ = login_credit;
+    life_ = login_credit;
   } else {
     int held = held_;
     if (in.sof) {
@@ -149,8 +157,13 @@ ProxyResult ProxyModel::decide(const ProxyInputs& in) {
         held--;
     }
     if (grant) held++;
+    if (rise) {
+      held += login_credit - life_;
+      life_ = login_credit;
+    }
     held_ = held & 0xf;
   }
+  jumped_ = rise;
 
   if (grant) grant_count_ = (grant_count_ + 1) & 0xff;
   if (result.violation) violations_ = (violations_ + 1) & 0xffff;

@@ -79,7 +79,8 @@ struct ProxyInputs {
   bool link_active = false;
   bool line_up = false;
   int quota_free = 0;
-  int advertised = 6;
+  // credit of the latest login frame toward the client, from its egress buffer
+  int login_credit = 6;
   // frames of the client not yet sent in full, and largest frames that the
   // scheduler's remote credit holds (0 to 3)
   int unsent_frames = 0;
@@ -109,6 +110,7 @@ class ProxyModel {
   ProxyResult decide(const ProxyInputs& registered);
 
   int held() const { return held_; }
+  int life() const { return life_; }
   int grant_count() const { return grant_count_; }
   bool lr_allow() const { return lr_allow_; }
   bool lr_request() const { return lr_request_; }
@@ -116,6 +118,8 @@ class ProxyModel {
 
  private:
   int held_ = 0;
+  int life_ = 0;
+  bool jumped_ = false;
   int grant_count_ = 0;
   bool lr_allow_ = false;
   bool lr_request_ = false;

@@ -14,7 +14,7 @@ module proxy_check #(
   input logic       link_active,
   input logic       line_up,
   input logic [8:0] quota_free,
-  input logic [3:0] advertised,
+  input logic [3:0] login_credit,
   input logic [7:0] unsent_frames,
   input logic [1:0] remote_fit,
   input logic [7:0] grant_count,
@@ -44,8 +44,8 @@ module proxy_check #(
 
   always @(posedge clk or posedge rst) begin
     if (trace && !rst && (link_init_done || sof || steps % 1024 == 0 || 8'(grant_count - count_base) != expected[15:8]))
-      $display("[%0t] proxy %0d.%0d init %0b sof %0b active %0b line_up %0b quota %0d adv %0d unsent %0d fit %0d | rtl count %0d held %0d lr %0b | model %0d %0d %0b",
-               $time, IMAGE, CLIENT, link_init_done, sof, link_active, line_up, quota_free, advertised,
+      $display("[%0t] proxy %0d.%0d init %0b sof %0b active %0b line_up %0b quota %0d login %0d unsent %0d fit %0d | rtl count %0d held %0d lr %0b | model %0d %0d %0b",
+               $time, IMAGE, CLIENT, link_init_done, sof, link_active, line_up, quota_free, login_credit,
                unsent_frames, remote_fit,
                grant_count, held, lr_allow, expected[15:8], expected[7:4], expected[2]);
     if (rst) begin
@@ -72,7 +72,7 @@ module proxy_check #(
         expected = ilish_proxy_step(IMAGE, CLIENT, link_init_done, sof, link_active, line_up,
                                     plant == "proxy" && IMAGE == 1 && CLIENT == 2 && quota_free > 200
                                       ? int'(quota_free) - 200 : int'(quota_free),
-                                    int'(advertised), int'(unsent_frames), int'(remote_fit));
+                                    int'(login_credit), int'(unsent_frames), int'(remote_fit));
         have_expected = 1;
         steps++;
       end

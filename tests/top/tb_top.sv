@@ -147,7 +147,7 @@ module tb_top;
       .link_active    (u_``NAME.link_active[i]), \
       .line_up        (u_``NAME.line_up), \
       .quota_free     (u_``NAME.quota_free[i]), \
-      .advertised     (u_``NAME.advertised_credit), \
+      .login_credit   (u_``NAME.login_credit[i]), \
       .unsent_frames  (u_``NAME.unsent_frames[i]), \
       .remote_fit     (u_``NAME.remote_fit[i]), \
       .grant_count    (u_``NAME.grant_count[i]), \
@@ -422,8 +422,19 @@ module tb_top;
 `endif
   endtask
 
-  // remote credit back to 512 rows, proxies holding exactly the advertised
-  // credit and every quota page free, once the traffic has drained
+  // The credit that a proxy's client was given for its link life. The model
+  // of the proxy follows it cycle by cycle, and the netlist, which the model
+  // does not watch, is taken to hold the credit of the client's last login.
+  function automatic int life_credit(input int image, input int i);
+`ifdef TB_NO_PEEK
+    return client(image, i).image_credit;
+`else
+    return tb_model_pkg::ilish_proxy_life(image, i);
+`endif
+  endfunction
+
+  // remote credit back to 512 rows, proxies holding exactly the life credit
+  // and every quota page free, once the traffic has drained
   task automatic check_credit_body(input longint timeout_ps);
     longint start;
     bit ok;
@@ -440,10 +451,21 @@ module tb_top;
         for (int i = 0; i < 8; i++)
           if (ok && !pair_left_out(i)) begin
             credit_figures(image, i, remote, quota, held);
-            if (remote != 10'd512 || quota != 9'd336 || held != 4'(advertised[image]))
+            if (remote != 10'd512 || quota != 9'd336 || held != 4'(life_credit(image, i)))
               ok = 0;
           end
     end
+    // A lower login credit waits for the next link initialization, so the
+    // life credit may stand above the client's, never below it.
+    for (int image = 0; image < 2; image++)
+      for (int i = 0; i < 8; i++) begin
+        if (pair_left_out(i))
+          continue;
+        if (life_credit(image, i) < client(image, i).image_credit)
+          fail($sformatf("%s proxy %0d has life credit %0d, below the %0d that %s was given",
+                         image_name(image), i, life_credit(image, i), client(image, i).image_credit,
+                         client(image, i).name()));
+      end
     if (ok)
       return;
     for (int image = 0; image < 2; image++)
@@ -455,9 +477,9 @@ module tb_top;
           fail($sformatf("%s remote credit of client %0d is %0d rows, not 512", image_name(image), i, remote));
         if (quota != 9'd336)
           fail($sformatf("%s client %0d has %0d free quota pages, not 336", image_name(image), i, quota));
-        if (held != 4'(advertised[image]))
-          fail($sformatf("%s proxy %0d believes the client holds %0d credits, not %0d", image_name(image),
-                         i, held, advertised[image]));
+        if (held != 4'(life_credit(image, i)))
+          fail($sformatf("%s proxy %0d believes the client holds %0d credits, not its life credit %0d",
+                         image_name(image), i, held, life_credit(image, i)));
       end
   endtask
 

@@ -411,11 +411,11 @@ ilish::ProxyInputs proxy_inputs(int quota_free) {
   in.link_active = true;
   in.line_up = true;
   in.quota_free = quota_free;
-  in.advertised = 6;
+  in.login_credit = 6;
   return in;
 }
 
-// A grant also needs held + unsent + 1 <= (9 - advertised) + fit
+// A grant also needs held + unsent + 1 <= (9 - life) + fit
 ilish::ProxyInputs frame_inputs(int unsent, int fit) {
   ilish::ProxyInputs in = proxy_inputs(336);
   in.unsent_frames = unsent;
@@ -423,7 +423,7 @@ ilish::ProxyInputs frame_inputs(int unsent, int fit) {
   return in;
 }
 
-// proxy initialized at advertised 6 with the given held, quota and room ample
+// proxy initialized at login credit 6 with the given held, quota and room ample
 void proxy_at(ilish::ProxyModel& proxy, int held) {
   ilish::ProxyInputs in = frame_inputs(0, 3);
   in.link_init_done = true;
@@ -483,10 +483,10 @@ void proxy_frame_cases() {
   check("SOF with held 5 and one unsent: no grant", result.grant, 0);
   check("SOF with held 5 and one unsent: held 4", result.held, 4);
 
-  // advertised 9: an idle client gets back only 12 - 9 credits
+  // life 9: an idle client gets back only 12 - 9 credits
   ilish::ProxyModel nine;
   in = frame_inputs(0, 3);
-  in.advertised = 9;
+  in.login_credit = 9;
   in.link_init_done = true;
   nine.decide(in);
   in.link_init_done = false;
@@ -496,7 +496,7 @@ void proxy_frame_cases() {
   in.sof = false;
   in.line_up = true;
   for (int k = 0; k < 5; k++) nine.decide(in);
-  check("advertised 9, idle: held 3", nine.held(), 3);
+  check("life 9, idle: held 3", nine.held(), 3);
 
   // A link initialization loads held without the rule: three frames queued
   // behind a full far egress still give back all six credits.
@@ -514,7 +514,7 @@ void proxy_frame_cases() {
 }
 
 void proxy_cases() {
-  // init takes the advertised credit and makes no grant
+  // init takes the login credit and makes no grant
   ilish::ProxyModel proxy;
   ilish::ProxyInputs in = proxy_inputs(336);
   in.link_init_done = true;
@@ -524,7 +524,7 @@ void proxy_cases() {
   check("proxy init no grant", result.grant, 0);
   check("proxy init no violation", result.violation, 0);
 
-  // held at the advertised 6: the client is owed nothing, whatever the quota
+  // held at the life credit of 6: the client is owed nothing, whatever the quota
   in = proxy_inputs(336);
   for (int k = 0; k < 3; k++) {
     result = proxy.decide(in);
@@ -622,37 +622,49 @@ void proxy_cases() {
   check("proxy refill stops at 6", result.grant, 0);
   check("proxy refill count 8", result.grant_count, 8);
 
-  // the advertised credit lowered to 2 below held 6: grants wait for held 1
-  in.advertised = 2;
+  // a lower login credit waits for the next initialization: with life 6
+  // every frame is still answered, and the initialization then loads 2
+  in.login_credit = 2;
   in.sof = true;
-  for (int k = 0; k < 4; k++) {
-    result = proxy.decide(in);
-    check("proxy lowered no grant " + std::to_string(k), result.grant, 0);
-  }
-  check("proxy lowered held", result.held, 2);
   result = proxy.decide(in);
-  check("proxy lowered at held 2", result.grant, 0);
-  check("proxy lowered held 1", result.held, 1);
+  check("proxy lowered first frame no grant", result.grant, 0);
+  result = proxy.decide(in);
+  check("proxy lowered frame answered", result.grant, 1);
+  check("proxy lowered life kept", proxy.life(), 6);
   in.sof = false;
   result = proxy.decide(in);
-  check("proxy lowered grant at held 1", result.grant, 1);
-  check("proxy lowered held back to 2", result.held, 2);
+  check("proxy lowered held back to 6", result.held, 6);
+  in.link_init_done = true;
+  result = proxy.decide(in);
+  check("proxy lowered init held", result.held, 2);
+  check("proxy lowered init life", proxy.life(), 2);
+  in.link_init_done = false;
+  in.sof = true;
+  result = proxy.decide(in);
+  check("proxy life 2 frame at held 2 no grant", result.grant, 0);
+  check("proxy life 2 held 1", result.held, 1);
+  in.sof = false;
+  result = proxy.decide(in);
+  check("proxy life 2 grant at held 1", result.grant, 1);
+  check("proxy life 2 held back to 2", result.held, 2);
+  result = proxy.decide(in);
+  check("proxy life 2 no grant at held 2", result.grant, 0);
 
-  // advertised 0 never grants
+  // login credit 0 never grants
   ilish::ProxyModel none;
   in = proxy_inputs(336);
-  in.advertised = 0;
+  in.login_credit = 0;
   in.link_init_done = true;
   none.decide(in);
   in.link_init_done = false;
   for (int k = 0; k < 3; k++) result = none.decide(in);
-  check("advertised 0 no grant", result.grant_count, 0);
+  check("login credit 0 no grant", result.grant_count, 0);
 
-  // advertised 15: the frame rule allows no grant, whatever the quota
+  // life 15: the frame rule allows no grant, whatever the quota
   // (held + 1 + 15 is above 9 + 3 even at held 0)
   ilish::ProxyModel full;
   in = proxy_inputs(336);
-  in.advertised = 15;
+  in.login_credit = 15;
   in.remote_fit = 3;
   in.link_init_done = true;
   full.decide(in);
@@ -660,19 +672,19 @@ void proxy_cases() {
   in.sof = true;
   in.line_up = false;
   for (int k = 0; k < 15; k++) full.decide(in);
-  check("advertised 15 held 0", full.held(), 0);
+  check("life 15 held 0", full.held(), 0);
   in.sof = false;
   in.line_up = true;
   in.quota_free = 511;
   for (int k = 0; k < 3; k++) result = full.decide(in);
-  check("advertised 15 no grant", result.grant_count, 0);
+  check("life 15 no grant", result.grant_count, 0);
 
   // violation at held 0
   ilish::ProxyModel violator;
   in = proxy_inputs(336);
   in.line_up = false;
   in.link_init_done = true;
-  in.advertised = 1;
+  in.login_credit = 1;
   violator.decide(in);
   in.link_init_done = false;
   in.sof = true;
@@ -780,7 +792,7 @@ void proxy_cases() {
   in.line_up = false;
   check("lr_allow line down", recovery.step(in).lr_allow, 0);
   in.line_up = true;
-  in.advertised = 15;
+  in.login_credit = 15;
   in.quota_free = 509;
   check("lr_allow 15 at 509", recovery.step(in).lr_allow, 0);
   in.quota_free = 510;
@@ -869,6 +881,71 @@ void proxy_request_cases() {
   check("trusted violation count", untrusted.violations(), 1);
 }
 
+// A login with more credit during a life raises life and held by the same
+// step at once, with no grant in that cycle or the next
+void proxy_life_cases() {
+  ilish::ProxyModel proxy;
+  ilish::ProxyInputs in = proxy_inputs(0);
+  in.login_credit = 2;
+  in.link_init_done = true;
+  proxy.decide(in);
+  in.link_init_done = false;
+  in.sof = true;
+  proxy.decide(in);
+  ilish::ProxyResult result = proxy.decide(in);
+  check("life 2 after two frames held", result.held, 0);
+  in.sof = false;
+  in.quota_free = 336;
+  in.login_credit = 5;
+  result = proxy.decide(in);
+  check("rise held", result.held, 3);
+  check("rise life", proxy.life(), 5);
+  check("rise no grant", result.grant, 0);
+  result = proxy.decide(in);
+  check("cycle after rise no grant", result.grant, 0);
+  result = proxy.decide(in);
+  check("grant two cycles after rise", result.grant, 1);
+  check("grant two cycles after rise held", result.held, 4);
+  result = proxy.decide(in);
+  check("second grant after rise held", result.held, 5);
+  result = proxy.decide(in);
+  check("no grant at the new life", result.grant, 0);
+  check("grants after rise", result.grant_count, 2);
+
+  // an SOF at held 0 in the cycle of a rise is a violation, and held takes the step
+  ilish::ProxyModel late;
+  in = proxy_inputs(0);
+  in.login_credit = 1;
+  in.link_init_done = true;
+  late.decide(in);
+  in.link_init_done = false;
+  in.sof = true;
+  late.decide(in);
+  in.login_credit = 4;
+  result = late.decide(in);
+  check("rise with SOF at held 0 violation", result.violation, 1);
+  check("rise with SOF at held 0 held", result.held, 3);
+
+  // an SOF with held above 0 in the cycle of a rise is taken first
+  in.login_credit = 6;
+  result = late.decide(in);
+  check("rise with SOF at held 3 held", result.held, 4);
+  check("rise with SOF at held 3 life", late.life(), 6);
+
+  // no rise before the link has initialized, or in the cycle of the initialization
+  ilish::ProxyModel fresh;
+  in = proxy_inputs(336);
+  in.login_credit = 4;
+  result = fresh.decide(in);
+  check("no rise before init held", result.held, 0);
+  check("no rise before init life", fresh.life(), 0);
+  in.link_init_done = true;
+  in.login_credit = 3;
+  result = fresh.decide(in);
+  check("init loads the login credit", result.held, 3);
+  check("init loads life", fresh.life(), 3);
+}
+
 // step() registers the inputs first, so the grant rules act a cycle late
 void proxy_register_cases() {
   ilish::ProxyModel proxy;
@@ -919,7 +996,7 @@ void proxy_register_cases() {
   ilish::ProxyModel stepped;
   ilish::ProxyModel direct;
   ilish::ProxyInputs previous;
-  previous.advertised = 0;
+  previous.login_credit = 0;
   unsigned state = 1;
   auto next = [&state](unsigned range) {
     state = state * 1103515245u + 12345u;
@@ -934,7 +1011,7 @@ void proxy_register_cases() {
     random.link_active = next(200) != 0;
     random.line_up = next(20) != 0;
     random.quota_free = static_cast<int>(next(400));
-    random.advertised = next(100) == 0 ? static_cast<int>(next(16)) : previous.advertised;
+    random.login_credit = next(100) == 0 ? static_cast<int>(next(16)) : previous.login_credit;
     const ilish::ProxyResult late = stepped.step(random);
     const ilish::ProxyResult early = direct.decide(previous);
     previous = random;
@@ -964,6 +1041,7 @@ int main() {
   proxy_frame_cases();
   proxy_request_cases();
   proxy_register_cases();
+  proxy_life_cases();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -1,4 +1,4 @@
-// Credit proxy testbench: grant rule, recovery gate and login snooping, every cycle against the C++ model
+// Credit proxy testbench: grant rule, life credit, recovery gate and login snooping, every cycle against the C++ model
 module tb_credit_proxy;
   import ilish_pkg::*;
   `include "ilish_dpi.svh"
@@ -18,7 +18,7 @@ module tb_credit_proxy;
   logic [7:0]  unsent_frames = '0;
   logic [1:0]  remote_fit = 2'd3;
   logic        line_up = 1'b0;
-  logic [3:0]  advertised_credit = 4'd6;
+  logic [3:0]  login_credit = 4'd6;
   logic [7:0]  grant_count;
   logic        lr_allow;
   logic        lr_request;
@@ -62,30 +62,38 @@ module tb_credit_proxy;
   bit  ref_init_done_q;
   bit  ref_line_up_q;
   int  ref_quota_q;
-  int  ref_advertised_q;
+  int  ref_login_q;
+  int  ref_life;
+  bit  ref_jumped;
+  int  ref_rises;
   int  ref_unsent_q;
   int  ref_fit_q;
   int  ref_frame_blocked;   // grants that only the frame rule held back
 
   function automatic bit ref_frames_ok(input int held);
-    return held + ref_unsent_q + 1 <= (9 - ref_advertised_q) + ref_fit_q;
+    return held + ref_unsent_q + 1 <= (9 - ref_life) + ref_fit_q;
   endfunction
 
   task automatic ref_step();
     bit sof;
     bit grant;
     bit trusted;
+    bit rise;
+    bit rules_met;
     int held;
     sof = ref_sof_q;
     trusted = ref_initialized;
-    grant = !ref_init_done_q && ref_initialized && ref_line_up_q && ref_active_q
-            && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && ref_frames_ok(ref_held);
-    if (!ref_init_done_q && !ref_initialized && ref_line_up_q && ref_active_q
-        && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && ref_frames_ok(ref_held))
+    // a login with more credit raises life and held together, and the grant
+    // waits in that cycle and the next
+    rise = ref_initialized && !ref_init_done_q && ref_login_q > ref_life;
+    rules_met = ref_line_up_q && ref_active_q && !rise && !ref_jumped
+                && ref_held < ref_life && ref_quota_q >= (ref_held + 1) * 34;
+    grant = !ref_init_done_q && ref_initialized && rules_met && ref_frames_ok(ref_held);
+    if (!ref_init_done_q && !ref_initialized && rules_met && ref_frames_ok(ref_held))
       ref_blocked++;
-    if (!ref_init_done_q && ref_initialized && ref_line_up_q && ref_active_q
-        && ref_held < ref_advertised_q && ref_quota_q >= (ref_held + 1) * 34 && !ref_frames_ok(ref_held))
+    if (!ref_init_done_q && ref_initialized && rules_met && !ref_frames_ok(ref_held))
       ref_frame_blocked++;
+    if (rise) ref_rises++;
 
     // held is trusted from a link initialization until the link leaves Active or core is reset
     // a Link Reset is asked for after two Active cycles with no initialization
@@ -97,7 +105,8 @@ module tb_credit_proxy;
     else if (!ref_active_q) ref_initialized = 1'b0;
 
     if (ref_init_done_q) begin
-      held = ref_advertised_q;
+      held = ref_login_q;
+      ref_life = ref_login_q;
     end else begin
       held = ref_held;
       if (sof) begin
@@ -110,20 +119,25 @@ module tb_credit_proxy;
         else held--;
       end
       if (grant) held++;
+      if (rise) begin
+        held += ref_login_q - ref_life;
+        ref_life = ref_login_q;
+      end
     end
+    ref_jumped = rise;
     ref_held = held & 15;
     if (grant) begin
       ref_grants = (ref_grants + 1) & 255;
       grants_seen++;
     end
-    ref_lr_allow = line_up && int'(quota_free) >= int'(advertised_credit) * 34;
+    ref_lr_allow = line_up && int'(quota_free) >= int'(login_credit) * 34;
 
     ref_sof_q = cw_valid && cw_ready && cw_kind == CW_SOF;
     ref_active_q = link_active;
     ref_init_done_q = link_init_done;
     ref_line_up_q = line_up;
     ref_quota_q = int'(quota_free);
-    ref_advertised_q = int'(advertised_credit);
+    ref_login_q = int'(login_credit);
     ref_unsent_q = int'(unsent_frames);
     ref_fit_q = int'(remote_fit);
   endtask
@@ -143,7 +157,7 @@ module tb_credit_proxy;
     bit  rtl_violation;
     sof = cw_valid && cw_ready && cw_kind == CW_SOF;
     result = ilish_proxy_step(0, 0, link_init_done, sof, link_active, line_up, int'(quota_free),
-                              int'(advertised_credit), int'(unsent_frames), int'(remote_fit));
+                              int'(login_credit), int'(unsent_frames), int'(remote_fit));
     rtl_grant = int'(grant_count) != last_grant_count;
     rtl_violation = int'(violation_count) != last_violation_count;
     model_cycles++;
@@ -180,7 +194,9 @@ module tb_credit_proxy;
       ref_init_done_q = 1'b0;
       ref_line_up_q = 1'b0;
       ref_quota_q = 0;
-      ref_advertised_q = 0;
+      ref_login_q = 0;
+      ref_life = 0;
+      ref_jumped = 1'b0;
       ref_unsent_q = 0;
       ref_fit_q = 0;
     end
@@ -197,8 +213,8 @@ module tb_credit_proxy;
   endtask
 
   // link_active rises a cycle before link_init_done, as the port makes them
-  task automatic init_link(input int advertised);
-    advertised_credit = 4'(advertised);
+  task automatic init_link(input int credit);
+    login_credit = 4'(credit);
     link_active = 1'b1;
     tick();
     link_init_done = 1'b1;
@@ -256,11 +272,11 @@ module tb_credit_proxy;
     ref_grants = 0;
   endtask
 
-  // A client that keeps its own BB credit (advertised at init, less its
+  // A client that keeps its own BB credit (the login credit at init, less its
   // frames, plus the R_RDYs it sees) and sends a frame whenever it can.
   // Checks that held always equals that credit, so the proxy never sends an
   // R_RDY for a frame that was not sent and never lets more than the
-  // advertised number of frames be outstanding. held takes an SOF a cycle
+  // life credit of frames be outstanding. held takes an SOF a cycle
   // after the client sends it, so a frame of this cycle is added back.
   int client_credit;
   int client_frames;
@@ -268,7 +284,7 @@ module tb_credit_proxy;
   int client_errors;
   int outstanding_peak;
 
-  task automatic client_cycles(input int count, input int advertised, input int send_percent,
+  task automatic client_cycles(input int count, input int credit, input int send_percent,
                                input bit random_quota);
     int last_count;
     last_count = int'(grant_count);
@@ -292,10 +308,10 @@ module tb_credit_proxy;
         client_rrdys++;
       end
       last_count = int'(grant_count);
-      outstanding = advertised - client_credit;
+      outstanding = credit - client_credit;
       if (outstanding > outstanding_peak) outstanding_peak = outstanding;
       if (int'(held_credit) != client_credit + int'(sent) || client_credit < 0 || outstanding < 0
-          || outstanding > advertised)
+          || outstanding > credit)
         client_errors++;
     end
   endtask
@@ -426,7 +442,7 @@ module tb_credit_proxy;
     check(ok && held_credit == 4'd6 && grant_count == 8'd2,
           "quota 204 with held 5: one grant, a cycle after the quota arrives");
     tick(10);
-    check(held_credit == 4'd6 && grant_count == 8'd2, "held at the advertised 6: no more grants");
+    check(held_credit == 4'd6 && grant_count == 8'd2, "held at the life credit of 6: no more grants");
 
     // one grant a cycle at most, condition on the registered held
     quota_free = 9'd0;
@@ -551,10 +567,11 @@ module tb_credit_proxy;
     check(held_credit == 4'd1 && violation_count == 16'd2 && int'(grant_count) == grants_before + 1,
           "SOF at held 0 with a grant: counted, held 1");
 
-    // the advertised credit lowered below held: no grant until held drops below it
+    // A lower login credit during a life waits for the next initialization,
+    // so every frame still gets its R_RDY up to the life credit of 6.
     quota_free = 9'd336;
     tick(10);
-    advertised_credit = 4'd2;
+    login_credit = 4'd2;
     grants_before = int'(grant_count);
     for (int k = 0; k < 4; k++) begin
       cw_valid = 1'b1; cw_kind = CW_SOF;
@@ -562,13 +579,8 @@ module tb_credit_proxy;
     end
     cw_valid = 1'b0;
     tick(3);
-    ok = held_credit == 4'd2 && int'(grant_count) == grants_before;
-    cw_valid = 1'b1; cw_kind = CW_SOF;
-    tick();
-    cw_valid = 1'b0;
-    tick(3);
-    check(ok && held_credit == 4'd2 && int'(grant_count) == grants_before + 1,
-          "advertised lowered from 6 to 2: grants wait until held is below 2");
+    check(held_credit == 4'd6 && int'(grant_count) == grants_before + 4,
+          "login credit lowered from 6 to 2 during a life: four frames, four R_RDYs, held 6");
 
     // no grant in the cycle of link_init_done
     quota_free = 9'd0;
@@ -580,17 +592,44 @@ module tb_credit_proxy;
     quota_free = 9'd336;
     grants_before = int'(grant_count);
     link_init_done = 1'b1;
-    advertised_credit = 4'd4;
+    login_credit = 4'd4;
     tick();
     link_init_done = 1'b0;
     tick();
     ok = held_credit == 4'd4 && int'(grant_count) == grants_before;
     tick(5);
     check(ok && held_credit == 4'd4 && int'(grant_count) == grants_before,
-          "link_init_done loads the advertised credit and blocks the grant");
+          "link_init_done loads the login credit and blocks the grant");
 
-    // link recovery gate: advertised 6 needs 204 free pages and the line
-    advertised_credit = 4'd6;
+    // held stays at the life credit of 4 after the load
+    cw_valid = 1'b1; cw_kind = CW_SOF;
+    tick();
+    cw_valid = 1'b0;
+    tick(5);
+    check(held_credit == 4'd4 && int'(grant_count) == grants_before + 1,
+          "life credit 4: a frame gets its R_RDY and held stops at 4");
+
+    // A login with more credit raises life and held at once by the same step.
+    // The grant waits one cycle for the compares, then the client is owed
+    // exactly what it was owed before.
+    quota_free = 9'd0;
+    for (int k = 0; k < 3; k++) begin
+      cw_valid = 1'b1; cw_kind = CW_SOF;
+      tick();
+    end
+    cw_valid = 1'b0;
+    tick(2);
+    ok = held_credit == 4'd1;
+    grants_before = int'(grant_count);
+    login_credit = 4'd6;
+    tick(2);
+    ok = ok && held_credit == 4'd3 && int'(grant_count) == grants_before;
+    quota_free = 9'd336;
+    tick(10);
+    check(ok && held_credit == 4'd6 && int'(grant_count) == grants_before + 3,
+          "login credit raised from 4 to 6 at held 1: held 3 at once, then three R_RDYs up to 6");
+
+    // link recovery gate: login credit 6 needs 204 free pages and the line
     quota_free = 9'd204;
     tick(2);
     ok = lr_allow;
@@ -604,9 +643,18 @@ module tb_credit_proxy;
     line_up = 1'b1;
     tick(2);
     ok = ok && lr_allow;
-    check(ok, "lr_allow: 204 of advertised 6 and line up, not 203, not line down");
+    login_credit = 4'd2;
+    quota_free = 9'd68;
+    tick(2);
+    ok = ok && lr_allow;
+    quota_free = 9'd67;
+    tick(2);
+    ok = ok && !lr_allow;
+    login_credit = 4'd6;
+    quota_free = 9'd336;
+    check(ok, "lr_allow: 204 of login credit 6 and line up, not 203, not line down; 68 of login credit 2, not 67");
 
-    // Frame rule: held + unsent + 1 <= (9 - advertised) + fit. At held 5,
+    // Frame rule: held + unsent + 1 <= (9 - life) + fit. At held 5,
     // with quota for it and an empty far egress, one frame not sent in full
     // is the only thing that holds the grant back.
     quota_free = 9'd336;
@@ -668,7 +716,7 @@ module tb_credit_proxy;
     unsent_frames = 8'd0;
     remote_fit = 2'd3;
 
-    // well-behaved client with advertised 6, quota varying
+    // well-behaved client with life credit 6, quota varying
     client_frames = 0;
     client_rrdys = 0;
     client_errors = 0;
@@ -684,7 +732,7 @@ module tb_credit_proxy;
     $display("client: %0d frames, %0d R_RDYs, peak outstanding %0d, %0d errors", client_frames,
              client_rrdys, outstanding_peak, client_errors);
     check(client_errors == 0 && outstanding_peak == 6 && client_frames > 5000,
-          "advertised 6: held equals the client's credit, at most 6 frames outstanding");
+          "life credit 6: held equals the client's credit, at most 6 frames outstanding");
     check(client_rrdys == client_frames && held_credit == 4'd6,
           "every frame answered by exactly one R_RDY once the quota is free");
 
@@ -698,6 +746,7 @@ module tb_credit_proxy;
     ref_blocked = 0;
     ref_frame_blocked = 0;
     ref_requests = 0;
+    ref_rises = 0;
     init_delay = -1;
     core_resets = 0;
     starve_cycles = 0;
@@ -719,7 +768,8 @@ module tb_credit_proxy;
       if (init_delay >= 0) init_delay--;
       core_rst = k % 4000 == 3999;
       if (core_rst) core_resets++;
-      if ($urandom_range(99) == 0) advertised_credit = 4'($urandom_range(15));
+      if ($urandom_range(99) == 0)
+        login_credit = $urandom_range(4) == 0 ? 4'($urandom_range(15)) : 4'($urandom_range(1, 6));
       if ($urandom_range(9) == 0)
         unsent_frames = $urandom_range(7) == 0 ? 8'($urandom_range(255)) : 8'($urandom_range(6));
       if ($urandom_range(9) == 0) remote_fit = 2'($urandom_range(3));
@@ -745,9 +795,11 @@ module tb_credit_proxy;
              grants_seen, violations_seen, ref_blocked);
     $display("random: %0d core resets, %0d cycles with a Link Reset request, %0d mismatches",
              core_resets, ref_requests, mismatches);
-    $display("random: %0d cycles in which only the frame rule held a grant back", ref_frame_blocked);
+    $display("random: %0d cycles in which only the frame rule held a grant back, %0d rises of the life credit",
+             ref_frame_blocked, ref_rises);
     check(mismatches == 0 && grants_seen > 1000 && violations_seen > 100 && ref_blocked > 500
-          && ref_requests > 500 && core_resets == 10 && ref_frame_blocked > 500, "every cycle equals the reference");
+          && ref_requests > 500 && core_resets == 10 && ref_frame_blocked > 500 && ref_rises > 20,
+          "every cycle equals the reference");
     unsent_frames = 8'd0;
     remote_fit = 2'd3;
 
@@ -833,6 +885,36 @@ module tb_credit_proxy;
     check(ok && held_credit == 4'd6 && int'(grant_count) == grants_before + 1 && !lr_request,
           "after the core reset, link_init_done loads 6, ends the request and a frame gets its R_RDY");
     check(mismatches == 0, "grant reference still matches through the core reset");
+
+    // The login credit comes from the egress buffer, which keeps it through a
+    // core reset, so the initialization after it loads the client's own 2
+    // and its frames are answered from held 0.
+    login_credit = 4'd2;
+    init_link(2);
+    tick(2);
+    core_rst = 1'b1;
+    tick(2);
+    core_rst = 1'b0;
+    tick(3);
+    link_init_done = 1'b1;
+    tick();
+    link_init_done = 1'b0;
+    tick();
+    ok = held_credit == 4'd2;
+    grants_before = int'(grant_count);
+    quota_free = 9'd0;
+    for (int k = 0; k < 2; k++) begin
+      cw_valid = 1'b1; cw_kind = CW_SOF;
+      tick();
+    end
+    cw_valid = 1'b0;
+    tick(2);
+    ok = ok && held_credit == 4'd0;
+    quota_free = 9'd336;
+    tick(5);
+    check(ok && held_credit == 4'd2 && int'(grant_count) == grants_before + 2 && violation_count == 16'd0,
+          "core reset at login credit 2: held 2 after the initialization, two frames, two R_RDYs");
+    check(mismatches == 0, "grant reference still matches at login credit 2");
 
     $display("model: %0d cycles compared, %0d grants, %0d differ", model_cycles, model_grants,
              model_mismatches);

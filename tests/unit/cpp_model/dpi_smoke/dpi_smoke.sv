@@ -85,10 +85,16 @@ module dpi_smoke;
     // a violation counts only after a link initialization, here with no credit
     ilish_proxy_reset(0, 4);
     void'(ilish_proxy_step(0, 4, 1, 0, 1, 0, 0, 0, 0, 3));
-    void'(ilish_proxy_step(0, 4, 0, 1, 1, 0, 0, 6, 0, 3));
-    result = ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 6, 0, 3);
+    void'(ilish_proxy_step(0, 4, 0, 1, 1, 0, 0, 0, 0, 3));
+    result = ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 0, 0, 3);
     check("proxy violation", result, 2);
     check("proxy violation count", ilish_proxy_violations(0, 4), 1);
+    check("proxy life 0", ilish_proxy_life(0, 4), 0);
+    // a login credit of 3 raises life and held at once
+    void'(ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 3, 0, 3));
+    result = ilish_proxy_step(0, 4, 0, 0, 1, 0, 0, 3, 0, 3);
+    check("proxy rise", result, 3 << 4);
+    check("proxy life after rise", ilish_proxy_life(0, 4), 3);
     ilish_proxy_reset(0, 5);
     result = ilish_proxy_step(0, 5, 0, 0, 1, 1, 336, 6, 0, 3);
     check("proxy Active without init", result, 4);
@@ -121,9 +127,9 @@ module dpi_smoke;
     check("image 0 cur", ilish_sched_cur(0), 0);
     ilish_proxy_reset(1, 4);
     void'(ilish_proxy_step(1, 4, 1, 0, 1, 0, 0, 0, 0, 3));
-    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6, 0, 3));
-    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 6, 0, 3));
-    void'(ilish_proxy_step(1, 4, 0, 0, 1, 0, 0, 6, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 0, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 1, 1, 0, 0, 0, 0, 3));
+    void'(ilish_proxy_step(1, 4, 0, 0, 1, 0, 0, 0, 0, 3));
     check("image 1 proxy violations", ilish_proxy_violations(1, 4), 2);
     check("image 0 proxy violations", ilish_proxy_violations(0, 4), 1);
 
