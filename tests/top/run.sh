@@ -26,7 +26,8 @@ reset_one_image client_clock_stop link_reset_outage eof_on_cell_boundary line_lo
 reset_twice reset_during_line_loss client_los client_nos_ols client_no_login credit_violation
 client_clock_lost host host_registers reset_short_pulse client_cut_frame_los client_cut_frame_sequence
 client_cut_frame_lr advertised_clamp outage_at_clamp client_stall_both_ends client_loss_counters
-core_reset_queued_grants far_reset_last_cell client_tx_reset_slice irq_bits_2_3 resync_after_far_reset"
+core_reset_queued_grants far_reset_last_cell client_tx_reset_slice irq_bits_2_3 resync_after_far_reset
+advertised_raised advertised_lowered advertised_core_reset login_far_credit client_stall_twice"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"
@@ -193,6 +194,9 @@ run_one() {
   fi
   # bring-up, 20 largest frames to fill the queues, then the drain of 16
   [[ $name == client_stall_both_ends && $mode != full ]] && args+=(+limit_us=1500)
+  # a line cut, or two stalls, with the drains after them
+  [[ ($name == advertised_raised || $name == advertised_lowered || $name == client_stall_twice)
+     && $mode != full ]] && args+=(+limit_us=2000)
   [[ $name == case_* ]] && args+=(+case="$root/tests/cases/top/${name#case_}.txt")
   began=$(date +%s)
   timeout "${TEST_TIMEOUT:-1800}" "$obj/tb_top" +test="$name" +verilator+seed+"$seed" \

@@ -544,6 +544,7 @@
 `include "scenarios_corereset.svh"
 `include "scenarios_placed.svh"
 `include "scenarios_resend.svh"
+`include "scenarios_credit_life.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -576,6 +577,9 @@
       "reset_short_pulse", "client_cut_frame_los", "client_cut_frame_sequence", "client_cut_frame_lr":
         run_reset_scenario(name);
       "client_stall_both_ends": run_stall_scenario();
+      "advertised_raised", "advertised_lowered", "advertised_core_reset", "login_far_credit",
+      "client_stall_twice":
+        run_credit_life_scenario(name);
       "client_loss_counters": run_counters_scenario();
       "core_reset_queued_grants": run_core_reset_scenario();
       "far_reset_last_cell", "client_tx_reset_slice", "irq_bits_2_3":
