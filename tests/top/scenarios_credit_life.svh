@@ -1,6 +1,7 @@
 // Credit of each client link life, from the login frames sent to the client
 
   localparam longint STALL_QUIET_PS = 45 * US;
+  localparam longint LARGEST_FRAME_PS = 22 * US;
 
   // ADVERTISED written at both images once their cores are out of reset and
   // before the line is up, so that no link has initialized with another value
@@ -499,16 +500,21 @@
   int     stall_twice_finished = 0;
   bit     stall_twice_failed = 0;
 
-  function automatic bit stalled(input client_control target);
+  // The client also holds as many frames from the image as its own BB_Credit,
+  // and neither its last frame nor the image's has been on the wire for a
+  // largest frame's time. A Link Reset then meets no frame either way.
+  function automatic bit stalled(input client_control target, input longint last_change);
     longint quiet_since;
     quiet_since = target.last_rrdy > target.active_since ? target.last_rrdy : target.active_since;
     return target.state == PS_ACTIVE && target.outstanding >= target.image_credit
-           && target.tx_queue.size() > 0 && $time - quiet_since >= STALL_QUIET_PS;
+           && target.rx_held >= target.own_credit && target.tx_queue.size() > 0
+           && $time - quiet_since >= STALL_QUIET_PS && $time - last_change >= LARGEST_FRAME_PS;
   endfunction
 
   function automatic string pair_figures(input int image, input int index);
-    return $sformatf("%s: link %s, lr_allow %0b, %0d free quota pages, %0d unsent frames, %0d rows of remote credit, held %0d",
-                     image_name(image), client(image, index).state.name(), `PEEK(image, lr_allow[index]),
+    return $sformatf("%s: link %s, %0d frames sent and %0d received without R_RDY, lr_allow %0b, %0d free quota pages, %0d unsent frames, %0d rows of remote credit, held %0d",
+                     image_name(image), client(image, index).state.name(), client(image, index).outstanding,
+                     client(image, index).rx_held, `PEEK(image, lr_allow[index]),
                      `PEEK(image, quota_free[index]), `PEEK(image, unsent_frames[index]),
                      `PEEK(image, remote_credit[index]), `PEEK(image, held_credit[index]));
   endfunction
@@ -516,19 +522,35 @@
   task automatic stall_pair(input int index);
     client_control target[2];
     int     active_before[2];
+    int     sent_seen[2];
+    int     held_seen[2];
+    longint last_change[2];
     longint start;
     longint bound_ps;
     bit     back;
+    bit     both;
     for (int image = 0; image < 2; image++) begin
       target[image] = client(image, index);
       target[image].hold_rrdy_until = 100_000 * US;
+      sent_seen[image] = target[image].frames_sent;
+      held_seen[image] = target[image].rx_held;
+      last_change[image] = $time;
     end
 
     for (int round = 1; round <= 2; round++) begin
       start = $time;
-      while (!(stalled(target[0]) && stalled(target[1])) && $time - start < 700 * US)
+      both = 0;
+      while (!both && $time - start < 700 * US) begin
         #(1 * US);
-      if (!(stalled(target[0]) && stalled(target[1]))) begin
+        for (int image = 0; image < 2; image++)
+          if (target[image].frames_sent != sent_seen[image] || target[image].rx_held != held_seen[image]) begin
+            sent_seen[image] = target[image].frames_sent;
+            held_seen[image] = target[image].rx_held;
+            last_change[image] = $time;
+          end
+        both = stalled(target[0], last_change[0]) && stalled(target[1], last_change[1]);
+      end
+      if (!both) begin
         fail($sformatf("client %0d (BB_Credit %0d) not stalled at both ends %0d us into stall %0d (%s; %s)", index,
                        target[0].own_credit, ($time - start) / US, round, pair_figures(0, index),
                        pair_figures(1, index)));
@@ -635,9 +657,16 @@
 
   task automatic client_stall_twice();
     int     own[8] = '{8, 1, 2, 3, 4, 5, 8, 8};
+    int     credit;
     longint start;
     longint stop;
 
+    // +stall_credit=N logs clients 1 to 5 in with N instead. At 6 or more
+    // every frame fits the far egress after the first Link Reset, so this
+    // recovers on the release rules too and shows that the checks can pass.
+    if ($value$plusargs("stall_credit=%d", credit))
+      for (int i = 1; i <= 5; i++)
+        own[i] = credit;
     power_on();
     login_own(own, own);
     for (int image = 0; image < 2; image++)
