@@ -104,8 +104,8 @@
                          `PEEK(image, client_bb_credit[i]), client(image, i).own_credit));
       end
 
-    // A PLOGI after the west image is told to advertise 4. The proxies take
-    // the new credit at link initialization, so the west links are reset first.
+    // A PLOGI after the west image is told to advertise 4. The west clients
+    // take the new credit from the login frames that reach them.
     phase = "advertised 4";
     spi_write(1, 15'h0007, 32'd4);
     advertised[1] = 4;

@@ -253,6 +253,12 @@
     end
     #(20 * US);
 
+    // The proxies take the lower login credit at the next link initialization.
+    for (int k = 0; k < 2; k++)
+      client(violator[k][0], violator[k][1]).do_link_reset = 1;
+    #(5 * US);
+    wait_active(100 * US + 4 * line_delay_ps);
+
     phase = "traffic";
     busy_clients(full_length ? 200 : 30);
     for (int k = 0; k < 2; k++) begin

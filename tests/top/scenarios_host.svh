@@ -552,12 +552,12 @@
   endtask
 `endif
 
-  // every client idle, except one east R_RDY withheld after ADVERTISED fell
+  // every client idle
   function automatic bit host_quiet();
     for (int image = 0; image < 2; image++)
       for (int i = 0; i < 8; i++)
         if (client(image, i).tx_queue.size() != 0 || client(image, i).rx_held != 0
-            || client(image, i).outstanding > (image == 0 ? 1 : 0))
+            || client(image, i).outstanding != 0)
           return 0;
     return 1;
   endfunction
@@ -616,8 +616,8 @@
     queue_all(60, 0, 600);
     check_trace();
 
-    // The east proxies grant only up to the new ADVERTISED at once, so each
-    // east client is left one R_RDY short until its link initializes again.
+    // The east clients keep the credit of their login, 6, until a login
+    // frame carries the new value, so every frame is still answered.
     // Counters are compared once every frame is home.
     phase = "drain";
     start = $time;
@@ -631,14 +631,11 @@
       check_counters(1, crc_sent, code_sent);
     join
     for (int i = 0; i < 8; i++)
-      read_expect(0, 15'h010A + 15'(16 * i), 32'hf, 32'd5, $sformatf("client %0d held credit before its link reset", i));
+      read_expect(0, 15'h010A + 15'(16 * i), 32'hf, 32'd6, $sformatf("client %0d held credit before its new login", i));
 
+    // A lower login credit reaches the proxy at the next link initialization.
     phase = "new advertised credit";
     advertised[0] = 5;
-    for (int i = 0; i < 8; i++)
-      client(0, i).do_link_reset = 1;
-    #(5 * US);
-    wait_active(100 * US + 4 * line_delay_ps);
     for (int i = 0; i < 8; i++)
       client(1, i).send(login_frame(1, i, 0, 8));
     start = $time;
@@ -648,8 +645,14 @@
       if (client(0, i).image_credit != 5)
         fail($sformatf("east client %0d saw BB_Credit %0d after ADVERTISED was set to 5", i,
                        client(0, i).image_credit));
-      read_expect(0, 15'h010A + 15'(16 * i), 32'hf, 32'd5, $sformatf("client %0d held credit after its link reset", i));
+      read_expect(0, 15'h010A + 15'(16 * i), 32'hf, 32'd6, $sformatf("client %0d held credit after its new login", i));
     end
+    for (int i = 0; i < 8; i++)
+      client(0, i).do_link_reset = 1;
+    #(5 * US);
+    wait_active(100 * US + 4 * line_delay_ps);
+    for (int i = 0; i < 8; i++)
+      read_expect(0, 15'h010A + 15'(16 * i), 32'hf, 32'd5, $sformatf("client %0d held credit after its link reset", i));
 
     // soft resets of the west domains, each alone
     set_stalls(20, 8);
