@@ -2,11 +2,11 @@
 //
 // The receive half runs on the client's own clock and writes frame entries into
 // an EBR FIFO read in core. The FIFO's write side is closed while core is in
-// reset, and core flushes it before opening it again. R_RDY tallies and receive levels cross to the
-// transmit half, which runs on the common client transmit clock, and grants,
-// lr_allow, lr_request and the client's BB_Credit cross from core. The port
-// state comes back to core as one bundle so that link_state and link_init_done
-// agree.
+// reset, and core flushes the FIFO before opening it again. R_RDY tallies and
+// receive levels cross to the transmit half, which runs on the common client
+// transmit clock, and grants, lr_allow, lr_request and the client's BB_Credit
+// cross from core. The port state comes back to core as one bundle so that
+// link_state and link_init_done agree.
 // The receive, transmit and core resets are also sampled as levels by synchronizers
 /* verilator lint_off SYNCASYNCNET */
 module client_port
