@@ -63,31 +63,39 @@ Resets
 
 ``rst_n`` is the only reset pin. It is low active and pulled up in the pad.
 ``clock_reset`` builds one reset for each domain from it, from the PLL locks,
-from the clock monitors and from the host's ``SOFT_RESET`` register. Every
-domain reset is asserted asynchronously and released synchronously by a
-two-flop ``sync_reset`` in its own domain, so each one is released on a clean
-edge of its own clock.
+from the clock monitors and from the host's ``SOFT_RESET`` register, in a
+``domain_reset`` of the domain's own. A reset from ``ptr_rst``, an unlocked PLL,
+an edge clock not started or a lost clock is asserted asynchronously, because
+its clock may not run. A ``SOFT_RESET`` bit is asserted at an edge of the
+domain's own clock, after a two-flop request synchronizer, because a reset
+that landed inside the capture window of an edge could split a crossing
+FIFO's pointer flops, which only ``ptr_rst`` clears. Every reset is released
+on its own clock, four cycles after a hard source clears or after the request
+falls. ``tests/unit/reset_sources`` traces every domain reset, crossing FIFO
+side and register slice back to its asynchronous sources and fails on any
+other.
 
 ====================  ====================  ========================================  =======================================
 Reset                 Domain                Held while                                Released
 ====================  ====================  ========================================  =======================================
 ``ptr_rst``           ``core_clk``          ``rst_n`` low (stretched, see below)      2 core cycles after the stretch ends
-``core_rst``          ``core_clk``          ``ptr_rst``, ``pll_core`` unlocked,       2 core cycles after the last source
+``core_rst``          ``core_clk``          ``ptr_rst``, ``pll_core`` unlocked,       4 core cycles after the last source
                                             ``SOFT_RESET`` bit 0                      clears, then 1 more in each unit's copy
-``line_tx_rst``       ``line_tx_clk``       ``ptr_rst``, ``pll_line`` unlocked, edge  2 ``line_tx_clk`` cycles after the edge
+``line_tx_rst``       ``line_tx_clk``       ``ptr_rst``, ``pll_line`` unlocked, edge  4 ``line_tx_clk`` cycles after the edge
                                             clock not started, ``SOFT_RESET`` bit 1   clock start sequence ends
-``line_rx_rst``       ``line_rx_clk``       ``ptr_rst``, ``line_rx_clk`` lost, edge   2 ``line_rx_clk`` cycles after the edge
+``line_rx_rst``       ``line_rx_clk``       ``ptr_rst``, ``line_rx_clk`` lost, edge   4 ``line_rx_clk`` cycles after the edge
                                             clock not started, ``SOFT_RESET`` bit 2   clock start sequence ends
-``client_tx_rst``     ``client_tx_clk``     ``ptr_rst``, ``SOFT_RESET`` bit 3         2 cycles after the last source clears,
-                                                                                      then 1 more in each client's copy
-``client_rx_rst[i]``  ``client_rx_clk[i]``  ``ptr_rst``, client clock lost,           2 cycles after the clock is good again
+``client_tx_rst``     ``client_tx_clk``     ``ptr_rst``, ``SOFT_RESET`` bit 3         4 cycles after the last source clears,
+                                                                                      then 1 more in each client's copy and 2
+                                                                                      in its port's synchronizer
+``client_rx_rst[i]``  ``client_rx_clk[i]``  ``ptr_rst``, client clock lost,           4 cycles after the last source clears
                                             ``SOFT_RESET`` bit 8 + *i*
 ====================  ====================  ========================================  =======================================
 
 ``ptr_rst`` is the power-on reset of the crossing FIFO pointers and of the
 counters that cross between domains. It is a source of every other reset and
 is never set from one side alone. Every other domain therefore leaves reset at
-least two of its own cycles after ``ptr_rst``, so a pointer flop in another
+least four of its own cycles after ``ptr_rst``, so a pointer flop in another
 domain sees no push or pop and an input equal to its reset value when
 ``ptr_rst`` is released asynchronously there.
 
@@ -172,7 +180,10 @@ core               Clears every queue, descriptor, credit mirror and
                    Every client link that stays Active through the reset
                    is taken through a Link Reset by its port, so that its
                    proxy sees a link initialization again (bound in the
-                   specification, client_port).
+                   specification, client_port). Each client's receive
+                   FIFO is closed while core is in reset, what it held
+                   is flushed, and it opens about 150 ns after the reset
+                   ends.
 ``line_tx_clk``    The transmitter sends nothing (lanes held at zero) and
                    the far end loses lock. Core sees the line as down
                    through ``line_rx`` of the far end and the resync

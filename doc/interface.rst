@@ -132,7 +132,7 @@ Registers
    * - 0x0007 ``ADVERTISED``
      - RW
      - 6
-     - 3:0 BB_Credit advertised to every client, 1 to 6. A write of 0 stores 1, and a write of 7 to 15 stores 6, because above 6 credits a full set of largest frames queued at both ends through a line outage leaves too few free pages for a Link Reset to complete (specification, Credit proxy rules)
+     - 3:0 BB_Credit advertised to every client, 1 to 6. A write of 0 stores 1, and a write of 7 to 15 stores 6, because above 6 credits a full set of largest frames queued at both ends through a line outage leaves too few free pages for a Link Reset to complete (specification, Credit proxy rules). A new value reaches a client in the next login frames sent to it. The proxy follows the credit of the latest such frame from the client's next link initialization, and at once when it is larger
    * - 0x0008 ``TRACE_STATUS``
      - RO
      - 0
@@ -212,15 +212,27 @@ A core reset returns every lane to 51.
 Behaviour at the client ports
 -----------------------------
 
-Each client port behaves as an FC N_Port's link partner with BB_Credit
-``ADVERTISED`` (6 unless the host changes it). The BB_Credit field of every
-FLOGI, PLOGI, FDISC, PDISC and service-parameter LS_ACC delivered to the
-client carries ``ADVERTISED`` with a correct CRC. R_RDY is returned when the
+Each client port behaves as an FC N_Port's link partner whose BB_Credit is
+the one in the latest login frame delivered to the client. The BB_Credit field
+of every FLOGI, PLOGI, FDISC, PDISC and service-parameter LS_ACC delivered to
+the client carries the smaller of ``ADVERTISED`` and the BB_Credit that the far
+client put in the frame, and at least 1, with a correct CRC. A field above 15
+counts as larger than ``ADVERTISED``. Before any login frame has reached it,
+the client is taken to hold 6, and this login credit outlives a core reset.
+For example, with ``ADVERTISED`` at 6, a client whose far partner logged in
+with BB_Credit 2 is given 2, so it never holds more credit than the far client
+has buffers.
+
+The proxy answers with R_RDY exactly the frames that the client sent since its
+link last initialized. At each link initialization it takes the login credit
+as the client's credit for that link life. A login frame with more credit
+raises it at once, and one with less takes effect at the next link
+initialization. R_RDY is returned when the
 client's free quota covers every credit the client will then hold at 34 pages
 a credit, and when the credits it will hold plus its frames not yet sent in
-full stay within 9 - ``ADVERTISED`` plus the largest frames that its far
+full stay within 9 minus its credit plus the largest frames that its far
 egress buffer has room for (see the specification's credit proxy rules). So
-with ``ADVERTISED`` at 6 an idle client gets its sixth R_RDY only once the
+with a credit of 6 an idle client gets its sixth R_RDY only once the
 frame that used the credit has been sent in full, and a client whose far end
 has stopped taking frames is left with no more than three frames queued. No
 grant is made while the line is down, apart from one that the proxy can still

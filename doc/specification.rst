@@ -129,6 +129,8 @@ Module                        Behaviour
 ============================  ==================================================================
 ``sync_bit``                  two-flop synchronizer for a level, parameter ``STAGES`` (default 2)
 ``sync_reset``                asynchronous assert, synchronous release after ``STAGES`` flops
+``domain_reset``              as ``sync_reset`` for its hard sources, and a request asserted at
+                              an edge of its own clock through a two-flop synchronizer
 ``gray_count_sync``           sends a binary counter across as Gray code and returns it in
                               binary in the destination domain
 ``async_fifo``                dual-clock FIFO, Gray pointers, parameters ``WIDTH``, ``DEPTH_LOG2``,
@@ -287,7 +289,18 @@ pulses once for such a frame. Outside a frame only an SOF is passed on. A
 rising ``rx_clk_lost`` flushes the FIFO, while a receive reset alone only
 closes the frame and waits for the next SOF.
 
-**Transmit details.** While ``tx_rst`` is high the data pins are held at zero,
+A core reset closes the FIFO's write side at once, so the client's words
+during the reset are dropped by the parser, which sees the FIFO full. When
+core leaves reset it toggles a request to the receive side, which answers once
+its write side has been closed for three cycles. Core then flushes the FIFO by
+adopting the write pointer and opens the write side again about 150 ns after
+the reset ended. A frame whose SOF came before that is dropped whole, so
+nothing that the client sent before the link's new life reaches the proxy.
+
+**Transmit details.** ``client_port`` takes ``tx_rst`` through a two-flop
+synchronizer of its own, so ``eg_ready`` and the egress slice change at one
+``tx_clk`` edge. From the second edge after ``tx_rst`` rises to the second
+after it falls, the data pins are held at zero,
 parity included, ``eg_ready`` is low and the forwarded clock keeps running.
 ``tx_disable`` stays high for two cycles after ``tx_rst`` ends, and the host
 can force it high. After a ``client_tx_clk`` reset or ``rst_n``, the
@@ -320,7 +333,8 @@ Port                          Dir   Meaning
 ``remote_fit[1:0]``           in    largest frames that the client's remote credit holds, from
                                     ``scheduler``
 ``line_up``                   in    from ``link_control``
-``advertised_credit[3:0]``    in    host register, default 6
+``login_credit[3:0]``         in    from the client's ``egress_buffer``: the credit of the latest
+                                    login frame toward the client, 6 after power-on
 ``grant_count[7:0]``          out   cumulative R_RDY grants
 ``lr_allow``                  out   link recovery may complete
 ``lr_request``                out   the link is Active but no initialization has been seen, so
@@ -334,14 +348,14 @@ Port                          Dir   Meaning
 ============================  ====  ===============================================================
 
 The proxy registers ``link_active``, ``link_init_done``, ``line_up``,
-``quota_free``, ``unsent_frames``, ``remote_fit``, ``advertised_credit`` and
+``quota_free``, ``unsent_frames``, ``remote_fit``, ``login_credit`` and
 its SOF strobe as they enter, and ``held``, the grants, the violation count and
 ``lr_request`` are worked out from these copies. The units that drive them are
 far apart on the die (the port by its pins at the edge, ``frame_buffer`` in the
 middle), and without the register stage the grant and ``held`` loop ran across
 the die and missed ``core_clk``. The quota compare and the frame compare are
 made one cycle ahead against every value that ``held`` can take next (one
-less, the same, one more, or the advertised credit), and the registered change
+less, the same, one more, or the login credit), and the registered change
 of ``held`` picks the result, so neither compare is in the loop. Each of these
 outputs therefore follows the inputs one core cycle later than on the raw
 inputs. ``lr_allow`` and the login snoop still take their inputs directly.
@@ -637,7 +651,9 @@ Port                          Dir   Clock           Meaning
 ``committed``                 out   core            with ``done``: the frame was committed toward the client
 ``freed_rows[9:0]``           out   core            cumulative rows freed (read out or dropped)
 ``rows_used[9:0]``            out   core            rows written and not yet freed
-``advertised_credit[3:0]``    in    core            value written into BB_Credit of login frames
+``advertised_credit[3:0]``    in    core            ``ADVERTISED``, the most BB_Credit that a login frame gets
+``login_credit[3:0]``         out   core            BB_Credit of the latest committed login frame, 6 after
+                                                    power-on
 ``rd_*``                      out   ``tx_clk``      first-word fall-through rows toward ``client_port``
 ============================  ====  ==============  =========================================================
 
@@ -646,6 +662,15 @@ service-parameter LS_ACC) by reading ahead before it offers the frame's first
 row, and then offers every later row within four ``client_tx_clk`` cycles of
 the one before, because the transmitter ends a frame with EOFa when a row is
 late. The BB_Credit field and the CRC word are corrected as the rows leave.
+
+The write side works out the new BB_Credit of a login frame, the smaller of
+``advertised_credit`` and the field that the far client sent (a field above 15
+counts as larger), and at least 1. It stores that value with the frame's rows,
+so the read side writes exactly it. The write side classifies each frame from
+the same rows by the same conditions as the read side, and when it commits a
+login frame it sets ``login_credit`` to that frame's value. ``login_credit`` is
+reset only by ``ptr_rst``, because the client's login outlives a core reset. A
+simulation assertion compares the two classifications frame by frame.
 
 A row is freed when the read side hands it to the transmitter, so
 ``freed_rows`` never waits for a frame to reach the client. The transmitter
@@ -784,7 +809,7 @@ clock_reset
 ~~~~~~~~~~~
 
 Two EHXPLLL, the edge clock synchronizers, bridge and dividers, one
-``sync_reset`` per domain, and a clock monitor for each client receive clock and
+``domain_reset`` per domain, and a clock monitor for each client receive clock and
 for ``line_rx_clk``. Their settings, the monitor thresholds and the edge clock
 start sequence are in :doc:`clocks_resets`.
 
@@ -792,7 +817,8 @@ start sequence are in :doc:`clocks_resets`.
 **Crossing FIFO rules.** A flush moves a pointer in one step, so the other side
 must be held in reset from before the flush until at least three of its own
 cycles after it. ``line_tx`` and ``line_rx`` hold the other side around their
-flushes, and ``client_port`` flushes only while its client clock is lost. A
+flushes, and ``client_port`` flushes while its client clock is lost and after
+a core reset, each time with the write side closed. A
 FIFO holds exactly ``2**DEPTH_LOG2`` entries. A reset of one side masks its
 accept or valid at once and drops nothing. ``gray_count_sync`` needs its count
 to change by at most one per source cycle.
@@ -910,19 +936,20 @@ Credit proxy rules
 ------------------
 
 Each proxy tracks ``held``, the number of frames the client may still send
-without another R_RDY, as the proxy sees it. It is set to the advertised credit
-(6) when link initialization completes, decremented at each SOF from the client,
+without another R_RDY, as the proxy sees it, and ``life``, the credit that the
+client holds for the present link life. Both take ``login_credit`` when link
+initialization completes. ``held`` is decremented at each SOF from the client
 and incremented with each grant. A grant is made when all of the following hold:
 
 * the line is up, the link is Active, and a link initialization has been seen
   since the link last left Active or core was last reset (``held`` is only
   known from then on, and ``link_active`` can rise a cycle before
   ``link_init_done``),
-* ``held`` is below the advertised credit, so the client is owed an R_RDY for a
-  frame it has sent,
+* ``held`` is below ``life``, so the client is owed an R_RDY for a frame it has
+  sent,
 * ``quota_free >= (held + 1) * 34``, that is, the client's free pages still
   cover every credit it will hold at the largest frame size,
-* ``held + unsent + 1 <= (9 - advertised) + fit``, where ``unsent`` is the
+* ``held + unsent + 1 <= (9 - life) + fit``, where ``unsent`` is the
   number of the client's frames in the buffer not yet sent in full (a frame
   partly sent counts) and ``fit`` is the number of largest frames that the
   scheduler's remote credit of the client holds, ``floor(credit / 134)``, 0 to
@@ -935,8 +962,20 @@ and an SOF and a grant in the same cycle leave ``held`` unchanged. Below, "the
 cycle of" an input means the cycle in which the proxy sees it. An SOF
 that arrives with ``held`` at 0 after a link initialization is a credit
 violation by the client: it is counted, and ``held`` stays at 0, or becomes 1 if a grant is made in the same
-cycle. In the cycle of ``link_init_done``, ``held`` takes the advertised
-credit, no grant is made and an SOF is ignored. So each credit is backed by 34 free pages of
+cycle. In the cycle of ``link_init_done``, ``held`` and ``life`` take the
+login credit, no grant is made and an SOF is ignored.
+
+The client's credit comes from the login frames that reach it, and the login
+credit is the value of the latest one (see `egress_buffer`_). Tying ``life`` to
+it, and not to the live ``ADVERTISED``, keeps the R_RDYs equal to the frames
+the client sent when the host writes ``ADVERTISED`` while the links run or a
+core reset returns it to 6. If the login credit rises above ``life`` during a
+life, because the client logged in again with more, ``life`` takes the new
+value and ``held`` rises by the same step, and no grant is made in that cycle
+or the next while the compares catch up. A fall takes effect at the next link
+initialization, so until then ``life`` is above the client's credit, and frames
+that the client sends beyond its own credit but within ``life`` are answered
+and not counted as violations. They are still backed by quota. So each credit is backed by 34 free pages of
 the client's own 336, whatever happens on the line. During a line outage no grants are made, and frames
 collect in the buffer. The multiplication by 34 is a shift and an add.
 
@@ -946,10 +985,10 @@ only the frames that ``fit`` counts can still leave its queue. Those leave
 because the far egress has room for their rows, and they are acknowledged and
 freed as soon as their last cell arrives. If the client also sends on every
 credit it holds, at most ``held + unsent - fit`` frames stay queued, and the
-rule keeps that at ``9 - advertised`` or below. At 34 pages a frame the queue
-then leaves at least ``336 - 34 (9 - advertised) = 30 + 34 x advertised`` free
+rule keeps that at ``9 - life`` or below. At 34 pages a frame the queue
+then leaves at least ``336 - 34 (9 - life) = 30 + 34 x life`` free
 pages, so ``lr_allow`` rises and both ends can complete a Link Reset. With
-``advertised`` at 6 the rule reads ``held + unsent + 1 <= 3 + fit``. An idle
+``life`` at 6 the rule reads ``held + unsent + 1 <= 3 + fit``. An idle
 client with an empty far egress holds all six credits. When it sends a frame
 while holding six, the R_RDY for that frame waits until the scheduler has
 granted the frame's last cell (5 + 1 + 1 is above 3 + 3). In ``client_stall_both_ends``, where client 3 withholds
@@ -992,11 +1031,11 @@ same room. The cycle matters only where an input falls:
   port sends no R_RDY outside Active and drops unsent grants when it next
   enters Active, and ``held`` is reloaded at the ``link_init_done`` that
   follows, so the client never receives that R_RDY.
-* A new ``advertised_credit`` is used one cycle later, as if the host write had
-  landed a cycle later.
+* A new ``login_credit`` is used one cycle later, as if the login frame had
+  been committed a cycle later.
 
 Link recovery completes only when ``lr_allow`` is high:
-``quota_free >= advertised * 34`` and the line is up. Held frames stay queued,
+``quota_free >= login_credit * 34`` and the line is up. Held frames stay queued,
 so recovery does not wait for the buffer to drain, only for enough space to back
 a full set of credits. This removes the deadlock in which both ends hold a full
 set of frames after a line outage, both clients start Link Reset and each far
@@ -1019,22 +1058,21 @@ at 6 credits.
 Link Reset after a stall, the queue holds frames that can leave only into a
 far egress that empties once the far link is Active again, so a test that
 waited for them would restore the deadlock. The frame rule already leaves
-``30 + 34 x advertised`` free pages once the frames that fit have left, which
+``30 + 34 x life`` free pages once the frames that fit have left, which
 is all that ``lr_allow`` asks for.
 
-A link initialization or a Link Reset loads ``held`` with the advertised
-credit without the frame rule, because the client takes those credits from the
+A link initialization or a Link Reset loads ``held`` with the login credit
+without the frame rule, because the client takes those credits from the
 protocol and the proxy cannot withhold them. Right after the Link Resets that
-end a stall, each queue can still hold three frames while the client holds six
-credits again, and the far egress is still full. A client that stalls again at
-both ends at once can then leave nine frames queued, and the queue must lose
-six of them before the next pair of Link Resets can complete. The far egress
-makes room only for the frames that the far image delivers to its client on
-that client's own BB_Credit before it stalls. With BB_Credit 8, as in
-``client_stall_both_ends``, all of them fit. With BB_Credit 1 about one frame
-leaves each queue, 272 pages stay in use, and by this reasoning both links stay
-in OL2 after the next Link Resets, with the frame rule as without it. This
-case is worked by hand only, and no test runs it.
+end a stall, each queue can still hold frames while the client holds its full
+credit again, and the far egress is still full. The far egress makes room only
+for the frames that the far image delivers to its client on that client's own
+BB_Credit *b*. Because the login credit is never above *b*, a client that
+stalls again at both ends sends at most *b* frames after each Link Reset, and
+each far egress takes all of them. The queue therefore stays at ``9 - b``
+frames or fewer through any number of stalls, which leaves at least
+``30 + 34 b`` free pages against the ``34 b`` that ``lr_allow`` asks for.
+``client_stall_twice`` runs this for *b* from 1 to 5.
 
 Login snooping at ingress looks at the first payload word of each frame whose
 R_CTL is an extended link service (0x22 request, 0x23 reply). FLOGI (0x04),
