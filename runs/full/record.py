@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-SCENARIOS = ["saturated_short", "saturated_largest", "latency", "line_return", "soak"]
+SCENARIOS = ["saturated_short", "saturated_largest", "latency", "line_return", "soak", "reset_short_pulse"]
 
 RESULT = re.compile(r"^(PASS|FAIL) (\S+) \((\d+) errors, (\d+) us simulated\)")
 RATE = re.compile(r"rate (east|west) client (\d): (\d+) frames in ([\d.]+) us, ([\d.]+) frames/us, "
@@ -14,6 +14,7 @@ WINDOW = re.compile(r"window of (\d+) us opened (\d+) us after bring-up")
 LATENCY = re.compile(r"added latency of a 2,140-byte frame: ([\d.-]+) us")
 RESYNC = re.compile(r"every client resynchronized ([\d.]+) us after the line's return .*, (\d+) false starts")
 SOAK = re.compile(r"soak of (\d+) us with errors")
+DRAIN = re.compile(r"traffic after the reset drained in (\d+) us, window (\d+) us, margin (-?\d+) us")
 SOAK_ERRORS = re.compile(r"errors (east to west|west to east): tags (\d+) \(first (\d+), middle (\d+), "
                          r"last (\d+), only (\d+), of them new epoch (\d+)\), data (\d+), credit (\d+), "
                          r"idle (\d+), words seen (\d+)")
@@ -38,6 +39,8 @@ def read(log):
             found["resync"] = m.groups()
         elif m := SOAK.search(line):
             found["soak_us"] = m.group(1)
+        elif m := DRAIN.search(line):
+            found["drain"] = m.groups()
         elif m := SOAK_ERRORS.search(line):
             found["soak"].append(m.groups())
         elif m := ERROR.match(line):
@@ -101,6 +104,16 @@ def main():
                    f"{found['resync'][1]} false starts.")
     else:
         out.append("Resync after the line's return: no figure in the log.")
+    out.append("")
+
+    found = runs["reset_short_pulse"]
+    if found and "drain" in found:
+        drained, window, margin = (int(value) for value in found["drain"])
+        out.append(f"Drain after the west reset: {drained:,} µs against a window of {window:,} µs, "
+                   f"margin {margin:,} µs.")
+    else:
+        out.append("Drain after the west reset: no figure in the log.")
+        bad += 1
     out.append("")
 
     found = runs["soak"]

@@ -234,14 +234,30 @@
 
   task automatic traffic_after_reset();
     int count_before[2];
+    longint window;
+    longint start;
+    longint elapsed;
     wait_active(300 * US + 4 * line_delay_ps);
     for (int image = 0; image < 2; image++)
       count_before[image] = delivered[image][0] + delivered[image][1] + delivered[image][7];
     phase = "traffic after reset";
     queue_all(full_length ? 100 : 10, 0, 600);
-    // At full length up to 300 frames a client are still queued here, about
-    // 1.1 ms of client link, so the window is widened to match.
-    drain((full_length ? 1400 : 400) * US + 4 * line_delay_ps);
+
+    // The reset west image has seen no login, so it sends to each west client
+    // on a BB_Credit of 1, and at full length 300 frames a client need 5.45 us
+    // each while that client still sends its own (to about 1,140 us from here)
+    // and 3.6 us after, which puts the last R_RDY 1,450 us after east's first
+    // frames arrive, four line delays from here. We add 100 us, three standard
+    // deviations of the random frame sizes and R_RDY waits.
+    window = (full_length ? 1550 : 400) * US + 4 * line_delay_ps;
+    start = $time;
+    drain(window);
+    while (!settled() && $time - start < 2 * window)
+      #(1 * US);
+    elapsed = $time - start;
+    if (settled())
+      note($sformatf("traffic after the reset drained in %0d us, window %0d us, margin %0d us",
+                     elapsed / US, window / US, (window - elapsed) / US));
     for (int image = 0; image < 2; image++)
       if (delivered[image][0] + delivered[image][1] + delivered[image][7] <= count_before[image])
         fail($sformatf("no traffic from %s after the reset", image_name(image)));
