@@ -187,7 +187,11 @@ its sixth R_RDY only once the frame that used the credit has been sent in
 full, and a client whose far end has stopped taking frames is left with no
 more than three frames queued. A frame toward the client is started only when it is complete and
 checked in the egress buffer, and only while the client has credit (its own
-BB_Credit from its login, 1 before a login is seen).
+BB_Credit from its login, 1 before a login is seen). An ``rst_n`` pulse clears
+the snooped value, so a client that does not log in again afterwards is sent
+one frame per R_RDY. With the frames of ``reset_short_pulse`` that takes
+5.45 µs a frame while the client also sends at full rate, because its R_RDY
+waits for its own frame in progress, and 3.6 µs once it is idle.
 
 A frame counts as delivered when its own EOF leaves while the client is in
 sync and sending Idles as our receiver sees it. If the client stops being so

@@ -75,7 +75,7 @@ line coverage whatever the full-length runs give.
 | Test list | 80 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss |
 | Long link files | 5 of 5 pass |
 | Netlist smoke, plants, crossings | smoke passes (0 errors, 703 µs), 17 of 17 testbench plants, the four-state plant and the netlist plant caught, crossings 306 of 306 on seed 1 |
-| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99984 and 0.99986, added latency 21.381 µs, resync 109.4 µs, `soak` passes with 1,338 line errors injected; `reset_short_pulse` fails, its drain ending just after its window (known issue 25) |
+| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99984 and 0.99986, added latency 21.381 µs, resync 109.4 µs, `soak` passes with 1,338 line errors injected; `reset_short_pulse` failed, its drain ending 3 µs after its window; the window is now set from the scenario's load and the scenario passes alone with 147 µs to spare (known issue 25) |
 | Line coverage | not run inside the release run (known issue 25); the same command run on that clone right after: 96.6% of the RTL's lines (3,247 of 3,361), target 90% |
 | core_clk fixes | link_control registers line entries at its input, and the decode and each client's next state read copies of their own (`tests/formal/link_control_equiv.sh` proves the module equal to `dae9d6f` behind the entry register, the copies by induction). line_tx's FIFO count is formed from registered pointers (`tests/formal/async_fifo_count_equiv.sh`) |
 | Deadlock of a client stalled at both ends | fixed by a grant rule in frames (`client_stall_both_ends`, known issue 18); a second stall through the next Link Reset is open (known issue 23) |
@@ -152,4 +152,4 @@ Each item is open at the latest commit unless it says it was fixed after release
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1, with the rate cap, is to read 0x00010001.
 23. **A client that stalls again through a second Link Reset (review row D2).** The frame rule keeps each queue at three largest frames behind a full far egress, but a Link Reset reloads `held` with the advertised credit. If the client keeps withholding R_RDY at both ends and logged in with a BB_Credit *b* below 6 at both, it sends six more frames, each far egress takes only *b* of them, and 9 - *b* stay, too many for `lr_allow` (at *b* = 5, 200 free pages against 204). Both links then stay down until a core reset. Worked by hand, with no test, because link files log in with BB_Credit 8 and the stall scenario returns R_RDY at the first Link Reset. Advertising the smaller of `ADVERTISED` and the far client's own BB_Credit would close it and is not built.
 24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It is no longer a listed miss. The case itself is still in the rules, by reasoning, and no test now produces it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
-25. **`reset_short_pulse` on the 5 km line.** In the release run of `67a0e76` the drain after the west reset ended just after the scenario's window of 1,500 µs: east client 6 still had one frame without R_RDY at 1,876 µs, and its R_RDY came by 1,897 µs. Nothing was lost beyond what the reset allows and there was no unexplained resend request. Run alone with the same testbench, the scenario passes on `5eba692` and `dae9d6f` and fails on `e2cffbf`, whose entry register delays every line entry by a cycle; the passing runs left about 15 µs of the window unused. The window was sized for 300 queued frames a client, about 1.1 ms of client link, and why the drain after the reset takes about 400 µs more has not been traced. The window is unchanged, so the full list fails. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`).
+25. **`reset_short_pulse` on the 5 km line (window set from its load after the release run of `67a0e76`).** In that run the drain after the west reset ended 3 µs after the window of 1,500 µs, with one R_RDY still owed to east client 6. The window had been sized for the 1.1 ms that 300 frames take on the sending client's link. The `rst_n` pulse returns every west proxy's snooped BB_Credit to 1 and the scenario sends no login after it, so west sends to each west client one frame at a time, and while that client still sends its own frames its R_RDY waits for the frame in progress: 5.45 µs a frame instead of 3.65, then 3.4 to 3.6 µs once the client has sent its own. The east clients' remote credit stays near zero and the frame rule paces their R_RDYs, and no quota test holds a grant. With east's resync and a line delay before its first frames arrive, the drain takes 1,503 µs at seed 1 and 1,495 µs at seed 2. The design behaves as specified (our turnaround from the client's R_RDY to the next SOF is 0.22 µs). The window is now 1,550 µs plus four line delays, derived in the scenario from its load with three standard deviations added, and the scenario prints its drain time and margin (147 and 155 µs at seeds 1 and 2). A client that does not log in again after its own image's `rst_n` gets 58% of its link rate toward it while it sends at full rate itself, and whether real clients log in again then is not known here. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`, `runs/reset_drain/`).

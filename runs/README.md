@@ -42,3 +42,4 @@ them from a clean checkout.
 | `release_3c301ed/` | the release run of the entry register and its copies, cut off by a machine stop |
 | `release_420e9f3/` | the release run of each client's own copy of the decode word, stopped after seed 1 missed `line_tx_clk` on the FIFO count |
 | `release_67a0e76/` | the release run of the core_clk fixes: every clock met on all four seeds, `reset_short_pulse` over its drain window |
+| `reset_drain/` | why the drain after the west reset in `reset_short_pulse` takes 1.5 ms on the 5 km line, and its window set from the scenario's load |
