@@ -240,7 +240,12 @@ make in the first core cycle of an outage. An R_RDY granted before the line
 went down can still leave after the frame being sent toward the client, which
 can be several µs into the outage. A frame toward the client is started only
 when it is complete and checked in the egress buffer, and only while the client
-has credit (its own BB_Credit from its login, 1 before a login is seen).
+has credit (its own BB_Credit from its login, 1 before a login is seen). An
+``rst_n`` pulse clears the snooped value, so a client that does not log in
+again afterwards is sent one frame per R_RDY. With the frames of
+``reset_short_pulse`` that takes 5.45 µs a frame while the client also sends at
+full rate, because its R_RDY waits for its own frame in progress, and 3.6 µs
+once it is idle.
 
 A frame counts as delivered when its own EOF leaves while the client is in
 sync and sending Idles as our receiver sees it. If the client stops being so
