@@ -138,7 +138,7 @@ word that the far end sent to our previous life (specification, Line loss and
 resync). The board is not asked to hold that, because the image stretches
 ``rst_n`` itself. A low pulse on the pin starts a count on ``ref_clk``, and
 ``ptr_rst`` is held until the count reaches 512, 20.48 µs after ``rst_n``
-rises. ``ref_clk`` is used because ``core_clk`` is not known to be running when
+rises, plus up to 80 ns for the two-flop synchronizer on ``ref_clk``. ``ref_clk`` is used because ``core_clk`` is not known to be running when
 ``rst_n`` falls, and the count is cleared asynchronously (through a two-flop
 synchronizer on ``ref_clk`` that ``rst_n`` sets) so that a pulse of any width,
 a single reference cycle or a glitch shorter than one included, is stretched in

@@ -61,6 +61,11 @@ Row F6 was found by the resend monitor in the long link file
 ``sched_deficit`` and then worked through the resync phases of
 ``link_control`` for a cut of one direction of the line.
 
+Rows P1 to P3 were found by probes of the image, two images back to back on
+a 200 ns line, with register writes while the links run, a stopped
+reference in mid-frame and soft resets in mid-traffic, and then worked through
+the RTL of ``credit_proxy``, ``client_port`` and ``clock_reset``.
+
 Rows D2 and F7 come from a review of the frame rule, the clamp of
 ``ADVERTISED`` at 6 and the rule for a request word in ``DONE``. The cases
 were worked through the Credit proxy rules and the Line loss and resync
@@ -765,15 +770,17 @@ in ``tests/known_misses.txt`` and the README's known issues.
      - medium. Both links of the pair stay down until a core reset, which
        drops the queued frames. It needs a client that withholds R_RDY at
        both ends through two Link Resets and a BB_Credit below 6 at both.
-     - None yet. Advertising the smaller of ``ADVERTISED`` and the far
-       client's own BB_Credit, which the egress buffer reads in the login it
-       already rewrites, would keep the queue at ``9 - advertised`` frames
-       or fewer after every Link Reset. That changes the login rewrite and
-       the proxy, and a client with BB_Credit 1 then gets one credit.
-     - none. ``client_stall_both_ends`` returns R_RDY at the first Link
-       Reset, and link files log in with BB_Credit 8 and cannot hold R_RDY
-       through a Link Reset. Worked by hand.
-     - open
+     - A login frame toward a client carries the smaller of ``ADVERTISED``
+       and the far client's own BB_Credit, and the proxy loads that login
+       credit at each link initialization (row P1). A client with BB_Credit
+       *b* at the far end then gets *b* credits from each Link Reset, each
+       far egress takes all of them, and the queue stays at ``9 - b`` frames
+       or fewer. A client whose far partner has BB_Credit 1 gets one credit.
+     - ``top:client_stall_twice`` (clients 1 to 5 log in with *b* = 1 to 5
+       at both images and stall twice), ``top:login_far_credit``
+     - fixed. ``client_stall_twice`` fails on ``ebe4f66`` with both ports
+       sending OLS after the second pair of Link Resets, and passes with
+       the login credit rule.
    * - F7
      - #. End A sends two-cell frames (64 words) on all eight clients. In
           the burst after an earlier cut the line limits, so the cell FIFO
@@ -808,6 +815,80 @@ in ``tests/known_misses.txt`` and the README's known issues.
        in the release run of ``3c301ed``, because the entry register of
        ``e2cffbf`` moves the drain against the request words by a cycle, so
        the case stays in the rules with no test that produces it.
+   * - P1
+     - #. ``ADVERTISED`` is 2 before the links come up, so the client logs
+          in with 2 and ``held`` loads 2. With nothing outstanding the host
+          writes 5, and three R_RDYs the client is not owed follow.
+       #. With the links up at 6 the host writes 2, and the client sends
+          ten frames. ``held`` is compared with the live 2, so four frames
+          never get an R_RDY.
+       #. After a core reset ``ADVERTISED`` reads 6 again, the Link Reset
+          loads 6, and the host writes 2. The client, still at its login
+          credit of 2, sends two frames, ``held`` falls to 4, and no grant
+          follows until the client's own E_D_TOV.
+     - high. A client is left short of credit, in case 3 for good, by an
+       ordinary register write. Every host that runs ``ADVERTISED`` below 6
+       meets case 3 after each core reset.
+     - The proxy compares ``held`` with ``life``, the credit loaded at link
+       initialization from the login credit, which is the BB_Credit of the
+       latest login frame sent to the client (6 after power-on, kept through
+       a core reset). A login with more credit raises ``life`` and ``held``
+       at once, and one with less waits for the next link initialization.
+     - ``top:advertised_raised``, ``top:advertised_lowered``,
+       ``top:advertised_core_reset``, ``top:login_far_credit``,
+       ``unit:credit_proxy``, ``unit:egress_buffer``
+     - fixed. All four scenarios fail on ``ebe4f66`` and pass at seed 1
+       with the fix. While a lower login credit waits for the next link
+       initialization, frames beyond the client's own credit and within
+       ``life`` are answered and not counted as violations.
+   * - P2
+     - #. East client 2 sends a 263-word frame A, and 3 µs after its SOF the
+          east ``ref_clk`` stops for 7 µs. Both PLLs unlock and core is in
+          reset for 9.6 µs.
+       #. The receive domain keeps writing the crossing FIFO. A ends and a
+          535-word frame B starts inside the reset.
+       #. After the reset ``client_rx_core`` drops A's tail at one word a
+          cycle, so B's SOF reaches the proxy after ``link_init_done`` and
+          counts against the new life. The client's next frame C gets two
+          R_RDYs, and a frame sent wholly inside the reset reaches the far
+          client.
+     - high. An R_RDY the client is not owed, and a frame that the client
+       sent while the port could not accept it delivered later.
+     - A core reset closes the FIFO's write side at once. When core leaves
+       reset, a request and answer across the crossing confirm that writing
+       has stopped, core flushes the FIFO by adopting the write pointer, and
+       only then opens the write side.
+     - ``top:ref_stop_frames``, ``top:ref_stop_random``,
+       ``unit:client_port``
+     - fixed. Both scenarios fail on ``ebe4f66`` (two R_RDYs for frame C,
+       and 14 to 16 frames bad at ingress delivered in the random one) and
+       pass with the fix.
+   * - P3
+     - #. The host writes a ``SOFT_RESET`` bit of a client receive domain
+          while the client pushes a word every fourth cycle.
+       #. The reset comes from a ``core_clk`` flop and is set
+          asynchronously, so it reaches ``rx_clk`` at any phase, and the
+          FIFO push is gated by the reset as sampled.
+       #. Inside the capture window of a pushing edge, the write pointer's
+          flops can take different values (``wr_bin`` 0x0FF to anything
+          from 0x100 to 0x1FF). Only ``ptr_rst`` clears them, so core reads
+          up to 255 entries of the previous lap and delivers old frames
+          again. ``client_tx`` gates ``eg_ready`` with the raw ``tx_rst`` in
+          the same way.
+     - high. Duplicated frames with good status. By estimate about one
+       mid-traffic reset in a few hundred.
+     - Every ``SOFT_RESET`` request passes a two-flop synchronizer in its
+       destination clock before it asserts the domain reset
+       (``domain_reset``), and ``client_port`` takes ``tx_rst`` through one
+       of its own. Only ``ptr_rst``, a PLL lock, an edge clock start and a
+       lost clock assert a reset at once.
+     - ``unit:reset_sources`` (structural, on the elaborated design),
+       ``unit:clock_reset``, ``unit:cdc_check`` (case ``soft_async``)
+     - fixed. No simulation orders a reset inside an edge, so the check is
+       structural. It fails on ``ebe4f66`` for 11 of 13 domains, naming
+       ``soft_held`` and ``client_soft_held``. The one-flop copies of the
+       core and client transmit resets in ``ilish_top`` still follow their
+       root reset asynchronously, and that delay is not timed as one path.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -112,7 +112,7 @@ Registers
    * - 0x0002 ``CONTROL``
      - RW
      - 0x00000001
-     - 0 line transmit enable, 1 trace arm, 2 trace clear (self clearing), 15:8 force client transmitter *i* off
+     - 0 line transmit enable, 1 trace arm, 2 trace clear (self clearing), 15:8 force client transmitter *i* off. A forced transmitter keeps running behind ``client_tx_disable``, and its running disparity is not reset when the bit is cleared
    * - 0x0003 ``SOFT_RESET``
      - RW
      - 0
@@ -156,11 +156,11 @@ Registers
    * - 0x0108 + 0x10 *i*
      - RO
      - 512 after power-on
-     - 9:0 remote credit of client *i* in rows
+     - 9:0 remote credit of client *i* in rows. After a core reset it reads 512 less the rows sent since power-on (0 if that is more) until the resync restores it
    * - 0x0109 + 0x10 *i*
      - RO
      - 1
-     - 7:0 BB_Credit snooped from client *i*, 255 when the client logged in with more
+     - 7:0 BB_Credit snooped from client *i*, 255 when the client logged in with more. A login with BB_Credit 0 stores 0, and no frame is then started toward the client until it logs in again
    * - 0x010A + 0x10 *i*
      - RO
      - 0

@@ -848,7 +848,8 @@ but never around a marker. The tag's ``words_m1`` gives the number of 4-byte
 words, so the receiver knows how many data words follow (``ceil(words/2)``).
 Each data word carries two 4-byte words of the cell, the earlier one in bits
 ``[31:0]``. When a cell has an odd number of words, bits ``[63:32]`` of its
-last data word carry no data and the receiver ignores them.
+last data word carry no data (stale assembler bits, not zero) and the receiver
+ignores them.
 
 Tags, credit words and idles carry their type in bits ``[63:62]`` and a CRC-8
 in bits ``[7:0]``. CRC-8 uses x\ :sup:`8` + x\ :sup:`2` + x + 1 with an initial
