@@ -418,3 +418,32 @@ Targets: core 120, line 167, client rx and tx 142 MHz. line_rx's line clock,
 which met by 0.1 MHz on seed 1 before, now has 5.1 MHz in hand there.
 The frame buffer, scheduler, credit proxy, egress buffer and frame check
 were not rerun; their RTL has not changed since their last runs.
+
+## Login credit and the reset fixes
+
+`OOC_BUILD=build/ooc OOC_SEED=N bash flow/ooc.sh credit_proxy egress_buffer`
+and `... client_port` on seeds 1 to 3, on the branches that became
+`c5ba8d2` (credit_proxy takes the login credit and keeps a life credit, the
+egress buffer works out the login credit at its write side) and `d4a64c7`
+(client_port closes and flushes its receive FIFO around a core reset and
+takes `tx_rst` through a synchronizer of its own). Every unit meets a clock a
+third above its own on every seed.
+
+| Unit | Seed 1 (MHz) | Seed 2 | Seed 3 | Seed 1 before |
+|---|---|---|---|---|
+| credit_proxy | core 154.4 | 144.9 | 146.8 | 153.0 |
+| egress_buffer | core 136.4, tx 160.7 | 131.5, 171.1 | 133.4, 157.8 | 135.2, 154.0 |
+| client_port | core 167.1, rx 167.4, tx 162.2 | 169.7, 154.8, 168.7 | 146.2, 158.2, 153.6 | 174.7, 170.9, 158.4 |
+
+Targets: core 120, client rx and tx 142 MHz. credit_proxy grew from 131 to
+144 LUT4 and 98 to 103 flip-flops, the egress buffer from 997 to 1,040 LUT4
+and 814 to 835 flip-flops.
+
+clock_reset now builds each domain reset in a `domain_reset`. `flow/ooc.sh`
+cannot run it: the unit is not in `flow/ooc_clocks.txt`, nextpnr's SDC
+reader hangs on the unquoted bracket in `get_ports client_rx_clk_pin[5]`, and
+out of context the forwarded clock cannot reach its edge clock buffer. It was
+placed with a scratch script instead, with the clock inputs on their board
+pins and the edge clock ports removed: core_clk 190.9, 193.5 and 185.2 MHz on
+seeds 1 to 3 against 120, every other clock above 800 MHz. The script was
+not kept, so this figure cannot be rebuilt from the repository.
