@@ -198,6 +198,8 @@ run_one() {
   # a line cut, or two stalls, with the drains after them
   [[ ($name == advertised_raised || $name == advertised_lowered || $name == client_stall_twice)
      && $mode != full ]] && args+=(+limit_us=2000)
+  # a violator's frames after its overrun wait for the Link Reset at the end
+  [[ $name == credit_violation && $mode != full ]] && args+=(+limit_us=2000)
   [[ $name == case_* ]] && args+=(+case="$root/tests/cases/top/${name#case_}.txt")
   began=$(date +%s)
   timeout "${TEST_TIMEOUT:-1800}" "$obj/tb_top" +test="$name" +verilator+seed+"$seed" \

@@ -230,11 +230,20 @@
     check_credit();
   endtask
 
+  // Its queue sent, or left waiting for the R_RDYs that its overrun cost it,
+  // which only a Link Reset gives back.
+  function automatic bit violator_done(input int image, input int index);
+    client_control c;
+    c = client(image, index);
+    return c.tx_queue.size() == 0
+           || (c.outstanding >= c.image_credit && $time - c.last_rrdy >= 20 * US);
+  endfunction
+
   // A client sends two frames beyond its credit once its proxy has stopped
   // granting. West client 2 and east client 5 first lower their own credit
   // to 1 by PLOGI and then hold their R_RDY, so that the far egress, remote
-  // credit and quota of the violating client fill after about a dozen
-  // largest frames.
+  // credit and quota of the violating client fill. The PLOGI gives each
+  // violator a login credit of 1 too, which its proxy takes at a Link Reset.
   task automatic credit_violation();
     int violator[2][2] = '{'{0, 2}, '{1, 5}};
     int counts[2][8];
@@ -263,7 +272,7 @@
     busy_clients(full_length ? 200 : 30);
     for (int k = 0; k < 2; k++) begin
       clients[violator[k][0]][violator[k][1]].tx_queue.delete();
-      queue_frames(violator[k][0], violator[k][1], 16, 2112, 2112);
+      queue_frames(violator[k][0], violator[k][1], 24, 2112, 2112);
       client(1 - violator[k][0], violator[k][1]).hold_rrdy_until = $time + 2000 * US;
     end
 
@@ -306,7 +315,7 @@
         read_client_counter(0, i, 4, counts[0][i]);
       for (int i = 0; i < 8; i++)
         read_client_counter(1, i, 4, counts[1][i]);
-      while (client(0, 2).tx_queue.size() + client(1, 5).tx_queue.size() != 0 && $time - start < 800 * US)
+      while (!(violator_done(0, 2) && violator_done(1, 5)) && $time - start < 800 * US)
         #(5 * US);
     join
     for (int image = 0; image < 2; image++)
@@ -320,8 +329,9 @@
     note($sformatf("credit violations counted: east client 2 %0d, west client 5 %0d", counts[0][2],
                    counts[1][5]));
 
-    // The proxy made up the overrun with grants, so each violator is short of
-    // two R_RDY until a Link Reset re-bases its credit.
+    // The proxy answers only the frames within the violator's credit, so each
+    // violator is short of an R_RDY for every overrun frame until a Link Reset
+    // re-bases its credit.
     #(100 * US);
     for (int k = 0; k < 2; k++)
       client(violator[k][0], violator[k][1]).do_link_reset = 1;

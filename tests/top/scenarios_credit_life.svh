@@ -141,6 +141,10 @@
     end
     if (!back)
       fail($sformatf("links not through their Link Reset within 25 us (%s)", link_states()));
+
+    // A client is Active once it sees our Idles, and the port only once it
+    // sees the client's, which then cross into core to the proxy.
+    #(2 * US);
   endtask
 
   // ADVERTISED raised with no frame outstanding
