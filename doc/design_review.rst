@@ -277,9 +277,14 @@ in ``tests/known_misses.txt`` and the README's known issues.
        client's ``credit_info`` first shows a resync phase with ``far_fresh``
        set and the image not fresh, and again on a new far epoch. Frames whose
        last cell leaves in the few cycles of that crossing after
-       ``link_control`` took the far word, or in the two line cycles after a
-       bundle update in which the running ``top`` is still sent, can still be
-       dropped.
+       ``link_control`` took the far word, or in the cycle after a change of
+       the client's own hold fields, in which the running ``top`` is still
+       sent, can still be dropped. The running ``top`` was first sent after a
+       change of any client's fields, so a resync word of one client built in
+       the cycle of another client's resync step passed over frames that had
+       left microseconds before (``far_reset_last_cell`` lost one at seed 1
+       once the reset timing moved by a few cycles); the guard is now per
+       client.
      - ``model:link_reset_fifo`` and ``model:cx_fifo_top``. The model has a
        one-cell FIFO in these settings, and the ghost ``top`` is latched when
        the sender sees the reset. ``top:far_reset_last_cell`` resets the west

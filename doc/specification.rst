@@ -1177,11 +1177,13 @@ image is fresh ``top`` follows ``una``. Resync words carry ``top - 1`` as
 when the resync of that far life first reached it, that is, when the client's
 ``credit_info`` first shows a resync phase with ``far_fresh`` set while the
 image itself is not fresh. A new far epoch in ``tx_epoch`` takes it again. The
-choice between the held and the running ``top`` is registered, so for up to two
-line cycles after a bundle update the running ``top`` is sent. That can only
-pass over a frame, never deliver one twice. Only an update that changes the
-``resync``, ``fresh``, ``far_fresh`` or ``tx_epoch`` of some client counts
-here, because the choice reads no other field.
+choice between the held and the running ``top`` is registered, so in the cycle
+after a change of the client's own ``resync``, ``fresh``, ``far_fresh`` or
+``tx_epoch`` the running ``top`` is sent. That can only pass over a frame,
+never deliver one twice. A change of another client's fields does not count,
+because it leaves this client's held ``top`` as it was, and a resync word sent
+with the running ``top`` there would pass over every frame whose last cell left
+since the hold.
 Cells that are still in the cell FIFO when the far reset is seen leave above
 that ``top``, so they are sent again after the drop. Only ``ptr_rst`` clears
 the tracking. Because it is taken

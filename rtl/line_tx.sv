@@ -144,7 +144,9 @@ module line_tx
   logic [CLIENTS*BUNDLE_BITS-1:0] info_line;
   credit_info_t                   info [CLIENTS];
   rowcnt_t                        sent_line [CLIENTS];
-  logic                           info_update;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                           info_changed;    // the framer compares its own copies
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_info
     assign info_core[c*BUNDLE_BITS +: CREDIT_INFO_BITS] = info_near[c];
@@ -153,31 +155,14 @@ module line_tx
     assign sent_line[c] = info_line[c*BUNDLE_BITS + CREDIT_INFO_BITS +: ROWCNT_BITS];
   end
 
-  // info_update only guards the framer's use_held choice, so it marks changes
-  // of the fields that choice reads (resync, fresh, far_fresh and tx_epoch of
-  // each client). Over the whole bundle, its 400-bit compare set the line_clk
-  // limit.
-  function automatic logic [CLIENTS*BUNDLE_BITS-1:0] hold_fields();
-    credit_info_t                   fields;
-    logic [CLIENTS*BUNDLE_BITS-1:0] mask;
-    fields           = '0;
-    fields.resync    = '1;
-    fields.fresh     = 1'b1;
-    fields.far_fresh = 1'b1;
-    fields.tx_epoch  = '1;
-    mask             = '0;
-    for (int c = 0; c < CLIENTS; c++) mask[c*BUNDLE_BITS +: CREDIT_INFO_BITS] = fields;
-    return mask;
-  endfunction
-
-  handshake_bundle #(.WIDTH(CLIENTS * BUNDLE_BITS), .UPDATE_MASK(hold_fields())) u_info (
+  handshake_bundle #(.WIDTH(CLIENTS * BUNDLE_BITS)) u_info (
     .src_clk   (core_clk),
     .src_rst   (core_rst),
     .src_data  (info_core),
     .dst_clk   (line_clk),
     .dst_rst   (line_rst),
     .dst_data  (info_line),
-    .dst_update(info_update)
+    .dst_update(info_changed)
   );
 
   logic enable;
@@ -199,7 +184,6 @@ module line_tx
     .cell_used  (cell_used),
     .cell_pop   (cell_pop),
     .credit_info(info),
-    .credit_update(info_update),
     .sent_rows  (sent_line),
     .enable     (enable),
     .line_word  (line_word)

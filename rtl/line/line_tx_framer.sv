@@ -22,7 +22,6 @@ module line_tx_framer
   output logic         cell_pop,
 
   input  credit_info_t credit_info [CLIENTS],
-  input  logic         credit_update,
   input  rowcnt_t      sent_rows [CLIENTS],
   input  logic         enable,
 
@@ -257,12 +256,13 @@ module line_tx_framer
   // rather than passed over. A new far epoch takes it again.
   //
   // The choice between the two is registered (use_held) to keep the epoch
-  // compare out of the credit word path. It lags held by a cycle, and in the
-  // cycle of a bundle update the running value is sent, so a lag can only
-  // send the higher top, which never lets a frame be delivered twice.
-  // credit_update marks only the updates that change a field held reads
-  // (resync, fresh, far_fresh, tx_epoch). While those stay put, use_held set
-  // means held is still set, so other updates need no guard.
+  // compare out of the credit word path. It lags held by a cycle, so in a
+  // cycle where the client's own hold fields (resync, fresh, far_fresh,
+  // tx_epoch) changed the running value is sent, which can only be the higher
+  // top and never lets a frame be delivered twice. The guard must be per
+  // client: a change of another client's fields leaves this client's held as
+  // it was, and sending the running top there would pass over the cells that
+  // left since the hold.
   //
   // A core reset drops the cells granted but not yet here, in frame_buffer
   // and the cell FIFO, and the scheduler keeps their rows counted as sent. No
@@ -365,6 +365,23 @@ module line_tx_framer
     end
   end
 
+  // own hold field changes
+  logic [5:0]         hold_fields   [CLIENTS];
+  logic [5:0]         hold_fields_q [CLIENTS];
+  logic [CLIENTS-1:0] hold_update;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      hold_fields[c] = {credit_packed[c].resync != RESYNC_NONE, credit_packed[c].fresh,
+                        credit_packed[c].far_fresh, credit_packed[c].tx_epoch};
+      hold_update[c] = hold_fields[c] != hold_fields_q[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) hold_fields_q[c] <= hold_fields[c];
+  end
+
   // stage 1: word body
   select_e     select_1;
   logic [63:0] data_1;
@@ -426,7 +443,7 @@ module line_tx_framer
         word.tx_seq   = track_seq[c];
         word.tx_epoch = track_epoch[c];
       end else begin
-        word.tx_seq   = use_held[c] && !credit_update ? held_newest[c] : track_newest[c];
+        word.tx_seq   = use_held[c] && !hold_update[c] ? held_newest[c] : track_newest[c];
         word.tx_epoch = credit_packed[c].tx_epoch;
       end
     end

@@ -272,7 +272,7 @@
     busy_clients(full_length ? 200 : 30);
     for (int k = 0; k < 2; k++) begin
       clients[violator[k][0]][violator[k][1]].tx_queue.delete();
-      queue_frames(violator[k][0], violator[k][1], 24, 2112, 2112);
+      queue_frames(violator[k][0], violator[k][1], 16, 2112, 2112);
       client(1 - violator[k][0], violator[k][1]).hold_rrdy_until = $time + 2000 * US;
     end
 
