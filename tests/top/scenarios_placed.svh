@@ -21,7 +21,7 @@
   bit          enable_dropped [8];
   bit          watch_closed [8];
   longint      line_cycles = 0;
-  longint      update_cycle = -100;
+  longint      update_cycle [8] = '{default: -100};
   longint      last_tag_written [8][1024];
   fifo_frame_t fifo_frames [$];
 
@@ -36,12 +36,13 @@
   // A frame whose last tag leaves after the resync of the new west life has
   // reached line_tx must be sent again after the drop. The specification
   // excuses a tag that leaves in the cycle of the hold or the next two, and
-  // one that leaves within two line cycles after a credit_info bundle update,
-  // when the running top is still sent.
+  // one that leaves within two line cycles after a change of its client's own
+  // hold fields, when the running top is still sent.
   always @(posedge u_east.line_tx_clk) begin
     line_cycles++;
-    if (u_east.u_line_tx.info_update)
-      update_cycle = line_cycles;
+    for (int c = 0; c < 8; c++)
+      if (u_east.u_line_tx.u_framer.hold_update[c])
+        update_cycle[c] = line_cycles;
     if (fifo_watch) begin
       for (int c = 0; c < 8; c++) begin
         if (u_east.u_line_tx.u_framer.hold_now[c] && !hold_seen[c] && hold_time[c] < 0) begin
@@ -62,7 +63,7 @@
           r.written = last_tag_written[r.client][r.seq];
           r.left = $time;
           r.in_fifo = r.written < hold_time[r.client];
-          r.excused = line_cycles - hold_cycle[r.client] <= 2 || line_cycles - update_cycle <= 2;
+          r.excused = line_cycles - hold_cycle[r.client] <= 2 || line_cycles - update_cycle[r.client] <= 2;
           fifo_frames.push_back(r);
         end
       end
