@@ -447,3 +447,20 @@ placed with a scratch script instead, with the clock inputs on their board
 pins and the edge clock ports removed: core_clk 190.9, 193.5 and 185.2 MHz on
 seeds 1 to 3 against 120, every other clock above 800 MHz. The script was
 not kept, so this figure cannot be rebuilt from the repository.
+
+## line_tx with the per-client guard of the held top
+
+`OOC_BUILD=build/ooc_sN OOC_SEED=N bash flow/ooc.sh line_tx` on seeds 1 to 3
+at `bb2dd67`, where the framer compares each client's own hold fields with
+the cycle before in front of the `tx_seq` pick, in place of the bundle's
+registered update flag.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Seed 1 (MHz) | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| line_tx | 1,494 | 161 | 2,523 | 4 | core 166.6, line 168.0 | 161.6, 159.4 | 160.4, 164.4 |
+
+The line clock misses the 167 MHz out-of-context target on seeds 2 and 3
+(180.4, 178.9 and 178.1 before). The worst path of seed 2 runs from the
+bundle's destination register (`u_info.dst_data`) through the compare and the
+pick into the credit word register (`u_framer.word_1`), 5.5 ns of which about
+half is routing. The full-design target is 125 MHz.
