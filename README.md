@@ -156,3 +156,4 @@ Each item is open at the latest commit unless it says it was fixed after release
 26. **Credit per link life (review row P1, fixed after the release).** The proxy compared `held` with the live `ADVERTISED`, so a write while the links ran gave R_RDYs the client was not owed or left frames unanswered, and after a core reset a client that had logged in with less than 6 could lose its link until its own E_D_TOV. The proxy now loads the credit of the latest login frame sent to the client at each link initialization and grants only below it (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, all failing on `ebe4f66`). A lower login credit waits for the next link initialization, and until then frames beyond the client's own credit but within the old one are answered and not counted as violations. The login credit changes when the egress buffer commits the login frame, not when it reaches the client, so a Link Reset between the two loads the new credit a few µs early. By reasoning, a lower credit then undercounts violations for that time and a higher one only reserves more quota; no test produces it. The rise of the credit within a life is exercised only by the unit benches.
 27. **Resets asserted into crossing state (review rows P2 and P3, fixed after the release).** A core reset now closes each client's receive FIFO and flushes it before opening it again, and every `SOFT_RESET` request asserts at an edge of its own domain's clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, all failing on `ebe4f66`). Still open: the one-flop copies of the core and client transmit resets in `ilish_top` follow their root asynchronously, and the root-to-copy-to-load delay is not timed as one path. After a receive reset alone or a loss of sync, words still in flight reach core within about 0.1 µs against at least 0.8 µs to `link_init_done`, which is a margin, not a rule. A client clock that stutters can meet a lost-clock reset at a running edge; the FIFO write register has no reset, so the pointer cannot split, and at worst an SOF and an ABORT reach core before the link initializes. `clock_reset` was placed out of context with a scratch script, not `flow/ooc.sh`, which cannot place its forwarded edge clock alone (`runs/ooc/`).
 28. **Clients that do not log in again.** `rst_n` returns each proxy's snooped BB_Credit to 1, and a login with BB_Credit 0 stores 0, after which the transmitter never starts a frame toward that client. A client that does not log in again after its own image's `rst_n` is sent one frame per R_RDY, which gave 58% of its link rate toward it in `reset_short_pulse` while it sent at full rate itself (`runs/reset_drain/`). Whether real clients log in again then is not known here.
+29. **A resync word that passed over frames after a far reset (review row T1, fixed after the release).** The framer sent the running `top` in place of the held one whenever any client's hold fields changed, so a resync word of one client built in the cycle of another client's resync step passed over the frames whose last cell had left since the hold, and the far end, fresh at the time, never got them again. `far_reset_last_cell` lost one frame at seed 1 once the reset timing moved by three core cycles; it passes on seeds 1 to 3 with the guard per client, and the plant `running_top` still fails it. The case depends on where the credit slots of two clients fall, so any far-reset scenario can meet it, and no seed was found where the earlier build fails before the reset change. The per-client compare sits in front of the `tx_seq` pick, and out of context line_tx's line clock now reaches 168.0, 159.4 and 164.4 MHz on seeds 1 to 3 against the 167 MHz target a third above 125 (`runs/ooc/`).
