@@ -61,31 +61,27 @@ random stimulus run on seeds 1 to 3.
 
 The RTL has changed since release 1.0 to fix the faults found in it. These
 changes are not a release. The figures below come from the release run of
-`67a0e76` (`runs/release_67a0e76/`) unless a row names another run. That run
-ended "14 passed, 2 failed": `reset_short_pulse` on the 5 km line missed its
-drain window, and line coverage did not run after it (it was run on the same
-clone afterwards and passes). The commits after
-`67a0e76` change records, documents and the `full` target, which now runs
-line coverage whatever the full-length runs give.
+`667e779` (`runs/release_667e779/`) unless a row names another run. That run
+had not ended when it was recorded: seed 4, `soak`, line coverage, the long
+link files and the image plants had not finished, so it has no summary and
+those rows give the run of `67a0e76` (`runs/release_67a0e76/`). The commits
+after `667e779` change only records, documents and known issues.
 
 | Item | Check and result |
 |---|---|
-| Place and route | all four seeds meet every clock, hold too, and every bitstream packs. core_clk 101.19, 96.31, 101.92 and 100.57 MHz against 90 (committed seed 1 by 1.229 ns), `client_tx_clk` 117.99 MHz or more against 106.26, line clocks 147.89 MHz or more against 125, client receive clocks 136.18 MHz or more, worst derived hold slack 0.327 ns. The worst core_clk paths run from link_control's CRC row flags into the shared frame check (seeds 1, 2) and from the scheduler's grant into the frame buffer's grant queue (seeds 3, 4) |
-| Routing time | router1 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4, beside the other stages and other work; seed 2 is over the 90 minutes aimed at (known issue 1) |
-| Test list | 80 passed, 0 failed (CI list and `tests/checks_release.txt`), no known miss |
-| Long link files | 5 of 5 pass |
-| Netlist smoke, plants, crossings | smoke passes (0 errors, 703 µs), 17 of 17 testbench plants, the four-state plant and the netlist plant caught, crossings 306 of 306 on seed 1 |
-| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99984 and 0.99986, added latency 21.381 µs, resync 109.4 µs, `soak` passes with 1,338 line errors injected; `reset_short_pulse` failed, its drain ending 3 µs after its window; the window is now set from the scenario's load and the scenario passes alone with 147 µs to spare (known issue 25) |
-| Line coverage | not run inside the release run (known issue 25); the same command run on that clone right after: 96.6% of the RTL's lines (3,247 of 3,361), target 90% |
-| core_clk fixes | link_control registers line entries at its input, and the decode and each client's next state read copies of their own (`tests/formal/link_control_equiv.sh` proves the module equal to `dae9d6f` behind the entry register, the copies by induction). line_tx's FIFO count is formed from registered pointers (`tests/formal/async_fifo_count_equiv.sh`) |
-| Deadlock of a client stalled at both ends | fixed by a grant rule in frames (`client_stall_both_ends`, known issue 18); a second stall through the next Link Reset is open (known issue 23) |
-| `ADVERTISED` | writes of 7 to 15 store 6, the most credit that recovery after an outage can back (`unit_host_regs`, `advertised_clamp`, `outage_at_clamp`, known issue 17) |
-| One-way line outage | a far request in `DONE` drops the partial frame (`link_outage_from_a`, `link_outage_from_b`, `sched_deficit`, known issue 20); `link_outage_fifo_drain` passes, and the case it was written for is still open by reasoning (known issue 24) |
-| Credit after a core reset, resend after a resync, loss counters, refused frame | fixed (`core_reset_queued_grants`, `resync_after_far_reset`, `client_loss_counters`, `irq_bits_2_3`) |
-| Size | 46,627 LUT4, 5,180 CCU2C (56,987 LUTs against the estimate of 49,500), 38,174 flip-flops, 160 block RAMs (`doc/size.rst`) |
-| Out of context | link_control, host_regs, line_tx, line_rx and client_port rerun on `67a0e76`, all meeting a clock a third above their own on seeds 1 to 3 (link_control 123.6 MHz or more against 120); of the units not changed since, only the frame buffer misses, on seed 1 (116.8 MHz against 120) (`runs/ooc/`, known issue 7) |
-| CI time | the landed CI of `7360267` took 992 s alone on the machine (known issue 21) |
-| Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 weight sets and frame mixes within 3% |
+| Place and route | seeds 1 to 3 meet every clock, hold too, and every bitstream packs; seed 4 had not finished. core_clk 95.02, 92.83 and 96.94 MHz against 90 (committed seed 1 by 0.587 ns), `client_tx_clk` 114.34 MHz or more against 106.26, line clocks 139.96 MHz or more against 125, worst derived hold slack 0.327 ns. The worst core_clk path of seeds 1 and 2 runs from the frame buffer's rewind register into a credit proxy's compare registers |
+| Routing time | router1 3,145, 1,006 and 3,324 s on seeds 1 to 3, beside the other stages (known issue 1) |
+| Test list | 85 passed, 1 failed: `top_host_registers` reached its 1,200 s limit under the load of the run and passes alone in 792 s (known issue 21) |
+| Netlist smoke, crossings | smoke passes (0 errors, 703 µs), crossings pass on seed 1; the four-state plant was stopped by its time-out before it ended, and the netlist plant had not finished |
+| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99986, added latency 21.381 µs, resync 109.9 µs, `reset_short_pulse` drained in 1,496 µs with 154 µs of its window to spare; `soak` had not finished (it passed at `67a0e76` with 1,338 line errors) |
+| Line coverage | not reached; 96.6% of the RTL's lines at `67a0e76`, target 90% |
+| Credit per link life | the proxy answers exactly the frames sent since the link's latest initialization, against the credit of the latest login frame sent to the client, and a login frame carries the smaller of `ADVERTISED` and the far client's own BB_Credit (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, `client_stall_twice`, known issues 23 and 26) |
+| Resets into crossing state | a core reset closes and flushes each client's receive FIFO, and every soft reset asserts at an edge of its own clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, known issue 27) |
+| Held top after a far reset | guarded per client (`far_reset_last_cell`, known issue 29) |
+| Size | 47,063 LUT4, 5,180 CCU2C (57,423 LUTs against the estimate of 49,500), 38,637 flip-flops, 160 block RAMs (`doc/size.rst`) |
+| Out of context | credit_proxy, egress_buffer and client_port on the new RTL meet a clock a third above their own on seeds 1 to 3; line_tx's line clock misses 167 MHz on seeds 2 and 3 (159.4 and 164.4 MHz) since the per-client guard; clock_reset was placed only by a scratch script; the frame buffer still misses on seed 1 (`runs/ooc/`, known issues 7 and 29) |
+| CI time | a clean `make test` of `e7485dd` on a loaded machine took 22 minutes; the landed CI of the previous stop took 1,121 s |
+| Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 |
 | Host ID | `VERSION` reads 0x00010000 |
 | Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
 

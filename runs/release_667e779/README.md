@@ -40,8 +40,9 @@ in the run of `67a0e76`. On seeds 1 and 2 the worst core_clk path runs from
 the frame buffer's `rewind_line_client` across the die into a credit proxy's
 compare registers (2.21 ns of logic and 8.3 to 8.6 ns of routing), which
 take the unsent count and now the life credit in place of `ADVERTISED`. The
-line transmit clock fell from 147.89 to 163.48 MHz to 139.96 to 143.27 MHz,
-the cost of the per-client compare in front of the `tx_seq` pick; out of
+line transmit clock reaches 139.96 to 143.27 MHz, against 147.89 to 168.24
+MHz in the run of `67a0e76`, the cost of the per-client compare in front of
+the `tx_seq` pick; out of
 context it misses its 167 MHz target on seeds 2 and 3 (`runs/ooc/`).
 
 ## Full-length runs on the 5 km line
