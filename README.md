@@ -72,7 +72,7 @@ after `667e779` change only records, documents and known issues.
 | Place and route | seeds 1 to 3 meet every clock, hold too, and every bitstream packs; seed 4 had not finished. core_clk 95.02, 92.83 and 96.94 MHz against 90 (committed seed 1 by 0.587 ns), `client_tx_clk` 114.34 MHz or more against 106.26, line clocks 139.96 MHz or more against 125, worst derived hold slack 0.327 ns. The worst core_clk path of seeds 1 and 2 runs from the frame buffer's rewind register into a credit proxy's compare registers |
 | Routing time | router1 3,145, 1,006 and 3,324 s on seeds 1 to 3, beside the other stages (known issue 1) |
 | Test list | 85 passed, 1 failed: `top_host_registers` reached its 1,200 s limit under the load of the run and passes alone in 792 s (known issue 21) |
-| Netlist smoke, crossings | smoke passes (0 errors, 703 µs), crossings pass on seed 1; the four-state plant was stopped by its time-out before it ended, and the netlist plant had not finished |
+| Netlist smoke, crossings | smoke passes (0 errors, 703 µs), crossings 330 of 330 on seed 1; the four-state plant was stopped by its time-out before it ended, and the netlist plant had not finished |
 | Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99986, added latency 21.381 µs, resync 109.9 µs, `reset_short_pulse` drained in 1,496 µs with 154 µs of its window to spare; `soak` had not finished (it passed at `67a0e76` with 1,338 line errors) |
 | Line coverage | not reached; 96.6% of the RTL's lines at `67a0e76`, target 90% |
 | Credit per link life | the proxy answers exactly the frames sent since the link's latest initialization, against the credit of the latest login frame sent to the client, and a login frame carries the smaller of `ADVERTISED` and the far client's own BB_Credit (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, `client_stall_twice`, known issues 23 and 26) |
@@ -124,7 +124,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin and routing time.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. The fixes after the release moved the worst path from that flag (now registered beside each port) to the egress row into the shared frame check, then to the egress check results into link_control (each client's step now formed for every result, `df2a73d`), then to the line entry and the decode register, which the placer kept at the receive side, 4.1 to 4.2 ns from the per-client sequence compares at the east side (release run of `3c301ed`, seed 1 by 0.22 ns, `runs/release_3c301ed/`). An entry register at link_control's input (`e2cffbf`) and a copy of the entry for the decode (`729f9dc`) did not move it. Each client's own kept copy of the decode word (`420e9f3`) did: in the release run of `67a0e76` all four seeds meet core_clk at 96.31 to 101.92 MHz, committed seed 1 by 1.229 ns, and every other clock and hold on all four. Seed 1 of `420e9f3` had missed `line_tx_clk` by 0.05 ns on the gray decode and subtraction of line_tx's FIFO count, which `67a0e76` forms from registered pointers (`runs/release_420e9f3/`). Routing time is not closed: router1 took 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4 in that run, so seed 2 needed 117 minutes against the 90 aimed at, beside the release's own stages and other work at low priority. Seed 2 of `420e9f3` made no progress in 23 minutes. Where these placements congest was not read; `runs/routing_time/` has the last study, on `c8ba8f1`.
+1. **core_clk margin and routing time.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. The fixes after the release moved the worst path from that flag (now registered beside each port) to the egress row into the shared frame check, then to the egress check results into link_control (each client's step now formed for every result, `df2a73d`), then to the line entry and the decode register, which the placer kept at the receive side, 4.1 to 4.2 ns from the per-client sequence compares at the east side (release run of `3c301ed`, seed 1 by 0.22 ns, `runs/release_3c301ed/`). An entry register at link_control's input (`e2cffbf`) and a copy of the entry for the decode (`729f9dc`) did not move it. Each client's own kept copy of the decode word (`420e9f3`) did: in the release run of `67a0e76` all four seeds meet core_clk at 96.31 to 101.92 MHz, committed seed 1 by 1.229 ns, and every other clock and hold on all four. Seed 1 of `420e9f3` had missed `line_tx_clk` by 0.05 ns on the gray decode and subtraction of line_tx's FIFO count, which `67a0e76` forms from registered pointers (`runs/release_420e9f3/`). Routing time is not closed: router1 took 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4 in that run, so seed 2 needed 117 minutes against the 90 aimed at, beside the release's own stages and other work at low priority. Seed 2 of `420e9f3` made no progress in 23 minutes. Where these placements congest was not read; `runs/routing_time/` has the last study, on `c8ba8f1`. In the release run of `667e779` the committed seed meets core_clk by 0.587 ns and seeds 2 and 3 by 0.339 and 0.795 ns, with the worst path from the frame buffer's rewind register into a credit proxy's compare registers, and router1 took 3,145, 1,006 and 3,324 s on seeds 1 to 3 (`runs/release_667e779/`).
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
