@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and run the line_tx/line_rx loopback testbench with Verilator
+# Build and run the line_tx/line_rx loopback testbench and the fresh word bench with Verilator
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -43,18 +43,35 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps
   "${sources[@]}" "${models[@]}" "$here/tb_line.sv" > "$build/verilate.log" 2>&1 \
   || { tail -30 "$build/verilate.log"; fail "verilator build failed"; }
 
-timeout 120 "$build/obj/tb_line" +verilator+seed+${SEED:-1} ${PLUSARGS:-} > "$build/sim.log" 2>&1
-status=$?
-grep -E '^(PASS|FAIL) ' "$build/sim.log"
+# fresh resync words at every phase of the credit rotation, framer alone
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs \
+  --top-module tb_line_fresh -Mdir "$build/obj_fresh" -o tb_line_fresh \
+  "$rtl/ilish_pkg.sv" "$rtl/line/line_pkg.sv" "$rtl/line/line_tx_framer.sv" \
+  "$here/tb_line_fresh.sv" > "$build/verilate_fresh.log" 2>&1 \
+  || { tail -30 "$build/verilate_fresh.log"; fail "verilator build of tb_line_fresh failed"; }
+
+passed=$lint_ok
+failed=$((1 - lint_ok))
+for bench in tb_line tb_line_fresh; do
+  log="$build/sim_$bench.log"
+  obj="$build/obj"
+  [[ $bench == tb_line_fresh ]] && obj="$build/obj_fresh"
+  timeout 120 "$obj/$bench" +verilator+seed+${SEED:-1} ${PLUSARGS:-} > "$log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$log"
+  grep -E '^ *[0-9]+ FAIL ' "$log" | head -n 5
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [[ $status -ne 0 || ! $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+    tail -5 "$log"
+    echo "FAIL $bench did not finish cleanly (exit $status)"
+    failed=$((failed + 1))
+    continue
+  fi
+  passed=$((passed + BASH_REMATCH[1]))
+  failed=$((failed + BASH_REMATCH[2]))
+done
 if [[ $lint_ok -eq 1 ]]; then echo "PASS verilator -Wall lint of line_tx and line_rx"
 else echo "FAIL verilator -Wall lint of line_tx and line_rx"; fi
 
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/sim.log" | tail -n 1)
-if [[ $status -ne 0 || ! $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-  tail -5 "$build/sim.log"
-  fail "simulation did not finish cleanly (exit $status)"
-fi
-passed=$((BASH_REMATCH[1] + lint_ok))
-failed=$((BASH_REMATCH[2] + 1 - lint_ok))
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
