@@ -200,6 +200,8 @@ module line_model #(
   int     lock_count = 0;
   int     credit_kinds[4];
   int     far_fresh_words = 0;
+  // tx_seq of the first fresh credit word of each client since a scenario wrote -1
+  int     first_fresh_seq[8] = '{default: -1};
 
   function automatic void flip(input int slot_of_word, input int lane);
     longint index;
@@ -270,6 +272,8 @@ module line_model #(
         credit_kinds[credit.resync]++;
         if (credit.far_fresh)
           far_fresh_words++;
+        if (credit.fresh && first_fresh_seq[credit.client] < 0)
+          first_fresh_seq[credit.client] = int'(credit.tx_seq);
       end
       if (take_aim(AIM_CREDIT, tag_t'(word)) || (word_error_rate > 0.0
           && real'($urandom) / 4294967296.0 < word_error_rate)) begin

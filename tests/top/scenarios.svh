@@ -598,7 +598,7 @@
       "client_stall_twice":
         run_credit_life_scenario(name);
       "client_loss_counters": run_counters_scenario();
-      "core_reset_queued_grants": run_core_reset_scenario();
+      "core_reset_queued_grants", "core_reset_fresh_word": run_core_reset_scenario(name);
       "far_reset_last_cell", "client_tx_reset_slice", "irq_bits_2_3":
         run_placed_scenario(name);
       "ref_stop_frames", "ref_stop_random": run_reset_words_scenario(name);

@@ -1,4 +1,5 @@
-// Core reset of one image with grants queued between its scheduler and the line
+// Core reset of one image with grants queued between its scheduler and the line,
+// and with its first fresh credit word of a client placed on a bundle change
 
 `ifndef TB_NO_PEEK
   // Rows that west's scheduler has counted as sent but whose tags line_tx
@@ -179,17 +180,172 @@
                        real'(credit_full_at[i] - reset_end) / real'(US)));
   endtask
 
-  // This runs in a process of its own, as the reset scenarios do.
-  bit core_reset_scenario_start = 0;
-  bit core_reset_scenario_done = 0;
+  // West line_tx's credit_info bundle is held at its value from before a
+  // core reset. Once the crossing brings the fresh client 1, the hold ends in
+  // the line cycle in which the framer builds that client's credit word, so
+  // the bundle first shows fresh in that very cycle. The line is idle and the
+  // protocol bounds no crossing delay, so a bundle held a few hundred ns is
+  // what a slower handshake could deliver.
+  localparam int FRESH_CLIENT = 1;
+  localparam int BUNDLE_BITS = 8 * (line_pkg::CREDIT_INFO_BITS + ROWCNT_BITS);
 
-  task automatic run_core_reset_scenario();
+`ifndef TB_NO_PEEK
+  // The last rising edge of the SOFT_RESET write is placed this many line
+  // cycles before the framer builds the client's word. The crossing loads
+  // the fresh bundle about 145 ns after that edge.
+  localparam int FRESH_LEAD_CYCLES = 40;
+
+  logic [BUNDLE_BITS-1:0] held_bundle;
+  int     fresh_stage = 0;
+  longint fresh_arrival = -1;
+  longint fresh_release = -1;
+  bit     fresh_in_build = 0;
+
+  function automatic bit bundle_fresh(input logic [BUNDLE_BITS-1:0] bundle);
+    line_pkg::credit_info_t info;
+    info = bundle[FRESH_CLIENT * (line_pkg::CREDIT_INFO_BITS + ROWCNT_BITS) +: line_pkg::CREDIT_INFO_BITS];
+    return info.fresh;
+  endfunction
+
+  // The crossing would load the fresh client at this edge.
+  always @(posedge u_west.line_tx_clk) begin
+    if (fresh_stage == 1 && fresh_arrival < 0
+        && u_west.u_line_tx.u_info.req_sync[1] != u_west.u_line_tx.u_info.ack
+        && bundle_fresh(u_west.u_line_tx.u_info.hold))
+      fresh_arrival = $time;
+    if (fresh_stage == 2) begin
+      fresh_in_build = u_west.u_line_tx.u_framer.credit_packed[FRESH_CLIENT].fresh
+                       && u_west.u_line_tx.u_framer.credit_client_1 == 8'(1 << FRESH_CLIENT);
+      fresh_stage = 3;
+    end
+  end
+
+  // The held value follows the holding register from the middle of the
+  // build cycle, and the force ends one cycle later. Released, the bundle
+  // keeps that value until the crossing loads it again.
+  always @(negedge u_west.line_tx_clk) begin
+    if (fresh_stage == 1 && fresh_arrival >= 0
+        && u_west.u_line_tx.u_framer.credit_client_1 == 8'(1 << FRESH_CLIENT)) begin
+      held_bundle = u_west.u_line_tx.u_info.hold;
+      fresh_release = $time;
+      fresh_stage = 2;
+    end else if (fresh_stage == 3) begin
+      release u_west.u_line_tx.info_line;
+      fresh_stage = 4;
+    end
+  end
+
+  // West client 1 sends frame 0 (its LS_ACC) and frame 1 before the reset,
+  // so west line_tx has top 2 for it, and frames A, B and C after it, which
+  // must all reach east client 1 in order. The reset image's first fresh
+  // word of the client must carry 1023, the una - 1 of its new life.
+  task automatic core_reset_fresh_word();
+    fc_frame earlier;
+    fc_frame frames [3];
+    string   names [3] = '{"A", "B", "C"};
+    int      top_before;
+    int      lr_before;
+    int      rrdy_before;
+    longint  start;
+    longint  reset_end;
+    bring_up();
+
+    phase = "frame before the reset";
+    earlier = data_frame(1, FRESH_CLIENT, 200);
+    client(1, FRESH_CLIENT).send(earlier);
+    drain(100 * US + 4 * line_delay_ps);
+    top_before = (u_west_to_east.last_sequence[FRESH_CLIENT] + 1) % 1024;
+    note($sformatf("west line_tx top of client %0d before the reset: %0d", FRESH_CLIENT, top_before));
+    if (u_west_to_east.last_sequence[FRESH_CLIENT] < 0 || top_before == 0)
+      fail("the client's top before the reset is that of the new life, so the scenario tests nothing");
+
+    phase = "core reset with the bundle held";
+    lr_before = client(1, FRESH_CLIENT).lr_received;
+    u_west_to_east.first_fresh_seq[FRESH_CLIENT] = -1;
+    held_bundle = u_west.u_line_tx.info_line;
+    force u_west.u_line_tx.info_line = held_bundle;
+    fresh_stage = 1;
+    u_west_spi.hold_last_edge = 1;
+    fork
+      spi_write(1, 15'h0003, 32'h1);
+    join_none
+    wait (u_west_spi.holding);
+    do
+      @(posedge u_west.line_tx_clk);
+    while (u_west.u_line_tx.u_framer.position[7:0] != 8'(32 * FRESH_CLIENT + 32 - FRESH_LEAD_CYCLES));
+    u_west_spi.hold_last_edge = 0;
+    start = $time;
+    while (fresh_stage != 4 && $time - start < 10 * US)
+      #(10 * NS);
+    while (`PEEK(1, core_rst) && $time - start < 20 * US)
+      #(10 * NS);
+    reset_end = $time;
+    if (fresh_stage != 4) begin
+      fail("the bundle hold never ended");
+      fresh_stage = 0;
+      release u_west.u_line_tx.info_line;
+    end else
+      note($sformatf("bundle held %0.3f us past the crossing's load of the fresh client %0d, sclk's last edge %0.3f us before the release",
+                     real'(fresh_release - fresh_arrival) / real'(US), FRESH_CLIENT,
+                     real'(fresh_release - start) / real'(US)));
+    if (!fresh_in_build)
+      fail($sformatf("the framer did not show client %0d fresh in the cycle it built its word, so the scenario tests nothing",
+                     FRESH_CLIENT));
+    if (fresh_release - fresh_arrival > 500 * NS)
+      fail($sformatf("the bundle was held %0d ns past its load, more than a slower crossing gives",
+                     (fresh_release - fresh_arrival) / NS));
+
+    phase = "Link Reset after the core reset";
+    start = $time;
+    while ((client(1, FRESH_CLIENT).lr_received == lr_before || client(1, FRESH_CLIENT).state != PS_ACTIVE)
+           && $time - start < 25 * US + 4 * line_delay_ps)
+      #(500 * NS);
+    if (client(1, FRESH_CLIENT).lr_received == lr_before)
+      fail($sformatf("west client %0d: no Link Reset from the image after the core reset", FRESH_CLIENT));
+    wait_active(300 * US + 4 * line_delay_ps);
+
+    phase = "frames A, B and C";
+    rrdy_before = client(1, FRESH_CLIENT).rrdy_received;
+    foreach (frames[k]) begin
+      frames[k] = data_frame(1, FRESH_CLIENT, 200);
+      client(1, FRESH_CLIENT).send(frames[k]);
+    end
+    drain(300 * US + 4 * line_delay_ps);
+    if (u_west_to_east.first_fresh_seq[FRESH_CLIENT] != 1023)
+      fail($sformatf("west's first fresh credit word of client %0d after the core reset carried tx_seq %0d, not 1023",
+                     FRESH_CLIENT, u_west_to_east.first_fresh_seq[FRESH_CLIENT]));
+    if (client(1, FRESH_CLIENT).rrdy_received - rrdy_before != 3)
+      fail($sformatf("west client %0d received %0d R_RDY for frames A, B and C", FRESH_CLIENT,
+                     client(1, FRESH_CLIENT).rrdy_received - rrdy_before));
+    foreach (frames[k])
+      if (frames[k].delivered_time == 0)
+        fail($sformatf("frame %s (%08h) of west client %0d, sent %0.1f us after the core reset, never reached east",
+                       names[k], frames[k].id, FRESH_CLIENT,
+                       real'(frames[k].sent_time - reset_end) / real'(US)));
+    check_credit();
+  endtask
+`else
+  task automatic core_reset_fresh_word();
+    fail("core_reset_fresh_word holds a bundle inside the image and needs the peeks");
+  endtask
+`endif
+
+  // This runs in a process of its own, as the reset scenarios do.
+  string core_reset_name;
+  bit    core_reset_scenario_start = 0;
+  bit    core_reset_scenario_done = 0;
+
+  task automatic run_core_reset_scenario(input string name);
+    core_reset_name = name;
     core_reset_scenario_start = 1;
     wait (core_reset_scenario_done);
   endtask
 
   initial begin
     wait (core_reset_scenario_start);
-    core_reset_queued_grants();
+    if (core_reset_name == "core_reset_fresh_word")
+      core_reset_fresh_word();
+    else
+      core_reset_queued_grants();
     core_reset_scenario_done = 1;
   end
