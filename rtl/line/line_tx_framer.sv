@@ -382,6 +382,18 @@ module line_tx_framer
     for (int c = 0; c < CLIENTS; c++) hold_fields_q[c] <= hold_fields[c];
   end
 
+  // track_newest takes the bundle's tx_seq a cycle after the bundle turns
+  // fresh, so a word built in that cycle takes it straight from the bundle.
+  // Otherwise the first word of a new life would carry the old life's top,
+  // which the far end adopts, and it would then drop the new life's frames
+  // below that top.
+  seq_t newest_now [CLIENTS];
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++)
+      newest_now[c] = credit_packed[c].fresh ? credit_packed[c].tx_seq : track_newest[c];
+  end
+
   // stage 1: word body
   select_e     select_1;
   logic [63:0] data_1;
@@ -443,7 +455,7 @@ module line_tx_framer
         word.tx_seq   = track_seq[c];
         word.tx_epoch = track_epoch[c];
       end else begin
-        word.tx_seq   = use_held[c] && !hold_update[c] ? held_newest[c] : track_newest[c];
+        word.tx_seq   = use_held[c] && !hold_update[c] ? held_newest[c] : newest_now[c];
         word.tx_epoch = credit_packed[c].tx_epoch;
       end
     end
