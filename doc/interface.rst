@@ -225,9 +225,10 @@ has buffers.
 
 The proxy answers with R_RDY exactly the frames that the client sent since its
 link last initialized. At each link initialization it takes the login credit
-as the client's credit for that link life. A login frame with more credit
-raises it at once, and one with less takes effect at the next link
-initialization. R_RDY is returned when the
+as the client's credit for that link life. A login frame counts once its EOF
+has left the port, not while it waits in the image. One with more credit
+raises the client's credit within about 150 ns of that EOF, and one with less
+takes effect at the next link initialization. R_RDY is returned when the
 client's free quota covers every credit the client will then hold at 34 pages
 a credit, and when the credits it will hold plus its frames not yet sent in
 full stay within 9 minus its credit plus the largest frames that its far

@@ -139,7 +139,8 @@ Module                        Behaviour
                               side's synchronized pointer
 ``handshake_bundle``          carries a multi-bit value by toggle request and acknowledge;
                               the destination copy changes only as a whole, and ``dst_update``
-                              marks a change in the bits of ``UPDATE_MASK`` (default all)
+                              marks a change in the bits of ``UPDATE_MASK`` (default all);
+                              the destination copy resets to ``RESET_VALUE`` (default 0)
 ============================  ==================================================================
 
 
@@ -193,6 +194,8 @@ Port                             Dir   Clock           Meaning
 ``frame_delivered``,             out   core            one-cycle event pulses for counters: a frame's EOF has
 ``frame_cut``, ``frame_lost``                          left the pins, an EOFa was sent, a frame was lost to a
                                                        transmit reset (see Client loss)
+``login_credit[3:0]``            out   core            BB_Credit of the latest login frame delivered to the
+                                                       client, 6 after power-on
 ``eg_valid``, ``eg_ready``       in,   ``tx_clk``      rows from the egress buffer, first-word fall-through
                                  out
 ``eg_row[127:0]``,               in    ``tx_clk``      egress row and its meta (see `egress_buffer`_)
@@ -312,6 +315,18 @@ first ordered set follows it. An egress underrun in the middle of a frame
 (never expected, because frames are committed whole) ends the frame with EOFa,
 and the frame is sent again like a cut one.
 
+**Login credit.** The egress buffer marks the row that carries the rewritten
+BB_Credit of a login frame (bit 11 of the meta). The transmit half keeps that
+credit when it takes the row and makes it the port's login credit when the
+frame's EOF leaves the pins, because the client holds the new credit only from
+then. A frame cut with EOFa is sent again whole and counts at that later EOF.
+A frame lost to a transmit reset never counts, and neither do the rows of its
+rest, which the transmitter drops before the next frame's first row. The value
+crosses to core through a ``handshake_bundle`` and reaches the proxy within
+about 150 ns of the EOF (two round trips of the bundle and the proxy's input
+register). It is reset only by ``ptr_rst``, because the client's login outlives
+core and transmit resets.
+
 Link recovery is completed only with ``lr_allow`` high. While it is low, the
 port withholds LRR, and a port that receives OLS keeps sending OLS instead of
 answering with LR, so the only way back to Active is through an LRR that it
@@ -333,8 +348,8 @@ Port                          Dir   Meaning
 ``remote_fit[1:0]``           in    largest frames that the client's remote credit holds, from
                                     ``scheduler``
 ``line_up``                   in    from ``link_control``
-``login_credit[3:0]``         in    from the client's ``egress_buffer``: the credit of the latest
-                                    login frame toward the client, 6 after power-on
+``login_credit[3:0]``         in    from ``client_port``: the credit of the latest login frame
+                                    delivered to the client, 6 after power-on
 ``grant_count[7:0]``          out   cumulative R_RDY grants
 ``lr_allow``                  out   link recovery may complete
 ``lr_request``                out   the link is Active but no initialization has been seen, so
@@ -652,9 +667,9 @@ Port                          Dir   Clock           Meaning
 ``freed_rows[9:0]``           out   core            cumulative rows freed (read out or dropped)
 ``rows_used[9:0]``            out   core            rows written and not yet freed
 ``advertised_credit[3:0]``    in    core            ``ADVERTISED``, the most BB_Credit that a login frame gets
-``login_credit[3:0]``         out   core            BB_Credit of the latest committed login frame, 6 after
-                                                    power-on
-``rd_*``                      out   ``tx_clk``      first-word fall-through rows toward ``client_port``
+``rd_*``                      out   ``tx_clk``      first-word fall-through rows toward ``client_port``;
+                                                    bit 11 of ``rd_meta`` marks row 1 of a login frame,
+                                                    which carries the rewritten BB_Credit
 ============================  ====  ==============  =========================================================
 
 The read side classifies a frame (extended link service, login or
@@ -666,11 +681,9 @@ late. The BB_Credit field and the CRC word are corrected as the rows leave.
 The write side works out the new BB_Credit of a login frame, the smaller of
 ``advertised_credit`` and the field that the far client sent (a field above 15
 counts as larger), and at least 1. It stores that value with the frame's rows,
-so the read side writes exactly it. The write side classifies each frame from
-the same rows by the same conditions as the read side, and when it commits a
-login frame it sets ``login_credit`` to that frame's value. ``login_credit`` is
-reset only by ``ptr_rst``, because the client's login outlives a core reset. A
-simulation assertion compares the two classifications frame by frame.
+so the read side writes exactly it. The read side marks the row that carries
+it, and ``client_port`` takes the credit from there once the frame has reached
+the client.
 
 A row is freed when the read side hands it to the transmitter, so
 ``freed_rows`` never waits for a frame to reach the client. The transmitter
@@ -967,7 +980,10 @@ cycle. In the cycle of ``link_init_done``, ``held`` and ``life`` take the
 login credit, no grant is made and an SOF is ignored.
 
 The client's credit comes from the login frames that reach it, and the login
-credit is the value of the latest one (see `egress_buffer`_). Tying ``life`` to
+credit is the value of the latest one whose EOF has left the port (see
+`client_port`_). A frame committed to the egress buffer but still waiting
+there changes nothing, because the client may run a Link Reset and send on
+its old credit before the frame arrives. Tying ``life`` to
 it, and not to the live ``ADVERTISED``, keeps the R_RDYs equal to the frames
 the client sent when the host writes ``ADVERTISED`` while the links run or a
 core reset returns it to 6. If the login credit rises above ``life`` during a
@@ -1033,7 +1049,10 @@ same room. The cycle matters only where an input falls:
   enters Active, and ``held`` is reloaded at the ``link_init_done`` that
   follows, so the client never receives that R_RDY.
 * A new ``login_credit`` is used one cycle later, as if the login frame had
-  been committed a cycle later.
+  reached the client a cycle later. With the crossing, a rise reaches ``life``
+  about 150 ns after the frame's EOF left the port. A client that starts a
+  frame on the new credit sooner than that, with none of its old credit left,
+  is counted as a violation.
 
 Link recovery completes only when ``lr_allow`` is high:
 ``quota_free >= login_credit * 34`` and the line is up. Held frames stay queued,
@@ -1173,7 +1192,15 @@ epoch tracking follows the ``credit_info`` bundle (``una - 1`` and
 whose last tag it has put on the line. A last tag with ``(seq - top) mod 1024 <
 512`` sets ``top = seq + 1``, so a rewind never takes it back, and while the
 image is fresh ``top`` follows ``una``. Resync words carry ``top - 1`` as
-``tx_seq``. Toward a reset far end they carry the ``top`` that ``line_tx`` had
+``tx_seq``. The tracking takes the bundle's values at the edge after the
+bundle shows them, so a word built in the cycle in which the bundle first
+shows the client fresh takes ``una - 1`` straight from the bundle. With the old
+life's ``top`` in that word, the far end would adopt it and then drop the new
+life's frames below it. The other tracked fields may lag the bundle by that
+cycle: the row count reaches the scheduler's count a word later, which only
+delays the far end's freeing, and after a resync the normal words carry the
+last resync word's sequence and epoch until the next last tag leaves, which
+name no frame that the far end can be missing. Toward a reset far end they carry the ``top`` that ``line_tx`` had
 when the resync of that far life first reached it, that is, when the client's
 ``credit_info`` first shows a resync phase with ``far_fresh`` set while the
 image itself is not fresh. A new far epoch in ``tx_epoch`` takes it again. The

@@ -6,7 +6,8 @@
 // receive levels cross to the transmit half, which runs on the common client
 // transmit clock, and grants, lr_allow, lr_request and the client's BB_Credit
 // cross from core. The port state comes back to core as one bundle so that
-// link_state and link_init_done agree.
+// link_state and link_init_done agree. The BB_Credit of the latest login frame
+// that reached the client goes back to core for the proxy.
 // The receive, transmit and core resets are also sampled as levels by synchronizers
 /* verilator lint_off SYNCASYNCNET */
 module client_port
@@ -48,6 +49,7 @@ module client_port
   output logic         frame_delivered,
   output logic         frame_cut,
   output logic         frame_lost,
+  output logic [3:0]   login_credit,
 
   input  logic         eg_valid,
   output logic         eg_ready,
@@ -327,6 +329,49 @@ module client_port
       if (lost_count != lost_taken)           lost_taken      <= lost_taken + 4'd1;
     end
   end
+
+  // login credit
+  // The credit in a rewritten login frame counts once the frame's EOF has left,
+  // because the client holds it only from then. A cut frame is sent again whole
+  // and counts at that EOF. A frame lost to a transmit reset never counts, and
+  // nor do the rows of its rest, which the transmitter drops until the next
+  // frame's first row.
+  // Like the client's login, the value outlives core and transmit resets.
+  logic       login_waiting;
+  logic [3:0] login_pending;
+  logic [3:0] login_credit_tx;
+
+  always_ff @(posedge tx_clk or posedge ptr_rst) begin
+    if (ptr_rst) begin
+      login_waiting   <= 1'b0;
+      login_pending   <= '0;
+      login_credit_tx <= 4'(ADVERTISED_CREDIT);
+    end else begin
+      if (tx_reset) begin
+        login_waiting <= 1'b0;
+      end else if (eg_valid && eg_ready && eg_meta[11]) begin
+        login_waiting <= 1'b1;
+        login_pending <= eg_row[99:96];
+      end else if (taken_tx || delivered_tx) begin
+        login_waiting <= 1'b0;
+      end
+      if (delivered_tx && login_waiting) login_credit_tx <= login_pending;
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic login_update;      // the value is used as it stands
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  handshake_bundle #(.WIDTH(4), .RESET_VALUE(4'(ADVERTISED_CREDIT))) login_to_core (
+    .src_clk   (tx_clk),
+    .src_rst   (ptr_rst),
+    .src_data  (login_credit_tx),
+    .dst_clk   (core_clk),
+    .dst_rst   (ptr_rst),
+    .dst_data  (login_credit),
+    .dst_update(login_update)
+  );
 
   // port state back to core
   // The bundle carries a set bit so that its all-zero reset value is never

@@ -2,7 +2,8 @@
 //
 // held counts the frames the client may still send without another R_RDY, and
 // life is the credit that the client was given for this link life: both load
-// the login credit of the egress buffer when the link comes up. held drops at
+// the credit of the latest login frame delivered to the client when the link
+// comes up. held drops at
 // each SOF and rises at each grant, and a grant is made only while held is
 // below life, the client's free pages back one more largest frame than it
 // holds, and the frames it could leave queued behind a full far egress still

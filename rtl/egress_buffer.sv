@@ -6,9 +6,7 @@
 // dropped frame is rolled back before the next frame's first row is written.
 // A committed frame becomes visible to the read side through a pointer that
 // steps one row a cycle, so it can cross as a Gray count. Rows read out or
-// dropped are counted as freed. Login frames are classified here as the reader
-// will classify them, so the credit they give the client is known in core at
-// their commit.
+// dropped are counted as freed.
 module egress_buffer
   import ilish_pkg::*;
 (
@@ -34,7 +32,6 @@ module egress_buffer
   output logic [9:0]   freed_rows,
   output logic [9:0]   rows_used,
   input  logic [3:0]   advertised_credit,
-  output logic [3:0]   login_credit,
 
   output logic         rd_valid,
   output logic [127:0] rd_row,
@@ -111,8 +108,6 @@ module egress_buffer
   logic         s2_commit;
   logic [127:0] s2_row;
   logic [15:0]  s2_meta;
-  logic         s2_login;
-  logic [3:0]   s2_login_credit;
 
   logic [9:0] s2_base;
   logic       s2_drop_last;
@@ -158,61 +153,9 @@ module egress_buffer
     good_now = s1_bad_ingress || (crc_good && !overflow_now);
   end
 
-  // login frames, on the same rows and conditions as the reader's scan
-  // An ELS request qualifies by its command in row 1, which must not be last.
-  // An LS_ACC needs row 8, not last or with its CRC in word 3 (36 words).
-  localparam logic [7:0] RCTL_ELS_REQUEST = 8'h22;
-  localparam logic [7:0] RCTL_ELS_REPLY   = 8'h23;
-  localparam logic [7:0] ELS_LS_ACC = 8'h02;
-  localparam logic [7:0] ELS_PLOGI  = 8'h03;
-  localparam logic [7:0] ELS_FLOGI  = 8'h04;
-  localparam logic [7:0] ELS_PDISC  = 8'h50;
-  localparam logic [7:0] ELS_FDISC  = 8'h51;
+  logic [3:0] s1_credit;
 
-  logic [3:0]  s1_credit;
-  logic [7:0]  s1_command;
-  logic [3:0]  frame_row;
-  logic        frame_request;
-  logic        frame_reply;
-  logic        request_login;
-  logic        reply_accept;
-  logic [3:0]  frame_credit;
-  logic [3:0]  row_index;
-  logic        login_now;
-
-  assign s1_credit  = login_value(s1_meta[15:12], s1_row[111:96]);
-  assign s1_command = s1_row[95:88];
-  assign row_index  = start ? 4'd0 : frame_row;
-  assign login_now  = row_index >= 4'd2
-                      && (request_login
-                          || (reply_accept && (row_index > 4'd8
-                                               || (row_index == 4'd8 && s1_meta[10:9] == 2'd3))));
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      frame_row     <= '0;
-      frame_request <= 1'b0;
-      frame_reply   <= 1'b0;
-      request_login <= 1'b0;
-      reply_accept  <= 1'b0;
-      frame_credit  <= '0;
-    end else if (in_frame) begin
-      if (row_index != 4'd9) frame_row <= row_index + 4'd1;
-      if (row_index == 4'd0) begin
-        frame_request <= s1_row[31:24] == RCTL_ELS_REQUEST;
-        frame_reply   <= s1_row[31:24] == RCTL_ELS_REPLY;
-        request_login <= 1'b0;
-        reply_accept  <= 1'b0;
-      end
-      if (row_index == 4'd1) begin
-        request_login <= frame_request && !s1_last
-                         && (s1_command == ELS_FLOGI || s1_command == ELS_PLOGI
-                             || s1_command == ELS_FDISC || s1_command == ELS_PDISC);
-        reply_accept  <= frame_reply && !s1_last && s1_command == ELS_LS_ACC;
-        frame_credit  <= s1_credit;
-      end
-    end
-  end
+  assign s1_credit = login_value(s1_meta[15:12], s1_row[111:96]);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -229,8 +172,6 @@ module egress_buffer
       s2_commit    <= 1'b0;
       s2_row       <= '0;
       s2_meta      <= '0;
-      s2_login        <= 1'b0;
-      s2_login_credit <= '0;
     end else begin
       if (in_frame) begin
         open       <= !s1_last;
@@ -251,8 +192,6 @@ module egress_buffer
       s2_commit    <= commit;
       s2_row       <= s1_row;
       s2_meta      <= {s1_credit, s1_meta[11:0]};
-      s2_login        <= in_frame && s1_last && login_now;
-      s2_login_credit <= frame_credit;
     end
   end
 
@@ -285,7 +224,6 @@ module egress_buffer
       frame_rows  <= '0;
       freed_rows  <= '0;
       rows_used   <= '0;
-      login_credit <= 4'(ADVERTISED_CREDIT);
     end else begin
       if (in_reset) begin
         wr_ptr     <= commit_ptr;
@@ -295,7 +233,6 @@ module egress_buffer
       end else begin
         wr_ptr     <= wr_ptr_next;
         commit_ptr <= commit_ptr_next;
-        if (s2_last && s2_commit && s2_login) login_credit <= s2_login_credit;
         accepted   <= accepted + 10'(s2_valid);
         dropped    <= dropped + drop_count;
         if (s2_in_frame)       frame_rows <= s2_last ? 10'd0
@@ -365,48 +302,5 @@ module egress_buffer
     .rd_meta      (rd_meta),
     .rd_ready     (rd_ready)
   );
-
-`ifndef SYNTHESIS
-  // The reader must rewrite exactly the frames that the write side counted as
-  // logins, in commit order, and write the credit it recorded for them.
-  logic [4:0] login_order [$];
-  logic [4:0] login_read;
-  logic       second_row;
-  logic [3:0] login_last;
-
-  always @(posedge core_clk or posedge ptr_rst)
-    if (ptr_rst) begin
-      login_order.delete();
-      login_last <= 4'(ADVERTISED_CREDIT);
-    end else begin
-      assert (login_credit == login_last)
-        else $error("egress_buffer: login credit %0d, last login frame committed %0d", login_credit, login_last);
-      if (!in_reset && s2_last && s2_commit) begin
-        login_order.push_back({s2_login, s2_login_credit});
-        if (s2_login) login_last <= s2_login_credit;
-      end
-    end
-
-  always @(posedge tx_clk or posedge ptr_rst) begin
-    if (ptr_rst) begin
-      login_read <= '0;
-      second_row <= 1'b0;
-    end else if (rd_valid && rd_ready) begin
-      if (rd_meta[7]) begin
-        logic [4:0] entry;
-        assert (login_order.size() != 0)
-          else $error("egress_buffer: frame read with no commit recorded");
-        entry = login_order.size() != 0 ? login_order.pop_front() : '0;
-        assert (reader.rewrite == entry[4])
-          else $error("egress_buffer: reader rewrite %0b, write side login %0b", reader.rewrite, entry[4]);
-        login_read <= entry;
-      end else if (second_row && login_read[4]) begin
-        assert (rd_row[111:96] == {12'h000, login_read[3:0]})
-          else $error("egress_buffer: login credit %0d written, %0d recorded", rd_row[111:96], login_read[3:0]);
-      end
-      second_row <= rd_meta[7] && !rd_meta[8];
-    end
-  end
-`endif
 
 endmodule

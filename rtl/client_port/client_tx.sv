@@ -31,7 +31,7 @@ module client_tx
   output logic         eg_ready,
   input  logic [127:0] eg_row,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]  eg_meta,        // bits [15:11] are zero by format
+  input  logic [15:0]  eg_meta,        // bit 11 is for the port, [15:12] are zero
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [4:0]   tx_data,

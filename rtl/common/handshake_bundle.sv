@@ -10,7 +10,8 @@
 // while it changes.
 module handshake_bundle #(
   parameter int               WIDTH       = 32,
-  parameter logic [WIDTH-1:0] UPDATE_MASK = '1
+  parameter logic [WIDTH-1:0] UPDATE_MASK = '1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -45,7 +46,7 @@ module handshake_bundle #(
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) begin
       ack        <= 1'b0;
-      dst_data   <= '0;
+      dst_data   <= RESET_VALUE;
       dst_update <= 1'b0;
     end else begin
       dst_update <= 1'b0;

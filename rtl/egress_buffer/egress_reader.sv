@@ -286,6 +286,7 @@ module egress_reader
   end
 
   assign rd_valid = offer;
-  assign rd_meta  = {5'b0, head_meta};
+  // bit 11 marks the row that carries a rewritten credit
+  assign rd_meta  = {4'b0, rewrite && pos == POS_SECOND, head_meta};
 
 endmodule

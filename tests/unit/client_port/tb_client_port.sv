@@ -61,6 +61,7 @@ module tb_client_port;
   logic         frame_delivered;
   logic         frame_cut;
   logic         frame_lost;
+  logic [3:0]   login_credit;
   logic         eg_valid;
   logic         eg_ready;
   logic [127:0] eg_row;

@@ -1,4 +1,4 @@
-// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite, login credit
+// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite, marked login rows
 module tb_egress_buffer;
   import ilish_pkg::*;
   import fc_pkg::*;
@@ -27,7 +27,7 @@ module tb_egress_buffer;
   logic [9:0]   freed_rows;
   logic [9:0]   rows_used;
   logic [3:0]   advertised_credit = 4'd6;
-  logic [3:0]   login_credit;
+  logic [3:0]   login_credit = 4'd6;   // from the latest marked row read
   logic         rd_valid;
   logic [127:0] rd_row;
   logic [15:0]  rd_meta;
@@ -166,29 +166,16 @@ module tb_egress_buffer;
 
   always @(posedge core_clk) core_cycle++;
 
-  // The login credit follows the latest committed login frame, a cycle
-  // after its commit, and only the power-on reset sets it back to 6.
-  int   login_expected = 6;
+  // Row 1 of a rewritten login frame carries the mark (meta bit 11) and the
+  // credit, and no other row does. login_credit keeps the credit of the
+  // latest marked row read, as the client port would take it.
   int   login_errors = 0;
   int   login_changes = 0;
-  int   login_pending = -1;
-
-  task automatic check_login_credit();
-    if (login_pending >= 0) begin
-      if (login_pending != login_expected) login_changes++;
-      login_expected = login_pending;
-      login_pending = -1;
-    end
-    if (!ptr_rst && int'(login_credit) != login_expected) begin
-      login_errors++;
-      if (login_errors <= 5)
-        $display("%t login credit %0d, expected %0d", $realtime, login_credit, login_expected);
-    end
-  endtask
+  int   marked_row = -1;
+  logic [3:0] marked_credit;
 
   // check done and good in every cycle
   always @(negedge core_clk) begin
-    check_login_credit();
     if (!core_rst) begin
       if (done_expected.exists(core_cycle)) begin
         if (!done || good != good_expected[core_cycle]) begin
@@ -201,7 +188,6 @@ module tb_egress_buffer;
           f = done_order.pop_front();
           f.done_time = $realtime;
           if (f.expect_commit) committed.push_back(f);
-          if (f.expect_commit && f.rewritten) login_pending = f.credit;
           if (frame_committed != f.expect_commit) begin
             done_errors++;
             $display("%t committed %0d expected %0d", $realtime, frame_committed, f.expect_commit);
@@ -358,6 +344,7 @@ module tb_egress_buffer;
       reading = 1'b0;
       offered_in_frame = 1'b0;
       resync_reader = 1'b1;
+      marked_row = -1;
     end
     tx_rst_seen = tx_rst;
     if (rd_valid && !offered_in_frame && rd_meta[7]) begin
@@ -365,7 +352,12 @@ module tb_egress_buffer;
       first_offer_time = $realtime;
     end
     if (rd_valid && rd_ready) begin
-      if (rd_meta[15:11] != 5'd0) tx_errors++;
+      if (rd_meta[15:12] != 4'd0) tx_errors++;
+      if (rd_meta[11] && !resync_reader) begin
+        if (marked_row >= 0) login_errors++;
+        marked_row    = rd_meta[7] ? 0 : got_rows;
+        marked_credit = rd_row[99:96];
+      end
       if (resync_reader && !rd_meta[7]) begin
         rest_of_cut_frame();
       end else begin
@@ -414,6 +406,15 @@ module tb_egress_buffer;
       tx_errors++;
       $display("frame %0d read wrong (%0d rows)", f.id, got_rows);
     end
+    if (f.rewritten ? marked_row != 1 || marked_credit != 4'(f.credit) : marked_row >= 0) begin
+      login_errors++;
+      $display("frame %0d: marked row %0d, rewritten %0d", f.id, marked_row, f.rewritten);
+    end
+    if (marked_row == 1) begin
+      if (marked_credit != login_credit) login_changes++;
+      login_credit = marked_credit;
+    end
+    marked_row = -1;
     if (first_offer_time <= f.done_time) visibility_errors++;
     frames_read++;
     if (f.rewritten) rewrites_read++;
@@ -468,7 +469,6 @@ module tb_egress_buffer;
     core_rst = 1'b0;
     tx_rst = 1'b0;
     repeat (3) core_tick();
-    check(login_credit == 4'd6, "login credit 6 after power-on");
 
     // plain frames, good CRC
     for (int k = 0; k < 20; k++) send(8'h06, 8'h01, $urandom_range(0, 528));
@@ -553,7 +553,7 @@ module tb_egress_buffer;
     check(bad_count - bads_before == 2 && frames_read - reads_before == 14 && tx_errors == 0,
           "FLOGI and LS_ACC with a bad CRC fail the check and are not delivered");
 
-    // The login credit follows each login frame committed. A frame that is
+    // The marked credit follows each login frame read. A frame that is
     // not rewritten, or not committed, leaves it.
     advertised_credit = 4'd6;
     send(8'h22, 8'h04, 29, 1'b0, ST_GOOD, EOF_T, 2);
@@ -722,10 +722,10 @@ module tb_egress_buffer;
           && committed.size() == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
           "through transmit resets every row waits, only rows already taken are lost");
 
-    $display("login credit: %0d changes, %0d errors, %0d at the end", login_changes, login_errors,
-             login_credit);
+    $display("marked login rows: %0d changes, %0d errors, credit %0d at the end", login_changes,
+             login_errors, login_credit);
     check(login_errors == 0 && login_changes > 20,
-          "login credit follows the latest committed login frame in every cycle, kept through a core reset");
+          "row 1 of exactly the rewritten login frames is marked with its credit, through core resets");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
