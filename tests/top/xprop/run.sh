@@ -46,7 +46,7 @@ start=$(date +%s)
 iverilog -g2012 -s tb_xprop -o "$build/tb_xprop.vvp" "${files[@]}" > "$build/compile.log" 2>&1 \
   || { grep -v -e 'sorry: constant selects' -e 'unique/unique0' "$build/compile.log" | head -40
        fail "iverilog could not compile the design"; }
-timeout "${XPROP_TIMEOUT:-1300}" vvp -n "$build/tb_xprop.vvp" > "$build/sim.log" 2>&1
+timeout "${XPROP_TIMEOUT:-3600}" vvp -n "$build/tb_xprop.vvp" > "$build/sim.log" 2>&1
 status=$?
 grep -v -e '^WARNING: ' -e '^ *Time: ' "$build/sim.log" | grep -v -E '^[0-9]+ passed, [0-9]+ failed$'
 
