@@ -464,3 +464,22 @@ The line clock misses the 167 MHz out-of-context target on seeds 2 and 3
 bundle's destination register (`u_info.dst_data`) through the compare and the
 pick into the credit word register (`u_framer.word_1`), 5.5 ns of which about
 half is routing. The full-design target is 125 MHz.
+
+## line_tx, client_port and egress_buffer with the login credit at delivery
+
+`OOC_BUILD=build/ooc_runs/sN OOC_SEED=N bash flow/ooc.sh ...` at `e1f900d`:
+line_tx on seeds 1 to 3, where a fresh client's resync word now takes
+`tx_seq` from the bundle, and client_port and egress_buffer on seed 1, where
+the login credit moved from the egress buffer's write side to the port.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Seed 1 (MHz) | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| line_tx | 1,581 | 161 | 2,523 | 4 | core 169.1, line 165.2 | 173.9, 171.1 | 169.5, 172.9 |
+| client_port | 1,324 | 85 | 950 | 3 | core 160.8, rx 150.5, tx 173.1 | not run | not run |
+| egress_buffer | 1,003 | 55 | 814 | 4 | core 136.4, tx 157.3 | not run | not run |
+
+The line clock misses 167 MHz on seed 1 by 1.8 MHz and meets it on seeds 2
+and 3. Its worst path on seed 1 starts at the framer's registered hold fields
+(`hold_fields_q`), runs through the per-client compare and the `tx_seq` pick
+into `word_1`, six LUT levels and 4.6 of 6.1 ns routing. The egress buffer lost
+the write side's login classification (1,040 to 1,003 LUT4).
