@@ -44,3 +44,4 @@ them from a clean checkout.
 | `release_67a0e76/` | the release run of the core_clk fixes: every clock met on all four seeds, `reset_short_pulse` over its drain window |
 | `reset_drain/` | why the drain after the west reset in `reset_short_pulse` takes 1.5 ms on the 5 km line, and its window set from the scenario's load |
 | `release_667e779/` | the release run of the login credit, the reset fixes and the per-client held-top guard, recorded as far as it went: seeds 1 to 3 meet every clock |
+| `fresh_first_word/` | the first fresh resync word of a client built in the cycle its bundle turns fresh, before and after its fix |
