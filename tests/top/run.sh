@@ -28,7 +28,8 @@ client_clock_lost host host_registers reset_short_pulse client_cut_frame_los cli
 client_cut_frame_lr advertised_clamp outage_at_clamp client_stall_both_ends client_loss_counters
 core_reset_queued_grants far_reset_last_cell client_tx_reset_slice irq_bits_2_3 resync_after_far_reset
 ref_stop_frames ref_stop_random
-advertised_raised advertised_lowered advertised_core_reset login_far_credit client_stall_twice"
+advertised_raised advertised_lowered advertised_core_reset login_far_credit client_stall_twice
+queued_login_outage queued_login_far_full"
 # Every scenario file in tests/cases/link runs as link_<file name>. The slow
 # ones are left out of the CI list and run by name.
 link_slow="sched_deficit reset_replay both_fresh_freed stale_rebase ack_freed"
@@ -196,7 +197,8 @@ run_one() {
   # bring-up, 20 largest frames to fill the queues, then the drain of 16
   [[ $name == client_stall_both_ends && $mode != full ]] && args+=(+limit_us=1500)
   # a line cut, or two stalls, with the drains after them
-  [[ ($name == advertised_raised || $name == advertised_lowered || $name == client_stall_twice)
+  [[ ($name == advertised_raised || $name == advertised_lowered || $name == client_stall_twice
+        || $name == queued_login_outage || $name == queued_login_far_full)
      && $mode != full ]] && args+=(+limit_us=2000)
   # a violator's frames after its overrun wait for the Link Reset at the end
   [[ $name == credit_violation && $mode != full ]] && args+=(+limit_us=2000)

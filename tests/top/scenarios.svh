@@ -562,6 +562,7 @@
 `include "scenarios_resend.svh"
 `include "scenarios_reset_words.svh"
 `include "scenarios_credit_life.svh"
+`include "scenarios_queued_login.svh"
 
   task automatic run_scenario(input string name);
     case (name)
@@ -597,6 +598,7 @@
       "advertised_raised", "advertised_lowered", "advertised_core_reset", "login_far_credit",
       "client_stall_twice":
         run_credit_life_scenario(name);
+      "queued_login_outage", "queued_login_far_full": run_queued_login_scenario(name);
       "client_loss_counters": run_counters_scenario();
       "core_reset_queued_grants": run_core_reset_scenario();
       "far_reset_last_cell", "client_tx_reset_slice", "irq_bits_2_3":
