@@ -65,6 +65,7 @@ module tb_client_port;
   logic         eg_ready;
   logic [127:0] eg_row;
   logic [15:0]  eg_meta;
+  logic [3:0]   login_credit;
 
   client_port #(.RT_TOV_CYCLES(RT_TOV), .ED_TOV_CYCLES(ED_TOV)) dut (.*);
 
@@ -278,6 +279,7 @@ module tb_client_port;
     logic [3:0]  sof;
     logic [2:0]  eof;
     logic [31:0] words[$];
+    int          credit;
   } tx_frame_t;
 
   tx_frame_t tx_expected[$];
@@ -297,6 +299,49 @@ module tb_client_port;
   int  nos_seen = 0;
   int  frames_dropped_by_reset = 0;
   int  not_active_sofs = 0;
+
+  // Where a section allows it, a copy that ends in EOFa is taken as a
+  // prefix of the waiting frame, which must then arrive whole.
+  bit  cuts_allowed = 0;
+  int  cut_copies = 0;
+
+  // login credit
+  // The port takes the credit of a marked login frame once that frame's EOF
+  // has left and crosses it into core, so the old value may still show for
+  // LOGIN_LAG_PS after the client has seen the EOF. Any other difference, a
+  // change before the EOF or after a frame that never arrived whole, counts
+  // as an error, in every core cycle from power-on to the end.
+  localparam realtime LOGIN_LAG_PS = 200_000;
+  int      login_expected = 6;
+  int      login_previous = 6;
+  bit      login_waiting = 0;
+  realtime login_delivered_at = 0;
+  realtime login_lag_max = 0;
+  int      login_deliveries = 0;
+  int      login_errors = 0;
+
+  function automatic void login_delivered(input int credit);
+    login_deliveries++;
+    login_waiting = credit != login_expected;
+    login_previous = login_expected;
+    login_expected = credit;
+    login_delivered_at = $realtime;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!ptr_rst) begin
+      if (int'(login_credit) == login_expected) begin
+        if (login_waiting && $realtime - login_delivered_at > login_lag_max)
+          login_lag_max = $realtime - login_delivered_at;
+        login_waiting = 0;
+      end else if (!(login_waiting && int'(login_credit) == login_previous
+                     && $realtime - login_delivered_at < LOGIN_LAG_PS)) begin
+        login_errors++;
+        if (login_errors <= 5)
+          $display("%t login credit %0d, expected %0d", $time, login_credit, login_expected);
+      end
+    end
+  end
 
   logic [31:0] rx_word;
   logic [3:0]  rx_k;
@@ -432,20 +477,37 @@ module tb_client_port;
           client_frame.eof = eof_found[2:0];
           client_in_frame = 0;
           gap_count = 0;
-          if (ref_crc_remainder(client_frame.words) != 32'hc704dd7b) tx_crc_errors++;
-          if (tx_expected.size() == 0) begin
-            tx_frame_errors++;
-            $display("%t unexpected frame at client", $time);
-          end else begin
-            tx_frame_t e;
-            e = tx_expected.pop_front();
-            if (e.sof != client_frame.sof || e.eof != client_frame.eof
-                || !same_words(e.words, client_frame.words)) begin
+          if (cuts_allowed && eof_found[2:0] == EOF_A) begin
+            // a cut copy is a prefix of the frame, which is sent again whole
+            cut_copies++;
+            if (tx_expected.size() == 0 || client_frame.words.size() > tx_expected[0].words.size()) begin
               tx_frame_errors++;
-              $display("%t frame at client differs from egress rows (%0d words, expected %0d)",
-                       $time, client_frame.words.size(), e.words.size());
+              $display("%t cut copy of %0d words matches no waiting frame", $time, client_frame.words.size());
             end else
-              tx_frames_ok++;
+              foreach (client_frame.words[n])
+                if (client_frame.words[n] != tx_expected[0].words[n]) begin
+                  tx_frame_errors++;
+                  $display("%t cut copy differs at word %0d", $time, n);
+                  break;
+                end
+          end else begin
+            if (ref_crc_remainder(client_frame.words) != 32'hc704dd7b) tx_crc_errors++;
+            if (tx_expected.size() == 0) begin
+              tx_frame_errors++;
+              $display("%t unexpected frame at client", $time);
+            end else begin
+              tx_frame_t e;
+              e = tx_expected.pop_front();
+              if (e.sof != client_frame.sof || e.eof != client_frame.eof
+                  || !same_words(e.words, client_frame.words)) begin
+                tx_frame_errors++;
+                $display("%t frame at client differs from egress rows (%0d words, expected %0d)",
+                         $time, client_frame.words.size(), e.words.size());
+              end else begin
+                tx_frames_ok++;
+                if (e.credit >= 0) login_delivered(e.credit);
+              end
+            end
           end
           client_rrdy_owed++;
         end
@@ -573,36 +635,58 @@ module tb_client_port;
     end
   end
 
-  task automatic egress_frame(input logic [3:0] sof, input logic [2:0] eof, input int payload);
-    logic [31:0] words[$];
-    tx_frame_t   f;
-    int          rows;
-    words = {};
-    for (int i = 0; i < 6 + payload; i++) words.push_back($urandom());
-    words.push_back(ref_crc_field(words));
-    f.sof = sof;
-    f.eof = eof;
-    f.words = words;
+  // Row 1 of a login frame is marked with meta bit 11, as the egress
+  // buffer marks the row that carries the rewritten BB_Credit.
+  task automatic egress_push(input tx_frame_t f, input bit marked);
+    int rows;
     tx_expected.push_back(f);
-    rows = (words.size() + 3) / 4;
+    rows = (f.words.size() + 3) / 4;
     for (int r = 0; r < rows; r++) begin
       logic [127:0] row;
       logic [15:0]  meta;
       row = '0;
-      for (int k = 0; k < 4; k++) if (4*r + k < words.size()) row[32*k +: 32] = words[4*r + k];
+      for (int k = 0; k < 4; k++) if (4*r + k < f.words.size()) row[32*k +: 32] = f.words[4*r + k];
       meta = '0;
       if (r == 0) begin
         meta[7] = 1;
-        meta[3:0] = sof;
+        meta[3:0] = f.sof;
       end
       if (r == rows - 1) begin
         meta[8] = 1;
-        meta[6:4] = eof;
-        meta[10:9] = 2'(words.size() - 4*r - 1);
+        meta[6:4] = f.eof;
+        meta[10:9] = 2'(f.words.size() - 4*r - 1);
       end
+      meta[11] = marked && r == 1;
       eg_mem[eg_tail % 4096] = {meta, row};
       eg_tail++;
     end
+  endtask
+
+  task automatic egress_frame(input logic [3:0] sof, input logic [2:0] eof, input int payload);
+    tx_frame_t f;
+    f.words = {};
+    for (int i = 0; i < 6 + payload; i++) f.words.push_back($urandom());
+    f.words.push_back(ref_crc_field(f.words));
+    f.sof = sof;
+    f.eof = eof;
+    f.credit = -1;
+    egress_push(f, 0);
+  endtask
+
+  // FLOGI with the credit in payload word 1, marked or not
+  task automatic egress_login_frame(input int credit, input int payload, input bit marked = 1);
+    tx_frame_t f;
+    f.words = {};
+    f.words.push_back(32'h22ff_fffe);
+    for (int i = 1; i < 6; i++) f.words.push_back($urandom());
+    f.words.push_back(32'h0400_0000);
+    f.words.push_back({16'h2020, 16'(credit)});
+    for (int i = 2; i < payload; i++) f.words.push_back($urandom());
+    f.words.push_back(ref_crc_field(f.words));
+    f.sof = SOF_I3;
+    f.eof = EOF_T;
+    f.credit = marked ? credit : -1;
+    egress_push(f, marked);
   endtask
 
   // frames from the client
@@ -750,6 +834,7 @@ module tb_client_port;
     // link initialization: the client starts in LF2 sending NOS
     wait_active(200000, ok);
     check(ok && link_state == 0, "link initialization reaches Active");
+    check(login_credit == 4'd6, "login credit 6 after power-on");
     check(init_pulses == 1, "link_init_done pulses once");
 
     // good frames, then the error cases
@@ -930,6 +1015,59 @@ module tb_client_port;
     check(cw_mismatch == 0 && cw_expected.size() == 0,
           "clock loss mid-frame gives CW_ABORT and no stale or repeated words after restart");
     check(link_active, "link stays Active through a short clock loss");
+
+    // Login credit from the marked row, once the frame's EOF has left. An
+    // unmarked frame with the same fields leaves it.
+    frames_before = tx_frames_ok;
+    egress_login_frame(3, 40);
+    wait_ns(20000);
+    check(tx_frames_ok == frames_before + 1 && login_credit == 4'd3 && login_deliveries == 1,
+          "login credit takes the marked row's credit once the frame has left");
+    egress_login_frame(9, 40, 0);
+    egress_login_frame(5, 12);
+    egress_login_frame(2, 29);
+    wait_ns(30000);
+    check(tx_frames_ok == frames_before + 4 && login_credit == 4'd2 && login_deliveries == 3,
+          "login credit follows the latest marked frame and ignores an unmarked one");
+
+    // A login frame cut by a loss of sync counts only once its whole copy
+    // has left.
+    cuts_allowed = 1;
+    frames_before = tx_frames_ok;
+    egress_login_frame(7, 200);
+    while (!(client_in_frame && client_frame.words.size() > 40)) @(posedge tx_clk);
+    rx_los = 1;
+    wait_ns(1000);
+    rx_los = 0;
+    wait_ns(30000);
+    cuts_allowed = 0;
+    check(cut_copies == 1 && tx_frames_ok == frames_before + 1 && login_credit == 4'd7
+          && tx_expected.size() == 0, "a login frame cut by a loss of sync counts once its whole copy has left");
+
+    // kept through a core reset
+    core_rst = 1;
+    wait_ns(500);
+    @(posedge core_clk) core_rst <= 0;
+    wait_ns(3000);
+    check(login_credit == 4'd7 && link_active, "login credit kept through a core reset");
+
+    // A login frame lost to a transmit reset does not count, nor does its
+    // credit pass to the plain frame after it.
+    dropped_before = frames_dropped_by_reset;
+    egress_login_frame(4, 200);
+    egress_frame(SOF_N3, EOF_N, 20);
+    while (!(client_in_frame && client_frame.words.size() > 40)) @(posedge tx_clk);
+    #1000;
+    tx_rst = 1;
+    wait_ns(1000);
+    @(posedge tx_clk) tx_rst <= 0;
+    wait_active(100000, ok);
+    wait_ns(20000);
+    check(ok && frames_dropped_by_reset == dropped_before + 1 && tx_expected.size() == 0 && login_credit == 4'd7,
+          "a login frame lost to a transmit reset leaves the login credit");
+    egress_login_frame(1, 12);
+    wait_ns(20000);
+    check(login_credit == 4'd1 && tx_expected.size() == 0, "the next login frame after a transmit reset sets it");
 
     // transmit reset in the middle of a frame toward the client
     dropped_before = frames_dropped_by_reset;
@@ -1252,8 +1390,12 @@ module tb_client_port;
     check(cw_mismatch == 0 && cw_expected.size() == 0, "core word stream matches throughout");
     $display("core counted %0d frames delivered, %0d cut and %0d lost; the client took %0d whole, %0d cut by a reset",
              delivered_pulses, cut_pulses, lost_pulses, tx_frames_ok, frames_dropped_by_reset);
-    check(delivered_pulses == tx_frames_ok && cut_pulses == 0 && lost_pulses == frames_dropped_by_reset,
-          "core counts each frame delivered, and each lost to a transmit reset, once");
+    check(delivered_pulses == tx_frames_ok && cut_pulses == cut_copies && lost_pulses == frames_dropped_by_reset,
+          "core counts each frame delivered, cut, and lost to a transmit reset, once");
+    $display("login credit: %0d login frames delivered, taken at most %0.0f ns after the client saw the EOF, %0d errors",
+             login_deliveries, login_lag_max / 1000.0, login_errors);
+    check(login_errors == 0 && login_credit == 4'd1,
+          "login credit changes only after a login frame's EOF has left and is kept through every later reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

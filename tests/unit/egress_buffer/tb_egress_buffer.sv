@@ -1,4 +1,4 @@
-// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite, login credit
+// Egress buffer testbench: commit and drop, overflow, accounting, BB_Credit rewrite, login row mark
 module tb_egress_buffer;
   import ilish_pkg::*;
   import fc_pkg::*;
@@ -27,7 +27,6 @@ module tb_egress_buffer;
   logic [9:0]   freed_rows;
   logic [9:0]   rows_used;
   logic [3:0]   advertised_credit = 4'd6;
-  logic [3:0]   login_credit;
   logic         rd_valid;
   logic [127:0] rd_row;
   logic [15:0]  rd_meta;
@@ -166,29 +165,8 @@ module tb_egress_buffer;
 
   always @(posedge core_clk) core_cycle++;
 
-  // The login credit follows the latest committed login frame, a cycle
-  // after its commit, and only the power-on reset sets it back to 6.
-  int   login_expected = 6;
-  int   login_errors = 0;
-  int   login_changes = 0;
-  int   login_pending = -1;
-
-  task automatic check_login_credit();
-    if (login_pending >= 0) begin
-      if (login_pending != login_expected) login_changes++;
-      login_expected = login_pending;
-      login_pending = -1;
-    end
-    if (!ptr_rst && int'(login_credit) != login_expected) begin
-      login_errors++;
-      if (login_errors <= 5)
-        $display("%t login credit %0d, expected %0d", $realtime, login_credit, login_expected);
-    end
-  endtask
-
   // check done and good in every cycle
   always @(negedge core_clk) begin
-    check_login_credit();
     if (!core_rst) begin
       if (done_expected.exists(core_cycle)) begin
         if (!done || good != good_expected[core_cycle]) begin
@@ -201,7 +179,6 @@ module tb_egress_buffer;
           f = done_order.pop_front();
           f.done_time = $realtime;
           if (f.expect_commit) committed.push_back(f);
-          if (f.expect_commit && f.rewritten) login_pending = f.credit;
           if (frame_committed != f.expect_commit) begin
             done_errors++;
             $display("%t committed %0d expected %0d", $realtime, frame_committed, f.expect_commit);
@@ -309,6 +286,7 @@ module tb_egress_buffer;
   int   got_rows = 0;
   logic [15:0] got_first_meta;
   logic [15:0] got_last_meta;
+  bit   got_marks [$];
   realtime first_offer_time;
   bit   offered_in_frame = 1'b0;
 
@@ -334,6 +312,21 @@ module tb_egress_buffer;
   int   rows_after_cut = 0;
   int   rest_errors = 0;
 
+  // Read side bit 11 marks row 1 of a rewritten login frame, the row that
+  // carries the new BB_Credit, and no other row.
+  int          marks_read = 0;
+  int          mark_errors = 0;
+  logic [15:0] last_mark_credit = '0;
+
+  function automatic void check_mark(Frame f, input int row, input bit mark);
+    if (mark != (f.rewritten && row == 1)) begin
+      mark_errors++;
+      if (mark_errors <= 5)
+        $display("%t frame %0d row %0d login mark %0d, rewritten %0d", $realtime, f.id, row, mark,
+                 f.rewritten);
+    end
+  endfunction
+
   task automatic rest_of_cut_frame();
     int total;
     total = cut_frame.expect_words.size();
@@ -346,6 +339,7 @@ module tb_egress_buffer;
         break;
       end
     if (rd_meta[8] != (cut_next_row == (total + 3) / 4 - 1)) rest_errors++;
+    check_mark(cut_frame, cut_next_row, rd_meta[11]);
     cut_next_row++;
     rows_after_cut++;
   endtask
@@ -365,7 +359,7 @@ module tb_egress_buffer;
       first_offer_time = $realtime;
     end
     if (rd_valid && rd_ready) begin
-      if (rd_meta[15:11] != 5'd0) tx_errors++;
+      if (rd_meta[15:12] != 4'd0) tx_errors++;
       if (resync_reader && !rd_meta[7]) begin
         rest_of_cut_frame();
       end else begin
@@ -378,10 +372,13 @@ module tb_egress_buffer;
         if (rd_meta[7]) begin
           reading = 1'b1;
           got_words.delete();
+          got_marks.delete();
           got_rows = 0;
           got_first_meta = rd_meta;
         end
         for (int k = 0; k < 4; k++) got_words.push_back(rd_row[32*k +: 32]);
+        got_marks.push_back(rd_meta[11]);
+        if (rd_meta[11]) last_mark_credit = rd_row[111:96];
         got_rows++;
         if (rd_meta[8]) begin
           got_last_meta = rd_meta;
@@ -415,6 +412,8 @@ module tb_egress_buffer;
       $display("frame %0d read wrong (%0d rows)", f.id, got_rows);
     end
     if (first_offer_time <= f.done_time) visibility_errors++;
+    foreach (got_marks[r]) check_mark(f, r, got_marks[r]);
+    if (f.rewritten && got_marks.size() > 1 && got_marks[1]) marks_read++;
     frames_read++;
     if (f.rewritten) rewrites_read++;
   endtask
@@ -456,6 +455,7 @@ module tb_egress_buffer;
     int used_max;
     int reads_before;
     int rewrites_before;
+    int marks_before;
     bit ok;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -468,7 +468,6 @@ module tb_egress_buffer;
     core_rst = 1'b0;
     tx_rst = 1'b0;
     repeat (3) core_tick();
-    check(login_credit == 4'd6, "login credit 6 after power-on");
 
     // plain frames, good CRC
     for (int k = 0; k < 20; k++) send(8'h06, 8'h01, $urandom_range(0, 528));
@@ -553,33 +552,34 @@ module tb_egress_buffer;
     check(bad_count - bads_before == 2 && frames_read - reads_before == 14 && tx_errors == 0,
           "FLOGI and LS_ACC with a bad CRC fail the check and are not delivered");
 
-    // The login credit follows each login frame committed. A frame that is
-    // not rewritten, or not committed, leaves it.
+    // The marked row carries the credit written into each login frame. A
+    // frame that is not rewritten, or not committed, has no mark.
     advertised_credit = 4'd6;
+    marks_before = marks_read;
     send(8'h22, 8'h04, 29, 1'b0, ST_GOOD, EOF_T, 2);
     drain();
-    ok = login_credit == 4'd2 && last_frame.expect_words[7][15:0] == 16'd2;
+    ok = last_mark_credit == 16'd2 && last_frame.expect_words[7][15:0] == 16'd2;
     send(8'h22, 8'h03, 29, 1'b0, ST_GOOD, EOF_T, 0);
     drain();
-    ok = ok && login_credit == 4'd1 && last_frame.expect_words[7][15:0] == 16'd1;
+    ok = ok && last_mark_credit == 16'd1 && last_frame.expect_words[7][15:0] == 16'd1;
     advertised_credit = 4'd4;
     send(8'h23, 8'h02, 29, 1'b0, ST_GOOD, EOF_T, 9);
     drain();
-    ok = ok && login_credit == 4'd4;
+    ok = ok && last_mark_credit == 16'd4 && marks_read - marks_before == 3;
     send(8'h23, 8'h02, 28, 1'b0, ST_GOOD, EOF_T, 2);
     send(8'h22, 8'h04, 29, 1'b1, ST_GOOD, EOF_T, 2);
     send(8'h22, 8'h04, 1, 1'b0, ST_GOOD, EOF_T, 2);
     drain();
-    ok = ok && login_credit == 4'd4;
+    ok = ok && last_mark_credit == 16'd4 && marks_read - marks_before == 3;
     advertised_credit = 4'd6;
     send(8'h22, 8'h51, 29, 1'b0, ST_GOOD, EOF_T, 16'h0103);
     drain();
-    ok = ok && login_credit == 4'd6;
+    ok = ok && last_mark_credit == 16'd6;
     send(8'h22, 8'h50, 29, 1'b0, ST_GOOD, EOF_T, 5);
     drain();
-    ok = ok && login_credit == 4'd5;
-    check(ok && tx_errors == 0 && login_errors == 0,
-          "login credit: own 2 and 0 at advertised 6 give 2 and 1, own 9 at 4 gives 4, others leave it, 259 reads as large");
+    ok = ok && last_mark_credit == 16'd5 && marks_read - marks_before == 5;
+    check(ok && tx_errors == 0 && mark_errors == 0,
+          "marked row carries 2 and 1 for own 2 and 0 at advertised 6, 4 for own 9 at 4, 6 for 259, no mark on the others");
 
     // random traffic with back-to-back rows and a slow client
     gap_percent = 5;
@@ -722,10 +722,10 @@ module tb_egress_buffer;
           && committed.size() == 0 && int'(freed_rows) == sent_rows && rows_used == 0,
           "through transmit resets every row waits, only rows already taken are lost");
 
-    $display("login credit: %0d changes, %0d errors, %0d at the end", login_changes, login_errors,
-             login_credit);
-    check(login_errors == 0 && login_changes > 20,
-          "login credit follows the latest committed login frame in every cycle, kept through a core reset");
+    $display("login marks: %0d rewritten frames read with row 1 marked, %0d mark errors", marks_read,
+             mark_errors);
+    check(mark_errors == 0 && marks_read > 20,
+          "rd_meta bit 11 marks row 1 of exactly the rewritten login frames, through core and transmit resets");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

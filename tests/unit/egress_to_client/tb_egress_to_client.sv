@@ -51,7 +51,7 @@ module tb_egress_to_client;
     .wr_sof (wr_sof), .wr_eof (wr_eof), .wr_status (wr_status),
     .wr_last_words_m1 (wr_last_words_m1), .wr_abandon (1'b0), .crc_good (crc_good),
     .done (done), .good (good), .committed (), .freed_rows (freed_rows), .rows_used (rows_used),
-    .advertised_credit (ADVERTISED), .login_credit (),
+    .advertised_credit (ADVERTISED),
     .rd_valid (eg_rd_valid), .rd_row (eg_rd_row), .rd_meta (eg_rd_meta), .rd_ready (eg_rd_ready)
   );
 
