@@ -61,11 +61,11 @@ module tb_client_port;
   logic         frame_delivered;
   logic         frame_cut;
   logic         frame_lost;
+  logic [3:0]   login_credit;
   logic         eg_valid;
   logic         eg_ready;
   logic [127:0] eg_row;
   logic [15:0]  eg_meta;
-  logic [3:0]   login_credit;
 
   client_port #(.RT_TOV_CYCLES(RT_TOV), .ED_TOV_CYCLES(ED_TOV)) dut (.*);
 
