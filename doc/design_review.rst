@@ -64,7 +64,11 @@ Row F6 was found by the resend monitor in the long link file
 Rows P1 to P3 were found by probes of the image, two images back to back on
 a 200 ns line, with register writes while the links run, a stopped
 reference in mid-frame and soft resets in mid-traffic, and then worked through
-the RTL of ``credit_proxy``, ``client_port`` and ``clock_reset``.
+the RTL of ``credit_proxy``, ``client_port`` and ``clock_reset``. Rows P4 and
+P5 were found in the same way, with a core reset on an idle line and a login
+frame still waiting in an egress buffer across a Link Reset, and then worked
+through the RTL of ``line_tx_framer`` and of ``egress_buffer`` and
+``credit_proxy``.
 
 Rows D2 and F7 come from a review of the frame rule, the clamp of
 ``ADVERTISED`` at 6 and the rule for a request word in ``DONE``. The cases
@@ -836,12 +840,12 @@ in ``tests/known_misses.txt`` and the README's known issues.
        meets case 3 after each core reset.
      - The proxy compares ``held`` with ``life``, the credit loaded at link
        initialization from the login credit, which is the BB_Credit of the
-       latest login frame sent to the client (6 after power-on, kept through
-       a core reset). A login with more credit raises ``life`` and ``held``
+       latest login frame delivered to the client (6 after power-on, kept
+       through a core reset, see row P5). A login with more credit raises ``life`` and ``held``
        at once, and one with less waits for the next link initialization.
      - ``top:advertised_raised``, ``top:advertised_lowered``,
        ``top:advertised_core_reset``, ``top:login_far_credit``,
-       ``unit:credit_proxy``, ``unit:egress_buffer``
+       ``unit:credit_proxy``, ``unit:client_port``
      - fixed. All four scenarios fail on ``ebe4f66`` and pass at seed 1
        with the fix. While a lower login credit waits for the next link
        initialization, frames beyond the client's own credit and within
@@ -894,6 +898,54 @@ in ``tests/known_misses.txt`` and the README's known issues.
        ``soft_held`` and ``client_soft_held``. The one-flop copies of the
        core and client transmit resets in ``ilish_top`` still follow their
        root reset asynchronously, and that delay is not timed as one path.
+   * - P4
+     - #. Two images on a 200 ns line, idle. West client 1 has sent
+          frames 0 and 1, so west's ``top`` for it is 2. The host writes
+          ``SOFT_RESET`` = 1 at west.
+       #. The ``credit_info`` bundle turns fresh with ``tx_seq`` 1023, and
+          the framer's ``top`` follows it one edge later. A credit word of
+          client 1 built in that one line cycle carries ``fresh`` with
+          ``tx_seq`` 1, the old life's ``top - 1``.
+       #. East sees a new far life and adopts ``next`` 2 from that word.
+          The new life's frames 0 and 1 each get their R_RDY at west, east
+          drops them and asks for a resend from 2, and only frame 2 is
+          delivered.
+     - high. Frames answered with R_RDY are lost. By estimate one core
+       reset in 256 meets it for each client.
+     - A credit word of a client whose bundle shows fresh takes ``tx_seq``
+       from the bundle. The other tracked fields were worked through for
+       the same lag: the row count only delays freeing, and the normal
+       words after a resync name no frame the far end can be missing.
+     - ``unit:line`` (every phase of the credit rotation),
+       ``top:core_reset_fresh_word`` (the bundle held until client 1's
+       word is built)
+     - fixed. Both fail on ``59d6c7a`` (16 of 4,792 fresh words wrong a
+       seed; frames A and B never delivered) and pass on seeds 1 to 3 with
+       the fix.
+   * - P5
+     - #. East client 5 holds 6 credits. It withholds R_RDY while the far
+          client sends two frames, then a 535-word frame and a PLOGI with
+          BB_Credit 2, which are committed to east's egress buffer and
+          wait there.
+       #. The login credit becomes 2 at the commit. East client 5 runs a
+          Link Reset, and ``held`` and ``life`` load 2.
+       #. Both line directions go down. The client sends four frames on
+          its credit of 6 before the PLOGI reaches it. After the line
+          returns it gets two R_RDYs, two credit violations are counted,
+          and it cannot send again until its own E_D_TOV.
+     - high. R_RDYs lost for frames the client sent within its own
+       credit. A full far egress holding the grants does the same.
+     - The login credit is that of the latest login frame whose EOF has
+       left the port. The egress reader marks the row that carries the
+       rewritten credit, ``client_port`` keeps it when the transmitter
+       takes that row and applies it at the frame's EOF, and the value
+       crosses to core for the proxy. A frame lost to a transmit reset
+       never counts.
+     - ``top:queued_login_outage``, ``top:queued_login_far_full``,
+       ``unit:client_port``, ``unit:egress_buffer``
+     - fixed. Both scenarios fail on ``59d6c7a`` (two R_RDYs for four
+       frames and two violations after the outage, four for eight and four
+       behind the full far egress) and pass on seeds 1 and 2 with the fix.
 
 The review of the reset rules found no duplicate delivery. We tried to make a
 reset end adopt a ``next`` below a frame that an earlier life delivered, with

@@ -149,7 +149,8 @@ Each item is open at the latest commit unless it says it was fixed after release
 23. **A client that stalls again through a second Link Reset (review row D2, fixed after the release).** A Link Reset reloaded `held` with the advertised credit, so a client that kept withholding R_RDY at both ends with a BB_Credit *b* below 6 at both sent six more frames, each far egress took only *b*, and 9 - *b* stayed, too many for `lr_allow`. Both links then stayed down until a core reset. A login frame toward a client now carries the smaller of `ADVERTISED` and the far client's own BB_Credit, so the client gets *b* credits from each Link Reset and the queue stays at 9 - *b* frames or fewer. `client_stall_twice` (clients 1 to 5 with *b* = 1 to 5) fails on `ebe4f66` with both ports sending OLS after the second Link Resets and passes with the fix. A client whose far partner has BB_Credit 1 now gets one credit, which lowers its rate toward the image when the image is also sending a frame toward it, since its R_RDY waits for that frame.
 24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It is no longer a listed miss. The case itself is still in the rules, by reasoning, and no test now produces it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
 25. **`reset_short_pulse` on the 5 km line (window set from its load after the release run of `67a0e76`).** In that run the drain after the west reset ended 3 µs after the window of 1,500 µs, with one R_RDY still owed to east client 6. The window had been sized for the 1.1 ms that 300 frames take on the sending client's link. The `rst_n` pulse returns every west proxy's snooped BB_Credit to 1 and the scenario sends no login after it, so west sends to each west client one frame at a time, and while that client still sends its own frames its R_RDY waits for the frame in progress: 5.45 µs a frame instead of 3.65, then 3.4 to 3.6 µs once the client has sent its own. The east clients' remote credit stays near zero and the frame rule paces their R_RDYs, and no quota test holds a grant. With east's resync and a line delay before its first frames arrive, the drain takes 1,503 µs at seed 1 and 1,495 µs at seed 2. The design behaves as specified (our turnaround from the client's R_RDY to the next SOF is 0.22 µs). The window is now 1,550 µs plus four line delays, derived in the scenario from its load with three standard deviations added, and the scenario prints its drain time and margin (147 and 155 µs at seeds 1 and 2). A client that does not log in again after its own image's `rst_n` gets 58% of its link rate toward it while it sends at full rate itself, and whether real clients log in again then is not known here. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`, `runs/reset_drain/`).
-26. **Credit per link life (review row P1, fixed after the release).** The proxy compared `held` with the live `ADVERTISED`, so a write while the links ran gave R_RDYs the client was not owed or left frames unanswered, and after a core reset a client that had logged in with less than 6 could lose its link until its own E_D_TOV. The proxy now loads the credit of the latest login frame sent to the client at each link initialization and grants only below it (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, all failing on `ebe4f66`). A lower login credit waits for the next link initialization, and until then frames beyond the client's own credit but within the old one are answered and not counted as violations. The login credit changes when the egress buffer commits the login frame, not when it reaches the client, so a Link Reset between the two loads the new credit a few µs early. By reasoning, a lower credit then undercounts violations for that time and a higher one only reserves more quota; no test produces it. The rise of the credit within a life is exercised only by the unit benches.
+26. **Credit per link life (review row P1, fixed after the release).** The proxy compared `held` with the live `ADVERTISED`, so a write while the links ran gave R_RDYs the client was not owed or left frames unanswered, and after a core reset a client that had logged in with less than 6 could lose its link until its own E_D_TOV. The proxy now loads the credit of the latest login frame delivered to the client at each link initialization and grants only below it (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, all failing on `ebe4f66`). A lower login credit waits for the next link initialization, and until then frames beyond the client's own credit but within the old one are answered and not counted as violations. Until `e1f900d` the login credit changed when the egress buffer committed the login frame, so a Link Reset while the frame still waited loaded the new credit while the client held the old one, and R_RDYs were lost (review row P5, `queued_login_outage` and `queued_login_far_full`, both failing on `59d6c7a`). It now changes when the frame's EOF leaves the port, and reaches the proxy about 150 ns later. A client that starts a frame on a raised credit sooner than that, with none of its old credit left, is counted as a violation; no test does this. The rise of the credit within a life is exercised only by the unit benches.
 27. **Resets asserted into crossing state (review rows P2 and P3, fixed after the release).** A core reset now closes each client's receive FIFO and flushes it before opening it again, and every `SOFT_RESET` request asserts at an edge of its own domain's clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, all failing on `ebe4f66`). Still open: the one-flop copies of the core and client transmit resets in `ilish_top` follow their root asynchronously, and the root-to-copy-to-load delay is not timed as one path. After a receive reset alone or a loss of sync, words still in flight reach core within about 0.1 µs against at least 0.8 µs to `link_init_done`, which is a margin, not a rule. A client clock that stutters can meet a lost-clock reset at a running edge; the FIFO write register has no reset, so the pointer cannot split, and at worst an SOF and an ABORT reach core before the link initializes. `clock_reset` was placed out of context with a scratch script, not `flow/ooc.sh`, which cannot place its forwarded edge clock alone (`runs/ooc/`).
 28. **Clients that do not log in again.** `rst_n` returns each proxy's snooped BB_Credit to 1, and a login with BB_Credit 0 stores 0, after which the transmitter never starts a frame toward that client. A client that does not log in again after its own image's `rst_n` is sent one frame per R_RDY, which gave 58% of its link rate toward it in `reset_short_pulse` while it sent at full rate itself (`runs/reset_drain/`). Whether real clients log in again then is not known here.
-29. **A resync word that passed over frames after a far reset (review row T1, fixed after the release).** The framer sent the running `top` in place of the held one whenever any client's hold fields changed, so a resync word of one client built in the cycle of another client's resync step passed over the frames whose last cell had left since the hold, and the far end, fresh at the time, never got them again. `far_reset_last_cell` lost one frame at seed 1 once the reset timing moved by three core cycles; it passes on seeds 1 to 3 with the guard per client, and the plant `running_top` still fails it. The case depends on where the credit slots of two clients fall, so any far-reset scenario can meet it, and no seed was found where the earlier build fails before the reset change. The per-client compare sits in front of the `tx_seq` pick, and out of context line_tx's line clock now reaches 168.0, 159.4 and 164.4 MHz on seeds 1 to 3 against the 167 MHz target a third above 125 (`runs/ooc/`).
+29. **A resync word that passed over frames after a far reset (review row T1, fixed after the release).** The framer sent the running `top` in place of the held one whenever any client's hold fields changed, so a resync word of one client built in the cycle of another client's resync step passed over the frames whose last cell had left since the hold, and the far end, fresh at the time, never got them again. `far_reset_last_cell` lost one frame at seed 1 once the reset timing moved by three core cycles; it passes on seeds 1 to 3 with the guard per client, and the plant `running_top` still fails it. The case depends on where the credit slots of two clients fall, so any far-reset scenario can meet it, and no seed was found where the earlier build fails before the reset change. The per-client compare sits in front of the `tx_seq` pick, and out of context line_tx's line clock reaches 165.2, 171.1 and 172.9 MHz on seeds 1 to 3 at `e1f900d` against the 167 MHz target a third above 125 (168.0, 159.4 and 164.4 at `bb2dd67`), with the worst path of seed 1 through that compare (`runs/ooc/`).
+30. **The first fresh resync word after a core reset (review row P4, fixed).** The framer's `top` follows the `credit_info` bundle one edge after the bundle turns fresh, so a credit word built in that one line cycle carried the old life's `top - 1`. The far end adopted it, and every frame of the new life below the old top was dropped after its R_RDY (about one core reset in 256 for each client). Such a word now takes `tx_seq` from the bundle (`55fbdab`). `unit_line` sweeps the change over every phase of the credit rotation and `core_reset_fresh_word` holds west's bundle until client 1's word is built; both fail on `59d6c7a` (frames A and B never delivered) and pass on seeds 1 to 3 (`runs/fresh_first_word/`). The row count and the normal words after a resync lag the bundle by the same cycle, which by reasoning only delays the far end's freeing and names no missing frame; no test checks those two.
