@@ -822,8 +822,11 @@ in ``tests/known_misses.txt`` and the README's known issues.
        expected frame 14 cell 1``), and 13 requests of the other kind while
        east was in resync. Every frame arrived once and in order. It passed
        in the release run of ``3c301ed``, because the entry register of
-       ``e2cffbf`` moves the drain against the request words by a cycle, so
-       the case stays in the rules with no test that produces it.
+       ``e2cffbf`` moves the drain against the request words by a cycle.
+       Listed miss again since ``667e779``: at seed 1 and 2 west asks for a
+       resend of client 4 after the third cut (``last tag frame 13 cell 0
+       epoch 4, expected frame 13 cell 1``), on ``59d6c7a`` and with the
+       fixes of rows P4 and P5 alike.
    * - P1
      - #. ``ADVERTISED`` is 2 before the links come up, so the client logs
           in with 2 and ``held`` loads 2. With nothing outstanding the host

@@ -147,7 +147,7 @@ Each item is open at the latest commit unless it says it was fixed after release
 21. **CI time.** The landed CI of `7360267`, a clean clone run by `.ci/run` alone on the machine after the session had stopped, took 992 s for the CI list, within the 25 minutes asked. The four-state run, the `host` scenario and the eight link files of the protocol counterexamples run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1, with the rate cap, is to read 0x00010001.
 23. **A client that stalls again through a second Link Reset (review row D2, fixed after the release).** A Link Reset reloaded `held` with the advertised credit, so a client that kept withholding R_RDY at both ends with a BB_Credit *b* below 6 at both sent six more frames, each far egress took only *b*, and 9 - *b* stayed, too many for `lr_allow`. Both links then stayed down until a core reset. A login frame toward a client now carries the smaller of `ADVERTISED` and the far client's own BB_Credit, so the client gets *b* credits from each Link Reset and the queue stays at 9 - *b* frames or fewer. `client_stall_twice` (clients 1 to 5 with *b* = 1 to 5) fails on `ebe4f66` with both ports sending OLS after the second Link Resets and passes with the fix. A client whose far partner has BB_Credit 1 now gets one credit, which lowers its rate toward the image when the image is also sending a frame toward it, since its R_RDY waits for that frame.
-24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It is no longer a listed miss. The case itself is still in the rules, by reasoning, and no test now produces it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
+24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It fails again since `667e779`, with one unexplained request after the third cut (west asks for a resend of client 4, frame 13 restarted at cell 0), at seeds 1 and 2 and at `59d6c7a` as at the fixes after it, so it is a listed miss once more (`tests/known_misses.txt`). Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
 25. **`reset_short_pulse` on the 5 km line (window set from its load after the release run of `67a0e76`).** In that run the drain after the west reset ended 3 µs after the window of 1,500 µs, with one R_RDY still owed to east client 6. The window had been sized for the 1.1 ms that 300 frames take on the sending client's link. The `rst_n` pulse returns every west proxy's snooped BB_Credit to 1 and the scenario sends no login after it, so west sends to each west client one frame at a time, and while that client still sends its own frames its R_RDY waits for the frame in progress: 5.45 µs a frame instead of 3.65, then 3.4 to 3.6 µs once the client has sent its own. The east clients' remote credit stays near zero and the frame rule paces their R_RDYs, and no quota test holds a grant. With east's resync and a line delay before its first frames arrive, the drain takes 1,503 µs at seed 1 and 1,495 µs at seed 2. The design behaves as specified (our turnaround from the client's R_RDY to the next SOF is 0.22 µs). The window is now 1,550 µs plus four line delays, derived in the scenario from its load with three standard deviations added, and the scenario prints its drain time and margin (147 and 155 µs at seeds 1 and 2). A client that does not log in again after its own image's `rst_n` gets 58% of its link rate toward it while it sends at full rate itself, and whether real clients log in again then is not known here. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`, `runs/reset_drain/`).
 26. **Credit per link life (review row P1, fixed after the release).** The proxy compared `held` with the live `ADVERTISED`, so a write while the links ran gave R_RDYs the client was not owed or left frames unanswered, and after a core reset a client that had logged in with less than 6 could lose its link until its own E_D_TOV. The proxy now loads the credit of the latest login frame delivered to the client at each link initialization and grants only below it (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, all failing on `ebe4f66`). A lower login credit waits for the next link initialization, and until then frames beyond the client's own credit but within the old one are answered and not counted as violations. Until `e1f900d` the login credit changed when the egress buffer committed the login frame, so a Link Reset while the frame still waited loaded the new credit while the client held the old one, and R_RDYs were lost (review row P5, `queued_login_outage` and `queued_login_far_full`, both failing on `59d6c7a`). It now changes when the frame's EOF leaves the port, and reaches the proxy about 150 ns later. A client that starts a frame on a raised credit sooner than that, with none of its old credit left, is counted as a violation; no test does this. The rise of the credit within a life is exercised only by the unit benches.
 27. **Resets asserted into crossing state (review rows P2 and P3, fixed after the release).** A core reset now closes each client's receive FIFO and flushes it before opening it again, and every `SOFT_RESET` request asserts at an edge of its own domain's clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, all failing on `ebe4f66`). Still open: the one-flop copies of the core and client transmit resets in `ilish_top` follow their root asynchronously, and the root-to-copy-to-load delay is not timed as one path. After a receive reset alone or a loss of sync, words still in flight reach core within about 0.1 µs against at least 0.8 µs to `link_init_done`, which is a margin, not a rule. A client clock that stutters can meet a lost-clock reset at a running edge; the FIFO write register has no reset, so the pointer cannot split, and at worst an SOF and an ABORT reach core before the link initializes. `clock_reset` was placed out of context with a scratch script, not `flow/ooc.sh`, which cannot place its forwarded edge clock alone (`runs/ooc/`).

@@ -60,3 +60,10 @@ Seed 4, `soak`, line coverage, the five long link files, the image plants
 and the netlist plant had not finished when the session ended. The
 four-state plant and `top_host_registers` failed on their time-outs under
 the load of the run, not on a check.
+
+Read from the run's log after the session: the test list ended 86 passed, 2
+failed. Besides `top_host_registers`, `top_link_outage_fifo_drain` failed
+with one unexplained resend request (`west asks for a resend of client 4
+... last tag frame 13 cell 0 epoch 4, expected frame 13 cell 1 epoch 4`),
+the case of review row F7. It fails the same way when run alone on
+`59d6c7a`, the same RTL.
