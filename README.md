@@ -61,26 +61,26 @@ random stimulus run on seeds 1 to 3.
 
 The RTL has changed since release 1.0 to fix the faults found in it. These
 changes are not a release. The figures below come from the release run of
-`667e779` (`runs/release_667e779/`) unless a row names another run. That run
-had not ended when it was recorded: seed 4, `soak`, line coverage, the long
-link files and the image plants had not finished, so it has no summary and
-those rows give the run of `67a0e76` (`runs/release_67a0e76/`). The commits
-after `667e779` change only records, documents and known issues.
+`3e6c8fd` (`runs/release_3e6c8fd/`), a clean clone with an empty build folder
+and HOME, unless a row names another run. The commits after `3e6c8fd` add
+tests, documents and records and list one known miss; the RTL is unchanged.
 
 | Item | Check and result |
 |---|---|
-| Place and route | seeds 1 to 3 meet every clock, hold too, and every bitstream packs; seed 4 had not finished. core_clk 95.02, 92.83 and 96.94 MHz against 90 (committed seed 1 by 0.587 ns), `client_tx_clk` 114.34 MHz or more against 106.26, line clocks 139.96 MHz or more against 125, worst derived hold slack 0.327 ns. The worst core_clk path of seeds 1 and 2 runs from the frame buffer's rewind register into a credit proxy's compare registers |
-| Routing time | router1 3,145, 1,006 and 3,324 s on seeds 1 to 3, beside the other stages (known issue 1) |
-| Test list | 85 passed, 1 failed: `top_host_registers` reached its 1,200 s limit under the load of the run and passes alone in 792 s (known issue 21) |
-| Netlist smoke, crossings | smoke passes (0 errors, 703 µs), crossings 330 of 330 on seed 1; the four-state plant was stopped by its time-out before it ended, and the netlist plant had not finished |
-| Full-length runs on the 5 km line | `saturated_short` and `saturated_largest` lowest ratios 0.99986, added latency 21.381 µs, resync 109.9 µs, `reset_short_pulse` drained in 1,496 µs with 154 µs of its window to spare; `soak` had not finished (it passed at `67a0e76` with 1,338 line errors) |
-| Line coverage | not reached; 96.6% of the RTL's lines at `67a0e76`, target 90% |
-| Credit per link life | the proxy answers exactly the frames sent since the link's latest initialization, against the credit of the latest login frame sent to the client, and a login frame carries the smaller of `ADVERTISED` and the far client's own BB_Credit (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, `client_stall_twice`, known issues 23 and 26) |
+| Place and route | all four seeds meet every clock, hold too, and every bitstream packs. core_clk 90.46, 95.17, 95.84 and 99.50 MHz against 90 (committed seed 1 by 0.056 ns), `client_tx_clk` 112.93 MHz or more against 106.26, client receive clocks 141.94 MHz or more, line clocks 134.79 MHz or more against 125, worst derived hold slack 0.327 ns. The worst core_clk path runs from the frame buffer's rewind register into a credit proxy's frame rule compare (known issue 1) |
+| Routing time | router1 1,868, 3,113, 8,117 and 4,991 s on seeds 1 to 4, beside the other stages (known issue 1) |
+| Test list | release run: 87 passed, 1 failed, `top_link_outage_fifo_drain` (review row F7, known issue 24), which fails the same way on `59d6c7a` and is listed as a known miss from `17b40d4`; clean-clone `.ci/run` of `65584a9` (same RTL, with the new tests): 80 passed, 0 failed |
+| Four-state run, netlist smoke, crossings | four-state run 27 of 27 and its plant caught; netlist smoke passes (0 errors, 703 µs) and its plant is caught; crossings 354 of 354 on seed 1 |
+| Plants and long link files | 17 of 17 image plants caught; 5 of 5 long link files pass |
+| Full-length runs on the 5 km line | all six pass (the stage is marked failed by the coverage run after it): `saturated_short` and `saturated_largest` lowest ratios 0.99986, added latency 21.381 µs, resync 109.9 µs, `reset_short_pulse` drained in 1,496 µs with 154 µs to spare, `soak` 10 ms with 1,340 line errors |
+| Line coverage | 97.1% of the RTL's lines (3,330 of 3,430), target 90%; the coverage run failed on `link_outage_fifo_drain` as well, so the release summary reads 13 passed, 3 failed, all three that one scenario (known issue 24) |
+| First fresh resync word | a credit word built as the bundle turns fresh takes `tx_seq` from it (`unit_line`, `core_reset_fresh_word`, known issue 30) |
+| Credit per link life | the proxy answers exactly the frames sent since the link's latest initialization, against the credit of the latest login frame delivered to the client, and a login frame carries the smaller of `ADVERTISED` and the far client's own BB_Credit (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, `queued_login_outage`, `queued_login_far_full`, `client_stall_twice`, known issues 23 and 26) |
 | Resets into crossing state | a core reset closes and flushes each client's receive FIFO, and every soft reset asserts at an edge of its own clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, known issue 27) |
 | Held top after a far reset | guarded per client (`far_reset_last_cell`, known issue 29) |
-| Size | 47,063 LUT4, 5,180 CCU2C (57,423 LUTs against the estimate of 49,500), 38,637 flip-flops, 160 block RAMs (`doc/size.rst`) |
-| Out of context | credit_proxy, egress_buffer and client_port on the new RTL meet a clock a third above their own on seeds 1 to 3; line_tx's line clock misses 167 MHz on seeds 2 and 3 (159.4 and 164.4 MHz) since the per-client guard; clock_reset was placed only by a scratch script; the frame buffer still misses on seed 1 (`runs/ooc/`, known issues 7 and 29) |
-| CI time | a clean `make test` of `e7485dd` on a loaded machine took 22 minutes; the landed CI of the previous stop took 1,121 s |
+| Size | 46,978 LUT4, 5,185 CCU2C (57,348 LUTs against the estimate of 49,500), 38,669 flip-flops, 160 block RAMs (`doc/size.rst`) |
+| Out of context | client_port and egress_buffer meet a clock a third above their own on seed 1; line_tx's line clock misses 167 MHz on seed 1 (165.2 MHz) and meets it on seeds 2 and 3; clock_reset was placed only by a scratch script; the frame buffer still misses on seed 1 (`runs/ooc/`, known issues 7 and 29) |
+| CI time | the clean-clone `.ci/run` of `65584a9` took 2,538 s beside the release run; the landed CI of the previous stop took 1,318 s |
 | Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 |
 | Host ID | `VERSION` reads 0x00010000 |
 | Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
@@ -124,7 +124,7 @@ open points of the design are the known issues below.
 
 Each item is open at the latest commit unless it says it was fixed after release 1.0 (`c850f6d`).
 
-1. **core_clk margin and routing time.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. The fixes after the release moved the worst path from that flag (now registered beside each port) to the egress row into the shared frame check, then to the egress check results into link_control (each client's step now formed for every result, `df2a73d`), then to the line entry and the decode register, which the placer kept at the receive side, 4.1 to 4.2 ns from the per-client sequence compares at the east side (release run of `3c301ed`, seed 1 by 0.22 ns, `runs/release_3c301ed/`). An entry register at link_control's input (`e2cffbf`) and a copy of the entry for the decode (`729f9dc`) did not move it. Each client's own kept copy of the decode word (`420e9f3`) did: in the release run of `67a0e76` all four seeds meet core_clk at 96.31 to 101.92 MHz, committed seed 1 by 1.229 ns, and every other clock and hold on all four. Seed 1 of `420e9f3` had missed `line_tx_clk` by 0.05 ns on the gray decode and subtraction of line_tx's FIFO count, which `67a0e76` forms from registered pointers (`runs/release_420e9f3/`). Routing time is not closed: router1 took 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4 in that run, so seed 2 needed 117 minutes against the 90 aimed at, beside the release's own stages and other work at low priority. Seed 2 of `420e9f3` made no progress in 23 minutes. Where these placements congest was not read; `runs/routing_time/` has the last study, on `c8ba8f1`. In the release run of `667e779` the committed seed meets core_clk by 0.587 ns and seeds 2 and 3 by 0.339 and 0.795 ns, with the worst path from the frame buffer's rewind register into a credit proxy's compare registers, and router1 took 3,145, 1,006 and 3,324 s on seeds 1 to 3 (`runs/release_667e779/`).
+1. **core_clk margin and routing time.** At release 1.0 seed 1 met core_clk by 0.033 ns, on a path from the clock monitor's lost flag across the die into a crossing FIFO read. The fixes after the release moved the worst path from that flag (now registered beside each port) to the egress row into the shared frame check, then to the egress check results into link_control (each client's step now formed for every result, `df2a73d`), then to the line entry and the decode register, which the placer kept at the receive side, 4.1 to 4.2 ns from the per-client sequence compares at the east side (release run of `3c301ed`, seed 1 by 0.22 ns, `runs/release_3c301ed/`). An entry register at link_control's input (`e2cffbf`) and a copy of the entry for the decode (`729f9dc`) did not move it. Each client's own kept copy of the decode word (`420e9f3`) did: in the release run of `67a0e76` all four seeds meet core_clk at 96.31 to 101.92 MHz, committed seed 1 by 1.229 ns, and every other clock and hold on all four. Seed 1 of `420e9f3` had missed `line_tx_clk` by 0.05 ns on the gray decode and subtraction of line_tx's FIFO count, which `67a0e76` forms from registered pointers (`runs/release_420e9f3/`). Routing time is not closed: router1 took 784, 7,050, 4,365 and 2,484 s on seeds 1 to 4 in that run, so seed 2 needed 117 minutes against the 90 aimed at, beside the release's own stages and other work at low priority. Seed 2 of `420e9f3` made no progress in 23 minutes. Where these placements congest was not read; `runs/routing_time/` has the last study, on `c8ba8f1`. In the release run of `667e779` the committed seed meets core_clk by 0.587 ns and seeds 2 and 3 by 0.339 and 0.795 ns, with the worst path from the frame buffer's rewind register into a credit proxy's compare registers, and router1 took 3,145, 1,006 and 3,324 s on seeds 1 to 3 (`runs/release_667e779/`). In the release run of `3e6c8fd` all four seeds meet every clock, but the committed seed meets core_clk by only 0.056 ns on that path (2.23 ns of logic and 8.82 ns of routing from the frame buffer to client 2's proxy), against 0.556 to 0.677 ns on seeds 2 to 4, and router1 took 1,868 to 8,117 s (seed 3, 135 minutes, `runs/release_3e6c8fd/`). A register on the unsent count between the frame buffer and the proxies would cut the path, and it would move the frame rule by a cycle against the C++ model; it is not built.
 2. **A resend after the first cell of a resync toward a reset end.** When a far image is reset, the drop that ends the resync rewinds the client and enables it one cycle later, while the rewind still waits in `ilish_top` for the decision edge. A decision sampled in those cycles sends one cell of a dropped frame in the current epoch, and the far end asks for a resend, one round trip lost. The resend monitor of the top-level testbench confirmed it: in `reset_short_pulse` on the 5 km line west asked for a resend of client 0 25.6 µs after east enabled it, on a tag of frame 2 while it expected frame 19, and `resync_after_far_reset` fails the same way on `c850f6d`. Line losses do not meet it (`line_loss`, and `line_return` on the 5 km line, show no request after a resync), because there the rewind comes one phase before the enable. Fixed after the release: the top level keeps the client from the scheduler while its rewind waits (review row F3, `runs/resend_after_resync/`). On a line whose round trip is shorter than a credit word rotation (2.05 µs), the reset end can still drop the first cells while fresh and then ask for a resend (row F4, open); the 200 ns line shows it in `resync_after_far_reset`, the 5 km line cannot.
 3. **Client loss window.** A frame toward a client counts as delivered when its EOF leaves while the client is in sync and sending Idles, and a frame that the client leaves in the middle is cut with EOFa and sent again whole (review rows C1 and C2). The transmitter sees a client leave 0.22 to 0.26 µs after an LR, 0.26 to 0.29 µs after a loss of sync and about 1.58 µs after its clock stops, plus twice the client's cable delay. A frame whose EOF leaves in that window counts as delivered and is lost if the client had already stopped receiving, at most the smaller of its BB_Credit and the frames that end in the window. This falls short of the requirement that no frame is lost through a client loss, and no change of the transmitter closes it without duplicates. After the release, each client got host counters of frames cut with EOFa and of frames lost to a transmit reset, and frames delivered now counts a frame when its EOF has left the pins instead of at its commit, so it no longer counts a frame lost to a transmit reset (review row C3, `client_loss_counters`). A frame lost in the window above still counts as delivered, because the image cannot tell it from one that the client kept. These detection times are counted from the RTL pipeline and one throwaway sweep, not by a committed test.
 4. **A short loss of sync in Active costs a Link Reset.** The proxy asks for a Link Reset whenever it sees a link Active without a link initialization. After a core reset that is what the requirements ask; after an `rx_los` pulse it is stricter than needed.
@@ -147,7 +147,7 @@ Each item is open at the latest commit unless it says it was fixed after release
 21. **CI time.** The landed CI of `7360267`, a clean clone run by `.ci/run` alone on the machine after the session had stopped, took 992 s for the CI list, within the 25 minutes asked. The four-state run, the `host` scenario and the eight link files of the protocol counterexamples run only in `make release` (`tests/checks_release.txt`), and `make test` runs as many checks as the machine has cores, at most twelve.
 22. **`VERSION`.** It still reads 0x00010000, although the register map gained the cut and lost counters after release 1.0. Release 1.1, with the rate cap, is to read 0x00010001.
 23. **A client that stalls again through a second Link Reset (review row D2, fixed after the release).** A Link Reset reloaded `held` with the advertised credit, so a client that kept withholding R_RDY at both ends with a BB_Credit *b* below 6 at both sent six more frames, each far egress took only *b*, and 9 - *b* stayed, too many for `lr_allow`. Both links then stayed down until a core reset. A login frame toward a client now carries the smaller of `ADVERTISED` and the far client's own BB_Credit, so the client gets *b* credits from each Link Reset and the queue stays at 9 - *b* frames or fewer. `client_stall_twice` (clients 1 to 5 with *b* = 1 to 5) fails on `ebe4f66` with both ports sending OLS after the second Link Resets and passes with the fix. A client whose far partner has BB_Credit 1 now gets one credit, which lowers its rate toward the image when the image is also sending a frame toward it, since its R_RDY waits for that frame.
-24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It fails again since `667e779`, with one unexplained request after the third cut (west asks for a resend of client 4, frame 13 restarted at cell 0), at seeds 1 and 2 and at `59d6c7a` as at the fixes after it, so it is a listed miss once more (`tests/known_misses.txt`). Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
+24. **A one-way cut under load still costs resends (review row F7).** After a cut, the cut end's cell FIFO keeps draining for up to about 7 µs of line while its first request word leaves within 2.05 µs. When the next drained cell is cell 0 of a new frame, the far end takes it in `REQ` and keeps the frame open into `ACK`, where further request words are ignored, and after the resync it asks for a resend, one round trip (about 52 µs on the 5 km line). Nothing is lost or duplicated. `link_outage_fifo_drain` (five cuts of the line from B with 250 two-cell frames on each client of A, in `tests/checks_release.txt`) showed it with 6 unexplained resend requests at seed 1 up to `729f9dc`, and passed in the release run of `3c301ed` (`runs/release_3c301ed/`), since the entry register of `e2cffbf` moved the drain against the request words by a cycle. It fails again since `667e779`, with one unexplained request after the third cut (west asks for a resend of client 4, frame 13 restarted at cell 0), at seeds 1 and 2 and at `59d6c7a` as at the fixes after it, so it is a listed miss once more (`tests/known_misses.txt`). The line coverage run of `make full` runs it too and does not read the known misses, so that stage fails with it. Dropping the partial frame on a request word heard in `ACK` too would cover it and needs the link model first.
 25. **`reset_short_pulse` on the 5 km line (window set from its load after the release run of `67a0e76`).** In that run the drain after the west reset ended 3 µs after the window of 1,500 µs, with one R_RDY still owed to east client 6. The window had been sized for the 1.1 ms that 300 frames take on the sending client's link. The `rst_n` pulse returns every west proxy's snooped BB_Credit to 1 and the scenario sends no login after it, so west sends to each west client one frame at a time, and while that client still sends its own frames its R_RDY waits for the frame in progress: 5.45 µs a frame instead of 3.65, then 3.4 to 3.6 µs once the client has sent its own. The east clients' remote credit stays near zero and the frame rule paces their R_RDYs, and no quota test holds a grant. With east's resync and a line delay before its first frames arrive, the drain takes 1,503 µs at seed 1 and 1,495 µs at seed 2. The design behaves as specified (our turnaround from the client's R_RDY to the next SOF is 0.22 µs). The window is now 1,550 µs plus four line delays, derived in the scenario from its load with three standard deviations added, and the scenario prints its drain time and margin (147 and 155 µs at seeds 1 and 2). A client that does not log in again after its own image's `rst_n` gets 58% of its link rate toward it while it sends at full rate itself, and whether real clients log in again then is not known here. Because `make full` stopped after that failure, line coverage did not run in the release run; the target now runs coverage in any case (`runs/release_67a0e76/`, `runs/reset_drain/`).
 26. **Credit per link life (review row P1, fixed after the release).** The proxy compared `held` with the live `ADVERTISED`, so a write while the links ran gave R_RDYs the client was not owed or left frames unanswered, and after a core reset a client that had logged in with less than 6 could lose its link until its own E_D_TOV. The proxy now loads the credit of the latest login frame delivered to the client at each link initialization and grants only below it (`advertised_raised`, `advertised_lowered`, `advertised_core_reset`, `login_far_credit`, all failing on `ebe4f66`). A lower login credit waits for the next link initialization, and until then frames beyond the client's own credit but within the old one are answered and not counted as violations. Until `e1f900d` the login credit changed when the egress buffer committed the login frame, so a Link Reset while the frame still waited loaded the new credit while the client held the old one, and R_RDYs were lost (review row P5, `queued_login_outage` and `queued_login_far_full`, both failing on `59d6c7a`). It now changes when the frame's EOF leaves the port, and reaches the proxy about 150 ns later. A client that starts a frame on a raised credit sooner than that, with none of its old credit left, is counted as a violation; no test does this. The rise of the credit within a life is exercised only by the unit benches.
 27. **Resets asserted into crossing state (review rows P2 and P3, fixed after the release).** A core reset now closes each client's receive FIFO and flushes it before opening it again, and every `SOFT_RESET` request asserts at an edge of its own domain's clock (`ref_stop_frames`, `ref_stop_random`, `reset_sources`, all failing on `ebe4f66`). Still open: the one-flop copies of the core and client transmit resets in `ilish_top` follow their root asynchronously, and the root-to-copy-to-load delay is not timed as one path. After a receive reset alone or a loss of sync, words still in flight reach core within about 0.1 µs against at least 0.8 µs to `link_init_done`, which is a margin, not a rule. A client clock that stutters can meet a lost-clock reset at a running edge; the FIFO write register has no reset, so the pointer cannot split, and at worst an SOF and an ABORT reach core before the link initializes. `clock_reset` was placed out of context with a scratch script, not `flow/ooc.sh`, which cannot place its forwarded edge clock alone (`runs/ooc/`).

@@ -45,3 +45,4 @@ them from a clean checkout.
 | `reset_drain/` | why the drain after the west reset in `reset_short_pulse` takes 1.5 ms on the 5 km line, and its window set from the scenario's load |
 | `release_667e779/` | the release run of the login credit, the reset fixes and the per-client held-top guard, recorded as far as it went: seeds 1 to 3 meet every clock |
 | `fresh_first_word/` | the first fresh resync word of a client built in the cycle its bundle turns fresh, before and after its fix |
+| `release_3e6c8fd/` | the release run of the fresh-word and login-credit-at-delivery fixes: all four seeds meet every clock, committed seed by 0.056 ns; test list 87 passed, 1 failed (`link_outage_fifo_drain`, row F7) |
