@@ -80,7 +80,7 @@ tests, documents and records and list one known miss; the RTL is unchanged.
 | Held top after a far reset | guarded per client (`far_reset_last_cell`, known issue 29) |
 | Size | 46,978 LUT4, 5,185 CCU2C (57,348 LUTs against the estimate of 49,500), 38,669 flip-flops, 160 block RAMs (`doc/size.rst`) |
 | Out of context | client_port and egress_buffer meet a clock a third above their own on seed 1; line_tx's line clock misses 167 MHz on seed 1 (165.2 MHz) and meets it on seeds 2 and 3; clock_reset was placed only by a scratch script; the frame buffer still misses on seed 1 (`runs/ooc/`, known issues 7 and 29) |
-| CI time | the clean-clone `.ci/run` of `65584a9` took 2,538 s beside the release run; the landed CI of the previous stop took 1,318 s |
+| CI time | a clean-clone `.ci/run` of `b6db1cb` with an empty HOME, alone on the machine: 80 passed, 0 failed in 1,484 s; the one of `65584a9` took 2,538 s beside the release run |
 | Murphi models and share run | `make model`: 17 configurations pass and the 17 counterexamples fail as they must; `make share`: 35 of 35 |
 | Host ID | `VERSION` reads 0x00010000 |
 | Per-client rate cap | planned in `doc/rate_cap.rst`; only its Murphi model is built |
